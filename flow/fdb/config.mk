@@ -55,6 +55,13 @@ export PRE_DETAIL_PLACE_TCL  = $(ROOT)/flow/fdb/pre_detail_place.tcl
 
 export POST_CTS_TCL          = $(ROOT)/flow/fdb/post_cts.tcl
 
+# The tree is bounded in skew, because the port registers at the west end
+# and in the station channels must see the clock within 5% of the period of
+# their mean, and in slew, because sign-off holds the clock pins to 60 ps at
+# the typical corner (55 ps at the slow one leaves about 45 there).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {$(CTS_BUF_LIST)} -max_skew 40 -max_slew 55
+
 # ==============================================================================
 # Routing
 # ==============================================================================

@@ -4,7 +4,7 @@
 # ------------------------------------------------------------------------------
 """Writes the floorplan of fdb for the flow, in the folder given by --out:
 outline.mk (die and core), macros.tcl (the eight way partitions),
-regions.tcl (logic of the spine and the station channels, by instance name)
+regions.tcl (the spine's logic and the register port, by instance name)
 and pins.tcl. The partition's footprint and through-bus pins are read from
 its LEF, so the same generator serves the planned abstract and the
 partition's own."""
@@ -31,6 +31,9 @@ PLAIN_CHANNEL_LIMIT = 12.0
 
 # Column stages sit under the partitions' spine pins
 STAGE_LENGTH = 60.0
+
+# The front end and engine take the spine from the west edge to here
+WEST_END = 205.0
 
 # Register port logic at the north end of the middle channel, which is
 # therefore given half of the station channels' width
@@ -212,29 +215,30 @@ def emit(args, ports, width, height, pins):
         x1 = min(centre + STAGE_LENGTH / 2, columns[column] + width)
         stages.append(Box(x0, spine_low, x1, spine_high))
 
-    # The front end and engine are not fenced. After flat synthesis only their
-    # registers carry module names, and a fence of those registers pushed their
-    # logic out into the plain channels (runs record, second and fourth runs).
-    # They stay at the spine's west half by their wires.
-
+    # The front end, merge and engine hold the spine's west end up to the
+    # first station channel, beside the ingress pins, with column 0's stages.
+    # Their logic joins them by its cones (cones.tcl), because after flat
+    # synthesis only registers carry module names.
+    west = Box(EDGE, spine_low, WEST_END, spine_high)
+    west_patterns = ["u_frontend*", "u_merge*", "u_engine*", "u_rst_frontend*", "u_rst_ready*",
+                     "u_rst_merge*", "u_rst_engine*", "g_result_reset*"]
     for column, stage in enumerate(stages):
         patterns = [f"u_bcast{column}*", f"u_return{column}*",
                     f"g_column_reset*{column}*u_rst_*",
                     f"g_way_reset*{column}*u_rst_way*", f"g_way_reset*{column + 4}*u_rst_way*"]
-        out(f"place_region column{column} {{{stage.tcl()}}} {{{' '.join(patterns)}}}")
+        if column == 0:
+            west_patterns += patterns
+        else:
+            out(f"place_region column{column} {{{stage.tcl()}}} {{{' '.join(patterns)}}}")
+    out(f"place_region west {{{west.tcl()}}} {{{' '.join(west_patterns)}}}")
 
-    # Stations beside the rows (the spine belongs to the stages), and the
-    # register port above the middle one
-    for station in range(3):
-        x0 = columns[station] + width + HALO
-        x1 = columns[station + 1] - HALO
-        top = DIE_HEIGHT - EDGE
-        if station == 1:
-            top -= REGISTER_PORT_HEIGHT
-            port_box = Box(x0, top, x1, DIE_HEIGHT - EDGE)
-        boxes = [Box(x0, EDGE, x1, spine.y0), Box(x0, spine.y1, x1, top)]
-        out(f"place_region station{station} {{{' '.join(box.tcl() for box in boxes)}}} "
-            f"{{u_station{station}*}}")
+    # The stations are not fenced: their registers stay by the feedthrough
+    # pins on either side by their wires, and the clock tree needs room for
+    # its leaf buffers in the channels, which a fence would keep out.
+    # The register port stands above the middle channel.
+    x0 = columns[1] + width + HALO
+    x1 = columns[2] - HALO
+    port_box = Box(x0, DIE_HEIGHT - EDGE - REGISTER_PORT_HEIGHT, x1, DIE_HEIGHT - EDGE)
     out(f"place_region register_port {{{port_box.tcl()}}} {{u_regport*}}")
     out("")
 

@@ -75,14 +75,14 @@ $(FDB_RESULTS)/1_synth.odb: $(FDB_NETLIST) $(FDB_FLOW)/flow.sdc $(FDB_BUILD)/flo
 	$(call orfs,fdb,do-1_synth NUM_CORES=$(FDB_THREADS))
 
 $(FDB_RESULTS)/2_floorplan.odb: $(FDB_RESULTS)/1_synth.odb $(FDB_BUILD)/floorplan/outline.mk \
-    $(addprefix $(FDB_FLOW)/,config.mk pdn.tcl post_floorplan.tcl scan.tcl) flow/common/asap7.mk
+    $(addprefix $(FDB_FLOW)/,config.mk pdn.tcl post_floorplan.tcl scan.tcl cones.tcl) flow/common/asap7.mk
 	$(call orfs,fdb,do-floorplan NUM_CORES=$(FDB_THREADS))
 
 $(FDB_RESULTS)/3_place.odb: $(FDB_RESULTS)/2_floorplan.odb $(FDB_FLOW)/scan.tcl $(FDB_FLOW)/post_global_place.tcl \
-    $(FDB_FLOW)/adopt.tcl $(FDB_FLOW)/pre_detail_place.tcl
+    $(FDB_FLOW)/pre_detail_place.tcl
 	$(call orfs,fdb,do-place NUM_CORES=$(FDB_THREADS))
 
-$(FDB_RESULTS)/4_cts.odb: $(FDB_RESULTS)/3_place.odb $(FDB_FLOW)/post_cts.tcl $(FDB_FLOW)/adopt.tcl
+$(FDB_RESULTS)/4_cts.odb: $(FDB_RESULTS)/3_place.odb $(FDB_FLOW)/post_cts.tcl
 	$(call orfs,fdb,do-cts NUM_CORES=$(FDB_THREADS))
 
 # Global routing leaves a few congested cells round the middle channel,

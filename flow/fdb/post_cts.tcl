@@ -16,8 +16,6 @@ report_worst_slack -min
 
 repair_timing_helper -setup
 repair_timing_helper -hold
-source $::env(FDB_ROOT)/flow/fdb/adopt.tcl
-adopt_into_regions
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
