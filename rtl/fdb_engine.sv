@@ -167,7 +167,7 @@ module fdb_engine (
   logic [JOBS-1:0]        j_probe_grant;
   logic [JOBS-1:0]        j_probe_done;
 
-  logic [JOBS-1:0]        j_rd_req;
+  logic [1:0][JOBS-1:0]   j_rd_req;
   logic [JOBS-1:0][1:0]   j_rd_prio;
   logic [JOBS-1:0]        j_rd_direct;
   logic [JOBS-1:0]        j_rd_dual;
@@ -181,6 +181,7 @@ module fdb_engine (
 
   logic [JOBS-1:0]        j_cap;
   logic [JOBS-1:0]        j_cap_lane;
+  logic [JOBS-1:0][213:0] j_cap_word;
 
   logic [JOBS-1:0]        j_chain_req;
   logic [JOBS-1:0]        j_chain_grant;
@@ -639,9 +640,6 @@ module fdb_engine (
   // Read offers
   // ==========================================================================
 
-  logic [JOBS-1:0] rd_in_offer;
-  logic [JOBS-1:0] rd_open;
-  logic [JOBS-1:0] rd_any_lane;
   logic            rd0_load;
   logic            rd1_load;
   logic            rd0_found;
@@ -656,43 +654,80 @@ module fdb_engine (
   logic [JOBS-1:0] rd0_own;
   logic [JOBS-1:0] rd1_own;
 
-  for (genvar c = 0; c < JOBS; c++) begin : g_rd_open
-    assign rd_in_offer[c] = ((rd0_valid || rtk0) && rd0_own[c])
-                         || ((rd1_valid || rtk1) && rd1_own[c]);
-    assign rd_open[c]     = j_rd_req[c] && !rd_in_offer[c];
-    // direct reads go on rd0 so that a slot read can land on lane s
-    assign rd_any_lane[c] = rd_open[c] && !j_rd_direct[c];
-  end
-
   // rd1 fills only behind a held rd0, so its pick never waits for rd0's
   assign rd0_load = !rd0_valid;
   assign rd1_load = !rd1_valid && rd0_valid;
 
-  // highest priority first, then the lowest job number
-  function automatic logic [JOBS-1:0] first_of(input logic [JOBS-1:0] req,
-                                               input logic [JOBS-1:0][1:0] prio);
-    logic [JOBS-1:0] hot;
-    for (int c = 0; c < JOBS; c++) begin
-      hot[c] = req[c];
-      for (int j = 0; j < JOBS; j++)
-        if ((j != c) && req[j] && ((prio[j] > prio[c]) || ((prio[j] == prio[c]) && (j < c))))
-          hot[c] = 1'b0;
+  // The read picks are worked out in copies, each selecting a slice of one
+  // offer's fields: copies 0 to 7 slice rd0's 96 bits by 12, copies 8 to 13
+  // rd1's 81 bits by 14.
+  localparam int RD0_PICKS = 8;
+  localparam int RD0_SLICE = 12;
+  localparam int RD1_SLICE = 14;
+  localparam int PICKS     = 14;
+
+  // Priority order of the jobs' requests, highest priority first, then the
+  // lowest job number: beats[j][c] when job j goes before job c.
+  logic [JOBS-1:0][JOBS-1:0] beats;
+
+  always_comb begin
+    for (int j = 0; j < JOBS; j++)
+      for (int c = 0; c < JOBS; c++)
+        beats[j][c] = (j != c) && ((j_rd_prio[j] > j_rd_prio[c])
+                                || ((j_rd_prio[j] == j_rd_prio[c]) && (j < c)));
+  end
+
+  // A job stays out of the picks while its read is offered and in the
+  // cycle after its take, when its request has not yet fallen. That set is
+  // registered from the next offers, in one copy per pick: a take leaves
+  // the offered job in it, so only the loads change it.
+  logic [PICKS-1:0][JOBS-1:0] in_offer;
+  logic [PICKS-1:0][JOBS-1:0] pick_hot;
+  logic [JOBS-1:0]            rd0_hot;
+  logic [JOBS-1:0]            rd1_hot;
+
+  for (genvar g = 0; g < PICKS; g++) begin : g_pick
+    logic [JOBS-1:0] open;
+    logic [JOBS-1:0] hot0;
+    logic [JOBS-1:0] hot1;
+
+    // rd1 never takes a direct read; direct reads go on rd0 so that a slot
+    // read can land on lane s
+    if (g < RD0_PICKS) begin : g_rd0
+      assign open = j_rd_req[g % 2] & ~in_offer[g];
+      assign hot0 = pick_hot[g];
+      assign hot1 = pick_hot[RD0_PICKS + g % (PICKS - RD0_PICKS)];
+    end else begin : g_rd1
+      assign open = j_rd_req[g % 2] & ~in_offer[g] & ~j_rd_direct;
+      assign hot0 = pick_hot[g - RD0_PICKS];
+      assign hot1 = pick_hot[g];
     end
-    return hot;
-  endfunction
+
+    always_comb begin
+      for (int c = 0; c < JOBS; c++) begin
+        pick_hot[g][c] = open[c];
+        for (int j = 0; j < JOBS; j++)
+          if (open[j] && beats[j][c])
+            pick_hot[g][c] = 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        in_offer[g] <= '0;
+      else
+        in_offer[g] <= (rd0_valid ? rd0_own : hot0)
+                     | (rd1_valid ? rd1_own : (rd0_valid ? hot1 : 4'd0));
+    end
+  end
+
+  assign rd0_hot = pick_hot[RD0_PICKS - 1];
+  assign rd1_hot = pick_hot[PICKS - 1];
 
   function automatic logic [1:0] index_of(input logic [JOBS-1:1] hot);
     return {hot[3] || hot[2], hot[3] || hot[1]};
   endfunction
 
-  logic [JOBS-1:0] rd0_hot;
-  logic [JOBS-1:0] rd1_hot;
-  logic [JOBS-1:0] rd1_req;
-
-  // rd1 never takes a direct read
-  assign rd0_hot   = first_of(rd_open, j_rd_prio);
-  assign rd1_req   = rd_any_lane;
-  assign rd1_hot   = first_of(rd1_req, j_rd_prio);
   assign rd0_found = rd0_hot != 4'd0;
   assign rd0_pick  = index_of(rd0_hot[JOBS-1:1]);
   assign rd1_found = rd1_hot != 4'd0;
@@ -730,28 +765,32 @@ module fdb_engine (
   logic [59:0] rd1_key_next;
   logic [16:0] rd1_data_next;
 
+  logic [JOBS-1:0][95:0] rd0_word;
+  logic [JOBS-1:0][80:0] rd1_word;
+  logic [95:0]           rd0_word_next;
+  logic [80:0]           rd1_word_next;
+
+  for (genvar c = 0; c < JOBS; c++) begin : g_rd_word
+    assign rd0_word[c] = {j_rd_dual[c], j_rd_direct[c], job_cand[c], j_rd_where[c], j_rd_data[c],
+                          j_key[c]};
+    assign rd1_word[c] = {job_cand_any[c], j_rd_data[c], j_key[c]};
+  end
+
   always_comb begin
-    rd0_key_next    = '0;
-    rd0_data_next   = '0;
-    rd0_where_next  = '0;
-    rd0_cand_next   = '0;
-    rd0_direct_next = 1'b0;
-    rd0_dual_next   = 1'b0;
-    rd1_key_next    = '0;
-    rd1_data_next   = '0;
-    rd1_cand_next   = '0;
+    rd0_word_next = '0;
+    rd1_word_next = '0;
     for (int c = 0; c < JOBS; c++) begin
-      rd0_key_next    = rd0_key_next    | ({60{rd0_hot[c]}} & j_key[c]);
-      rd0_data_next   = rd0_data_next   | ({17{rd0_hot[c]}} & j_rd_data[c]);
-      rd0_where_next  = rd0_where_next  | ({13{rd0_hot[c]}} & j_rd_where[c]);
-      rd0_cand_next   = rd0_cand_next   | ({4{rd0_hot[c]}} & job_cand[c]);
-      rd0_direct_next = rd0_direct_next | (rd0_hot[c] && j_rd_direct[c]);
-      rd0_dual_next   = rd0_dual_next   | (rd0_hot[c] && j_rd_dual[c]);
-      rd1_key_next    = rd1_key_next    | ({60{rd1_hot[c]}} & j_key[c]);
-      rd1_data_next   = rd1_data_next   | ({17{rd1_hot[c]}} & j_rd_data[c]);
-      rd1_cand_next   = rd1_cand_next   | ({4{rd1_hot[c]}} & job_cand_any[c]);
+      for (int b = 0; b < 96; b++)
+        rd0_word_next[b] = rd0_word_next[b] | (pick_hot[b / RD0_SLICE][c] && rd0_word[c][b]);
+      for (int b = 0; b < 81; b++)
+        rd1_word_next[b] = rd1_word_next[b]
+                         | (pick_hot[RD0_PICKS + b / RD1_SLICE][c] && rd1_word[c][b]);
     end
   end
+
+  assign {rd0_dual_next, rd0_direct_next, rd0_cand_next, rd0_where_next, rd0_data_next,
+          rd0_key_next} = rd0_word_next;
+  assign {rd1_cand_next, rd1_data_next, rd1_key_next} = rd1_word_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -914,6 +953,17 @@ module fdb_engine (
     end
   end
 
+  localparam int CAP_BITS   = 214;
+  localparam int CAP_COPIES = 14;
+
+  logic [CAP_BITS-1:0] cap_word_s;
+  logic [CAP_BITS-1:0] cap_word_d;
+
+  assign cap_word_s = {sum_s_hit, sum_s_slot, sum_s_free, sum_s_unc, sum_s_cor, sum_s_bucket,
+                       sum_s_entry};
+  assign cap_word_d = {sum_d_hit, sum_d_slot, sum_d_free, sum_d_unc, sum_d_cor, sum_d_bucket,
+                       sum_d_entry};
+
   // the last tag stage is decoded a cycle ahead, one flag per job and lane
   for (genvar c = 0; c < JOBS; c++) begin : g_cap
     logic on_s;
@@ -931,6 +981,19 @@ module fdb_engine (
 
     assign j_cap[c]      = on_s || on_d;
     assign j_cap_lane[c] = !on_s;
+
+    // The lane select of the captured summary, in one copy for each 16 bits
+    // of it, since every job captures 214 bits from either lane.
+    logic [CAP_COPIES-1:0] on_d_sel;
+
+    always_ff @(posedge clk) begin
+      on_d_sel <= {CAP_COPIES{!(tag_s_valid[RSP_DELAY-2] && (tag_s_jid[RSP_DELAY-2] == 2'(c)))}};
+    end
+
+    always_comb begin
+      for (int b = 0; b < CAP_BITS; b++)
+        j_cap_word[c][b] = on_d_sel[b / 16] ? cap_word_d[b] : cap_word_s[b];
+    end
   end
 
   // ==========================================================================
@@ -1494,7 +1557,7 @@ module fdb_engine (
       .probe_index     (probe_index),
       .probe_data      (probe_data),
       .probe_way       (probe_way),
-      .rd_req          (j_rd_req[c]),
+      .rd_req          ({j_rd_req[1][c], j_rd_req[0][c]}),
       .rd_prio         (j_rd_prio[c]),
       .rd_direct       (j_rd_direct[c]),
       .rd_dual         (j_rd_dual[c]),
@@ -1507,13 +1570,13 @@ module fdb_engine (
       .rd_cand         (j_rd_cand[c]),
       .cap             (j_cap[c]),
       .cap_lane        (j_cap_lane[c]),
-      .cap_hit         (j_cap_lane[c] ? sum_d_hit : sum_s_hit),
-      .cap_slot        (j_cap_lane[c] ? sum_d_slot : sum_s_slot),
-      .cap_free        (j_cap_lane[c] ? sum_d_free : sum_s_free),
-      .cap_unc         (j_cap_lane[c] ? sum_d_unc : sum_s_unc),
-      .cap_cor         (j_cap_lane[c] ? sum_d_cor : sum_s_cor),
-      .cap_bucket      (j_cap_lane[c] ? sum_d_bucket : sum_s_bucket),
-      .cap_entry       (j_cap_lane[c] ? sum_d_entry : sum_s_entry),
+      .cap_hit         (j_cap_word[c][213:206]),
+      .cap_slot        (j_cap_word[c][205:198]),
+      .cap_free        (j_cap_word[c][197:182]),
+      .cap_unc         (j_cap_word[c][181:166]),
+      .cap_cor         (j_cap_word[c][165:158]),
+      .cap_bucket      (j_cap_word[c][157:78]),
+      .cap_entry       (j_cap_word[c][77:0]),
       .hist_valid      (hist_valid),
       .hist_written    (hist_written),
       .hist_hot        (hist_hot[c]),

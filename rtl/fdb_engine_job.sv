@@ -29,7 +29,7 @@ module fdb_engine_job (
   input  logic [2:0]       probe_way,
 
   // read request
-  output logic             rd_req,
+  output logic [1:0]       rd_req,
   output logic [1:0]       rd_prio,
   output logic             rd_direct,
   output logic             rd_dual,
@@ -247,6 +247,8 @@ module fdb_engine_job (
   logic             in_watch;
   logic             in_wr;
   logic             at_grant;
+  logic             at_grant_plan;
+  logic             in_wr_keep;
   logic             at_probe;
   logic             at_stash;
   logic             stash_same_attr;
@@ -268,7 +270,6 @@ module fdb_engine_job (
   logic             keyed_vb;
   logic             keyed_fin;
   logic             keyed_end;
-  logic             rd_victim;
   logic             rd_scrub;
   logic             rd_job;
   logic             rd_slot;
@@ -371,7 +372,6 @@ module fdb_engine_job (
   logic table_write;
   logic abandon;
 
-  assign rd_prio       = {rd_victim || rd_scrub, rd_victim || (!rd_scrub && replay)};
   assign rd_direct     = !rd_job;
   assign rd_dual       = rd_scrub;
   assign rd_data       = data;
@@ -501,7 +501,7 @@ module fdb_engine_job (
     chain_release = 1'b0;
 
     // plan flags are kept while the write waits
-    if (in_wr) begin
+    if (in_wr_keep) begin
       nx_p_place    = p_place;
       nx_p_unvictim = p_unvictim;
       nx_p_park     = p_park;
@@ -513,114 +513,95 @@ module fdb_engine_job (
       nx_p_next     = p_next;
     end
 
-    case (st)
-
-      // ----------------------------------------------------------------------
-      S_FREE: begin
-        nx_collide = 1'b0;
-        if (alloc) begin
-          nx_kind         = alloc_kind;
-          nx_hop          = alloc_op;
-          nx_origin_valid = 1'b0;
-          nx_moves        = 3'd0;
-          nx_chain_own    = 1'b0;
-          nx_replay       = 1'b0;
-          nx_scrub_two    = 1'b0;
-          nx_rk           = R_JOB;
-          if ((alloc_kind == K_HOST) && (alloc_op == H_READ)) begin
-            nx_rk = R_SLOT;
-            nx_st = S_RD_WANT;
-          end else if (alloc_kind == K_RETRY) begin
-            nx_st = S_RD_WANT;
-          end else begin
-            nx_st = S_START;
-          end
-        end
-      end
-
-      // ----------------------------------------------------------------------
-      S_START: begin
-        if (probe_grant) begin
-          nx_st      = S_PROBE;
-          nx_collide = vb_hit;
-        end
-      end
-
-      // ----------------------------------------------------------------------
-      S_PROBE: begin
-        if (probe_done) begin
-          if (probe_victim) begin
-            nx_st = chain_valid ? S_CHAIN : S_START;
-          end else if (probe_stash) begin
-            nx_p_op     = 2'd0;
-            nx_p_way    = probe_way;
-            nx_p_slot   = 1'b0;
-            nx_p_index  = probe_index;
-            nx_p_src    = SRC_JOB;
-            nx_p_host   = k_host;
-            nx_p_status = ST_DONE;
-            if (k_host && hop_delete) begin
-              nx_p_rec     = {1'b1, 1'b1, T_DELETE};
-              nx_p_unstash = 1'b1;
-              nx_st        = S_WR_WANT;
-            end else begin
-              nx_st        = S_STASH;
-            end
-          end else begin
-            nx_rk = R_JOB;
-            nx_st = S_RD_WANT;
-          end
-        end
-      end
-
-      // ----------------------------------------------------------------------
-      // A key found in the stash is compared with the stash copy a cycle
-      // after the probe, from registered compares.
-      S_STASH: begin
-        nx_p_host = k_host;
-        if (k_learn && stash_same_attr) begin
-          nx_st = S_FREE;
-        end else if (k_host && stash_same_all) begin
-          nx_st = S_FREE;
+    // states one-hot: each branch tests its own bit
+    if (st[I_FREE]) begin
+      nx_collide = 1'b0;
+      if (alloc) begin
+        nx_kind         = alloc_kind;
+        nx_hop          = alloc_op;
+        nx_origin_valid = 1'b0;
+        nx_moves        = 3'd0;
+        nx_chain_own    = 1'b0;
+        nx_replay       = 1'b0;
+        nx_scrub_two    = 1'b0;
+        nx_rk           = R_JOB;
+        if ((alloc_kind == K_HOST) && (alloc_op == H_READ)) begin
+          nx_rk = R_SLOT;
+          nx_st = S_RD_WANT;
+        end else if (alloc_kind == K_RETRY) begin
+          nx_st = S_RD_WANT;
         end else begin
-          nx_p_rec    = {1'b1, 1'b1, T_UPDATE};
-          nx_p_update = 1'b1;
-          nx_st       = S_WR_WANT;
+          nx_st = S_START;
         end
       end
+    end
 
-      // ----------------------------------------------------------------------
-      S_RD_WANT: begin
-        if (rd_taken)
-          nx_st = S_RD_WAIT;
+    if (st[I_START]) begin
+      if (probe_grant) begin
+        nx_st      = S_PROBE;
+        nx_collide = vb_hit;
       end
+    end
 
-      // ----------------------------------------------------------------------
-      S_RD_WAIT: begin
-        if (cap)
-          nx_st = (rk_slot && cap_lane) ? S_RD_WANT : S_D1;
+    if (st[I_PROBE]) begin
+      if (probe_done) begin
+        if (probe_victim) begin
+          nx_st = chain_valid ? S_CHAIN : S_START;
+        end else if (probe_stash) begin
+          nx_p_op     = 2'd0;
+          nx_p_way    = probe_way;
+          nx_p_slot   = 1'b0;
+          nx_p_index  = probe_index;
+          nx_p_src    = SRC_JOB;
+          nx_p_host   = k_host;
+          nx_p_status = ST_DONE;
+          if (k_host && hop_delete) begin
+            nx_p_rec     = {1'b1, 1'b1, T_DELETE};
+            nx_p_unstash = 1'b1;
+            nx_st        = S_WR_WANT;
+          end else begin
+            nx_st        = S_STASH;
+          end
+        end else begin
+          nx_rk = R_JOB;
+          nx_st = S_RD_WANT;
+        end
       end
+    end
 
-      // ----------------------------------------------------------------------
-      S_D1: begin
-        nx_st = S_D2;
-      end
-
-      // ----------------------------------------------------------------------
-      S_D2, S_WR_WANT, S_GRANT: begin
-      end
-
-      // ----------------------------------------------------------------------
-      S_CHAIN: begin
-        if (!chain_valid && (!chain_queued || chain_turn))
-          nx_st = S_START;
-      end
-
-      default: begin
+    // A key found in the stash is compared with the stash copy a cycle
+    // after the probe, from registered compares.
+    if (st[I_STASH]) begin
+      nx_p_host = k_host;
+      if (k_learn && stash_same_attr) begin
         nx_st = S_FREE;
+      end else if (k_host && stash_same_all) begin
+        nx_st = S_FREE;
+      end else begin
+        nx_p_rec    = {1'b1, 1'b1, T_UPDATE};
+        nx_p_update = 1'b1;
+        nx_st       = S_WR_WANT;
       end
+    end
 
-    endcase
+    if (st[I_RD_WANT]) begin
+      if (rd_taken)
+        nx_st = S_RD_WAIT;
+    end
+
+    if (st[I_RD_WAIT]) begin
+      if (cap)
+        nx_st = (rk_slot && cap_lane) ? S_RD_WANT : S_D1;
+    end
+
+    if (st[I_D1]) begin
+      nx_st = S_D2;
+    end
+
+    if (st[I_CHAIN]) begin
+      if (!chain_valid && (!chain_queued || chain_turn))
+        nx_st = S_START;
+    end
 
     // the decision after the read and the end of the write, from registered
     // state flags
@@ -834,11 +815,13 @@ module fdb_engine_job (
       collide   <= 1'b0;
       busy       <= 1'b0;
       probe_req  <= 1'b0;
-      rd_req     <= 1'b0;
+      rd_req     <= 2'b00;
       in_watch   <= 1'b0;
       in_wr      <= 1'b0;
       at_d2      <= 1'b0;
       at_grant   <= 1'b0;
+      at_grant_plan <= 1'b0;
+      in_wr_keep <= 1'b0;
       at_probe   <= 1'b0;
       at_stash   <= 1'b0;
 
@@ -848,12 +831,14 @@ module fdb_engine_job (
       st           <= grant_now ? S_WR_WANT : queue_now ? S_CHAIN : nx_st;
       busy       <= !nx_st[I_FREE];
       probe_req  <= nx_st[I_START];
-      rd_req     <= nx_st[I_RD_WANT];
+      rd_req     <= {2{nx_st[I_RD_WANT]}};
       in_watch   <= at_grant ? grant_ok
                   : nx_st[I_D1] || nx_st[I_D2] || nx_st[I_WR_WANT] || nx_st[I_GRANT];
       in_wr      <= at_grant ? grant_ok : nx_st[I_WR_WANT];
       at_d2      <= nx_st[I_D2];
       at_grant   <= !at_grant && nx_st[I_GRANT];
+      at_grant_plan <= !at_grant && nx_st[I_GRANT];
+      in_wr_keep <= at_grant ? grant_ok : nx_st[I_WR_WANT];
       at_probe   <= nx_st[I_PROBE];
       at_stash   <= nx_st[I_STASH];
 
@@ -880,7 +865,8 @@ module fdb_engine_job (
     rk_job       <= nx_rk == R_JOB;
     rk_slot      <= nx_rk[1];
     keyed_wr     <= !nx_kind[1];
-    rd_victim    <= nx_kind == K_VICTIM;
+    rd_prio      <= {(nx_kind == K_VICTIM) || nx_rk[0],
+                     (nx_kind == K_VICTIM) || (!nx_rk[0] && nx_replay)};
     rd_scrub     <= nx_rk[0];
     rd_job       <= nx_rk == R_JOB;
     rd_slot      <= nx_rk[1];
@@ -901,21 +887,21 @@ module fdb_engine_job (
     // A job that asks for the chain plans the displacing write whether or
     // not it gets the chain: without it the job waits and decides again
     // before it writes.
-    p_way      <= at_grant ? cand_way : nx_p_way;
-    p_op       <= at_grant ? 2'd1 : nx_p_op;
-    p_slot     <= at_grant ? cand[0] : nx_p_slot;
-    p_rec      <= at_grant ? {1'b1, 1'b0, T_INSERT} : nx_p_rec;
-    p_src      <= at_grant ? SRC_JOB : nx_p_src;
+    p_way      <= at_grant_plan ? cand_way : nx_p_way;
+    p_op       <= at_grant_plan ? 2'd1 : nx_p_op;
+    p_slot     <= at_grant_plan ? cand[0] : nx_p_slot;
+    p_rec      <= at_grant_plan ? {1'b1, 1'b0, T_INSERT} : nx_p_rec;
+    p_src      <= at_grant_plan ? SRC_JOB : nx_p_src;
     p_index    <= nx_p_index;
-    p_place    <= at_grant || nx_p_place;
+    p_place    <= at_grant_plan || nx_p_place;
     p_unvictim <= nx_p_unvictim;
     p_park     <= nx_p_park;
     p_keep     <= nx_p_keep;
     p_unstash  <= nx_p_unstash;
     p_update   <= nx_p_update;
-    p_host     <= at_grant ? k_host : nx_p_host;
+    p_host     <= at_grant_plan ? k_host : nx_p_host;
     p_status   <= nx_p_status;
-    p_next     <= at_grant ? N_VICTIM : nx_p_next;
+    p_next     <= at_grant_plan ? N_VICTIM : nx_p_next;
   end
 
   // A free context loads the staged work in every cycle, since nothing reads
@@ -964,8 +950,8 @@ module fdb_engine_job (
   end
 
   always_ff @(posedge clk) begin
-    src_read <= {4{!at_grant && (nx_p_src == SRC_READ)}};
-    src_job  <= {4{at_grant || (nx_p_src == SRC_JOB)}};
+    src_read <= {4{!at_grant_plan && (nx_p_src == SRC_READ)}};
+    src_job  <= {4{at_grant_plan || (nx_p_src == SRC_JOB)}};
   end
 
   // The damaged bucket to scrub is noted at every decision outside a scrub;
