@@ -347,9 +347,7 @@ module fdb_engine (
     .side_until_valid  (side_until_valid)
   );
 
-  logic [5:0][1:0]  ev_copy;
   logic [5:0]       take_hist;
-  logic [5:0][1:0]  table_hist;
   logic [1:0][9:0]  ev_bucket;
   logic [7:0]                hist_valid;
   logic [JOBS-1:0][7:0][7:0] hist_hot;
@@ -358,9 +356,10 @@ module fdb_engine (
   logic [JOBS-1:0][1:0][7:0] ev_hot;
 
   fdb_engine_hist u_hist (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .ev_valid     (ev_copy),
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .take         (take_hist),
+    .offer_table  ({w1_valid && w1_table, w0_valid && w0_table}),
     .ev_hot       (ev_hot),
     .ev_bucket    (ev_bucket),
     .hist_valid   (hist_valid),
@@ -1452,22 +1451,15 @@ module fdb_engine (
   assign sd_way            = {w1_way, w0_way};
   assign sd_data           = {w1_data, w0_data};
 
-  // The table writes taken, again in copies for the history: the take is
-  // registered alone, to keep the late take's load small, and the offers'
-  // table flags beside it.
+  // The write take, again in copies for the history, registered alone to
+  // keep the late take's load small.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      take_hist  <= 6'd0;
-      table_hist <= '0;
-    end else begin
-      take_hist  <= {6{take_wr}};
-      table_hist <= {6{w1_valid && w1_table, w0_valid && w0_table}};
-    end
+    if (!rst_n)
+      take_hist <= 6'd0;
+    else
+      take_hist <= {6{take_wr}};
   end
 
-  for (genvar r = 0; r < 6; r++) begin : g_ev_copy
-    assign ev_copy[r] = {2{take_hist[r]}} & table_hist[r];
-  end
   assign ev_bucket         = {w1_bucket, w0_bucket};
   assign vb_valid          = sd_place != 2'b00;
 

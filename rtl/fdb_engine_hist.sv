@@ -6,7 +6,8 @@ module fdb_engine_hist (
   input  logic                   clk,
   input  logic                   rst_n,
 
-  input  logic [5:0][1:0]        ev_valid,
+  input  logic [5:0]             take,
+  input  logic [1:0]             offer_table,
   input  logic [3:0][1:0][7:0]   ev_hot,
   input  logic [1:0][9:0]        ev_bucket,
 
@@ -25,31 +26,46 @@ module fdb_engine_hist (
   // their reads. Ways are one-hot, one copy per job, because a decoded way
   // select drives too many compare bits to meet the cycle.
   // The next slot is kept one-hot, in six copies: the ways of each job,
-  // the rows, and the valids; the writes come in one copy per pointer copy.
+  // the rows, and the valids; the take comes in one copy per pointer copy.
   localparam int COPIES = 6;
 
+  // The slots that the offered table writes would fill, and the pointer
+  // after them, are registered in every cycle from the offers: a take is
+  // registered once before it reaches here, and the pointer cannot move in
+  // the cycle of a take, since takes are at least four cycles apart.
   logic [COPIES-1:0][7:0] ptr;
-  logic [COPIES-1:0]      ev_any;
-  logic [COPIES-1:0]      ev_both;
+  logic [COPIES-1:0][7:0] ptr_after;
+  logic [COPIES-1:0][7:0] put_w0;
+  logic [COPIES-1:0][7:0] put_w1;
 
-  for (genvar r = 0; r < COPIES; r++) begin : g_ev
-    assign ev_any[r]  = ev_valid[r] != 2'b00;
-    assign ev_both[r] = ev_valid[r] == 2'b11;
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < COPIES; r++) begin
+      for (int j = 0; j < 8; j++) begin
+        put_w0[r][j] <= offer_table[0] && ptr[r][j];
+        put_w1[r][j] <= offer_table[1] && (offer_table[0] ? ptr[r][(j + 7) % 8] : ptr[r][j]);
+      end
+      if (offer_table == 2'b11)
+        ptr_after[r] <= {ptr[r][5:0], ptr[r][7:6]};
+      else if (offer_table != 2'b00)
+        ptr_after[r] <= {ptr[r][6:0], ptr[r][7]};
+      else
+        ptr_after[r] <= ptr[r];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ptr <= {COPIES{8'd1}};
+    else
+      for (int r = 0; r < COPIES; r++)
+        if (take[r])
+          ptr[r] <= ptr_after[r];
   end
 
   for (genvar j = 0; j < 8; j++) begin : g_slot
-    logic              put;
-    logic [COPIES-1:0] from_w0;
-    logic [COPIES-1:0] from_w1;
+    logic put;
 
-    // w0's write takes the next slot; w1's takes the one after it when w0
-    // wrote too, else the next
-    for (genvar r = 0; r < COPIES; r++) begin : g_copy
-      assign from_w0[r] = ev_valid[r][0] && ptr[r][j];
-      assign from_w1[r] = ev_valid[r][1] && (ev_valid[r][0] ? ptr[r][(j + 7) % 8] : ptr[r][j]);
-    end
-
-    assign put             = from_w0[5] || from_w1[5];
+    assign put             = take[5] && (put_w0[5][j] || put_w1[5][j]);
     assign hist_written[j] = put;
 
     always_ff @(posedge clk) begin
@@ -61,26 +77,11 @@ module fdb_engine_hist (
 
     always_ff @(posedge clk) begin
       for (int r = 0; r < 4; r++)
-        if (from_w0[r])
-          hist_hot[r][j] <= ev_hot[r][0];
-        else if (from_w1[r])
-          hist_hot[r][j] <= ev_hot[r][1];
-      if (from_w0[4])
-        hist_bucket[j] <= ev_bucket[0];
-      else if (from_w1[4])
-        hist_bucket[j] <= ev_bucket[1];
+        if (take[r] && (put_w0[r][j] || put_w1[r][j]))
+          hist_hot[r][j] <= put_w0[r][j] ? ev_hot[r][0] : ev_hot[r][1];
+      if (take[4] && (put_w0[4][j] || put_w1[4][j]))
+        hist_bucket[j] <= put_w0[4][j] ? ev_bucket[0] : ev_bucket[1];
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      ptr <= {COPIES{8'd1}};
-    else
-      for (int r = 0; r < COPIES; r++)
-        if (ev_both[r])
-          ptr[r] <= {ptr[r][5:0], ptr[r][7:6]};
-        else if (ev_any[r])
-          ptr[r] <= {ptr[r][6:0], ptr[r][7]};
   end
 
 endmodule

@@ -209,16 +209,7 @@ module fdb_engine_job (
   logic [77:0]      c_entry;
   logic [7:0]       c_rows;
 
-  logic             d_unc_any;
   logic [2:0]       d_unc_way;
-  logic             d_hit_any;
-  logic [2:0]       d_hit_way;
-  logic             d_hit_slot;
-  logic             d_free_any;
-  logic [2:0]       d_best_way;
-  logic             d_best_slot;
-  logic             d_same_attr;
-  logic             d_same_all;
   logic             d_conflict;
 
   logic [2:0]       p_way;
@@ -325,17 +316,9 @@ module fdb_engine_job (
   );
 
   always_ff @(posedge clk) begin
-    d_unc_any   <= n_unc_any;
     d_unc_way   <= n_unc_way;
-    d_hit_any   <= n_hit_any;
-    d_hit_way   <= n_hit_way;
-    d_hit_slot  <= n_hit_slot;
-    d_free_any  <= n_free_any;
-    d_best_way  <= n_best_way;
-    d_best_slot <= n_best_slot;
-    d_same_attr <= n_same_attr;
-    d_same_all  <= n_same_all;
     d_conflict  <= n_conflict;
+    d2_conflict <= {4{n_conflict}};
   end
 
   // ==========================================================================
@@ -418,6 +401,203 @@ module fdb_engine_job (
   assign wr_status       = p_status;
 
   // ==========================================================================
+  // Plan of the decision
+  // ==========================================================================
+
+  // The decision after a read is worked out in D1 from the summary as it is
+  // registered, and only its replay and the stash-full choice wait for D2.
+  // Nothing that the plan reads changes between D1 and D2, except the stash
+  // count: a key with no free slot is planned as an overflow, and in D2 asks
+  // for the chain instead while the stash has room.
+  logic [ST_N-1:0] pn_st;
+  logic [1:0]      pn_rk;
+  logic            pn_scrub_raw;
+  logic            pn_scrub_two;
+  logic [2:0]      pn_way;
+  logic [1:0]      pn_op;
+  logic            pn_slot;
+  logic [4:0]      pn_rec;
+  logic [1:0]      pn_src;
+  logic [3:0]      pn_index;
+  logic            pn_place;
+  logic            pn_unvictim;
+  logic            pn_keep;
+  logic            pn_unstash;
+  logic            pn_host;
+  logic [2:0]      pn_status;
+  logic [1:0]      pn_next;
+  logic            pn_grant;
+  logic [1:0]      pn_scrub;
+
+  logic [ST_N-1:0] pl_st;
+  logic [1:0]      pl_rk;
+  logic            pl_scrub_raw;
+  logic            pl_scrub_two;
+  logic [2:0]      pl_way;
+  logic [1:0]      pl_op;
+  logic            pl_slot;
+  logic [4:0]      pl_rec;
+  logic [1:0]      pl_src;
+  logic [3:0]      pl_index;
+  logic            pl_place;
+  logic            pl_unvictim;
+  logic            pl_keep;
+  logic            pl_unstash;
+  logic            pl_host;
+  logic [2:0]      pl_status;
+  logic [1:0]      pl_next;
+  logic            pl_grant;
+  logic            pl_fin_same;
+  logic            pl_fin_absent;
+  logic            pl_takes;
+
+  logic [2:0] cand_way;
+
+  assign pn_scrub = c_unc[scrub_way];
+  assign cand_way = cand[3:1];
+
+  always_comb begin
+    pn_st        = S_FREE;
+    pn_rk        = rk;
+    pn_scrub_raw = scrub_raw;
+    pn_scrub_two = scrub_two;
+    pn_way       = p_way;
+    pn_op        = p_op;
+    pn_slot      = p_slot;
+    pn_rec       = p_rec;
+    pn_src       = p_src;
+    pn_index     = p_index;
+    pn_place     = 1'b0;
+    pn_unvictim  = 1'b0;
+    pn_keep      = 1'b0;
+    pn_unstash   = 1'b0;
+    pn_host      = 1'b0;
+    pn_status    = ST_DONE;
+    pn_next      = N_CLOSE;
+    pn_grant     = 1'b0;
+
+    if (is_scrub) begin
+      pn_op        = 2'd3;
+      pn_way       = scrub_way;
+      pn_slot      = (pn_scrub != 2'b00) ? !pn_scrub[0] : !scrub_seen;
+      pn_rec       = (pn_scrub != 2'b00) ? {1'b1, 1'b0, T_DELETE} : 5'd0;
+      pn_keep      = (pn_scrub[0] == scrub_seen) && !c_entry[76];
+      pn_scrub_raw = c_entry[76];
+      pn_src       = SRC_ZERO;
+      pn_next      = N_SCRUB;
+      pn_scrub_two = pn_scrub == 2'b11;
+      pn_st        = S_WR_WANT;
+    end else if (n_unc_any) begin
+      pn_rk = R_SCRUB;
+      pn_st = S_RD_WANT;
+    end else begin
+      pn_src  = SRC_JOB;
+      pn_host = k_host;
+      if (keyed) begin
+        if (n_hit_any) begin
+          pn_way  = n_hit_way;
+          pn_slot = n_hit_slot;
+          if (k_host && hop_delete) begin
+            pn_op  = 2'd2;
+            pn_rec = {1'b1, 1'b0, T_DELETE};
+            pn_src = SRC_READ;
+            pn_st  = S_WR_WANT;
+          end else if (k_learn && (c_entry[77] || n_same_attr)) begin
+            pn_st = S_FREE;
+          end else if (k_host && n_same_all) begin
+            pn_st = S_FREE;
+          end else begin
+            pn_op  = 2'd1;
+            pn_rec = {1'b1, 1'b0, T_UPDATE};
+            pn_st  = S_WR_WANT;
+          end
+        end else if (k_host && (hop_delete || hop_update)) begin
+          pn_st = S_FREE;
+        end else if (n_free_any) begin
+          pn_op   = 2'd1;
+          pn_way  = n_best_way;
+          pn_slot = n_best_slot;
+          pn_rec  = {1'b1, 1'b0, T_INSERT};
+          pn_st   = S_WR_WANT;
+        end else begin
+          pn_op     = 2'd0;
+          pn_way    = 3'd0;
+          pn_slot   = 1'b0;
+          pn_index  = 4'd0;
+          pn_rec    = {1'b1, 1'b0, T_OVERFLOW};
+          pn_status = ST_OVER;
+          pn_grant  = 1'b1;
+          pn_st     = S_WR_WANT;
+        end
+      end else if (is_victim) begin
+        pn_op       = 2'd1;
+        pn_rec      = {1'b1, 1'b0, T_MOVE};
+        pn_unvictim = 1'b1;
+        if (n_free_any) begin
+          pn_way  = n_best_way;
+          pn_slot = n_best_slot;
+        end else begin
+          pn_way   = cand_way;
+          pn_slot  = cand[0];
+          pn_place = 1'b1;
+          pn_next  = (moves == 3'd7) ? N_PARK : N_VICTIM;
+        end
+        pn_st = S_WR_WANT;
+      end else if (n_free_any && !n_hit_any) begin
+        pn_op      = 2'd1;
+        pn_way     = n_best_way;
+        pn_slot    = n_best_slot;
+        pn_rec     = {1'b1, 1'b0, T_UNPARK};
+        pn_index   = where[3:0];
+        pn_unstash = 1'b1;
+        pn_st      = S_WR_WANT;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pl_st        <= pn_st;
+    pl_rk        <= pn_rk;
+    pl_scrub_raw <= pn_scrub_raw;
+    pl_scrub_two <= pn_scrub_two;
+    pl_way       <= pn_way;
+    pl_op        <= pn_op;
+    pl_slot      <= pn_slot;
+    pl_rec       <= pn_rec;
+    pl_src       <= pn_src;
+    pl_index     <= pn_index;
+    pl_place     <= pn_place;
+    pl_unvictim  <= pn_unvictim;
+    pl_keep      <= pn_keep;
+    pl_unstash   <= pn_unstash;
+    pl_host      <= pn_host;
+    pl_status    <= pn_status;
+    pl_next      <= pn_next;
+    pl_grant     <= pn_grant;
+    pl_takes     <= pn_st[I_WR_WANT] && ((pn_next == N_VICTIM) || (pn_next == N_PARK));
+    // host commands that end here without a write
+    pl_fin_same   <= !is_scrub && !n_unc_any && keyed && n_hit_any && k_host && !hop_delete
+                  && n_same_all;
+    pl_fin_absent <= !is_scrub && !n_unc_any && keyed && !n_hit_any && k_host
+                  && (hop_delete || hop_update);
+  end
+
+  // The plan is taken in D2 unless the job replays or ends a slot read. The
+  // test is made in four copies from copies of its flags: the plan's fields,
+  // its flags, the next state, and the loads of the write's sources.
+  logic [3:0] d2_at;
+  logic [3:0] d2_slot;
+  logic [3:0] d2_conflict;
+  logic [3:0] d2_stale;
+  logic [3:0] d2_keyed;
+  logic [3:0] d2_collide;
+  logic [3:0] d2_use;
+  logic       d2_grant;
+
+  assign d2_use   = d2_at & ~d2_slot & ~d2_conflict & ~d2_stale & ~(d2_keyed & d2_collide);
+  assign d2_grant = pl_grant && !stash_full;
+
+  // ==========================================================================
   // Next state
   // ==========================================================================
 
@@ -453,15 +633,6 @@ module fdb_engine_job (
   logic [2:0]       nx_p_status;
   logic [1:0]       nx_p_next;
 
-  logic [1:0]       u_scrub;
-  logic [2:0]       cand_way;
-
-  // the scrub read's row, registered in D1 for the decision in D2
-  always_ff @(posedge clk) begin
-    u_scrub <= c_unc[scrub_way];
-  end
-
-  assign cand_way = cand[3:1];
 
   assign chain_req = at_grant && !chain_valid;
 
@@ -603,96 +774,20 @@ module fdb_engine_job (
         nx_st = S_START;
     end
 
-    // the decision after the read and the end of the write, from registered
-    // state flags
+    // the decision after the read, planned in D1; the plan's fields are
+    // loaded beside the next state, below
     if (at_d2) begin
       nx_replay = 1'b1;
-      if (rk_slot) begin
-        nx_st   = S_FREE;
-      end else if (d_conflict || stale || (keyed && collide)) begin
+      if (d2_use[2]) begin
+        nx_st        = d2_grant ? S_GRANT : pl_st;
+        nx_rk        = pl_rk;
+        nx_scrub_raw = pl_scrub_raw;
+        nx_scrub_two = pl_scrub_two;
+      end else if (rk_slot) begin
+        nx_st = S_FREE;
+      end else begin
         nx_rk = R_JOB;
         nx_st = keyed ? S_START : S_RD_WANT;
-      end else if (is_scrub) begin
-        nx_p_op      = 2'd3;
-        nx_p_way     = scrub_way;
-        nx_p_slot    = (u_scrub != 2'b00) ? !u_scrub[0] : !scrub_seen;
-        nx_p_rec     = (u_scrub != 2'b00) ? {1'b1, 1'b0, T_DELETE} : 5'd0;
-        nx_p_keep    = (u_scrub[0] == scrub_seen) && !c_entry[76];
-        nx_scrub_raw = c_entry[76];
-        nx_p_src     = SRC_ZERO;
-        nx_p_next    = N_SCRUB;
-        nx_scrub_two = u_scrub == 2'b11;
-        nx_st        = S_WR_WANT;
-      end else if (d_unc_any) begin
-        nx_rk           = R_SCRUB;
-        nx_st           = S_RD_WANT;
-      end else begin
-        nx_p_src  = SRC_JOB;
-        nx_p_host = k_host;
-        if (keyed) begin
-          if (d_hit_any) begin
-            nx_p_way    = d_hit_way;
-            nx_p_slot   = d_hit_slot;
-            if (k_host && hop_delete) begin
-              nx_p_op   = 2'd2;
-              nx_p_rec  = {1'b1, 1'b0, T_DELETE};
-              nx_p_src  = SRC_READ;
-              nx_st     = S_WR_WANT;
-            end else if (k_learn && (c_entry[77] || d_same_attr)) begin
-              nx_st = S_FREE;
-            end else if (k_host && d_same_all) begin
-              nx_st   = S_FREE;
-            end else begin
-              nx_p_op  = 2'd1;
-              nx_p_rec = {1'b1, 1'b0, T_UPDATE};
-              nx_st    = S_WR_WANT;
-            end
-          end else if (k_host && (hop_delete || hop_update)) begin
-            nx_st   = S_FREE;
-          end else if (d_free_any) begin
-            nx_p_op     = 2'd1;
-            nx_p_way    = d_best_way;
-            nx_p_slot   = d_best_slot;
-            nx_p_rec    = {1'b1, 1'b0, T_INSERT};
-            nx_st       = S_WR_WANT;
-          end else if (stash_full) begin
-            nx_p_op     = 2'd0;
-            nx_p_way    = 3'd0;
-            nx_p_slot   = 1'b0;
-            nx_p_index  = 4'd0;
-            nx_p_rec    = {1'b1, 1'b0, T_OVERFLOW};
-            nx_p_status = ST_OVER;
-            nx_st       = S_WR_WANT;
-          end else begin
-            nx_st = S_GRANT;
-          end
-        end else if (is_victim) begin
-          nx_p_op       = 2'd1;
-          nx_p_rec      = {1'b1, 1'b0, T_MOVE};
-          nx_p_unvictim = 1'b1;
-          if (d_free_any) begin
-            nx_p_way    = d_best_way;
-            nx_p_slot   = d_best_slot;
-          end else begin
-            nx_p_way    = cand_way;
-            nx_p_slot   = cand[0];
-            nx_p_place  = 1'b1;
-            nx_p_next   = (moves == 3'd7) ? N_PARK : N_VICTIM;
-          end
-          nx_st = S_WR_WANT;
-        end else begin
-          if (d_free_any && !d_hit_any) begin
-            nx_p_op      = 2'd1;
-            nx_p_way     = d_best_way;
-            nx_p_slot    = d_best_slot;
-            nx_p_rec     = {1'b1, 1'b0, T_UNPARK};
-            nx_p_index   = where[3:0];
-            nx_p_unstash = 1'b1;
-            nx_st        = S_WR_WANT;
-          end else begin
-            nx_st = S_FREE;
-          end
-        end
       end
     end
 
@@ -779,12 +874,11 @@ module fdb_engine_job (
   logic fin_same;
   logic fin_absent;
 
-  assign d2_plain       = at_d2 && !rk_slot && !d_conflict && !stale && !(keyed_fin && collide)
-                       && !is_scrub && !d_unc_any && keyed_fin;
+  assign d2_plain       = at_d2 && !rk_slot && !d_conflict && !stale && !(keyed_fin && collide);
   assign fin_probe_same = at_stash && k_host && stash_same_all;
   assign fin_slot       = at_d2 && rk_slot;
-  assign fin_same       = d2_plain && d_hit_any && k_host && !hop_delete && d_same_all;
-  assign fin_absent     = d2_plain && !d_hit_any && k_host && (hop_delete || hop_update);
+  assign fin_same       = d2_plain && pl_fin_same;
+  assign fin_absent     = d2_plain && pl_fin_absent;
   assign hc_fin         = fin_probe_same || fin_slot || fin_same || fin_absent;
   assign hc_stat        = fin_absent ? ST_ABSENT : (fin_probe_same || fin_same) ? ST_SAME : ST_DONE;
 
@@ -813,6 +907,9 @@ module fdb_engine_job (
       chain_queued <= 1'b0;
       stale     <= 1'b0;
       collide   <= 1'b0;
+      d2_at      <= 4'd0;
+      d2_stale   <= 4'd0;
+      d2_collide <= 4'd0;
       busy       <= 1'b0;
       probe_req  <= 1'b0;
       rd_req     <= 2'b00;
@@ -843,18 +940,24 @@ module fdb_engine_job (
       at_stash   <= nx_st[I_STASH];
 
       takes_copy <= {7{at_grant ? grant_ok
-                          : nx_st[I_WR_WANT] && ((nx_p_next == N_VICTIM) || (nx_p_next == N_PARK))}};
+                     : d2_use[3] ? pl_takes
+                     : nx_st[I_WR_WANT] && ((nx_p_next == N_VICTIM) || (nx_p_next == N_PARK))}};
       in_wr_req  <= at_grant ? grant_ok : nx_st[I_WR_WANT];
       chain_own    <= grant_now || nx_chain_own;
       chain_queued <= queue_now || (nx_chain_queued && !nx_st[I_FREE]);
       stale     <= rd_taken ? 1'b0 : nx_stale;
       collide   <= nx_collide;
+      d2_at      <= {4{nx_st[I_D2]}};
+      d2_stale   <= {4{rd_taken ? 1'b0 : nx_stale}};
+      d2_collide <= {4{nx_collide}};
     end
   end
 
   always_ff @(posedge clk) begin
     kind         <= nx_kind;
     keyed        <= !nx_kind[1];
+    d2_keyed     <= {4{!nx_kind[1]}};
+    d2_slot      <= {4{nx_rk[1]}};
     keyed_vb     <= !nx_kind[1];
     keyed_fin    <= !nx_kind[1];
     keyed_end    <= !nx_kind[1];
@@ -887,21 +990,21 @@ module fdb_engine_job (
     // A job that asks for the chain plans the displacing write whether or
     // not it gets the chain: without it the job waits and decides again
     // before it writes.
-    p_way      <= at_grant_plan ? cand_way : nx_p_way;
-    p_op       <= at_grant_plan ? 2'd1 : nx_p_op;
-    p_slot     <= at_grant_plan ? cand[0] : nx_p_slot;
-    p_rec      <= at_grant_plan ? {1'b1, 1'b0, T_INSERT} : nx_p_rec;
-    p_src      <= at_grant_plan ? SRC_JOB : nx_p_src;
-    p_index    <= nx_p_index;
-    p_place    <= at_grant_plan || nx_p_place;
-    p_unvictim <= nx_p_unvictim;
+    p_way      <= at_grant_plan ? cand_way : d2_use[0] ? pl_way : nx_p_way;
+    p_op       <= at_grant_plan ? 2'd1 : d2_use[0] ? pl_op : nx_p_op;
+    p_slot     <= at_grant_plan ? cand[0] : d2_use[0] ? pl_slot : nx_p_slot;
+    p_rec      <= at_grant_plan ? {1'b1, 1'b0, T_INSERT} : d2_use[0] ? pl_rec : nx_p_rec;
+    p_src      <= at_grant_plan ? SRC_JOB : d2_use[0] ? pl_src : nx_p_src;
+    p_index    <= (d2_use[1] && !d2_grant) ? pl_index : nx_p_index;
+    p_place    <= at_grant_plan || (d2_use[1] ? pl_place : nx_p_place);
+    p_unvictim <= d2_use[1] ? pl_unvictim : nx_p_unvictim;
     p_park     <= nx_p_park;
-    p_keep     <= nx_p_keep;
-    p_unstash  <= nx_p_unstash;
+    p_keep     <= d2_use[1] ? pl_keep : nx_p_keep;
+    p_unstash  <= d2_use[1] ? pl_unstash : nx_p_unstash;
     p_update   <= nx_p_update;
-    p_host     <= at_grant_plan ? k_host : nx_p_host;
-    p_status   <= nx_p_status;
-    p_next     <= at_grant_plan ? N_VICTIM : nx_p_next;
+    p_host     <= at_grant_plan ? k_host : d2_use[1] ? pl_host : nx_p_host;
+    p_status   <= d2_use[1] ? pl_status : nx_p_status;
+    p_next     <= at_grant_plan ? N_VICTIM : d2_use[1] ? pl_next : nx_p_next;
   end
 
   // A free context loads the staged work in every cycle, since nothing reads
@@ -950,8 +1053,8 @@ module fdb_engine_job (
   end
 
   always_ff @(posedge clk) begin
-    src_read <= {4{!at_grant_plan && (nx_p_src == SRC_READ)}};
-    src_job  <= {4{at_grant_plan || (nx_p_src == SRC_JOB)}};
+    src_read <= {4{!at_grant_plan && ((d2_use[3] ? pl_src : nx_p_src) == SRC_READ)}};
+    src_job  <= {4{at_grant_plan || ((d2_use[3] ? pl_src : nx_p_src) == SRC_JOB)}};
   end
 
   // The damaged bucket to scrub is noted at every decision outside a scrub;
