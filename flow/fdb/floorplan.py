@@ -47,9 +47,12 @@ PORT_WINDOW = 25.0
 # Gap kept free of rows around each partition
 HALO = 0.5
 
-# Pin pitches in tracks of their layer
+# Pin pitches in tracks of their layer. Pins stand on the platform's track
+# grid of their layer (pitch, offset), or the router flags their wires as
+# off the grid.
 PIN_TRACKS = 4
 TRACK = {"M4": 0.048, "M5": 0.048, "M6": 0.064}
+TRACK_OFFSET = {"M4": 0.012, "M5": 0.012, "M6": 0.016}
 PIN_WIDTH = {"M4": 0.024, "M5": 0.024, "M6": 0.032}
 PIN_DEPTH = 0.300
 
@@ -115,6 +118,11 @@ def read_partition(lef):
 
 def snap(value, grid):
     return round(value / grid) * grid
+
+
+def on_track(value, layer):
+    offset = TRACK_OFFSET[layer]
+    return offset + snap(value - offset, TRACK[layer])
 
 
 # ==============================================================================
@@ -271,7 +279,7 @@ def emit(args, ports, width, height, pins):
 
     def row_of_pins(names, layer, edge, centre):
         pitch = PIN_TRACKS * TRACK[layer]
-        first = snap(centre - (len(names) - 1) * pitch / 2, TRACK[layer])
+        first = on_track(centre - (len(names) - 1) * pitch / 2, layer)
         for index, name in enumerate(names):
             position = first + index * pitch
             if edge == "west":
@@ -302,7 +310,7 @@ def emit(args, ports, width, height, pins):
             layer, box = pins[f"{side}[{local}]"]
             centre = (box.y0 + box.y1) / 2
             y = south + centre if bit >= 288 else north + height - centre
-            place(f"{port}[{bit}]", layer, edge_x, y, True)
+            place(f"{port}[{bit}]", layer, edge_x, on_track(y, layer), True)
         out("")
 
     # Register port above the middle channel, scan below it

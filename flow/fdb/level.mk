@@ -111,8 +111,9 @@ FDB_EARLY_VIEWS := -D way_lef=$(FDB_WAY_VIEWS)/fdb_way.lef -D way_lib_slow=$(FDB
 fdb-early: $(FDB_RESULTS)/3_place.def
 	signoff run signoff/fdb.toml --early $< $(FDB_EARLY_VIEWS)
 
-fdb-picture: $(FDB_RESULTS)/3_place.def
-	DEF=$< PNG=runs/fdb_place.png \
+# make fdb-picture [STAGE=5_route]
+fdb-picture: $(FDB_RESULTS)/$(or $(STAGE),3_place).def
+	DEF=$< PNG=runs/fdb_$(or $(STAGE),3_place).png \
 	PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(FDB_WAY_VIEWS)/fdb_way.lef" \
 	  $(PICTURE_EXE) flow/common/picture.tcl
 
