@@ -450,8 +450,32 @@ class fdb_tb_tests extends fdb_tb_env;
                                           hit.dest, hit.attr));
   endtask
 
+  // Way that each stash entry's parked key left, from its stash update
+  // record, or -1
+  int          stash_left[16] = '{default: -1};
+
+  // Reads word 2 (type, stash flag, way and stash index) of every record
+  // written since heads, and notes the journal of each stash update
+  task stash_update_ways(input longint heads[8]);
+    logic [31:0] head, word;
+    foreach (stash_left[i]) stash_left[i] = -1;
+    for (int w = 0; w < 8; w++) begin
+      rd(R_JRN_HEAD + 16'(4 * w), head);
+      for (logic [15:0] i = 16'(heads[w]); i != head[15:0]; i++) begin
+        rd(R_JRN_WINDOW + 16'(1024 * w + 4 * i[7:0] + 2), word);
+        if (word[31:29] == RT_UPDATE && word[28]) begin
+          check(word[27:25] == 3'(w), $sformatf("stash update record %0d in the journal of way %0d names way %0d",
+                                                i, w, word[27:25]));
+          check(stash_left[word[18:15]] < 0, $sformatf("two stash update records for stash %0d", word[18:15]));
+          stash_left[word[18:15]] = w;
+        end
+      end
+    end
+  endtask
+
   // Reads the sixteen stash entries, key low word and data, and checks that
-  // each holds a distinct present key of g with its data
+  // each holds a distinct present key of g with its data, and the way that
+  // its stash update record names
   task stash_census(ref logic [59:0] g[$], ref logic [59:0] parked[$]);
     logic [2:0]  status;
     logic [31:0] lo, data;
@@ -471,6 +495,9 @@ class fdb_tb_tests extends fdb_tb_env;
         fail($sformatf("census: stash %0d holds key low word %08h data %06h, not a distinct present key", i, lo, data));
         continue;
       end
+      if (stash_left[i] >= 0)
+        check(data[22:20] == 3'(stash_left[i]), $sformatf("READ_STASH %0d gives way %0d, its stash update record way %0d",
+                                                          i, data[22:20], stash_left[i]));
       seen[k] = 1'b1;
       parked.push_back(k);
     end
@@ -483,7 +510,7 @@ class fdb_tb_tests extends fdb_tb_env;
     logic [31:0] word;
     int          overflow_records = 0, index, zb[int];
     logic [13:0] dropped_dest[2];
-    longint      t0, t_chain, parks, head0, seq0;
+    longint      t0, t_chain, parks, head0, seq0, heads[8];
     cycle_limit = 80000;
 
     use_collision_seeds();
@@ -577,12 +604,19 @@ class fdb_tb_tests extends fdb_tb_env;
     check(overflow_records == 2, $sformatf("%0d overflow records, expected 2", overflow_records));
 
     say("stash: updates of every key, parked or not, at seven-of-eight load");
+    for (int w = 0; w < 8; w++) read_counter(R_JRN_HEAD + 16'(4 * w), heads[w]);
     lane_load = 1;
     lane_rr = 1'b1;
     absent_pct = 10;
     for (int i = 0; i < 31; i++) learn(g[i], random_dest(), 2'($urandom), cyc + 40 + 8 * i);
     settle();
     expect_reg(R_UPDATES, 32'd31, "UPDATES after the updates of parked and table keys");
+    stash_update_ways(heads);
+    begin
+      int known = 0;
+      foreach (stash_left[i]) if (stash_left[i] >= 0) known++;
+      check(known == 15, $sformatf("%0d stash update records, expected 15", known));
+    end
     begin
       logic [59:0] all[$], mine[$];
       all = g;
