@@ -69,4 +69,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # The top routes signals up to M7; M8 and M9 carry the supplies.
 export MAX_ROUTING_LAYER     = M7
 
+# Setup and hold are repaired once more on the extraction of the routed
+# layout, and the changes routed.
+export POST_DETAIL_ROUTE_TCL = $(ROOT)/tools/post_route.tcl
+
 export PRE_FINAL_REPORT_TCL  = $(ROOT)/flow/fdb/pre_final_report.tcl

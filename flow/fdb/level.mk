@@ -89,7 +89,7 @@ $(FDB_RESULTS)/4_cts.odb: $(FDB_RESULTS)/3_place.odb $(FDB_FLOW)/post_cts.tcl
 # which detailed routing clears within 20 iterations (run 9).
 FDB_ROUTE_ARGS ?= GLOBAL_ROUTE_ARGS="-allow_congestion" DETAILED_ROUTE_END_ITERATION=20
 
-$(FDB_RESULTS)/5_route.odb: $(FDB_RESULTS)/4_cts.odb
+$(FDB_RESULTS)/5_route.odb: $(FDB_RESULTS)/4_cts.odb tools/post_route.tcl
 	$(call orfs,fdb,do-route NUM_CORES=$(FDB_THREADS) FDB_TREE_BUILT=1 $(FDB_ROUTE_ARGS))
 
 $(FDB_RESULTS)/6_final.gds: $(FDB_RESULTS)/5_route.odb
