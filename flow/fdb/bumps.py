@@ -2,60 +2,203 @@
 # ------------------------------------------------------------------------------
 # bumps.py    Supply bump feed points of the top level
 # ------------------------------------------------------------------------------
-"""Writes the supply feed points of fdb for sign-off: one bump of each rail
-every 50 um, VDD at (25 + 50i, 25 + 50j) and VSS at (50 + 50i, 50 + 50j),
-each fed at five points along the M9 strap under its 16 um pad. The M9
-straps of the power grid lie on these columns."""
+"""Writes the supply feed points of fdb for sign-off. Each rail has one bump
+column on every M9 strap of its net and one bump row every strap pitch,
+starting as far up as its first column lies across (VDD at (25, 25), VSS at
+(50, 50) for the present grid). A bump is fed at five points along the M9
+strap under its 16 um pad. The straps are read from the power grid script
+and the die from the floorplan's outline, so the list follows both."""
 
 import argparse
+import re
+import shlex
 import sys
 from pathlib import Path
 
-DIE_WIDTH = 840.0
-DIE_HEIGHT = 430.0
-PITCH = 50.0
+TOOL = "bumps"
 PAD = 16.0
 POINTS = (-8.0, -4.0, 0.0, 4.0, 8.0)
 
-RAILS = {"VDD": 25.0, "VSS": 50.0}
+# ==============================================================================
+# Inputs
+# ==============================================================================
 
 
-def points(first):
-    found = []
-    x = first
-    while x + PAD / 2 <= DIE_WIDTH:
-        y = first
-        while y + PAD / 2 <= DIE_HEIGHT:
-            found += [(x, y + step) for step in POINTS]
-            y += PITCH
-        x += PITCH
+def fail(message):
+    sys.exit(f"{TOOL}: FAIL: {message}")
+
+
+def read_outline(path):
+    if not Path(path).is_file():
+        fail(f"outline {path} is missing")
+    text = Path(path).read_text()
+    areas = {}
+    for name in ("DIE_AREA", "CORE_AREA"):
+        found = re.search(rf"^\s*export\s+{name}\s*=\s*(.+)$", text, re.M)
+        if not found:
+            fail(f"{path} has no {name}")
+        values = [float(word) for word in found.group(1).split()]
+        if len(values) != 4:
+            fail(f"{path}: {name} is not four numbers")
+        areas[name] = values
+    return areas["DIE_AREA"], areas["CORE_AREA"]
+
+
+def tcl_commands(path):
+    if not Path(path).is_file():
+        fail(f"power grid script {path} is missing")
+    text = Path(path).read_text().replace("\\\n", " ")
+    for line in text.splitlines():
+        line = line.strip()
+        if line and not line.startswith("#"):
+            yield shlex.split(line)
+
+
+def options(words):
+    found = {}
+    for index, word in enumerate(words):
+        if word.startswith("-") and index + 1 < len(words) and not words[index + 1].startswith("-"):
+            found[word[1:]] = words[index + 1]
     return found
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--out", required=True, help="TOML to write")
-    args = parser.parse_args()
+def number(settings, key, where):
+    try:
+        return float(settings[key])
+    except (KeyError, ValueError):
+        fail(f"{where}: -{key} is not a plain number")
 
+
+def read_grid(path, grid="top"):
+    """Centre lines of the M8 and M9 straps of each rail, as pdngen lays them."""
+    rails = None
+    starts_with = "GROUND"
+    stripes = {}
+    for words in tcl_commands(path):
+        settings = options(words)
+        if words[0] == "set_voltage_domain":
+            rails = {"POWER": settings.get("power"), "GROUND": settings.get("ground")}
+        elif words[0] == "define_pdn_grid" and settings.get("name") == grid:
+            starts_with = settings.get("starts_with", starts_with)
+        elif words[0] == "add_pdn_stripe" and settings.get("grid") == grid \
+                and settings.get("layer") in ("M8", "M9"):
+            stripes[settings["layer"]] = settings
+    if not rails or None in rails.values():
+        fail(f"{path} names no power and ground net")
+    for layer in ("M8", "M9"):
+        if layer not in stripes:
+            fail(f"{path} has no {layer} stripe in grid {grid}")
+
+    straps = {}
+    for layer, settings in stripes.items():
+        where = f"{path}: {layer} stripe"
+        width = number(settings, "width", where)
+        shape = {
+            "width": width,
+            "pitch": number(settings, "pitch", where),
+            "offset": number(settings, "offset", where),
+            "step": width + number(settings, "spacing", where),
+        }
+        first = settings.get("starts_with", starts_with).upper()
+        if first not in rails:
+            fail(f"{where}: -starts_with {first} is neither POWER nor GROUND")
+        second = "GROUND" if first == "POWER" else "POWER"
+        straps[layer] = {rails[first]: dict(shape, start=shape["offset"]),
+                         rails[second]: dict(shape, start=shape["offset"] + shape["step"])}
+    return straps
+
+
+# ==============================================================================
+# Pattern
+# ==============================================================================
+
+
+def centres(strap, low, high):
+    """Centre lines of one rail's straps within [low, high] of the core."""
+    found = []
+    position = low + strap["start"]
+    while position + strap["width"] / 2 <= high + 1e-9:
+        found.append(round(position, 3))
+        position += strap["pitch"]
+    return found
+
+
+def bumps(rail, straps, die, core):
+    columns = centres(straps["M9"][rail], core[0], core[2])
+    rows_on_m8 = centres(straps["M8"][rail], core[1], core[3])
+    if not columns or not rows_on_m8:
+        fail(f"{rail} has no M9 or M8 strap on the core")
+
+    # An M9 strap is trimmed to its outermost M8 straps of the same rail.
+    low, high = rows_on_m8[0], rows_on_m8[-1]
+    pitch = straps["M9"][rail]["pitch"]
+    found = []
+    for x in columns:
+        if x - PAD / 2 < die[0] or x + PAD / 2 > die[2]:
+            continue
+        y = columns[0] - core[0] + core[1]
+        while y + PAD / 2 <= die[3]:
+            if y + POINTS[0] >= low and y + POINTS[-1] <= high:
+                found.append((x, y))
+            y += pitch
+    return found
+
+
+def render(straps, die, core, source):
     lines = [
         "# " + "-" * 78,
         "# fdb.bumps.toml    Supply feed points of the top level",
         "# " + "-" * 78,
         "",
-        "# Generated by flow/fdb/bumps.py: do not edit.",
+        f"# Generated by flow/fdb/bumps.py from {source} and a die of "
+        f"{die[2] - die[0]:g} x {die[3] - die[1]:g} um: do not edit.",
         "",
         "[power]",
     ]
-    for rail, first in RAILS.items():
-        found = points(first)
-        if not found:
-            sys.exit(f"bumps: no {rail} bump fits on the die")
-        lines.append(f"# {rail}: {len(found) // len(POINTS)} bumps")
+    for rail in straps["M9"]:
+        pads = bumps(rail, straps, die, core)
+        if not pads:
+            fail(f"no {rail} bump fits on the die")
+        lines.append(f"# {rail}: {len(pads)} bumps")
         lines.append(f"sources.{rail} = [")
-        lines += [f'  ["M9", {x:.1f}, {y:.1f}],' for x, y in found]
+        lines += [f'  ["M9", {x:.1f}, {y + step:.1f}],' for x, y in pads for step in POINTS]
         lines.append("]")
-    Path(args.out).write_text("\n".join(lines) + "\n")
-    print(f"bumps: -> {args.out}")
+    return "\n".join(lines) + "\n"
+
+
+# ==============================================================================
+# Main
+# ==============================================================================
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--pdn", default="flow/fdb/pdn.tcl", help="the top's power grid script")
+    parser.add_argument("--outline", help="outline.mk of the floorplan (die and core)")
+    parser.add_argument("--die-width", type=float, help="um, with the core on the whole die")
+    parser.add_argument("--die-height", type=float, help="um, with the core on the whole die")
+    target = parser.add_mutually_exclusive_group(required=True)
+    target.add_argument("--out", help="TOML to write")
+    target.add_argument("--check", help="TOML that must equal what would be written")
+    args = parser.parse_args()
+
+    if args.outline:
+        die, core = read_outline(args.outline)
+    elif args.die_width and args.die_height:
+        die = core = [0.0, 0.0, args.die_width, args.die_height]
+    else:
+        parser.error("give --outline, or --die-width and --die-height")
+
+    text = render(read_grid(args.pdn), die, core, args.pdn)
+    if args.check:
+        if not Path(args.check).is_file():
+            fail(f"{args.check} is missing")
+        if Path(args.check).read_text() != text:
+            fail(f"{args.check} differs from the bumps of {args.pdn} on this die; regenerate it")
+        print(f"{TOOL}: {args.check} matches {args.pdn}")
+        return
+    Path(args.out).write_text(text)
+    print(f"{TOOL}: -> {args.out}")
 
 
 if __name__ == "__main__":

@@ -29,10 +29,12 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # M7 runs over the partitions too and lands on their M6 supply pins.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
 
-# Power-only layers. The M9 straps lie under the bump columns: VDD at
-# x = 25 + 50i and VSS at x = 50 + 50i, as the bump list gives them.
+# Power-only layers. The M9 straps are centred under the bump columns, VDD
+# at x = 25 + 50i and VSS at x = 50 + 50i. The bump generator reads these
+# two lines. An offset places a strap's centre line, and a pair starts with
+# its ground strap unless -starts_with says otherwise.
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.2
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 24.2
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 25.0 -starts_with POWER
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
