@@ -30,6 +30,11 @@ Run    Partition views  Change                                       Placed ps  
 9      partition's own  as 8, middle channel 14 um, sides 7 um       not kept    -1,372     not kept    2,767
 10     partition's own  as 9, front end fenced with its logic cones  not kept    -1,687     not kept    not done
 11     partition's own  as 9, newer RTL, scan inputs buffered        not kept    -464       not kept    not counted
+12     partition's own  as 11 on the RTL of the CSR column stages    not kept    -985       not kept    not counted
+13     partition's own  west region with its logic cones             not kept    -1,119     not kept    not counted
+14     partition's own  as 13, regions dropped after global place    -419        -31        0           not counted
+15     partition's own  as 14, port pins on the track grid           not kept    -35        0           6 edges
+16     partition's own  as 15, routed repair, engine RTL ee6f743     not kept    -35        0           6 edges
 =====  ===============  ===========================================  ==========  =========  ==========  ===========
 
 Run 1 stopped in global placement, whose overflow did not fall below 9%.
@@ -58,6 +63,15 @@ their nets unbuffered; it routed to the end as well (1,897,298 um of wire)
 and is the layout in ``build/fdb/results/asap7/fdb/base``; run 9's final
 files are kept in ``build/fdb/keep/run9``.
 
+Runs 12 to 16 carry the tree's figure after the repair that follows it.
+Run 14 was routed in detail to the end but left 1,493 violations on the
+port pins (section 2.5). Runs 15 and 16 routed with no violation, and run 16
+is the layout of the top's second whole sign-off run (runs/signoff_fdb.rst).
+Run 15's sign-off timing group (``--only slack,clocks,electrical``) passed
+every item: setup +1.5 ps at SS, hold +9.4 ps at FF, clock pins and port
+registers within their limits, no slew or capacitance over. Its RTL lay
+between commits, so its figures are not recorded as sign-off's.
+
 2 Findings
 ==========
 
@@ -71,10 +85,11 @@ that is not a member out of a fence's area, so the logic and buffers of the
 fenced registers ended in the nearest free rows, the 5 um plain channels
 along the die edges (run 2: 64,113 cells there; run 5: 16,326). A path of
 the engine then ran from the spine to the north edge and back several times
-(run 3: 2.5 ns for a path of 40 cells). The front end is therefore not
-fenced; the column stages, stations and register port are, and since run 6
-the buffers and inverters that repair adds join the region of their
-neighbours before each legalization.
+(run 3: 2.5 ns for a path of 40 cells). Until run 12 the front end was
+therefore not fenced, while the column stages, stations and register port
+were, and from run 6 to run 13 the buffers and inverters that repair adds
+joined the region of their neighbours before each legalization. Section 2.4
+gives the scheme that replaced this.
 
 ======================================  ==========  ==========
 Figure                                  Run 2       Run 4
@@ -105,8 +120,8 @@ adoption of repair cells into regions (section 2.1). With it (runs 7 and
 9.3 um middle channel, where the register port's pins, its bus to the
 register file and the station's wires meet.
 
-2.3 Timing after the clock tree
--------------------------------
+2.3 Timing after the clock tree (runs 4 to 12)
+----------------------------------------------
 
 Run 4's clock tree reached the top's registers between 408 and 790 ps and
 the partitions' clock pins about 245 ps earlier (the partition's own tree),
@@ -116,6 +131,48 @@ the SDC's 80 ps. After repair the worst setup slack was -310 ps, on paths of
 the engine that cross 350 um of the spine twice, and 3,147 endpoints failed.
 The placement goal (within 36 ps of the period at the slow corner) was not
 reached.
+
+2.4 Regions serve global placement only
+---------------------------------------
+
+Run 12 put the current RTL through the floorplan of run 11. The engine and
+front end lay around the die's middle (median x of the engine's registers
+423 um, of the front end's 350 um), pulled there by the register port and
+the four columns alike, and the ingress ports' paths ran 350 um. Run 13 gave
+them a region at the spine's west end (x from 5 to 205 um) with column 0's
+stages, and joined each logic cell to the region whose registers its cones
+reach (``cones.tcl``, 35,710 of 43,810 logic cells). The registers moved
+there (engine median x 110 um), but the tree got worse, because its new
+buffers belong to no region and the legalizer kept them out of every
+region's area, so the registers of the west block and of the stations had
+unbuffered leaf wires. The clock analysis of a trial tree on run 13's
+placement gave the following figures (slow corner, estimates).
+
+==========================  ===========================  ===========================
+Figure                      Regions kept (run 13)        Regions dropped (run 14)
+==========================  ===========================  ===========================
+Top registers' clock        721 to 1,131 ps              711 to 721 ps
+Worst clock-pin slew        261 ps (west block)          54 ps
+Station registers' slew     up to 383 ps (run 12)        at most 49 ps
+Worst setup after repair    -1,119 ps                    -31 ps (two port paths)
+==========================  ===========================  ===========================
+
+From run 14 on, every region is dropped once global placement is done
+(``post_global_place.tcl``), the stations are not fenced at all, and the
+tree is built with ``-max_skew 40 -max_slew 55``. The partitions' clock
+pins are reached about 265 ps before the top's registers, which is their
+own tree's latency, so the top's registers and the partitions' inner ones
+see the same edge.
+
+2.5 Port pins on the track grid
+-------------------------------
+
+Run 14's detailed routing reached no violation in its ninth round, and its
+last check then found 1,493 RightWayOnGridOnly violations (1,152 on M6,
+236 on M4, 105 on M5), one on the wire into every port pin. The pins had
+been snapped to their layer's pitch without the tracks' offset (M4 and M5
+0.012 um, M6 0.016 um); run 11 had ended with the same count. Run 15 puts
+every pin on a track and routes with none.
 
 3 Checks
 ========
