@@ -23,7 +23,7 @@ older than the current one, where it missed setup by 313 ps at the slow
 corner; on the current RTL its detailed routing does not close. Every miss
 stands in `signoff/pending` with its figure.
 
-![fdb routed](runs/fdb_route.png)
+![fdb routed](runs/fdb_5_route.png)
 
 *The top level after detailed routing (run 11, 840 by 500 um): eight way
 partitions in two rows, the spine between them, the station channels
