@@ -17,12 +17,19 @@ column of partitions, or one length of the spine, in a cycle of 714 ps.
 This plan fixes where their registers stand, which layers and pins they use,
 and the share of each cycle that the partitions may take.
 
-The die is 840 by 430 um. The partitions are 200 by 185 um and stand in two
-rows of four, with a spine of 48 um between the rows, station channels
-between the columns (7 um at the sides, 14 um in the middle, where the
-register port also stands), and plain channels of 5 um along the die edges.
-The specification's floorplan section gives the arrangement; the floorplan
-generator of the top derives every coordinate from the partition's LEF.
+The die is 840 by 500 um. The partitions are 200.5 by 185.8 um and stand
+in two rows of four, with a spine of 118 um between the rows, station
+channels between the columns (7 um at the sides, 14 um in the middle, where
+the register port also stands), and plain channels of 5 um along the die
+edges. The specification's floorplan section gives the arrangement, and the
+floorplan generator of the top derives every coordinate from the
+partition's LEF. The plan's die of 840 by 430 um leaves a spine of 48 um,
+which does not hold the long wires (section 3.2), so the die was raised to
+500 um.
+
+This plan is final for the RTL freeze. Its measured figures come from the
+top's layout run 16 (runs record of the top level) and the partition's run
+r04, timed flat with extracted parasitics (section 4).
 
 1.1 Timing figures
 ------------------
@@ -66,6 +73,10 @@ Station    Instance              Place                                   Bits
 2          ``u_station2``        channel between columns 2 and 3         576
 =========  ====================  ======================================  ==========
 
+The stations are not fenced. Each register stands in its channel between
+the feedthrough pins that it joins, at their height, which leaves the
+channel's rows free for the clock tree's leaf buffers.
+
 A value sampled by station 0 at edge *n* is sampled by station 1 at *n* + 1
 and by station 2 at *n* + 2, and leaves on ``bm_wr_out`` for the receiver's
 edge *n* + 3, as the interface datasheet's through-bus section requires.
@@ -76,7 +87,8 @@ edge *n* + 3, as the interface datasheet's through-bus section requires.
 The feedthrough runs on M6 across the partition, straight from west to
 east, so that ``ft_in[i]`` and ``ft_out[i]`` stand at the same height. The
 top's pins ``bm_wr_in`` (west edge) and ``bm_wr_out`` (east edge) are M6
-pins in line with the partitions' feedthrough pins of columns 0 and 3, so
+pins in line with the partitions' feedthrough pins of columns 0 and 3, each
+on the top's nearest M6 track (within 0.032 um of the partition's pin), so
 that the edge wire is a straight M6 stub across the 5 um plain channel. In
 the station channels the bus turns onto M7 only where a station register
 is placed away from the pin's height. The pins per partition are given in
@@ -132,77 +144,70 @@ unrepeated 200 um wire takes about 125 ps of it.
 3.1 Stages
 ----------
 
-The front end's ``IN`` register and the merge's ``MG0`` register stand at
-the west end of the spine, in the front-end region (x from 5 to 180 um). One
-broadcast register (``u_bcastC``) and one return register (``u_returnC``) per
-column stand in the spine under that column's ``cmd_`` and ``rsp_`` pins,
-and each serves the column's south and north partition. The regions are
-given in the following table, with the distance along the spine from the
-middle of the front-end region (x = 92 um).
+The front end's ``IN`` register and the merge's ``MG0`` register stand in
+the west block, the spine's west end from x = 5 to 205 um, beside the
+ingress pins, with the engine and column 0's stages. One broadcast register
+(``u_bcastC``) and one return register (``u_returnC``) per column stand in
+the spine under that column's ``cmd_`` and ``rsp_`` pins, and each serves
+the column's south and north partition. The regions are given in the
+following table, with the distance along the spine from the east end of
+the west block, where the placer put the ``IN`` registers that feed the far
+columns (x of about 200 um in run 16).
 
 ======  ======================  ====================  ==============
 Column  Stage region (x, um)    Distance (um)         Partitions
 ======  ======================  ====================  ==============
-0       180 to 205              100                   0 and 4
-1       244 to 364              212                   1 and 5
-2       454 to 574              422                   2 and 6
-3       664 to 784              632                   3 and 7
+0       west block, 5 to 205    0                     0 and 4
+1       273 to 333              73 to 133             1 and 5
+2       487 to 547              287 to 347            2 and 6
+3       695 to 755              495 to 555            3 and 7
 ======  ======================  ====================  ==============
+
+The regions steer global placement only. They are dropped before repair
+and the clock tree, whose buffers belong to no region and would otherwise
+be kept out of them (runs record of the top level, section 2.4).
 
 3.2 Repeaters and layers
 ------------------------
 
 The broadcast and return buses run along the spine on the horizontal layers
-M2, M4 and M6, with a repeater about every 100 um. Over the partitions only
-M7 is free, and it runs north and south, so every long east-west wire of the
-top must stay within the spine's 48 um.
+M4 and M6 (M2 serves the cells), with a repeater every 45 to 95 um. In run
+16, bit 100 of column 3's broadcast leaves its ``IN`` register at x = 192 um
+and passes six SLVT repeaters (BUFx2 and BUFx3) on its way to x = 698 um.
+Over the partitions only M7 is free, and it runs north and south, so every
+long east-west wire of the top stays within the spine.
 
-The router's derated capacity there is about 30 horizontal tracks per
-micron of height (16 to 19 per 0.57 um routing cell on M2, M4 and M6 after
-the supply rails and straps), about 1,450 tracks across the spine. The long
-wires that cross the middle of the spine (between columns 1 and 2) are given
-in the following table.
+The spine of 118 um holds about 2,450 M4 and 1,700 M6 tracks after the
+supply straps. The signal and clock wires that cross the spine at three
+places in run 16 are given in the following table. They take at most 40%
+of those tracks, which leaves the rest for the local wiring of the column
+stages and the west block.
 
-===========================================  ==========
-Bus                                          Wires
-===========================================  ==========
-Broadcast to columns 2 and 3 (one trunk)     322
-Return from columns 2 and 3, both rows        768
-CSR request and read data, ways 2, 3, 6, 7   181
-Total                                        1,271
-===========================================  ==========
+==================================  ==========
+Place                               Wires
+==================================  ==========
+x = 260 um, east of the west block  1,680
+x = 420 um, middle of the die       1,405
+x = 600 um, west of column 3        915
+==================================  ==========
 
-The buses alone take 88% of the spine's tracks before any local wiring of
-the engine and merge, which also stand in the spine. Global routing of the
-placed top (runs record, fourth run) found the spine short of tracks by a
-factor of up to 2.5 around column 2, so the top does not route as planned.
-Either the spine must be about 120 um high (a die of about 840 by 500 um), or
-the traffic must shrink: a return register that selects the hit way of its
-column's two partitions halves the return to 384 wires, and a CSR register
-per column removes the CSR wires from all but one trunk. With a spine of
-118 um (a die of 840 by 500 um) and a middle station channel of 14 um, the
-top routed with no violations (runs record, runs 9 and 11).
+On the plan's spine of 48 um the same wires would fill about 1,000 M4 and
+700 M6 tracks, and global routing of the early runs found it short by a
+factor of up to 2.5 around column 2. The eight ways' 78-bit entries
+travel on two OR-merged buses per lane, which took the return traffic from
+1,536 to 616 wires, and the CSR bus is registered per column (section 3.5).
+Run 16 used 438 mm of M4, 360 mm of M6 and 99 mm of M7, and detailed
+routing ended with no violation.
 
 3.3 Cycle budgets per column
 ----------------------------
 
 The broadcast cycle runs from ``IN`` to ``BC`` of each column, and the
-return cycle from ``RT`` of each column to ``MG0``. The budgets per column
-are given in the following table, for a path of register, repeated wire and
-register (104 + 0.8 ps/um + 30) against the 693 ps of the cycle.
-
-======  ===========  ===============  ==============  ====================
-Column  Wire (um)    Broadcast (ps)   Return (ps)     Slack of each (ps)
-======  ===========  ===============  ==============  ====================
-0       100          214              214             479
-1       212          304              304             389
-2       422          472              472             221
-3       632          640              640             53
-======  ===========  ===============  ==============  ====================
-
-Column 3 leaves 53 ps, so its repeaters may not be RVT at the slow corner
-with any logic on the path: ``IN`` and ``RT`` drive the spine directly, and
-the front end's logic stays ahead of ``IN`` and behind ``MG0``.
+return cycle from ``RT`` of each column to ``MG0``. A path of register,
+repeated wire and register takes 104 + 0.8 ps/um + 30 ps against the 693 ps
+of the cycle, so the farthest column (555 um) leaves about 115 ps in the
+plan's figures. The flat timing of run 16 (section 4) gives the measured
+slack of each column.
 
 3.4 Partition budgets
 ---------------------
@@ -216,14 +221,51 @@ offset between the top's tree and the partition's. From the partition's
 the partition's constraints give 350 ps to the outside, so the partition may
 drive its outputs until 343 ps after the edge.
 
+The top's clock tree reaches each partition's clock pin about 265 ps before
+the top's registers, which is the partition's own insertion delay, so both
+sides of these paths see the same edge (runs record of the top level,
+section 2.4).
+
 3.5 CSR bus
 -----------
 
 The register file drives ``csr_req``, ``csr_we``, ``csr_addr`` and
-``csr_wdata`` to all eight partitions from the front-end region, and reads
-``csr_rdata`` and ``csr_ack`` back, without a register per column. To column
-3 that wire is about 630 um each way, which takes about 500 ps at the slow
-corner, against the 330 ps arrival and the 350 ps output budget that the
-partition's constraints assume. The CSR bus meets the cycle only if it is
-registered per column like the broadcast and return, or is given more than
-one cycle with a proof that the partition samples it no earlier.
+``csr_wdata`` to the eight partitions, and reads ``csr_rdata`` and
+``csr_ack`` back, through one register stage per column in each direction
+(``g_csr_column[c].u_csr``). Each stage stands between the register file
+and its column, so that no CSR wire crosses more than one column's length
+in a cycle. The register file waits for each acknowledge, so the stages add
+latency only.
+
+4 Measured figures
+==================
+
+The flat timing of run 16 with extracted parasitics (``make fdb-check-flat``:
+both levels' final netlists and SPEF, the partitions under their instance
+paths) gives the worst slack of each segment in the following table, in ps,
+at the slow (SS) and fast (FF) corner in functional mode. Every segment
+meets setup and hold at both corners.
+
+======================================  ============  ===========  ============  ===========
+Segment                                 Setup (SS)    Hold (SS)    Setup (FF)    Hold (FF)
+======================================  ============  ===========  ============  ===========
+broadcast IN to BC, columns 0 to 3      106, 230,     55, 97,      387, 422,     19, 56,
+                                        116, 59       183, 248     349, 323      101, 134
+broadcast BC to ways, columns 0 to 3    86, 97,       161, 161,    385, 405,     73, 66,
+                                        107, 123      153, 165     405, 410      65, 68
+return ways to RT, columns 0 to 3       63, 31,       85, 89,      371, 358,     30, 35,
+                                        48, 136       76, 72       364, 401      31, 30
+return RT to MG0, columns 0 to 3        107, 236,     52, 79,      395, 464,     17, 38,
+                                        118, 86       166, 218     391, 340      90, 125
+engine offers to IN                     195           44           421           13
+MG0 to engine                           87            45           378           13
+through-bus port to station 0           29            57           221           26
+through-bus station 0 to station 1      298           109          479           51
+through-bus station 1 to station 2      188           126          446           55
+through-bus station 2 to port           125           199          273           110
+======================================  ============  ===========  ============  ===========
+
+Over the whole flat design the worst setup slack is 19.6 ps at SS and the
+worst hold slack 8.3 ps at FF. The input segment of the through-bus keeps
+29 ps of its 250 ps port budget at SS, the least of the four, as section
+2.4 foresaw for the end segments.

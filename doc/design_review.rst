@@ -121,8 +121,9 @@ table.
      - The bus plan gives each segment its own figures, and the feedthrough
        budget is taken from the end segments.
      - Flat timing of each segment
-     - Bus plan gives per-segment budgets (doc/busplan.rst); flat timing
-       not yet run
+     - Bus plan gives per-segment budgets (Astrakhan-FDB bus plan, section
+       2.4); flat timing of the top's layout run 16 meets every segment at
+       SS and FF (bus plan, section 4)
    * - R10
      - Low
      - 90% occupancy cannot be held at the learn rate.
