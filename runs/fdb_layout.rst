@@ -185,7 +185,8 @@ given in the following table (logs under ``build/fdb/checks/bad`` and
 Check                  Bad input                                        Result
 =====================  ===============================================  ===========================================
 utilization            the partition's placement against 55%            60.4%, FAIL, exit 1
-channel_widths         run 2's placement with u_way3 moved 10 um west   east channel 14.956 um, FAIL, exit 1
+channel_widths         run 16's placement with u_way3 moved 10 um      east channel 14.986 um, FAIL, exit 1
+                       west (run 2's before the stage test changed)
 slvt_share             the netlist with every RVT cell made SLVT        92.4% SLVT, FAIL, exit 1
 clock_tree             the partition's SDC, which sets no clock-path    FAIL: no set_max_transition -clock_path
                        limit

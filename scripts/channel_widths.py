@@ -3,17 +3,23 @@
 # channel_widths.py    Widths of the plain channels between macros
 # ------------------------------------------------------------------------------
 """Finds the channel on each side of every macro (to the next macro or to the
-die edge) in a placed DEF. A channel that holds a logic region of the flow
-(a station channel or the spine) is a stage channel and is only listed; any
-other is plain and may be at most the limit wide. Exits 1 over the limit or
+die edge) in a placed DEF. A channel that holds a register bank of the
+level (at least STAGE_FLOPS flip-flops: a station channel or the spine) is a
+stage channel and is only listed; any other is plain and may be at most the
+limit wide. Exits 1 over the limit or
 on a missing or unreadable input."""
 
 import argparse
+import re
 import sys
 
 from deflib import fail, lef_sizes, read_def
 
 TOOL = "channel_widths"
+
+# A station holds 288 bits a row; a few flops of a neighbouring stage may
+# spill into a plain channel without making it a stage.
+STAGE_FLOPS = 64
 
 
 def overlap(a, b):
@@ -44,9 +50,13 @@ def main():
     if not macros:
         fail(TOOL, "no macro in the DEF")
 
-    regions = [box for boxes in design["regions"].values() for box in boxes]
-    if not regions:
-        fail(TOOL, "the DEF has no logic regions, so stage channels cannot be told from plain ones")
+    # The flow drops its logic regions after global placement, so stages are
+    # told by the flip-flops that stand in a channel.
+    flop = re.compile(r"^(DFF|SDF|ASYNC)")
+    flops = [(x, y) for _, master, location in design["components"]
+             if location is not None and flop.match(master) for x, y in [location[:2]]]
+    if not flops:
+        fail(TOOL, "the DEF has no placed flip-flop, so stage channels cannot be told from plain ones")
 
     worst = 0.0
     failed = 0
@@ -66,15 +76,16 @@ def main():
                 limit = min(others + [edge])
                 channel = (x1, y0, limit, y1) if side == "east" else (x0, y1, x1, limit)
             width = channel[2] - channel[0] if side in ("west", "east") else channel[3] - channel[1]
-            held = sum(overlap(channel, region) for region in regions)
-            kind = "stage" if held > 0 else "plain"
+            held = sum(1 for x, y in flops
+                       if channel[0] <= x < channel[2] and channel[1] <= y < channel[3])
+            kind = "stage" if held >= STAGE_FLOPS else "plain"
             verdict = ""
             if kind == "plain":
                 worst = max(worst, width)
                 if width > args.limit + 1e-6:
                     failed += 1
                     verdict = " FAIL"
-            print(f"{TOOL}: {name} {side:5s} {kind:5s} {width:7.3f} um{verdict}")
+            print(f"{TOOL}: {name} {side:5s} {kind:5s} {width:7.3f} um, {held:5d} flip-flops{verdict}")
 
     verdict = "PASS" if not failed else "FAIL"
     print(f"{TOOL}: widest plain channel {worst:.3f} um (limit {args.limit:.0f} um), "
