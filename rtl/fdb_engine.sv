@@ -163,20 +163,19 @@ module fdb_engine (
   logic [JOBS-1:0]        j_closing;
   logic [JOBS-1:0][59:0]  j_key;
 
-  logic [JOBS-1:0]        j_probe_req;
+  logic [1:0][JOBS-1:0]   j_probe_req;
   logic [JOBS-1:0]        j_probe_grant;
-  logic [JOBS-1:0]        j_probe_done;
 
   logic [1:0][JOBS-1:0]   j_rd_req;
   logic [JOBS-1:0][1:0]   j_rd_prio;
-  logic [JOBS-1:0]        j_rd_direct;
+  logic [1:0][JOBS-1:0]   j_rd_direct;
   logic [JOBS-1:0]        j_rd_dual;
   logic [JOBS-1:0][16:0]  j_rd_data;
   logic [JOBS-1:0][12:0]  j_rd_where;
   logic [JOBS-1:0][3:0]   j_rd_cand_fixed;
   logic [JOBS-1:0]        j_rd_skip;
   logic [JOBS-1:0][2:0]   j_rd_skip_way;
-  logic [JOBS-1:0]        j_rd_taken;
+  logic [1:0][JOBS-1:0]   j_rd_taken;
   logic [JOBS-1:0][3:0]   j_rd_cand;
 
   logic [JOBS-1:0]        j_cap;
@@ -191,6 +190,7 @@ module fdb_engine (
 
   logic [JOBS-1:0]        j_wr_req;
   logic [JOBS-1:0][2:0]   j_wr_way;
+  logic [JOBS-1:0][2:0]   j_pair_way;
   logic [JOBS-1:0][1:0]   j_wr_op;
   logic [JOBS-1:0]        j_wr_slot;
   logic [JOBS-1:0][4:0]   j_wr_rec;
@@ -258,6 +258,7 @@ module fdb_engine (
   logic [1:0][16:0]  sd_place_data;
   logic [1:0]        sd_unvictim;
   logic [1:0]        sd_park;
+  logic              w0_park;
   logic [1:0]        sd_victim_index;
   logic [1:0]        sd_unstash;
   logic [1:0]        sd_update;
@@ -271,19 +272,19 @@ module fdb_engine (
   logic              probe_go;
   logic [59:0]       probe_key;
   logic [1:0]        probe_jid;
-  logic              probe_done;
-  logic [1:0]        probe_done_jid;
-  logic              probe_victim;
-  logic              probe_stash;
+  logic [1:0][3:0]   probe_done;
+  logic [3:0]        probe_victim;
+  logic [3:0]        probe_stash;
   logic [3:0]        probe_index;
   logic [16:0]       probe_data;
   logic [2:0]        probe_way;
 
-  logic [1:0]        victim_free;
+  logic              victim_ok;
   logic              stash_free_any;
   logic [3:0]        stash_free_index;
   logic              update_free;
   logic              retry_valid;
+  logic [5:0]        retry_copy;
   logic [3:0]        retry_index;
   logic              retry_wait;
   logic [3:0]        stash_pend;
@@ -304,6 +305,7 @@ module fdb_engine (
     .place_data        (sd_place_data),
     .unvictim          (sd_unvictim),
     .park              (sd_park),
+    .park_offer        (w0_park),
     .victim_index      (sd_victim_index),
     .unstash           (sd_unstash),
     .update            (sd_update),
@@ -317,19 +319,19 @@ module fdb_engine (
     .probe_key         (probe_key),
     .probe_jid         (probe_jid),
     .probe_done        (probe_done),
-    .probe_done_jid    (probe_done_jid),
     .probe_victim      (probe_victim),
     .probe_stash       (probe_stash),
     .probe_index       (probe_index),
     .probe_data        (probe_data),
     .probe_way         (probe_way),
-    .victim_free       (victim_free),
+    .victim_ok         (victim_ok),
     .stash_free_any    (stash_free_any),
     .stash_free_index  (stash_free_index),
     .update_free       (update_free),
     .stash_count       (stash_count),
     .stash_full        (stash_full),
     .retry_valid       (retry_valid),
+    .retry_copy        (retry_copy),
     .retry_index       (retry_index),
     .retry_wait        (retry_wait),
     .read_host_next    (read_host_next),
@@ -348,6 +350,7 @@ module fdb_engine (
   );
 
   logic [5:0]       take_hist;
+  logic [5:0][1:0]  hist_table;
   logic [1:0][9:0]  ev_bucket;
   logic [7:0]                hist_valid;
   logic [JOBS-1:0][7:0][7:0] hist_hot;
@@ -359,7 +362,7 @@ module fdb_engine (
     .clk          (clk),
     .rst_n        (rst_n),
     .take         (take_hist),
-    .offer_table  ({w1_valid && w1_table, w0_valid && w0_table}),
+    .offer_table  (hist_table),
     .ev_hot       (ev_hot),
     .ev_bucket    (ev_bucket),
     .hist_valid   (hist_valid),
@@ -376,10 +379,28 @@ module fdb_engine (
   logic        hc_now;
   logic        hc_taken;
 
-  // job operations flagged as the command is latched
+  // Job operations and stash reads are flagged as the command is latched.
+  // The pending flag and these come again in copies: 0 to 5 for the staged
+  // fields' selects, 6 for the stash read's select, and the pending flag
+  // once more for the latch's loads.
+  localparam int STG_SELS = 6;
+
+  logic                hc_stash_op;
+  logic [STG_SELS:0]   pend_copy;
+  logic [5:0]          latch_copy;
+  logic [STG_SELS:0]   job_copy;
+  logic [STG_SELS:0]   stash_copy;
+
   always_ff @(posedge clk) begin
-    if (hc_go)
-      hc_job_op <= (hc_op != 3'd0) && (hc_op <= H_READ);
+    if (!hc_pend) begin
+      hc_job_op   <= (hc_op != 3'd0) && (hc_op <= H_READ);
+      hc_stash_op <= hc_op == H_STASH;
+    end
+    for (int k = 0; k <= STG_SELS; k++)
+      if (!pend_copy[k]) begin
+        job_copy[k]   <= (hc_op != 3'd0) && (hc_op <= H_READ);
+        stash_copy[k] <= hc_op == H_STASH;
+      end
   end
 
   assign hc_now       = hc_pend && init_done && !hc_job_op;
@@ -391,22 +412,36 @@ module fdb_engine (
     read_host_hot[hc_go ? hc_where[3:0] : hc_where_q[3:0]] = 1'b1;
   end
 
-  assign read_host_next = hc_go ? (hc_op == H_STASH) : (hc_pend && (hc_op_q == H_STASH) && !hc_now && !hc_taken);
+  assign read_host_next = hc_go ? (hc_op == H_STASH)
+                        : (pend_copy[STG_SELS] && stash_copy[STG_SELS]
+                           && !(pend_copy[STG_SELS] && init_done && !job_copy[STG_SELS]) && !hc_taken);
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      hc_pend <= 1'b0;
-    else if (hc_go)
-      hc_pend <= 1'b1;
-    else if (hc_now || hc_taken)
-      hc_pend <= 1'b0;
+    if (!rst_n) begin
+      hc_pend    <= 1'b0;
+      pend_copy  <= '0;
+      latch_copy <= '0;
+    end else if (hc_go) begin
+      hc_pend    <= 1'b1;
+      pend_copy  <= '1;
+      latch_copy <= '1;
+    end else if (hc_now || hc_taken) begin
+      hc_pend    <= 1'b0;
+      pend_copy  <= '0;
+      latch_copy <= '0;
+    end
   end
 
+  // The command fields follow the inputs until a command is pending, so that
+  // the start pulse drives no wide load.
   always_ff @(posedge clk) begin
-    if (hc_go) begin
+    for (int k = 0; k < 4; k++)
+      if (!latch_copy[k])
+        hc_key_q[15*k +: 15] <= hc_key[15*k +: 15];
+    if (!latch_copy[4])
+      hc_data_q <= hc_data;
+    if (!latch_copy[5]) begin
       hc_op_q    <= hc_op;
-      hc_key_q   <= hc_key;
-      hc_data_q  <= hc_data;
       hc_where_q <= hc_where;
     end
   end
@@ -462,6 +497,17 @@ module fdb_engine (
   assign pick_retry = retry_valid && !clashed[2] && !stash_pick;
   assign pick_learn = lq_valid && !clashed[1];
 
+  // the same picks for the staged fields, from copies of their flags: the
+  // key by quarters, the data, the place
+  logic [STG_SELS-1:0][2:0] clashed_copy;
+  logic [STG_SELS-1:0]      sel_host;
+  logic [STG_SELS-1:0]      sel_retry;
+
+  for (genvar k = 0; k < STG_SELS; k++) begin : g_sel
+    assign sel_host[k]  = pend_copy[k] && job_copy[k] && !clashed_copy[k][0];
+    assign sel_retry[k] = retry_copy[k] && !clashed_copy[k][2] && !(pend_copy[k] && stash_copy[k]);
+  end
+
   // A retry copies the stash entry when it is staged, so it waits until a
   // stash update that was just taken has reached the entry. The other
   // sources wait with it, to keep the retry ahead of them.
@@ -481,7 +527,7 @@ module fdb_engine (
 
   // the stage is idle again, in copies for the loads of the staged fields
   logic       stg_go;
-  logic [4:0] stg_idle;
+  logic [6:0] stg_idle;
 
   assign stg_go = (stg_state == G_IDLE) && init_done && free_any && !stg_hold
                && (pick_host || pick_learn || pick_retry);
@@ -489,12 +535,13 @@ module fdb_engine (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stg_state <= G_IDLE;
-      stg_idle   <= 5'h1F;
+      stg_idle   <= 7'h7F;
       stg_clash  <= 1'b0;
       stg_passed <= 1'b0;
       clashed    <= 3'd0;
+      clashed_copy <= '0;
     end else begin
-      stg_idle <= {5{((stg_state == G_IDLE) && !stg_go) || (stg_state == G_CHECKED)
+      stg_idle <= {7{((stg_state == G_IDLE) && !stg_go) || (stg_state == G_CHECKED)
                      || (stg_state == 2'd3)}};
       case (stg_state)
         G_IDLE: begin
@@ -515,23 +562,27 @@ module fdb_engine (
       // a source that clashed waits for the next closing.
       // The closings are registered, so a clash is cleared a cycle after
       // the job that caused it has closed.
-      if ((closed != 4'd0) || vb_valid)
-        clashed <= 3'd0;
-      else if ((stg_state == G_CHECKED) && stg_clash && !stg_passed)
+      if ((closed != 4'd0) || vb_valid) begin
+        clashed      <= 3'd0;
+        clashed_copy <= '0;
+      end else if ((stg_state == G_CHECKED) && stg_clash && !stg_passed) begin
         clashed[stg_src] <= 1'b1;
+        for (int k = 0; k < STG_SELS; k++)
+          clashed_copy[k][stg_src] <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int r = 0; r < 2; r++)
+    for (int r = 0; r < 4; r++)
       if (stg_idle[r])
-        stg_key[r*30 +: 30] <= pick_retry ? read_key[r*30 +: 30]
-                             : pick_host  ? hc_key_q[r*30 +: 30] : lq_key[r*30 +: 30];
-    if (stg_idle[2])
-      stg_data <= pick_retry ? read_data : pick_host ? hc_data_q : {1'b0, lq_attr, lq_dest};
-    if (stg_idle[3])
-      stg_where <= pick_retry ? {10'd0, retry_index} : pick_host ? hc_where_q : 14'd0;
-    if (stg_idle[4]) begin
+        stg_key[r*15 +: 15] <= sel_retry[r] ? read_key[r*15 +: 15]
+                             : sel_host[r]  ? hc_key_q[r*15 +: 15] : lq_key[r*15 +: 15];
+    if (stg_idle[4])
+      stg_data <= sel_retry[4] ? read_data : sel_host[4] ? hc_data_q : {1'b0, lq_attr, lq_dest};
+    if (stg_idle[5])
+      stg_where <= sel_retry[5] ? {10'd0, retry_index} : sel_host[5] ? hc_where_q : 14'd0;
+    if (stg_idle[6]) begin
       if (pick_retry) begin
         stg_src   <= SRC_RETRY;
         stg_kind  <= K_RETRY;
@@ -565,18 +616,32 @@ module fdb_engine (
   // ==========================================================================
 
   logic       chain_valid;
-  logic [1:0] probe_pick;
+  logic [1:0]      probe_pick;
+  logic [JOBS-1:0] probe_hot;
 
+  // the grant from one copy of the requests, the key's select from the other
   always_comb begin
     probe_pick = 2'd0;
     for (int c = JOBS - 1; c >= 0; c--)
-      if (j_probe_req[c])
+      if (j_probe_req[0][c])
         probe_pick = 2'(c);
   end
 
-  assign probe_go  = j_probe_req != 4'd0;
+  always_comb begin
+    probe_hot = '0;
+    for (int c = JOBS - 1; c >= 0; c--)
+      if (j_probe_req[1][c])
+        probe_hot = 4'd1 << c;
+  end
+
+  assign probe_go  = j_probe_req[0] != 4'd0;
   assign probe_jid = probe_pick;
-  assign probe_key = j_key[probe_pick];
+
+  always_comb begin
+    probe_key = '0;
+    for (int c = 0; c < JOBS; c++)
+      probe_key = probe_key | ({60{probe_hot[c]}} & j_key[c]);
+  end
 
   // Jobs that found the chain taken queue for it in the order in which they
   // started to wait, and only the head of the queue may take it next. A job
@@ -620,7 +685,6 @@ module fdb_engine (
 
   for (genvar c = 0; c < JOBS; c++) begin : g_token
     assign j_probe_grant[c] = probe_go && (probe_pick == 2'(c));
-    assign j_probe_done[c]  = probe_done && (probe_done_jid == 2'(c));
     assign j_chain_grant[c] = !chain_valid && chain_free_req[c]
                            && ((chain_free_req & ((4'd1 << c) - 4'd1)) == 4'd0);
   end
@@ -649,9 +713,12 @@ module fdb_engine (
   logic [3:0]      rd0_cand_next;
   logic [3:0]      rd1_cand_next;
 
-  // offered jobs one-hot, as the offers' jid fields
+  // offered jobs one-hot, as the offers' jid fields, and the offers' valids
+  // in copies (below)
   logic [JOBS-1:0] rd0_own;
   logic [JOBS-1:0] rd1_own;
+  logic [9:0]      rd0_full;
+  logic [9:0]      rd1_full;
 
   // rd1 fills only behind a held rd0, so its pick never waits for rd0's
   assign rd0_load = !rd0_valid;
@@ -697,7 +764,7 @@ module fdb_engine (
       assign hot0 = pick_hot[g];
       assign hot1 = pick_hot[RD0_PICKS + g % (PICKS - RD0_PICKS)];
     end else begin : g_rd1
-      assign open = j_rd_req[g % 2] & ~in_offer[g] & ~j_rd_direct;
+      assign open = j_rd_req[g % 2] & ~in_offer[g] & ~j_rd_direct[0];
       assign hot0 = pick_hot[g - RD0_PICKS];
       assign hot1 = pick_hot[g];
     end
@@ -715,8 +782,8 @@ module fdb_engine (
       if (!rst_n)
         in_offer[g] <= '0;
       else
-        in_offer[g] <= (rd0_valid ? rd0_own : hot0)
-                     | (rd1_valid ? rd1_own : (rd0_valid ? hot1 : 4'd0));
+        in_offer[g] <= (rd0_full[g / 7] ? rd0_own : hot0)
+                     | (rd1_full[g / 7] ? rd1_own : (rd0_full[g / 7] ? hot1 : 4'd0));
     end
   end
 
@@ -752,7 +819,7 @@ module fdb_engine (
 
   for (genvar c = 0; c < JOBS; c++) begin : g_cand
     assign job_cand_any[c] = candidate(cand_copy[c], cand_inc[c], j_rd_skip[c], j_rd_skip_way[c]);
-    assign job_cand[c]     = j_rd_direct[c] ? j_rd_cand_fixed[c] : job_cand_any[c];
+    assign job_cand[c]     = j_rd_direct[1][c] ? j_rd_cand_fixed[c] : job_cand_any[c];
   end
 
   // both offers select their fields with the one-hot picks
@@ -770,7 +837,7 @@ module fdb_engine (
   logic [80:0]           rd1_word_next;
 
   for (genvar c = 0; c < JOBS; c++) begin : g_rd_word
-    assign rd0_word[c] = {j_rd_dual[c], j_rd_direct[c], job_cand[c], j_rd_where[c], j_rd_data[c],
+    assign rd0_word[c] = {j_rd_dual[c], j_rd_direct[1][c], job_cand[c], j_rd_where[c], j_rd_data[c],
                           j_key[c]};
     assign rd1_word[c] = {job_cand_any[c], j_rd_data[c], j_key[c]};
   end
@@ -824,32 +891,70 @@ module fdb_engine (
     end
   end
 
+  // The offers' valids again, in copies for the picks and the field loads:
+  // 0 and 1 for the picks' offered sets, the rest for the loads, one for
+  // every 12 bits or so. The copies are loaded as the valids are but are not
+  // cleared by a take, so that the late takes drive no more loads; a copy
+  // of the registered take clears them where they are read.
+  logic [9:0] rd0_held;
+  logic [9:0] rd1_held;
+  logic       rtk0_copy;
+  logic       rtk1_copy;
+
   always_ff @(posedge clk) begin
-    if (rd0_load) begin
+    if (!rst_n) begin
+      rd0_held  <= '0;
+      rd1_held  <= '0;
+      rtk0_copy <= 1'b0;
+      rtk1_copy <= 1'b0;
+    end else begin
+      rd0_held  <= {10{rd0_valid || rd0_found}};
+      rd1_held  <= {10{rd1_valid || (rd0_valid && rd1_found)}};
+      rtk0_copy <= take_rd0;
+      rtk1_copy <= take_rd1;
+    end
+  end
+
+  assign rd0_full = rd0_held & ~{10{rtk0_copy}};
+  assign rd1_full = rd1_held & ~{10{rtk1_copy}};
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 5; k++)
+      if (!rd0_full[2 + k])
+        rd0_key[12*k +: 12] <= rd0_key_next[12*k +: 12];
+    if (!rd0_full[7])
+      rd0_data <= rd0_data_next;
+    if (!rd0_full[8])
+      rd0_where <= rd0_where_next;
+    if (!rd0_full[9]) begin
       rd0_jid   <= rd0_pick;
-      rd0_key   <= rd0_key_next;
       rd0_own   <= rd0_hot;
       rd0_op    <= {1'b1, rd0_direct_next};
       rd0_dual  <= rd0_dual_next;
-      rd0_data  <= rd0_data_next;
       rd0_cand  <= rd0_cand_next;
-      rd0_where <= rd0_where_next;
     end
     // rd1's fields follow the pick while it is empty; only its valid waits
     // for a held rd0
-    if (!rd1_valid) begin
+    for (int k = 0; k < 5; k++)
+      if (!rd1_full[2 + k])
+        rd1_key[12*k +: 12] <= rd1_key_next[12*k +: 12];
+    if (!rd1_full[7])
+      rd1_data <= rd1_data_next;
+    if (!rd1_full[8])
+      rd1_where <= 13'd0;
+    if (!rd1_full[9]) begin
       rd1_jid   <= rd1_pick;
-      rd1_key   <= rd1_key_next;
       rd1_own   <= rd1_hot;
       rd1_op    <= 2'd2;
-      rd1_data  <= rd1_data_next;
       rd1_cand  <= rd1_cand_next;
-      rd1_where <= 13'd0;
     end
   end
 
   for (genvar c = 0; c < JOBS; c++) begin : g_rd_take
-    assign j_rd_taken[c] = (rtk0 && rd0_own[c]) || (rtk1 && rd1_own[c]);
+    // two copies, from the take and from its copy: the state and the
+    // read's bookkeeping
+    assign j_rd_taken[0][c] = (rtk0 && rd0_own[c]) || (rtk1 && rd1_own[c]);
+    assign j_rd_taken[1][c] = (rtk0_copy && rd0_own[c]) || (rtk1_copy && rd1_own[c]);
     assign j_rd_cand[c]  = (rtk0 && rd0_own[c]) ? rd0_cand : rd1_cand;
   end
 
@@ -953,7 +1058,8 @@ module fdb_engine (
   end
 
   localparam int CAP_BITS   = 214;
-  localparam int CAP_COPIES = 14;
+  localparam int CAP_WIDE   = 158;
+  localparam int CAP_COPIES = 17;
 
   logic [CAP_BITS-1:0] cap_word_s;
   logic [CAP_BITS-1:0] cap_word_d;
@@ -981,17 +1087,23 @@ module fdb_engine (
     assign j_cap[c]      = on_s || on_d;
     assign j_cap_lane[c] = !on_s;
 
-    // The lane select of the captured summary, in one copy for each 16 bits
-    // of it, since every job captures 214 bits from either lane.
-    logic [CAP_COPIES-1:0] on_d_sel;
+    // The lane select of the captured summary, in copies of both senses: one
+    // for each 16 bits of the buckets and the entry, and one for each 8 bits
+    // of the flags, which the job decodes on the way in.
+    logic [CAP_COPIES-1:0] sel_s;
+    logic [CAP_COPIES-1:0] sel_d;
 
     always_ff @(posedge clk) begin
-      on_d_sel <= {CAP_COPIES{!(tag_s_valid[RSP_DELAY-2] && (tag_s_jid[RSP_DELAY-2] == 2'(c)))}};
+      sel_s <= {CAP_COPIES{tag_s_valid[RSP_DELAY-2] && (tag_s_jid[RSP_DELAY-2] == 2'(c))}};
+      sel_d <= {CAP_COPIES{!(tag_s_valid[RSP_DELAY-2] && (tag_s_jid[RSP_DELAY-2] == 2'(c)))}};
     end
 
     always_comb begin
-      for (int b = 0; b < CAP_BITS; b++)
-        j_cap_word[c][b] = on_d_sel[b / 16] ? cap_word_d[b] : cap_word_s[b];
+      for (int b = 0; b < CAP_BITS; b++) begin
+        logic [4:0] k;
+        k = 5'((b < CAP_WIDE) ? (b / 16) : (CAP_WIDE / 16 + 1 + (b - CAP_WIDE) / 8));
+        j_cap_word[c][b] = (sel_d[k] && cap_word_d[b]) || (sel_s[k] && cap_word_s[b]);
+      end
     end
   end
 
@@ -1001,6 +1113,7 @@ module fdb_engine (
 
   logic [JOBS-1:0]            wr_req_q;
   logic [JOBS-1:0][JOBS-1:0]  older;
+  logic [JOBS-1:0][JOBS-1:0]  older_copy;
   logic [JOBS-1:0]            wr_rise;
   logic [JOBS-1:0]            wr_open;
   logic                       w0_load;
@@ -1020,9 +1133,7 @@ module fdb_engine (
   logic [59:0] w0_vkey;
   logic [16:0] w0_vdata;
   logic        w0_unvictim;
-  logic        w0_park;
   logic        w0_vidx;
-  logic        w0_keep;
   logic        w0_unstash;
   logic        w0_update;
   logic        w0_host;
@@ -1036,7 +1147,6 @@ module fdb_engine (
   logic        w1_unvictim;
   logic        w1_park;
   logic        w1_vidx;
-  logic        w1_keep;
   logic        w1_unstash;
   logic        w1_update;
   logic        w1_host;
@@ -1053,19 +1163,24 @@ module fdb_engine (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wr_req_q <= '0;
-      older    <= '0;
+      wr_req_q   <= '0;
+      older      <= '0;
+      older_copy <= '0;
     end else begin
       wr_req_q <= j_wr_req;
       for (int a = 0; a < JOBS; a++)
         for (int b = 0; b < JOBS; b++)
           if (a != b) begin
-            if (wr_rise[a] && wr_rise[b])
-              older[a][b] <= a < b;
-            else if (wr_rise[a])
-              older[a][b] <= 1'b0;
-            else if (wr_rise[b])
-              older[a][b] <= 1'b1;
+            if (wr_rise[a] && wr_rise[b]) begin
+              older[a][b]      <= a < b;
+              older_copy[a][b] <= a < b;
+            end else if (wr_rise[a]) begin
+              older[a][b]      <= 1'b0;
+              older_copy[a][b] <= 1'b0;
+            end else if (wr_rise[b]) begin
+              older[a][b]      <= 1'b1;
+              older_copy[a][b] <= 1'b1;
+            end
           end
     end
   end
@@ -1109,27 +1224,38 @@ module fdb_engine (
   logic [JOBS-1:0] c0_hot;
   logic [JOBS-1:0] c1_hot;
 
+  // The picks are worked out twice, from two copies of the ages: the first
+  // for the pick itself, the second for the wide selects' copies.
+  logic [JOBS-1:0] c0_hot_copy;
+  logic [JOBS-1:0] c1_hot_copy;
+
   assign c0_hot   = oldest_of(wr_open, older);
-  assign c0_found = c0_hot != 4'd0;
+  assign c0_hot_copy = oldest_of(wr_open, older_copy);
+  assign c0_found    = c0_hot != 4'd0;
   assign c0_pick  = index_of(c0_hot[JOBS-1:1]);
 
   // w1 goes to another way than w0. Its pick is worked out for each w0 pick
   // beside w0's, which then selects it.
   logic [JOBS-1:0][JOBS-1:0] same_way;
   logic [JOBS-1:0][JOBS-1:0] c1_given;
+  logic [JOBS-1:0][JOBS-1:0] c1_copy;
 
   for (genvar k = 0; k < JOBS; k++) begin : g_w1_open
     for (genvar c = 0; c < JOBS; c++) begin : g_pair
-      assign same_way[k][c] = j_wr_way[c] == j_wr_way[k];
+      assign same_way[k][c] = j_pair_way[c] == j_pair_way[k];
       assign w1_open[k][c]  = wr_open[c] && !same_way[k][c];
     end
     assign c1_given[k] = oldest_of(w1_open[k], older);
+    assign c1_copy[k]  = oldest_of(w1_open[k], older_copy);
   end
 
   always_comb begin
-    c1_hot = '0;
-    for (int k = 0; k < JOBS; k++)
-      c1_hot = c1_hot | (c0_hot[k] ? c1_given[k] : 4'd0);
+    c1_hot      = '0;
+    c1_hot_copy = '0;
+    for (int k = 0; k < JOBS; k++) begin
+      c1_hot      = c1_hot | (c0_hot[k] ? c1_given[k] : 4'd0);
+      c1_hot_copy = c1_hot_copy | (c0_hot_copy[k] ? c1_copy[k] : 4'd0);
+    end
   end
 
   assign c1_found = c1_hot != 4'd0;
@@ -1148,21 +1274,23 @@ module fdb_engine (
   end
 
   // The picks are also kept one-hot, in copies for the wide fields: copies 0
-  // and 1 select the key, 2 and 3 the victim key, 4 both data fields, 5 the
-  // rest of the write.
-  logic [JOBS-1:0][5:0] w0_sel;
-  logic [JOBS-1:0][5:0] w1_sel;
+  // to 3 select the key by quarters, 4 to 7 the victim key, 8 both data
+  // fields, 9 and 10 the rest of the write.
+  localparam int WR_SELS = 11;
+
+  logic [JOBS-1:0][WR_SELS-1:0] w0_sel;
+  logic [JOBS-1:0][WR_SELS-1:0] w1_sel;
 
   always_ff @(posedge clk) begin
     w0_pick <= c0_pick;
     w1_pick <= c1_pick;
     for (int c = 0; c < JOBS; c++) begin
-      w0_sel[c] <= {6{c0_hot[c]}};
-      w1_sel[c] <= {6{c1_hot[c]}};
+      w0_sel[c] <= {{(WR_SELS - 5){c0_hot_copy[c]}}, {5{c0_hot[c]}}};
+      w1_sel[c] <= {{(WR_SELS - 5){c1_hot_copy[c]}}, {5{c1_hot[c]}}};
     end
   end
 
-  // each job's write fields in one word, selected by copy 5
+  // each job's write fields in one word, selected by copies 9 and 10
   localparam int WR_BITS = 36;
 
   logic [JOBS-1:0][WR_BITS-1:0] j_wr_word;
@@ -1179,10 +1307,11 @@ module fdb_engine (
   always_comb begin
     w0_word = '0;
     w1_word = '0;
-    for (int c = 0; c < JOBS; c++) begin
-      w0_word = w0_word | ({WR_BITS{w0_sel[c][5]}} & j_wr_word[c]);
-      w1_word = w1_word | ({WR_BITS{w1_sel[c][5]}} & j_wr_word[c]);
-    end
+    for (int c = 0; c < JOBS; c++)
+      for (int b = 0; b < WR_BITS; b++) begin
+        w0_word[b] = w0_word[b] | (w0_sel[c][9 + b / 18] && j_wr_word[c][b]);
+        w1_word[b] = w1_word[b] | (w1_sel[c][9 + b / 18] && j_wr_word[c][b]);
+      end
   end
 
   logic [2:0] w0_way_next;
@@ -1227,15 +1356,15 @@ module fdb_engine (
     w1_vdata_next = '0;
     for (int c = 0; c < JOBS; c++) begin
       for (int b = 0; b < 60; b++) begin
-        w0_key_next[b]  = w0_key_next[b]  | (w0_sel[c][b / 30] && j_wr_key[c][b]);
-        w0_vkey_next[b] = w0_vkey_next[b] | (w0_sel[c][2 + b / 30] && j_wr_vkey[c][b]);
-        w1_key_next[b]  = w1_key_next[b]  | (w1_sel[c][b / 30] && j_wr_key[c][b]);
-        w1_vkey_next[b] = w1_vkey_next[b] | (w1_sel[c][2 + b / 30] && j_wr_vkey[c][b]);
+        w0_key_next[b]  = w0_key_next[b]  | (w0_sel[c][b / 15] && j_wr_key[c][b]);
+        w0_vkey_next[b] = w0_vkey_next[b] | (w0_sel[c][4 + b / 15] && j_wr_vkey[c][b]);
+        w1_key_next[b]  = w1_key_next[b]  | (w1_sel[c][b / 15] && j_wr_key[c][b]);
+        w1_vkey_next[b] = w1_vkey_next[b] | (w1_sel[c][4 + b / 15] && j_wr_vkey[c][b]);
       end
-      w0_data_next  = w0_data_next  | (w0_sel[c][4] ? j_wr_data[c] : 17'd0);
-      w0_vdata_next = w0_vdata_next | (w0_sel[c][4] ? j_wr_vdata[c] : 17'd0);
-      w1_data_next  = w1_data_next  | (w1_sel[c][4] ? j_wr_data[c] : 17'd0);
-      w1_vdata_next = w1_vdata_next | (w1_sel[c][4] ? j_wr_vdata[c] : 17'd0);
+      w0_data_next  = w0_data_next  | (w0_sel[c][8] ? j_wr_data[c] : 17'd0);
+      w0_vdata_next = w0_vdata_next | (w0_sel[c][8] ? j_wr_vdata[c] : 17'd0);
+      w1_data_next  = w1_data_next  | (w1_sel[c][8] ? j_wr_data[c] : 17'd0);
+      w1_vdata_next = w1_vdata_next | (w1_sel[c][8] ? j_wr_vdata[c] : 17'd0);
     end
   end
 
@@ -1244,19 +1373,24 @@ module fdb_engine (
   logic w0_table;
   logic w1_table;
 
+  // The history takes the offers' table writes in copies of its own; a take
+  // finds w0 always offered, and the copies are loaded again before the next.
   always_ff @(posedge clk) begin
-    if (w0_load)
-      w0_table <= w0_op_next != 2'd0;
+    if (w0_load) begin
+      w0_table   <= w0_op_next != 2'd0;
+      hist_table <= {6{w1_found && (w1_op_next != 2'd0), w0_op_next != 2'd0}};
+    end
     if (w1_load)
       w1_table <= w1_op_next != 2'd0;
   end
 
+  // The ways are decoded from the offers a cycle after they load: a take
+  // comes at the earliest in the cycle of the load, and its writes reach
+  // the jobs and the history a cycle later.
   always_ff @(posedge clk) begin
     for (int c = 0; c < JOBS; c++) begin
-      if (w0_load)
-        ev_hot[c][0] <= 8'd1 << w0_way_next;
-      if (w1_load)
-        ev_hot[c][1] <= 8'd1 << w1_way_next;
+      ev_hot[c][0] <= 8'd1 << w0_way;
+      ev_hot[c][1] <= 8'd1 << w1_way;
     end
   end
 
@@ -1364,7 +1498,6 @@ module fdb_engine (
       w0_unvictim <= w0_flags_next[6];
       w0_park     <= w0_flags_next[5];
       w0_vidx     <= w0_flags_next[4];
-      w0_keep     <= w0_flags_next[3];
       w0_unstash  <= w0_flags_next[2];
       w0_update   <= w0_flags_next[1];
       w0_host     <= w0_flags_next[0];
@@ -1388,7 +1521,6 @@ module fdb_engine (
       w1_unvictim <= w1_flags_next[6];
       w1_park     <= w1_flags_next[5];
       w1_vidx     <= w1_flags_next[4];
-      w1_keep     <= w1_flags_next[3];
       w1_unstash  <= w1_flags_next[2];
       w1_update   <= w1_flags_next[1];
       w1_host     <= w1_flags_next[0];
@@ -1477,16 +1609,104 @@ module fdb_engine (
 
   assign rec_total = {1'b0, tk[0] && w0_rec[4]} + {1'b0, tk[1] && w1_rec[4]};
 
-  // A table delete frees a slot for the parked entries. A scrub clear lowers
-  // the count only when the raw valid bit of the source copy was set.
+  // A table delete frees a slot for the parked entries.
   logic [1:0] freed;
-  logic [1:0] dropped;
 
-  assign freed[0]   = rec_hot[0][6] && !w0_rec[3];
-  assign freed[1]   = rec_hot[1][6] && !w1_rec[3];
-  assign dropped[0] = rec_hot[0][6] && !w0_keep;
-  assign dropped[1] = rec_hot[1][6] && !w1_keep;
-  assign retry_set  = freed != 2'b00;
+  assign freed[0]  = rec_hot[0][6] && !w0_rec[3];
+  assign freed[1]  = rec_hot[1][6] && !w1_rec[3];
+  assign retry_set = freed != 2'b00;
+
+  // The entry count after a take of w0, w1 or both, registered in every
+  // cycle from the offers and the count's neighbours. The neighbours are
+  // built in three registered steps from a copy of the count: five-bit
+  // groups, the carries between them, the pick by the offers. The count
+  // changes only at takes, and a take is at least four cycles after the one
+  // before. A scrub clear lowers the count only when the raw valid bit of
+  // the source copy was set.
+  logic [14:0]      count_base;
+  logic [1:0]       count_up;
+  logic [1:0]       count_down;
+  logic [14:0]      count_half;
+  logic [2:0][4:0]  group_plus1;
+  logic [2:0][4:0]  group_minus1;
+  logic [2:0][4:0]  group_plus2;
+  logic [2:0][4:0]  group_minus2;
+  logic [1:0]       group_ones1;
+  logic [1:0]       group_zeros1;
+  logic [1:0]       group_ones2;
+  logic [1:0]       group_zeros2;
+  logic [14:0]      count_plus1;
+  logic [14:0]      count_plus2;
+  logic [14:0]      count_minus1;
+  logic [14:0]      count_minus2;
+  logic [14:0]      count_w0;
+  logic [14:0]      count_w1;
+  logic [14:0]      count_both;
+
+  // the offers' steps of the count, registered as the offers load
+  always_ff @(posedge clk) begin
+    if (w0_load) begin
+      count_up[0]   <= w0_rec_word[4] && (w0_rec_word[2:0] == 3'd1);
+      count_down[0] <= w0_rec_word[4] && (w0_rec_word[2:0] == 3'd6) && !w0_flags_next[3];
+    end
+    if (w1_load) begin
+      count_up[1]   <= w1_rec_word[4] && (w1_rec_word[2:0] == 3'd1);
+      count_down[1] <= w1_rec_word[4] && (w1_rec_word[2:0] == 3'd6) && !w1_flags_next[3];
+    end
+  end
+
+  // steps of two are steps of one on the bits above bit 0
+  assign count_half = {1'b0, count_base[14:1]};
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      group_plus1[k]  <= count_base[5*k +: 5] + 5'd1;
+      group_minus1[k] <= count_base[5*k +: 5] - 5'd1;
+      group_plus2[k]  <= count_half[5*k +: 5] + 5'd1;
+      group_minus2[k] <= count_half[5*k +: 5] - 5'd1;
+    end
+    for (int k = 0; k < 2; k++) begin
+      group_ones1[k]  <= count_base[5*k +: 5] == 5'h1F;
+      group_zeros1[k] <= count_base[5*k +: 5] == 5'h00;
+      group_ones2[k]  <= count_half[5*k +: 5] == 5'h1F;
+      group_zeros2[k] <= count_half[5*k +: 5] == 5'h00;
+    end
+  end
+
+  // a group takes its step when every group below it carries
+  function automatic logic [14:0] step_of(input logic [14:5] high, input logic [2:0][4:0] step,
+                                          input logic [1:0] carry);
+    return {(carry[0] && carry[1]) ? step[2] : high[14:10],
+            carry[0] ? step[1] : high[9:5],
+            step[0]};
+  endfunction
+
+  logic [14:0] half_plus;
+  logic [14:0] half_minus;
+
+  assign half_plus  = step_of(count_half[14:5], group_plus2, group_ones2);
+  assign half_minus = step_of(count_half[14:5], group_minus2, group_zeros2);
+
+  always_ff @(posedge clk) begin
+    count_plus1  <= step_of(count_base[14:5], group_plus1, group_ones1);
+    count_minus1 <= step_of(count_base[14:5], group_minus1, group_zeros1);
+    count_plus2  <= {half_plus[13:0], count_base[0]};
+    count_minus2 <= {half_minus[13:0], count_base[0]};
+  end
+
+  always_ff @(posedge clk) begin
+    count_w0 <= count_up[0] ? count_plus1 : count_down[0] ? count_minus1 : count_base;
+    count_w1 <= count_up[1] ? count_plus1 : count_down[1] ? count_minus1 : count_base;
+    case ({count_up, count_down})
+      4'b1100: count_both <= count_plus2;
+      4'b0011: count_both <= count_minus2;
+      4'b0100,
+      4'b1000: count_both <= count_plus1;
+      4'b0001,
+      4'b0010: count_both <= count_minus1;
+      default: count_both <= count_base;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1494,6 +1714,7 @@ module fdb_engine (
       seq_next    <= 32'd0;
       seq_after   <= 32'd1;
       entry_count <= 15'd0;
+      count_base  <= 15'd0;
       inj_taken   <= 1'b0;
       ev_insert   <= 2'd0;
       ev_update   <= 2'd0;
@@ -1512,7 +1733,22 @@ module fdb_engine (
         seq_next  <= seq_plus1;
         seq_after <= seq_plus2;
       end
-      entry_count <= entry_count + {13'd0, rec_count[1]} - {14'd0, dropped[0]} - {14'd0, dropped[1]};
+      case (tk)
+        2'b01: begin
+          entry_count <= count_w0;
+          count_base  <= count_w0;
+        end
+        2'b10: begin
+          entry_count <= count_w1;
+          count_base  <= count_w1;
+        end
+        2'b11: begin
+          entry_count <= count_both;
+          count_base  <= count_both;
+        end
+        default: begin
+        end
+      endcase
       inj_taken   <= (tk[0] && w0_inj_on) || (tk[1] && w1_inj_on);
       ev_insert   <= rec_count[1];
       ev_update   <= rec_count[2];
@@ -1541,24 +1777,24 @@ module fdb_engine (
       .busy            (j_busy[c]),
       .closing         (j_closing[c]),
       .key             (j_key[c]),
-      .probe_req       (j_probe_req[c]),
+      .probe_req       ({j_probe_req[1][c], j_probe_req[0][c]}),
       .probe_grant     (j_probe_grant[c]),
-      .probe_done      (j_probe_done[c]),
-      .probe_victim    (probe_victim),
-      .probe_stash     (probe_stash),
+      .probe_done      ({probe_done[1][c], probe_done[0][c]}),
+      .probe_victim    (probe_victim[c]),
+      .probe_stash     (probe_stash[c]),
       .probe_index     (probe_index),
       .probe_data      (probe_data),
       .probe_way       (probe_way),
       .rd_req          ({j_rd_req[1][c], j_rd_req[0][c]}),
       .rd_prio         (j_rd_prio[c]),
-      .rd_direct       (j_rd_direct[c]),
+      .rd_direct       ({j_rd_direct[1][c], j_rd_direct[0][c]}),
       .rd_dual         (j_rd_dual[c]),
       .rd_data         (j_rd_data[c]),
       .rd_where        (j_rd_where[c]),
       .rd_cand_fixed   (j_rd_cand_fixed[c]),
       .rd_skip         (j_rd_skip[c]),
       .rd_skip_way     (j_rd_skip_way[c]),
-      .rd_taken        (j_rd_taken[c]),
+      .rd_taken        ({j_rd_taken[1][c], j_rd_taken[0][c]}),
       .rd_cand         (j_rd_cand[c]),
       .cap             (j_cap[c]),
       .cap_lane        (j_cap_lane[c]),
@@ -1585,11 +1821,12 @@ module fdb_engine (
       .chain_wait      (j_chain_wait[c]),
       .chain_release   (j_chain_release[c]),
       .stash_full      (stash_full),
-      .ok_victim       (victim_free[victim_next]),
+      .ok_victim       (victim_ok),
       .ok_stash        (stash_free_any),
       .ok_update       (update_free),
       .wr_req          (j_wr_req[c]),
       .wr_way          (j_wr_way[c]),
+      .pair_way        (j_pair_way[c]),
       .wr_op           (j_wr_op[c]),
       .wr_slot         (j_wr_slot[c]),
       .wr_rec          (j_wr_rec[c]),
@@ -1657,17 +1894,15 @@ module fdb_engine (
   logic [82:0] stash_word;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       stash_pend <= 4'd0;
-      stash_pick <= 1'b0;
-    end else if (hc_go) begin
+    else if (hc_go)
       stash_pend <= {4{hc_op == H_STASH}};
-      stash_pick <= hc_op == H_STASH;
-    end else if (hc_now || hc_taken) begin
+    else if (hc_now || hc_taken)
       stash_pend <= 4'd0;
-      stash_pick <= 1'b0;
-    end
   end
+
+  assign stash_pick = hc_pend && hc_stash_op;
 
   always_comb begin
     res_done = 4'd0;
@@ -1718,7 +1953,7 @@ module fdb_engine (
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
-  assign unused = ^{rec_count[0], seq_sum2[31]};
+  assign unused = ^{rec_count[0], seq_sum2[31], half_plus[14], half_minus[14]};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -3,24 +3,20 @@
 // ----------------------------------------------------------------------------
 
 module fdb_engine_decide (
-  input  logic [7:0]       hit,
+  input  logic [7:0]       hit_first,
   input  logic [7:0]       slot,
-  input  logic [7:0][1:0]  free,
-  input  logic [7:0][1:0]  unc,
+  input  logic [7:0]       two_free,
+  input  logic [7:0]       one_free,
+  input  logic [7:0]       upper_free,
+  input  logic [7:0]       unc_way_any,
   input  logic [7:0][9:0]  bucket,
   input  logic [7:0]       rows,
-  input  logic [16:0]      entry_data,
-  input  logic [16:0]      data,
-  input  logic             skip,
-  input  logic [2:0]       skip_way,
 
   input  logic [7:0]       hist_valid,
   input  logic [7:0][7:0]  hist_hot,
   input  logic [7:0][9:0]  hist_bucket,
   input  logic [7:0]       fresh,
-  input  logic             many,
 
-  output logic             unc_any,
   output logic [2:0]       unc_way,
   output logic             hit_any,
   output logic [2:0]       hit_way,
@@ -28,21 +24,15 @@ module fdb_engine_decide (
   output logic             free_any,
   output logic [2:0]       best_way,
   output logic             best_slot,
-  output logic             same_attr,
-  output logic             same_all,
-  output logic             conflict
+  output logic [7:0]       clash
 );
 
   // ==========================================================================
   // Uncorrectable slots and hit
   // ==========================================================================
 
-  logic [7:0] unc_way_any;
-
-  for (genvar w = 0; w < 8; w++) begin : g_unc
-    assign unc_way_any[w] = unc[w] != 2'b00;
-  end
-
+  // The flags come decoded: the ways with an uncorrectable slot, the lowest
+  // way that hit, and the allowed ways with two or with any free slots.
   always_comb begin
     unc_way = 3'd0;
     for (int w = 7; w >= 0; w--)
@@ -50,32 +40,18 @@ module fdb_engine_decide (
         unc_way = 3'(w);
   end
 
-  always_comb begin
-    hit_way = 3'd0;
-    for (int w = 7; w >= 0; w--)
-      if (hit[w])
-        hit_way = 3'(w);
-  end
-
-  assign unc_any  = unc_way_any != 8'd0;
-  assign hit_any  = hit != 8'd0;
-  assign hit_slot = slot[hit_way];
+  assign hit_any  = hit_first != 8'd0;
+  assign hit_way  = {hit_first[7] || hit_first[6] || hit_first[5] || hit_first[4],
+                     hit_first[7] || hit_first[6] || hit_first[3] || hit_first[2],
+                     hit_first[7] || hit_first[5] || hit_first[3] || hit_first[1]};
+  assign hit_slot = (hit_first & slot) != 8'd0;
 
   // ==========================================================================
   // Placement: most free slots, then lowest way, then lower slot
   // ==========================================================================
 
-  logic [7:0] allowed;
-  logic [7:0] two_free;
-  logic [7:0] one_free;
   logic [2:0] two_way;
   logic [2:0] one_way;
-
-  for (genvar w = 0; w < 8; w++) begin : g_free
-    assign allowed[w]  = !(skip && (skip_way == 3'(w)));
-    assign two_free[w] = allowed[w] && (free[w] == 2'b11);
-    assign one_free[w] = allowed[w] && (free[w] != 2'b00);
-  end
 
   always_comb begin
     two_way = 3'd0;
@@ -90,33 +66,27 @@ module fdb_engine_decide (
 
   // without a two-free bucket every allowed one has exactly one free slot
   logic [7:0] one_first;
-  logic [7:0] slot1_free;
 
-  for (genvar w = 0; w < 8; w++) begin : g_slot
-    assign slot1_free[w] = free[w][1];
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      one_first[w] = one_free[w];
+      for (int v = 0; v < w; v++)
+        if (one_free[v])
+          one_first[w] = 1'b0;
+    end
   end
 
-  assign one_first = one_free & (~one_free + 8'd1);
   assign free_any  = one_free != 8'd0;
   assign best_way  = (two_free != 8'd0) ? two_way : one_way;
-  assign best_slot = (two_free == 8'd0) && ((one_first & slot1_free) != 8'd0);
-
-  // ==========================================================================
-  // Entry compare
-  // ==========================================================================
-
-  // both {static, attr, dest}
-  assign same_attr = entry_data[15:0] == data[15:0];
-  assign same_all  = entry_data == data;
+  assign best_slot = (two_free == 8'd0) && ((one_first & upper_free) != 8'd0);
 
   // ==========================================================================
   // Writes since the read
   // ==========================================================================
 
-  // fresh: the slot was written after the read; many: more than eight were
-  logic [7:0] clash;
-
-  // the written way comes one-hot, so the row select is an AND-OR
+  // A slot clashes when it was written after the read (fresh) on a row that
+  // the read returned. The written way comes one-hot, so the row select is
+  // an AND-OR.
   for (genvar k = 0; k < 8; k++) begin : g_hist
     logic [9:0] row;
     always_comb begin
@@ -127,7 +97,5 @@ module fdb_engine_decide (
     assign clash[k] = hist_valid[k] && fresh[k]
                    && ((hist_hot[k] & rows) != 8'd0) && (row == hist_bucket[k]);
   end
-
-  assign conflict = many || (clash != 8'd0);
 
 endmodule

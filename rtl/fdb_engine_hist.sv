@@ -7,7 +7,7 @@ module fdb_engine_hist (
   input  logic                   rst_n,
 
   input  logic [5:0]             take,
-  input  logic [1:0]             offer_table,
+  input  logic [5:0][1:0]        offer_table,
   input  logic [3:0][1:0][7:0]   ev_hot,
   input  logic [1:0][9:0]        ev_bucket,
 
@@ -30,23 +30,26 @@ module fdb_engine_hist (
   localparam int COPIES = 6;
 
   // The slots that the offered table writes would fill, and the pointer
-  // after them, are registered in every cycle from the offers: a take is
-  // registered once before it reaches here, and the pointer cannot move in
-  // the cycle of a take, since takes are at least four cycles apart.
+  // after them, are registered in every cycle from the offers' table flags,
+  // one copy per pointer copy: a take is registered once before it reaches
+  // here, and the pointer cannot move in the cycle of a take, since takes
+  // are at least four cycles apart.
   logic [COPIES-1:0][7:0] ptr;
   logic [COPIES-1:0][7:0] ptr_after;
   logic [COPIES-1:0][7:0] put_w0;
   logic [COPIES-1:0][7:0] put_w1;
 
+  // w0's write takes the next slot; w1's takes the one after it when w0
+  // writes too, else the next
   always_ff @(posedge clk) begin
     for (int r = 0; r < COPIES; r++) begin
       for (int j = 0; j < 8; j++) begin
-        put_w0[r][j] <= offer_table[0] && ptr[r][j];
-        put_w1[r][j] <= offer_table[1] && (offer_table[0] ? ptr[r][(j + 7) % 8] : ptr[r][j]);
+        put_w0[r][j] <= offer_table[r][0] && ptr[r][j];
+        put_w1[r][j] <= offer_table[r][1] && (offer_table[r][0] ? ptr[r][(j + 7) % 8] : ptr[r][j]);
       end
-      if (offer_table == 2'b11)
+      if (offer_table[r] == 2'b11)
         ptr_after[r] <= {ptr[r][5:0], ptr[r][7:6]};
-      else if (offer_table != 2'b00)
+      else if (offer_table[r] != 2'b00)
         ptr_after[r] <= {ptr[r][6:0], ptr[r][7]};
       else
         ptr_after[r] <= ptr[r];

@@ -19,9 +19,9 @@ module fdb_engine_job (
   output logic [59:0]      key,
 
   // key probe
-  output logic             probe_req,
+  output logic [1:0]       probe_req,
   input  logic             probe_grant,
-  input  logic             probe_done,
+  input  logic [1:0]       probe_done,
   input  logic             probe_victim,
   input  logic             probe_stash,
   input  logic [3:0]       probe_index,
@@ -31,14 +31,14 @@ module fdb_engine_job (
   // read request
   output logic [1:0]       rd_req,
   output logic [1:0]       rd_prio,
-  output logic             rd_direct,
+  output logic [1:0]       rd_direct,
   output logic             rd_dual,
   output logic [16:0]      rd_data,
   output logic [12:0]      rd_where,
   output logic [3:0]       rd_cand_fixed,
   output logic             rd_skip,
   output logic [2:0]       rd_skip_way,
-  input  logic             rd_taken,
+  input  logic [1:0]       rd_taken,
   input  logic [3:0]       rd_cand,
 
   // response of the read
@@ -78,6 +78,7 @@ module fdb_engine_job (
   input  logic             ok_update,
   output logic             wr_req,
   output logic [2:0]       wr_way,
+  output logic [2:0]       pair_way,
   output logic [1:0]       wr_op,
   output logic             wr_slot,
   output logic [4:0]       wr_rec,
@@ -126,16 +127,9 @@ module fdb_engine_job (
   localparam int I_STASH    = 10;
 
   localparam logic [ST_N-1:0] S_FREE     = ST_N'(1) << I_FREE;
-  localparam logic [ST_N-1:0] S_START    = ST_N'(1) << I_START;
-  localparam logic [ST_N-1:0] S_PROBE    = ST_N'(1) << I_PROBE;
   localparam logic [ST_N-1:0] S_RD_WANT  = ST_N'(1) << I_RD_WANT;
-  localparam logic [ST_N-1:0] S_RD_WAIT  = ST_N'(1) << I_RD_WAIT;
-  localparam logic [ST_N-1:0] S_D1       = ST_N'(1) << I_D1;
-  localparam logic [ST_N-1:0] S_D2       = ST_N'(1) << I_D2;
   localparam logic [ST_N-1:0] S_WR_WANT  = ST_N'(1) << I_WR_WANT;
   localparam logic [ST_N-1:0] S_CHAIN    = ST_N'(1) << I_CHAIN;
-  localparam logic [ST_N-1:0] S_GRANT    = ST_N'(1) << I_GRANT;
-  localparam logic [ST_N-1:0] S_STASH    = ST_N'(1) << I_STASH;
 
   localparam logic [1:0] K_LEARN    = 2'd0;
   localparam logic [1:0] K_HOST     = 2'd1;
@@ -200,16 +194,22 @@ module fdb_engine_job (
   logic             stale;
   logic             collide;
 
-  logic [7:0]       c_hit;
-  logic [7:0]       c_slot;
-  logic [7:0][1:0]  c_free;
+  logic             c_hit_any;
+  logic [2:0]       c_hit_way;
+  logic             c_hit_slot;
+  logic             c_free_any;
+  logic [2:0]       c_best_way;
+  logic             c_best_slot;
+  logic [2:0]       c_unc_way;
+  logic             c_unc_some;
+  logic             c_same_attr;
+  logic             c_same_all;
   logic [7:0][1:0]  c_unc;
   logic [7:0]       c_cor;
   logic [7:0][9:0]  c_bucket;
   logic [77:0]      c_entry;
   logic [7:0]       c_rows;
 
-  logic [2:0]       d_unc_way;
   logic             d_conflict;
 
   logic [2:0]       p_way;
@@ -231,7 +231,7 @@ module fdb_engine_job (
   // copies of decoded state for the wide selects
   logic [3:0]       src_read;
   logic [3:0]       src_job;
-  logic [7:0]       free_copy;
+  logic [9:0]       free_copy;
   logic [3:0]       res_copy;
 
   // decoded state, registered from the next state
@@ -239,6 +239,8 @@ module fdb_engine_job (
   logic             in_wr;
   logic             at_grant;
   logic             at_grant_plan;
+  logic             at_grant_src;
+  logic             p_table;
   logic             in_wr_keep;
   logic             at_probe;
   logic             at_stash;
@@ -262,7 +264,6 @@ module fdb_engine_job (
   logic             keyed_fin;
   logic             keyed_end;
   logic             rd_scrub;
-  logic             rd_job;
   logic             rd_slot;
 
   // ==========================================================================
@@ -270,11 +271,11 @@ module fdb_engine_job (
   // ==========================================================================
 
   logic [16:0] e_data;
+  logic [7:0]  allowed;
 
   // entry: {static, valid, attr, dest, key}
   assign e_data = {c_entry[77], c_entry[75:60]};
 
-  logic       n_unc_any;
   logic [2:0] n_unc_way;
   logic       n_hit_any;
   logic [2:0] n_hit_way;
@@ -282,27 +283,45 @@ module fdb_engine_job (
   logic       n_free_any;
   logic [2:0] n_best_way;
   logic       n_best_slot;
-  logic       n_same_attr;
-  logic       n_same_all;
-  logic       n_conflict;
+  logic [7:0] n_clash;
+
+  // The summary is decided on its way into the capture registers, but for
+  // the clashes with the history, which are found in D1.
+  logic [7:0] cap_hit_first;
+  logic [7:0] cap_two_free;
+  logic [7:0] cap_one_free;
+  logic [7:0] cap_upper_free;
+  logic [7:0] cap_unc_any;
+
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      cap_hit_first[w] = cap_hit[w];
+      for (int v = 0; v < w; v++)
+        if (cap_hit[v])
+          cap_hit_first[w] = 1'b0;
+    end
+  end
+
+  for (genvar w = 0; w < 8; w++) begin : g_cap_free
+    assign cap_two_free[w]   = allowed[w] && (cap_free[w] == 2'b11);
+    assign cap_one_free[w]   = allowed[w] && (cap_free[w] != 2'b00);
+    assign cap_upper_free[w] = cap_free[w][1];
+    assign cap_unc_any[w]    = cap_unc[w] != 2'b00;
+  end
 
   fdb_engine_decide u_decide (
-    .hit         (c_hit),
-    .slot        (c_slot),
-    .free        (c_free),
-    .unc         (c_unc),
+    .hit_first   (cap_hit_first),
+    .slot        (cap_slot),
+    .two_free    (cap_two_free),
+    .one_free    (cap_one_free),
+    .upper_free  (cap_upper_free),
+    .unc_way_any (cap_unc_any),
     .bucket      (c_bucket),
     .rows        (c_rows),
-    .entry_data  (e_data),
-    .data        (data),
-    .skip        (origin_valid),
-    .skip_way    (origin_way),
     .hist_valid  (hist_valid),
     .hist_hot    (hist_hot),
     .hist_bucket (hist_bucket),
     .fresh       (fresh),
-    .many        (after[8]),
-    .unc_any     (n_unc_any),
     .unc_way     (n_unc_way),
     .hit_any     (n_hit_any),
     .hit_way     (n_hit_way),
@@ -310,16 +329,23 @@ module fdb_engine_job (
     .free_any    (n_free_any),
     .best_way    (n_best_way),
     .best_slot   (n_best_slot),
-    .same_attr   (n_same_attr),
-    .same_all    (n_same_all),
-    .conflict    (n_conflict)
+    .clash       (n_clash)
   );
 
+  // The history's clashes are registered slot by slot and joined in D2.
+  logic [7:0]      d_clash;
+  logic            d_many;
+  logic [3:0][7:0] d2_clash;
+  logic [3:0]      d2_many;
+
   always_ff @(posedge clk) begin
-    d_unc_way   <= n_unc_way;
-    d_conflict  <= n_conflict;
-    d2_conflict <= {4{n_conflict}};
+    d_clash   <= n_clash;
+    d_many    <= after[8];
+    d2_clash  <= {4{n_clash}};
+    d2_many   <= {4{after[8]}};
   end
+
+  assign d_conflict = d_many || (d_clash != 8'd0);
 
   // ==========================================================================
   // Writes of others on the rows read, new victims on the key
@@ -355,7 +381,6 @@ module fdb_engine_job (
   logic table_write;
   logic abandon;
 
-  assign rd_direct     = !rd_job;
   assign rd_dual       = rd_scrub;
   assign rd_data       = data;
   assign rd_where      = rd_scrub ? {scrub_way, scrub_bucket}
@@ -365,7 +390,7 @@ module fdb_engine_job (
   assign rd_skip       = origin_valid;
   assign rd_skip_way   = origin_way;
 
-  assign table_write = p_op != 2'd0;
+  assign table_write = p_table;
   // Offers are made from registered flags: the engine leaves a cycle after
   // each take for the flags to catch up.
   assign abandon     = table_write && (stale || (keyed_wr && collide));
@@ -487,24 +512,24 @@ module fdb_engine_job (
       pn_next      = N_SCRUB;
       pn_scrub_two = pn_scrub == 2'b11;
       pn_st        = S_WR_WANT;
-    end else if (n_unc_any) begin
+    end else if (c_unc_some) begin
       pn_rk = R_SCRUB;
       pn_st = S_RD_WANT;
     end else begin
       pn_src  = SRC_JOB;
       pn_host = k_host;
       if (keyed) begin
-        if (n_hit_any) begin
-          pn_way  = n_hit_way;
-          pn_slot = n_hit_slot;
+        if (c_hit_any) begin
+          pn_way  = c_hit_way;
+          pn_slot = c_hit_slot;
           if (k_host && hop_delete) begin
             pn_op  = 2'd2;
             pn_rec = {1'b1, 1'b0, T_DELETE};
             pn_src = SRC_READ;
             pn_st  = S_WR_WANT;
-          end else if (k_learn && (c_entry[77] || n_same_attr)) begin
+          end else if (k_learn && (c_entry[77] || c_same_attr)) begin
             pn_st = S_FREE;
-          end else if (k_host && n_same_all) begin
+          end else if (k_host && c_same_all) begin
             pn_st = S_FREE;
           end else begin
             pn_op  = 2'd1;
@@ -513,10 +538,10 @@ module fdb_engine_job (
           end
         end else if (k_host && (hop_delete || hop_update)) begin
           pn_st = S_FREE;
-        end else if (n_free_any) begin
+        end else if (c_free_any) begin
           pn_op   = 2'd1;
-          pn_way  = n_best_way;
-          pn_slot = n_best_slot;
+          pn_way  = c_best_way;
+          pn_slot = c_best_slot;
           pn_rec  = {1'b1, 1'b0, T_INSERT};
           pn_st   = S_WR_WANT;
         end else begin
@@ -533,9 +558,9 @@ module fdb_engine_job (
         pn_op       = 2'd1;
         pn_rec      = {1'b1, 1'b0, T_MOVE};
         pn_unvictim = 1'b1;
-        if (n_free_any) begin
-          pn_way  = n_best_way;
-          pn_slot = n_best_slot;
+        if (c_free_any) begin
+          pn_way  = c_best_way;
+          pn_slot = c_best_slot;
         end else begin
           pn_way   = cand_way;
           pn_slot  = cand[0];
@@ -543,10 +568,10 @@ module fdb_engine_job (
           pn_next  = (moves == 3'd7) ? N_PARK : N_VICTIM;
         end
         pn_st = S_WR_WANT;
-      end else if (n_free_any && !n_hit_any) begin
+      end else if (c_free_any && !c_hit_any) begin
         pn_op      = 2'd1;
-        pn_way     = n_best_way;
-        pn_slot    = n_best_slot;
+        pn_way     = c_best_way;
+        pn_slot    = c_best_slot;
         pn_rec     = {1'b1, 1'b0, T_UNPARK};
         pn_index   = where[3:0];
         pn_unstash = 1'b1;
@@ -576,9 +601,9 @@ module fdb_engine_job (
     pl_grant     <= pn_grant;
     pl_takes     <= pn_st[I_WR_WANT] && ((pn_next == N_VICTIM) || (pn_next == N_PARK));
     // host commands that end here without a write
-    pl_fin_same   <= !is_scrub && !n_unc_any && keyed && n_hit_any && k_host && !hop_delete
-                  && n_same_all;
-    pl_fin_absent <= !is_scrub && !n_unc_any && keyed && !n_hit_any && k_host
+    pl_fin_same   <= !is_scrub && !c_unc_some && keyed && c_hit_any && k_host && !hop_delete
+                  && c_same_all;
+    pl_fin_absent <= !is_scrub && !c_unc_some && keyed && !c_hit_any && k_host
                   && (hop_delete || hop_update);
   end
 
@@ -593,6 +618,10 @@ module fdb_engine_job (
   logic [3:0] d2_collide;
   logic [3:0] d2_use;
   logic       d2_grant;
+
+  for (genvar k = 0; k < 4; k++) begin : g_d2_conflict
+    assign d2_conflict[k] = d2_many[k] || (d2_clash[k] != 8'd0);
+  end
 
   assign d2_use   = d2_at & ~d2_slot & ~d2_conflict & ~d2_stale & ~(d2_keyed & d2_collide);
   assign d2_grant = pl_grant && !stash_full;
@@ -636,8 +665,19 @@ module fdb_engine_job (
 
   assign chain_req = at_grant && !chain_valid;
 
+  logic alloc_rd;
+  logic stash_end;
+  logic chain_back;
+  logic wr_done;
+  logic wr_again;
+
+  assign alloc_rd   = ((alloc_kind == K_HOST) && (alloc_op == H_READ)) || (alloc_kind == K_RETRY);
+  assign stash_end  = (k_learn && stash_same_attr) || (k_host && stash_same_all);
+  assign chain_back = !chain_valid && (!chain_queued || chain_turn);
+  assign wr_done    = in_wr && wr_taken;
+  assign wr_again   = in_wr && !wr_taken && abandon;
+
   always_comb begin
-    nx_st           = st;
     nx_kind         = kind;
     nx_hop          = hop;
     nx_origin_valid = origin_valid;
@@ -685,58 +725,40 @@ module fdb_engine_job (
     end
 
     // states one-hot: each branch tests its own bit
-    if (st[I_FREE]) begin
-      nx_collide = 1'b0;
-      if (alloc) begin
-        nx_kind         = alloc_kind;
-        nx_hop          = alloc_op;
-        nx_origin_valid = 1'b0;
-        nx_moves        = 3'd0;
-        nx_chain_own    = 1'b0;
-        nx_replay       = 1'b0;
-        nx_scrub_two    = 1'b0;
-        nx_rk           = R_JOB;
-        if ((alloc_kind == K_HOST) && (alloc_op == H_READ)) begin
-          nx_rk = R_SLOT;
-          nx_st = S_RD_WANT;
-        end else if (alloc_kind == K_RETRY) begin
-          nx_st = S_RD_WANT;
-        end else begin
-          nx_st = S_START;
-        end
-      end
+
+    // A free context takes the staged work's kind in every cycle, since
+    // nothing reads it before the context starts.
+    if (free_copy[8]) begin
+      nx_collide      = 1'b0;
+      nx_kind         = alloc_kind;
+      nx_hop          = alloc_op;
+      nx_origin_valid = 1'b0;
+      nx_moves        = 3'd0;
+      nx_replay       = 1'b0;
+      nx_scrub_two    = 1'b0;
+      nx_rk           = ((alloc_kind == K_HOST) && (alloc_op == H_READ)) ? R_SLOT : R_JOB;
+      if (alloc)
+        nx_chain_own = 1'b0;
     end
 
-    if (st[I_START]) begin
-      if (probe_grant) begin
-        nx_st      = S_PROBE;
-        nx_collide = vb_hit;
-      end
-    end
+    if (st[I_START] && probe_grant)
+      nx_collide = vb_hit;
 
-    if (st[I_PROBE]) begin
-      if (probe_done) begin
-        if (probe_victim) begin
-          nx_st = chain_valid ? S_CHAIN : S_START;
-        end else if (probe_stash) begin
-          nx_p_op     = 2'd0;
-          nx_p_way    = probe_way;
-          nx_p_slot   = 1'b0;
-          nx_p_index  = probe_index;
-          nx_p_src    = SRC_JOB;
-          nx_p_host   = k_host;
-          nx_p_status = ST_DONE;
-          if (k_host && hop_delete) begin
-            nx_p_rec     = {1'b1, 1'b1, T_DELETE};
-            nx_p_unstash = 1'b1;
-            nx_st        = S_WR_WANT;
-          end else begin
-            nx_st        = S_STASH;
-          end
-        end else begin
-          nx_rk = R_JOB;
-          nx_st = S_RD_WANT;
+    if (st[I_PROBE] && probe_done[1] && !probe_victim) begin
+      if (probe_stash) begin
+        nx_p_op     = 2'd0;
+        nx_p_way    = probe_way;
+        nx_p_slot   = 1'b0;
+        nx_p_index  = probe_index;
+        nx_p_src    = SRC_JOB;
+        nx_p_host   = k_host;
+        nx_p_status = ST_DONE;
+        if (k_host && hop_delete) begin
+          nx_p_rec     = {1'b1, 1'b1, T_DELETE};
+          nx_p_unstash = 1'b1;
         end
+      end else begin
+        nx_rk = R_JOB;
       end
     end
 
@@ -744,34 +766,10 @@ module fdb_engine_job (
     // after the probe, from registered compares.
     if (st[I_STASH]) begin
       nx_p_host = k_host;
-      if (k_learn && stash_same_attr) begin
-        nx_st = S_FREE;
-      end else if (k_host && stash_same_all) begin
-        nx_st = S_FREE;
-      end else begin
+      if (!stash_end) begin
         nx_p_rec    = {1'b1, 1'b1, T_UPDATE};
         nx_p_update = 1'b1;
-        nx_st       = S_WR_WANT;
       end
-    end
-
-    if (st[I_RD_WANT]) begin
-      if (rd_taken)
-        nx_st = S_RD_WAIT;
-    end
-
-    if (st[I_RD_WAIT]) begin
-      if (cap)
-        nx_st = (rk_slot && cap_lane) ? S_RD_WANT : S_D1;
-    end
-
-    if (st[I_D1]) begin
-      nx_st = S_D2;
-    end
-
-    if (st[I_CHAIN]) begin
-      if (!chain_valid && (!chain_queued || chain_turn))
-        nx_st = S_START;
     end
 
     // the decision after the read, planned in D1; the plan's fields are
@@ -779,15 +777,11 @@ module fdb_engine_job (
     if (at_d2) begin
       nx_replay = 1'b1;
       if (d2_use[2]) begin
-        nx_st        = d2_grant ? S_GRANT : pl_st;
         nx_rk        = pl_rk;
         nx_scrub_raw = pl_scrub_raw;
         nx_scrub_two = pl_scrub_two;
-      end else if (rk_slot) begin
-        nx_st = S_FREE;
-      end else begin
+      end else if (!rk_slot) begin
         nx_rk = R_JOB;
-        nx_st = keyed ? S_START : S_RD_WANT;
       end
     end
 
@@ -803,7 +797,6 @@ module fdb_engine_job (
             nx_moves        = is_victim ? moves + 3'd1 : 3'd0;
             nx_rk           = R_JOB;
             nx_replay       = 1'b0;
-            nx_st           = S_RD_WANT;
           end
           N_PARK: begin
             nx_vidx     = wr_new_victim;
@@ -816,7 +809,6 @@ module fdb_engine_job (
             nx_p_park   = 1'b1;
             nx_p_host   = 1'b0;
             nx_p_next   = N_CLOSE;
-            nx_st       = S_WR_WANT;
           end
           N_SCRUB: begin
             if (scrub_two) begin
@@ -825,14 +817,11 @@ module fdb_engine_job (
               nx_p_rec     = {1'b1, 1'b0, T_DELETE};
               nx_p_keep    = !scrub_seen && !scrub_raw;
               nx_scrub_two = 1'b0;
-              nx_st        = S_WR_WANT;
             end else begin
               nx_rk = R_JOB;
-              nx_st = keyed_end ? S_START : S_RD_WANT;
             end
           end
           default: begin
-            nx_st = S_FREE;
             if (chain_own) begin
               chain_release = 1'b1;
               nx_chain_own  = 1'b0;
@@ -842,7 +831,6 @@ module fdb_engine_job (
       end else if (abandon) begin
         nx_rk     = R_JOB;
         nx_replay = 1'b1;
-        nx_st     = keyed_end ? S_START : S_RD_WANT;
         if (chain_own && keyed_end) begin
           chain_release = 1'b1;
           nx_chain_own  = 1'b0;
@@ -850,6 +838,62 @@ module fdb_engine_job (
       end
     end
 
+  end
+
+  // next state, one sum of terms per state bit
+  always_comb begin
+    nx_st = '0;
+
+    nx_st[I_FREE] = (st[I_FREE] && !alloc)
+                 || (st[I_STASH] && stash_end)
+                 || (at_d2 && !d2_use[2] && rk_slot)
+                 || (at_d2 && d2_use[2] && pl_st[I_FREE])
+                 || (wr_done && (p_next == N_CLOSE));
+
+    nx_st[I_START] = (st[I_FREE] && alloc && !alloc_rd)
+                  || (st[I_START] && !probe_grant)
+                  || (st[I_PROBE] && probe_done[0] && probe_victim && !chain_valid)
+                  || (st[I_CHAIN] && chain_back)
+                  || (at_d2 && !d2_use[2] && !rk_slot && keyed)
+                  || (wr_done && (p_next == N_SCRUB) && !scrub_two && keyed_end)
+                  || (wr_again && keyed_end);
+
+    nx_st[I_PROBE] = (st[I_START] && probe_grant)
+                  || (st[I_PROBE] && !probe_done[0]);
+
+    nx_st[I_STASH] = st[I_PROBE] && probe_done[0] && !probe_victim && probe_stash
+                  && !(k_host && hop_delete);
+
+    nx_st[I_RD_WANT] = (st[I_FREE] && alloc && alloc_rd)
+                    || (st[I_PROBE] && probe_done[0] && !probe_victim && !probe_stash)
+                    || (st[I_RD_WANT] && !rd_taken[0])
+                    || (st[I_RD_WAIT] && cap && rk_slot && cap_lane)
+                    || (at_d2 && !d2_use[2] && !rk_slot && !keyed)
+                    || (at_d2 && d2_use[2] && pl_st[I_RD_WANT])
+                    || (wr_done && (p_next == N_VICTIM))
+                    || (wr_done && (p_next == N_SCRUB) && !scrub_two && !keyed_end)
+                    || (wr_again && !keyed_end);
+
+    nx_st[I_RD_WAIT] = (st[I_RD_WANT] && rd_taken[0])
+                    || (st[I_RD_WAIT] && !cap);
+
+    nx_st[I_D1] = st[I_RD_WAIT] && cap && !(rk_slot && cap_lane);
+
+    nx_st[I_D2] = st[I_D1];
+
+    nx_st[I_WR_WANT] = (st[I_PROBE] && probe_done[0] && !probe_victim && probe_stash
+                        && k_host && hop_delete)
+                    || (st[I_STASH] && !stash_end)
+                    || (at_d2 && d2_use[2] && !d2_grant && pl_st[I_WR_WANT])
+                    || (in_wr && !wr_taken && !abandon)
+                    || (wr_done && (p_next == N_PARK))
+                    || (wr_done && (p_next == N_SCRUB) && scrub_two);
+
+    nx_st[I_CHAIN] = (st[I_PROBE] && probe_done[0] && probe_victim && chain_valid)
+                  || (st[I_CHAIN] && !chain_back);
+
+    nx_st[I_GRANT] = (at_d2 && d2_use[2] && d2_grant)
+                  || st[I_GRANT];
   end
 
   assign closing    = !st[I_FREE] && nx_st[I_FREE];
@@ -911,13 +955,14 @@ module fdb_engine_job (
       d2_stale   <= 4'd0;
       d2_collide <= 4'd0;
       busy       <= 1'b0;
-      probe_req  <= 1'b0;
+      probe_req  <= 2'b00;
       rd_req     <= 2'b00;
       in_watch   <= 1'b0;
       in_wr      <= 1'b0;
       at_d2      <= 1'b0;
       at_grant   <= 1'b0;
       at_grant_plan <= 1'b0;
+      at_grant_src  <= 1'b0;
       in_wr_keep <= 1'b0;
       at_probe   <= 1'b0;
       at_stash   <= 1'b0;
@@ -927,7 +972,7 @@ module fdb_engine_job (
     end else begin
       st           <= grant_now ? S_WR_WANT : queue_now ? S_CHAIN : nx_st;
       busy       <= !nx_st[I_FREE];
-      probe_req  <= nx_st[I_START];
+      probe_req  <= {2{nx_st[I_START]}};
       rd_req     <= {2{nx_st[I_RD_WANT]}};
       in_watch   <= at_grant ? grant_ok
                   : nx_st[I_D1] || nx_st[I_D2] || nx_st[I_WR_WANT] || nx_st[I_GRANT];
@@ -935,20 +980,24 @@ module fdb_engine_job (
       at_d2      <= nx_st[I_D2];
       at_grant   <= !at_grant && nx_st[I_GRANT];
       at_grant_plan <= !at_grant && nx_st[I_GRANT];
+      at_grant_src  <= !at_grant && nx_st[I_GRANT];
       in_wr_keep <= at_grant ? grant_ok : nx_st[I_WR_WANT];
       at_probe   <= nx_st[I_PROBE];
       at_stash   <= nx_st[I_STASH];
 
+      // Only the plan and the grant start a write that takes a new key; the
+      // flag then holds while the write waits. It may stay set for a cycle
+      // after the write is taken, when no write of the job can be taken.
       takes_copy <= {7{at_grant ? grant_ok
                      : d2_use[3] ? pl_takes
-                     : nx_st[I_WR_WANT] && ((nx_p_next == N_VICTIM) || (nx_p_next == N_PARK))}};
+                     : in_wr_keep && takes_copy[0]}};
       in_wr_req  <= at_grant ? grant_ok : nx_st[I_WR_WANT];
       chain_own    <= grant_now || nx_chain_own;
       chain_queued <= queue_now || (nx_chain_queued && !nx_st[I_FREE]);
-      stale     <= rd_taken ? 1'b0 : nx_stale;
+      stale     <= rd_taken[0] ? 1'b0 : nx_stale;
       collide   <= nx_collide;
       d2_at      <= {4{nx_st[I_D2]}};
-      d2_stale   <= {4{rd_taken ? 1'b0 : nx_stale}};
+      d2_stale   <= {4{rd_taken[0] ? 1'b0 : nx_stale}};
       d2_collide <= {4{nx_collide}};
     end
   end
@@ -971,7 +1020,7 @@ module fdb_engine_job (
     rd_prio      <= {(nx_kind == K_VICTIM) || nx_rk[0],
                      (nx_kind == K_VICTIM) || (!nx_rk[0] && nx_replay)};
     rd_scrub     <= nx_rk[0];
-    rd_job       <= nx_rk == R_JOB;
+    rd_direct    <= {2{nx_rk != R_JOB}};
     rd_slot      <= nx_rk[1];
     k_host       <= nx_kind == K_HOST;
     k_learn      <= nx_kind == K_LEARN;
@@ -979,6 +1028,8 @@ module fdb_engine_job (
     hop_update   <= nx_hop == H_UPDATE;
     hop          <= nx_hop;
     origin_valid <= nx_origin_valid;
+    // ways open to a placement: all but the one a victim just left
+    allowed      <= nx_origin_valid ? ~(8'd1 << nx_origin_way) : 8'hFF;
     origin_way   <= nx_origin_way;
     moves        <= nx_moves;
     vidx         <= nx_vidx;
@@ -991,7 +1042,11 @@ module fdb_engine_job (
     // not it gets the chain: without it the job waits and decides again
     // before it writes.
     p_way      <= at_grant_plan ? cand_way : d2_use[0] ? pl_way : nx_p_way;
+    // the way again, for the pairing of the two write offers
+    pair_way   <= at_grant_src ? cand_way : d2_use[0] ? pl_way : nx_p_way;
     p_op       <= at_grant_plan ? 2'd1 : d2_use[0] ? pl_op : nx_p_op;
+    // the table write flag again, for the abandon test
+    p_table    <= at_grant_src || ((d2_use[1] ? pl_op : nx_p_op) != 2'd0);
     p_slot     <= at_grant_plan ? cand[0] : d2_use[0] ? pl_slot : nx_p_slot;
     p_rec      <= at_grant_plan ? {1'b1, 1'b0, T_INSERT} : d2_use[0] ? pl_rec : nx_p_rec;
     p_src      <= at_grant_plan ? SRC_JOB : d2_use[0] ? pl_src : nx_p_src;
@@ -1015,7 +1070,7 @@ module fdb_engine_job (
 
   assign entry_copy = wr_taken_copy & takes_copy;
   // a host delete of a parked key records the stash copy's data
-  assign probe_copy = at_probe && probe_done && !probe_victim && probe_stash
+  assign probe_copy = at_probe && probe_done[1] && !probe_victim && probe_stash
                    && k_host && hop_delete;
 
   for (genvar r = 0; r < 6; r++) begin : g_key
@@ -1032,38 +1087,54 @@ module fdb_engine_job (
       where <= alloc_where;
   end
 
+  // the data in two halves, from their own copies of the free state
   always_ff @(posedge clk) begin
-    if (free_copy[6]) begin
-      data  <= alloc_data;
-    end else if (entry_copy[6]) begin
-      data  <= e_data;
-    end else if (probe_copy) begin
-      data  <= probe_data;
-    end
+    if (free_copy[6])
+      data[8:0] <= alloc_data[8:0];
+    else if (entry_copy[6])
+      data[8:0] <= e_data[8:0];
+    else if (probe_copy)
+      data[8:0] <= probe_data[8:0];
+    if (free_copy[9])
+      data[16:9] <= alloc_data[16:9];
+    else if (entry_copy[6])
+      data[16:9] <= e_data[16:9];
+    else if (probe_copy)
+      data[16:9] <= probe_data[16:9];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free_copy <= 8'hFF;
+      free_copy <= 10'h3FF;
       res_copy  <= 4'd0;
     end else begin
-      free_copy <= {8{nx_st[I_FREE]}};
+      free_copy <= {10{nx_st[I_FREE]}};
       res_copy  <= {4{st[I_D1] && rk_slot}};
     end
   end
 
   always_ff @(posedge clk) begin
-    src_read <= {4{!at_grant_plan && ((d2_use[3] ? pl_src : nx_p_src) == SRC_READ)}};
-    src_job  <= {4{at_grant_plan || ((d2_use[3] ? pl_src : nx_p_src) == SRC_JOB)}};
+    src_read <= {4{!at_grant_src && ((d2_use[3] ? pl_src : nx_p_src) == SRC_READ)}};
+    src_job  <= {4{at_grant_src || ((d2_use[3] ? pl_src : nx_p_src) == SRC_JOB)}};
   end
 
   // The damaged bucket to scrub is noted at every decision outside a scrub;
-  // only a scrub, which follows such a decision, reads it.
+  // only a scrub, which follows such a decision, reads it. The note's enable
+  // is registered from the next state.
+  logic scrub_note;
+
   always_ff @(posedge clk) begin
-    if (at_d2 && !is_scrub) begin
-      scrub_way    <= d_unc_way;
-      scrub_seen   <= c_unc[d_unc_way][0];
-      scrub_bucket <= c_bucket[d_unc_way];
+    if (!rst_n)
+      scrub_note <= 1'b0;
+    else
+      scrub_note <= nx_st[I_D2] && !nx_rk[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (scrub_note) begin
+      scrub_way    <= c_unc_way;
+      scrub_seen   <= c_unc[c_unc_way][0];
+      scrub_bucket <= c_bucket[c_unc_way];
     end
   end
 
@@ -1075,35 +1146,57 @@ module fdb_engine_job (
 
   // read issue
   always_ff @(posedge clk) begin
-    if (rd_taken)
+    if (rd_taken[1])
       cand <= rd_cand;
   end
 
   // Writes taken since the read, as a thermometer, and the history slots
   // that they filled: the writes of the take cycle count as before the read.
-  // Only the first nine matter.
+  // Only the first nine matter. Both restart in the cycle after the take,
+  // from that cycle's writes, since nothing reads them until the decision.
+  logic taken_late;
+
   always_ff @(posedge clk) begin
-    if (rd_taken)
-      fresh <= 8'd0;
+    taken_late <= rd_taken[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (taken_late)
+      fresh <= hist_written;
     else
       fresh <= fresh | hist_written;
   end
 
   always_ff @(posedge clk) begin
-    if (rd_taken)
-      after <= 9'd0;
+    if (taken_late)
+      after <= {7'd0, ev_valid[1] && ev_valid[0], ev_valid != 2'b00};
     else if (ev_valid == 2'b11)
       after <= {after[6:0], 2'b11};
     else if (ev_valid != 2'b00)
       after <= {after[7:0], 1'b1};
   end
 
-  // response capture
+  // Response capture, with the decision's flags: the lowest way that hit,
+  // the placement among the allowed ways, the ways with an uncorrectable
+  // slot, and the entry read against the job's data, which holds from before
+  // the read until the decision.
+  logic [16:0] cap_data;
+
+  assign cap_data = {cap_entry[77], cap_entry[75:60]};
+
   always_ff @(posedge clk) begin
     if (cap && st[I_RD_WAIT]) begin
-      c_hit    <= cap_hit;
-      c_slot   <= cap_slot;
-      c_free   <= cap_free;
+      c_hit_any   <= n_hit_any;
+      c_hit_way   <= n_hit_way;
+      c_hit_slot  <= n_hit_slot;
+      c_free_any  <= n_free_any;
+      c_best_way  <= n_best_way;
+      c_best_slot <= n_best_slot;
+      c_unc_way   <= n_unc_way;
+      c_unc_some  <= cap_unc != '0;
+      // both {static, attr, dest}
+      c_same_attr <= cap_data[15:0] == data[15:0];
+      c_same_all  <= cap_data == data;
       c_unc    <= cap_unc;
       c_cor    <= cap_cor;
       c_bucket <= cap_bucket;

@@ -13,6 +13,7 @@ module fdb_engine_side (
   input  logic [1:0][16:0]  place_data,
   input  logic [1:0]        unvictim,
   input  logic [1:0]        park,
+  input  logic              park_offer,
   input  logic [1:0]        victim_index,
   input  logic [1:0]        unstash,
   input  logic [1:0]        update,
@@ -28,16 +29,15 @@ module fdb_engine_side (
   input  logic              probe_go,
   input  logic [59:0]       probe_key,
   input  logic [1:0]        probe_jid,
-  output logic              probe_done,
-  output logic [1:0]        probe_done_jid,
-  output logic              probe_victim,
-  output logic              probe_stash,
+  output logic [1:0][3:0]   probe_done,
+  output logic [3:0]        probe_victim,
+  output logic [3:0]        probe_stash,
   output logic [3:0]        probe_index,
   output logic [16:0]       probe_data,
   output logic [2:0]        probe_way,
 
   // state
-  output logic [1:0]        victim_free,
+  output logic              victim_ok,
   output logic              stash_free_any,
   output logic [3:0]        stash_free_index,
   output logic              update_free,
@@ -45,6 +45,7 @@ module fdb_engine_side (
   output logic              stash_full,
 
   output logic              retry_valid,
+  output logic [5:0]        retry_copy,
   output logic [3:0]        retry_index,
   output logic              retry_wait,
 
@@ -154,13 +155,15 @@ module fdb_engine_side (
 
   always_ff @(posedge clk) begin
     do_place_port  <= !place[0];
-    do_park_port   <= !park[0];
-    do_park_victim <= park[0] ? victim_index[0] : victim_index[1];
+    do_park_port   <= !park_offer;
+    do_park_victim <= park_offer ? victim_index[0] : victim_index[1];
     // The parked victim's fields are copied with the controls: its entry
-    // was placed by an earlier take and holds until the park.
-    park_key       <= side_key[park[0] ? victim_index[0] : victim_index[1]];
-    park_data      <= side_data[park[0] ? victim_index[0] : victim_index[1]];
-    park_from      <= side_from[park[0] ? victim_index[0] : victim_index[1]];
+    // was placed by an earlier take and holds until the park. They are
+    // selected by w0's park flag, which holds while the take is registered,
+    // rather than by the take.
+    park_key       <= side_key[park_offer ? victim_index[0] : victim_index[1]];
+    park_data      <= side_data[park_offer ? victim_index[0] : victim_index[1]];
+    park_from      <= side_from[park_offer ? victim_index[0] : victim_index[1]];
     for (int n = 0; n < 2; n++)
       for (int i = 0; i < 16; i++)
         do_update_hot[n][i] <= index[n] == 4'(i);
@@ -422,7 +425,32 @@ module fdb_engine_side (
   // Free places and counts
   // ==========================================================================
 
-  assign victim_free = ~side_valid[1:0];
+  // The free places are registered from the entries' next valids, so that
+  // the write requests that wait for them read registers.
+  logic [17:0] valid_next;
+
+  for (genvar e = 0; e < 18; e++) begin : g_valid_next
+    if (e < 2) begin : g_victim_next
+      assign valid_next[e] = do_place[e] || (side_valid[e] && !do_leave[e] && !release_now[e]);
+    end else begin : g_stash_next
+      assign valid_next[e] = do_park[e - 2] || (side_valid[e] && !release_now[e]);
+    end
+  end
+
+  // the victim entry that the next placement takes is free
+  logic place_index_next;
+
+  assign place_index_next = (place != 2'b00) ? !place_index : place_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      victim_ok      <= 1'b1;
+      stash_free_any <= 1'b1;
+    end else begin
+      victim_ok      <= place_index_next ? !valid_next[1] : !valid_next[0];
+      stash_free_any <= valid_next[17:2] != 16'hFFFF;
+    end
+  end
 
   always_comb begin
     stash_free_index = 4'd0;
@@ -430,8 +458,6 @@ module fdb_engine_side (
       if (!side_valid[i + 2])
         stash_free_index = 4'(i);
   end
-
-  assign stash_free_any = side_valid[17:2] != 16'hFFFF;
 
   logic [1:0] count_up;
   logic [1:0] count_down;
@@ -469,9 +495,11 @@ module fdb_engine_side (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       retry_valid <= 1'b0;
+      retry_copy  <= 6'd0;
       retry_index <= 4'd0;
     end else begin
       retry_valid <= (retry_ready != 16'd0) && !retry_clear && !do_retry_set;
+      retry_copy  <= {6{(retry_ready != 16'd0) && !retry_clear && !do_retry_set}};
       retry_index <= retry_next;
     end
   end
@@ -534,15 +562,20 @@ module fdb_engine_side (
   logic [15:0] match_first;
   logic [3:0]  match_index;
 
+  // The probe's end is given one-hot by job, in two copies, and its
+  // outcome once per job.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       probe_go_q <= 1'b0;
       match_go   <= 1'b0;
-      probe_done <= 1'b0;
+      probe_done <= '0;
     end else begin
       probe_go_q <= probe_go;
       match_go   <= probe_go_q;
-      probe_done <= match_go;
+      for (int c = 0; c < 4; c++) begin
+        probe_done[0][c] <= match_go && (match_jid == 2'(c));
+        probe_done[1][c] <= match_go && (match_jid == 2'(c));
+      end
     end
   end
 
@@ -578,9 +611,8 @@ module fdb_engine_side (
   end
 
   always_ff @(posedge clk) begin
-    probe_done_jid <= match_jid;
-    probe_victim   <= match[1:0] != 2'b00;
-    probe_stash    <= match[17:2] != 16'd0;
+    probe_victim   <= {4{match[1:0] != 2'b00}};
+    probe_stash    <= {4{match[17:2] != 16'd0}};
     probe_index    <= match_index;
     probe_data     <= stash_pick(match_first, upd_pend, upd_data, stash_value);
     probe_way      <= match_way;

@@ -15,10 +15,14 @@ module tb_fdb_engine_decide;
   logic [7:0][1:0]  unc;
   logic [7:0][9:0]  bucket;
   logic [7:0]       rows;
-  logic [16:0]      entry_data;
-  logic [16:0]      data;
+  logic [7:0]       hit_first;
+  logic [7:0]       two_free;
+  logic [7:0]       one_free;
+  logic [7:0]       upper_free;
+  logic [7:0]       unc_way_any;
   logic             skip;
   logic [2:0]       skip_way;
+  logic [7:0]       allowed;
   logic [7:0]       hist_valid;
   logic [7:0][2:0]  hist_way;
   logic [7:0][7:0]  hist_hot;
@@ -28,7 +32,6 @@ module tb_fdb_engine_decide;
   logic [7:0]       fresh;
   logic             many;
 
-  logic             unc_any;
   logic [2:0]       unc_way;
   logic             hit_any;
   logic [2:0]       hit_way;
@@ -36,11 +39,12 @@ module tb_fdb_engine_decide;
   logic             free_any;
   logic [2:0]       best_way;
   logic             best_slot;
-  logic             same_attr;
-  logic             same_all;
+  logic [7:0]       clash;
   logic             conflict;
 
   fdb_engine_decide u_dut (.*);
+
+  assign conflict = many || (clash != 8'd0);
 
   int errors;
 
@@ -78,8 +82,15 @@ module tb_fdb_engine_decide;
       many = 6'(hist_count - mark) > 6'd8;
       skip       = $urandom;
       skip_way   = $urandom;
-      data       = $urandom;
-      entry_data = ($urandom % 2) ? data ^ 17'(1 << ($urandom % 17)) : data;
+      allowed    = skip ? ~(8'd1 << skip_way) : 8'hFF;
+      // decoded as the job captures them
+      hit_first  = hit & (~hit + 8'd1);
+      for (int w = 0; w < 8; w++) begin
+        two_free[w]    = allowed[w] && (free[w] == 2'b11);
+        one_free[w]    = allowed[w] && (free[w] != 2'b00);
+        upper_free[w]  = free[w][1];
+        unc_way_any[w] = unc[w] != 2'b00;
+      end
       #1;
 
       r_best = -1;
@@ -106,7 +117,6 @@ module tb_fdb_engine_decide;
         if (hit[w])
           r_hit = w;
       end
-      check("unc_any", unc_any, r_unc >= 0);
       if (r_unc >= 0)
         check("unc_way", unc_way, r_unc);
       check("hit_any", hit_any, r_hit >= 0);
@@ -114,9 +124,6 @@ module tb_fdb_engine_decide;
         check("hit_way", hit_way, r_hit);
         check("hit_slot", hit_slot, slot[r_hit]);
       end
-
-      check("same_attr", same_attr, entry_data[15:0] == data[15:0]);
-      check("same_all", same_all, entry_data == data);
 
       n_after = 6'(hist_count - mark);
       r_conflict = n_after > 8;
