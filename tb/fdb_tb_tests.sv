@@ -306,6 +306,55 @@ class fdb_tb_tests extends fdb_tb_env;
       expect_reg(R_ENTRY_COUNT, 32'(present_count()), "ENTRY_COUNT after the second group");
       sweep(g2);
     end
+    row_pairs(g);
+  endtask
+
+  // Pairs of learns for one row set, the second read after the first and
+  // before the first one's write, so that only the write history tells the
+  // second job to read again. A learn of a known key ahead of each pair
+  // holds the first engine job while the first key starts and frees it for
+  // the second. An insert elsewhere after each pair moves the history on by
+  // five slots a round, so the first key's write takes each of the eight
+  // history slots in turn. The rows have their low five bits set, which
+  // under the collision seeds every way shares.
+  task row_pairs(ref logic [59:0] g[$]);
+    logic [59:0] pair[8][$], all[$];
+    bit          taken[logic [9:0]];
+    longint      t;
+    say("latency: pairs of learns on one row set, the second read before the first one's write, in every history slot");
+    foreach (km[key]) taken[bucket_of(key, seed_model[0])] = 1'b1;
+    for (int r = 0; r < 8; r++) begin
+      logic [59:0] base;
+      logic [9:0]  row;
+      do begin
+        base = random_key();
+        row = bucket_of(base, seed_model[0]);
+      end while (taken.exists(row) || used.exists(base) || row[4:0] != 5'h1F);
+      make_group(base, 2, pair[r]);
+      taken[row] = 1'b1;
+      foreach (pair[r][i]) all.push_back(pair[r][i]);
+    end
+    lane_load = 0;
+    for (int r = 0; r < 8; r++) begin
+      logic [59:0] other[3];
+      logic [16:0] known = km[g[r]].last_value();
+      foreach (other[i]) begin
+        do other[i] = new_key(); while (taken.exists(bucket_of(other[i], seed_model[0])));
+        taken[bucket_of(other[i], seed_model[0])] = 1'b1;
+        all.push_back(other[i]);
+      end
+      t = cyc + 1;
+      learn(g[r], known[13:0], known[15:14], t);
+      learn(other[0], random_dest(), 2'($urandom), t);
+      learn(pair[r][0], random_dest(), 2'($urandom), t);
+      learn(pair[r][1], random_dest(), 2'($urandom), t + 21);
+      learn(other[1], random_dest(), 2'($urandom), t + 21);
+      learn(other[2], random_dest(), 2'($urandom), t + 40);
+      wait_cycles(64);
+    end
+    settle();
+    expect_reg(R_ENTRY_COUNT, 32'(present_count()), "ENTRY_COUNT after the row pairs");
+    sweep(all);
   endtask
 
   // Busy runs on the lanes given (bit 0 sa, bit 1 da), each followed by one
