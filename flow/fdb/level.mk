@@ -207,17 +207,20 @@ fdb-check-reset: $(FDB_SIM)/cells.f
 	  | tr ' ' '\n' > $(FDB_SIM)/reset.f
 	$(call fdb_sim,$(FDB_SIM)/reset.f,reset_x_tb,,$(FDB_SIM)/reset.log)
 
-# The top fed at its bumps, the partition at its supply pins; typical corner.
+# The top fed at its bumps with each partition at its own run's power, the
+# partition at its supply pins; typical corner.
 # The partition's slow view stands in where it has no typical one.
 FDB_WAY_TC_LIB := $(firstword $(wildcard $(FDB_WAY_VIEWS)/fdb_way_TC.lib) $(FDB_WAY_VIEWS)/fdb_way_WC.lib)
 FDB_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 fdb-check-ir:
 	@mkdir -p $(FDB_CHECKS)
+	python3 $(FDB_FLOW)/bumps.py --outline $(FDB_BUILD)/floorplan/outline.mk --check signoff/fdb.bumps.toml
 	IR_DEF=$(FDB_RESULTS)/6_final.def IR_SDC=constraints/fdb.func.sdc IR_RC=$(PLATFORM_DIR)/setRC.tcl \
 	IR_LEFS="$(FDB_TECH_LEF) $(FDB_CELL_LEFS) $(FDB_WAY_VIEWS)/fdb_way.lef" \
 	IR_LIBS="$(call fdb_corner_libs,TT) $(FDB_WAY_TC_LIB)" \
-	IR_SOURCES=BUMPS IR_SUPPLY=0.7 IR_REPORT=$(FDB_CHECKS)/ir_top.txt \
+	IR_SOURCES=BUMPS IR_BUMPS=signoff/fdb.bumps.toml IR_SUPPLY=0.7 IR_REPORT=$(FDB_CHECKS)/ir_top.txt \
+	IR_MACRO_POWER="fdb_way=$$(awk -F, '$$1 == "fdb_way" && $$2 == "power_mw" {print $$3}' runs/signoff.csv)" \
 	  openroad -exit -no_init -threads $(FDB_THREADS) scripts/ir_drop.tcl > $(FDB_CHECKS)/ir_top.log 2>&1 || \
 	  (tail -5 $(FDB_CHECKS)/ir_top.log; exit 1)
 	IR_DEF=$(FDB_WAY_RESULTS)/6_final.def IR_SDC=constraints/fdb_way.func.sdc IR_RC=$(PLATFORM_DIR)/setRC.tcl \
