@@ -9,18 +9,21 @@ Astrakhan-FDB integration datasheet
 1 Block
 =======
 
-``fdb`` is delivered as one hard block of 840 by 430 um on ASAP7. It holds
+``fdb`` is delivered as one hard block of 840 by 500 um on ASAP7. It holds
 eight copies of the hardened way partition ``fdb_way`` in two rows of four,
 with the front end, merge, engine and column stages in a horizontal spine
 between the rows, and the through-bus stations and register port in the
 vertical channels between the columns. Signals are routed on M1 to M7 and
-the supplies reach the block on M8 and M9 only. The die height can be raised
-for routing studies (``FDB_DIE_HEIGHT`` of the top's make file), but the plan
-and every figure below are at 430 um.
+the supplies reach the block on M8 and M9 only.
+
+The plan's die of 840 by 430 um left a spine of 48 um, which lacks the
+tracks for the long broadcast and return buses (Astrakhan-FDB bus plan,
+section 3.2), so the die height was raised to 500 um. The reference layout
+is run 16 of the top (record "Layout runs of the top level"), and each
+figure below names the run that made it.
 
 What the block does at its ports is specified in the Astrakhan-FDB interface
-datasheet. Where a figure below has not been measured yet, the text says
-so.
+datasheet. Where a figure below has not been measured, the text says so.
 
 2 Outline
 =========
@@ -29,55 +32,67 @@ so.
 -------------------------------
 
 The floorplan generator of the top derives every coordinate from the
-partition's LEF. The figures in the following table come from the generator
-run at the plan's die height on the partition's LEF of run r03, whose
-outline is 200.502 by 185.760 um.
+partition's LEF, whose outline is 200.502 by 185.760 um (run r04). The
+figures of run 16 are given in the following table.
 
 ======================================  ===============================================
 Item                                    Value
 ======================================  ===============================================
-Die and core area                       (0, 0) to (840.0, 430.0) um
-Partition columns (lower-left x)        5.022, 214.812, 424.656, 634.500 um
+Die and core area                       (0, 0) to (840.0, 500.0) um
+Partition columns (lower-left x)        5.022, 212.490, 426.978, 634.500 um
 South row, ways 0 to 3                  y = 5.130 um, orientation R0
-North row, ways 4 to 7                  y = 239.220 um, orientation MX (FS in DEF)
-Spine between the rows                  y = 190.890 to 239.220 um (48.33 um)
-Station channels between the columns    9.331 um wide
+North row, ways 4 to 7                  y = 309.150 um, orientation MX (FS in DEF)
+Spine between the rows                  y = 190.890 to 309.150 um (118.26 um)
+Station channels between the columns    6.998, 13.996 and 6.998 um wide
 Plain channels along the die edges      5 um (the specification's limit is 12 um)
 ======================================  ===============================================
 
 The north row is mirrored so that the ``cmd_`` and ``rsp_`` pins of all
-eight partitions face the spine. The middle station channel also holds the
-register port logic, in the 60 um below the north plain channel.
+eight partitions face the spine. The west end of the spine (x = 5 to
+205 um) holds the front end, merge, engine and column 0's stages, and each
+other column's stages stand in the spine under that column. The middle
+station channel also holds the register port logic, in the 60 um below the
+north plain channel. Regions steer these groups in global placement only
+and are dropped before repair and the clock tree, and the stations are not
+fenced. The widest plain channel of run 16's placement is 5.184 um.
 
 2.2 Pin sides
 -------------
 
-Every signal pin stands on the die edge, 0.300 um deep. The port groups are
-placed as given in the following table. Pins in one row are spaced four
-routing tracks apart (0.192 um on M4 and M5).
+Every signal pin stands on the die edge, 0.300 um deep, on a routing track
+of its layer (M4 and M5 at offset 0.012 um and pitch 0.048 um, M6 at offset
+0.016 um and pitch 0.064 um). The port groups are placed as given in the
+following table. Pins in one row are spaced four tracks apart (0.192 um on
+M4 and M5).
 
 =========================================  =====  =====  ============================================
 Port group                                 Edge   Layer  Span
 =========================================  =====  =====  ============================================
-``clk``, ``rst_n``, ``sa_``, ``da_``,      west   M4     y = 192.480 to 237.600 um, in the order
-``learn_`` (236 pins)                                    listed, at the west end of the spine
-``bm_wr_in[575:0]``                        west   M6     y = 11.290 to 418.820 um, each bit at the
-                                                         height of its partition's ``ft_in`` pin
+``clk``, ``rst_n``, ``sa_``, ``da_``,      west   M4     y = 227.436 to 272.556 um, in the order
+``learn_`` (236 pins)                                    listed, in the middle of the spine
+``bm_wr_in[575:288]``                      west   M6     y = 11.280 to 82.832 um, across the south
+                                                         row
+``bm_wr_in[287:0]``                        west   M6     y = 417.168 to 488.720 um, across the north
+                                                         row
 ``bm_wr_out[575:0]``                       east   M6     the same heights as ``bm_wr_in``
-``reg_clk``, ``reg_rst_n``, ``rp_``        north  M5     x = 411.840 to 428.160 um, above the middle
+``reg_clk``, ``reg_rst_n``, ``rp_``        north  M5     x = 411.804 to 428.124 um, above the middle
 (86 pins)                                                channel
-``scan_en``, ``scan_in[8:0]``,             south  M5     x = 418.272 to 421.728 um, below the middle
+``scan_en``, ``scan_in[8:0]``,             south  M5     x = 418.236 to 421.692 um, below the middle
 ``scan_out[8:0]`` (19 pins)                              channel
 =========================================  =====  =====  ============================================
 
-Bits [575:288] of the through-bus cross the south row and bits [287:0] the
-north row. Bit *i* of the north half stands at the mirrored height of the
-partition's feedthrough pin, so the bus is not in bit order along the west
-and east edges. The neighbours of the block must take each bit at the height
-of its pin, because the bus runs straight across the block on M6.
+Each ``bm_wr_in`` and ``bm_wr_out`` bit stands on the top's M6 track
+nearest its partition's ``ft_in`` or ``ft_out`` pin. Bit *i* of the north
+half stands at the mirrored height of the partition's feedthrough pin, so
+the bus is not in bit order along the west and east edges. The neighbours
+of the block must take each bit at the height of its pin, because the bus
+runs straight across the block on M6.
 
 3 Clocks
 ========
+
+3.1 Clock ports
+---------------
 
 The block has two clocks, given in the following table. The figures are the
 specification's limits, as the committed constraints state them.
@@ -92,19 +107,44 @@ Clock        Functional  Shift       Uncertainty             Reaches
                                                              its synchronizers only
 ===========  ==========  ==========  ======================  ==============================
 
-``clk`` enters at the west end of the spine and is distributed from there by
-a tree that reaches the top's registers and the clock pin of each partition.
-Each partition has its own tree behind its pin. ``reg_clk`` enters on the
-north edge above the register port. The two clocks are asynchronous, and the
-block crosses between them only through two-flop synchronizers, so the chip
-needs no phase relation between them. The constraints limit the clock-path
-transition to 80 ps.
+``clk`` enters at the west edge in the middle of the spine and is
+distributed by one tree that reaches the top's registers and the clock pin
+of each partition. Each partition has its own tree behind its pin.
+``reg_clk`` enters on the north edge above the register port. The two
+clocks are asynchronous, and the block crosses between them only through
+two-flop synchronizers, so the chip needs no phase relation between them.
+The constraints limit the clock-path transition to 80 ps.
 
-The clock insertion delay of the block is not final. In the fourth run of
-the record "Layout runs of the top level", the tree reached the top's
-registers between 408 and 790 ps and the partitions' clock pins about 245 ps
-earlier, with 382 ps of skew among the top's registers. That tree does not
-meet the clock, and no later tree has been built.
+3.2 Insertion delay
+-------------------
+
+The tree of run 16 is built with a skew bound of 40 ps and a slew bound of
+55 ps. It reaches each partition's clock pin earlier than the top's
+registers by about the partition's own insertion delay, so the registers
+inside the partitions see the edge together with the top's. The arrivals in
+the following table come from sign-off's timing of run 16 in functional
+mode (mean of the early and late derated arrival, as sign-off gives it).
+The partitions' clock pins were read by a static timing query on the same
+netlist, parasitics and constraints.
+
+====================================  ==================  ==================  ==================
+Clock pins                            SS                  TT                  FF
+====================================  ==================  ==================  ==================
+``clk``, top's registers (17,236)     657 to 693 ps,      501 to 528 ps,      410 to 432 ps,
+                                      mean 683 ps         mean 518 ps         mean 422 ps
+``clk``, partitions' clock pins (8)   434 to 451 ps       not read            277 to 290 ps
+``clk``, partitions' registers        591 to 703 ps       not read            369 to 448 ps
+``reg_clk``, registers (98)           93 to 94 ps         66 to 67 ps         51 to 52 ps
+====================================  ==================  ==================  ==================
+
+The partitions' registers are the pin arrival plus the partition's own tree
+from its earliest to its latest register, as its Liberty views give it at
+their smallest input slew (157 to 252 ps slow, 92 to 158 ps fast). Every
+register of the top lies within 26 ps of the mean at SS, against the
+specification's 5% of the period (36 ps) for the port registers. The
+project's own clock check of run 16 found a worst clock-pin slew of 62.0 ps
+at the slow corner, 52.5 ps typical and 49.0 ps fast, with none over the
+constraints' 80 ps.
 
 4 Resets
 ========
@@ -184,10 +224,38 @@ wire to each pin belongs to the outside's budget.
 5.3 Measured port timing
 ------------------------
 
-The port timing of the block is not measured yet, because the top level is
-not routed. The partition meets its own port budgets at both corners on its
-routed layout (run r03: worst setup slack +31.8 ps at the slow corner, worst
-hold slack +8.9 ps at the fast corner).
+Sign-off's timing of run 16 meets every port budget of section 5.1 at all
+three corners in both modes. The worst slack of each port group in
+functional mode is given in the following table, setup at the slow corner
+(SS) and hold at the fast corner (FF), where each is least. The partitions
+are timed by their Liberty views of run r04.
+
+=================================  ===========  ===========  ==============================
+Ports                              Setup, SS    Hold, FF     Worst path
+=================================  ===========  ===========  ==============================
+``sa_`` inputs                     +33.7 ps     +14.9 ps     ``sa_key`` to the front end
+``da_`` inputs                     +27.0 ps     +21.3 ps     ``da_valid`` to the front end
+``learn_`` inputs                  +36.1 ps     +5.7 ps      ``learn_key`` hold into the
+                                                             learn queue
+``bm_wr_in``                       +23.8 ps     +26.3 ps     through column 0 to station 0
+``rp_`` inputs                     +1,947 ps    +9.9 ps      ``rp_wdata`` hold
+``sa_result``                      +138.7 ps    +69.3 ps     merge output register
+``da_result``                      +134.1 ps    +70.8 ps     merge output register
+``learn_ready``                    +107.5 ps    +115.7 ps    front end
+``bm_wr_out``                      +130.1 ps    +105.9 ps    station 2 through column 3
+``rp_`` outputs                    +1,985 ps    +84.6 ps     register port
+``scan_out`` (functional)          +98.0 ps     +100.7 ps    station 1
+``rst_n`` (recovery, 714 ps)       +149.7 ps    --           way 7's reset synchronizer
+``reg_rst_n`` (recovery)           +684.8 ps    --           register port
+=================================  ===========  ===========  ==============================
+
+The input segment of the through-bus is the tightest path of the whole
+block, and the setup slack of 23.8 ps is also the block's worst in
+functional mode. In shift mode every port meets with at least 1.50 ns of
+setup slack and the same hold slack as above (``scan_in`` at least
+98.4 ps). The flat timing of run 16 (both levels' netlists and parasitics
+together) gives a worst setup slack of 19.6 ps at SS and a worst hold slack
+of 8.3 ps at FF over the whole design (Astrakhan-FDB bus plan, section 4).
 
 6 Power
 =======
@@ -206,38 +274,46 @@ M1, M2   0.018 um rails on every row (0.54 um pitch)   cell rails
 M5, M6   5.4 um pitch, cut over the partitions         the top's own logic
 M7       0.544 um wide, 10.8 um pitch                  over the whole die; lands on the
                                                        partitions' M6 supply pins
-M8       1.6 um wide, 20 um pitch                      power only
-M9       1.6 um wide, 50 um pitch per pair             power only; ``VDD`` under
-                                                       x = 25 + 50i um, ``VSS`` under
-                                                       x = 50 + 50i um
+M8       1.6 um wide, 20 um pitch per pair             power only
+M9       1.6 um wide, 50 um pitch per pair             power only; centred under the bump
+                                                       columns, ``VDD`` at x = 25 + 50i um,
+                                                       ``VSS`` at x = 50 + 50i um
 =======  ============================================  =======================================
 
 The partition's supply pins are its own M6 straps (10.8 um pitch), and the
 SRAMs take their supply from the partition's M5 straps. The chip connects
 nothing to the partitions directly.
 
+The M9 straps are placed by the grid script of commit ``7063db1``. Run 16
+was laid out from the commit before it, whose grid put ``VSS`` under
+x = 24.2 + 50i um and ``VDD`` under x = 49.2 + 50i um, so its M9 straps do
+not lie under the bumps of section 6.2. A layout for hand-off must be built
+with the present grid.
+
 6.2 Bumps
 ---------
 
 The block is fed only at bumps over its area, which land on the M9 straps.
-The bump list is written by the top's bump generator into the sign-off
-configuration, and is given in the following table.
+The bump generator of the top reads the M8 and M9 straps from the grid
+script and the die from the floorplan's outline, and writes the bump list
+into the sign-off configuration. For the 840 by 500 um die the bumps are
+given in the following table.
 
 =======  =====  =====================================  ==========================================
 Net      Bumps  Centres                                Feed points
 =======  =====  =====================================  ==========================================
-``VDD``  136    (25 + 50i, 25 + 50j) um, i = 0 to 16,  five along the M9 strap under each 16 um
-                j = 0 to 7                             pad, at -8, -4, 0, +4 and +8 um in y
-``VSS``  128    (50 + 50i, 50 + 50j) um, i = 0 to 15,  the same
-                j = 0 to 7
+``VDD``  170    (25 + 50i, 25 + 50j) um, i = 0 to 16,  five along the M9 strap under each 16 um
+                j = 0 to 9                             pad, at -8, -4, 0, +4 and +8 um in y
+``VSS``  144    (50 + 50i, 50 + 50j) um, i = 0 to 15,  the same
+                j = 0 to 8
 =======  =====  =====================================  ==========================================
 
 The bump pattern is a 50 um grid of each net, offset by half a pitch in both
 axes between ``VDD`` and ``VSS``. The chip's bump plan must place its bumps
 at these centres, or the drop figures of section 6.3 do not hold for it.
 
-6.3 IR drop
------------
+6.3 Power and IR drop
+---------------------
 
 The specification allows a static drop of 3% of the supply, split as given
 in the following table. At 0.7 V the shares are 3.5 mV and 17.5 mV.
@@ -250,12 +326,32 @@ Level        Share  Where it is measured
 Sum          3%     bump to cell
 ===========  =====  ================================================
 
-Neither share is measured yet. The drop check of the top (``make
-fdb-check-ir``) reads both levels' final DEFs, and the top has none. The
-partition's drop was not judged in run r03, because the power check runs
-the top's bench with the partition in place. The power of the block is not
-measured either. The sign-off limits hold estimates of 2.5 mW for each
-``fakeram_256x128`` and 1.5 mW for each ``fakeram_256x64``.
+The measured figures are given in the following table. Sign-off's drop
+check could not measure run 16, because its bump points lie on no M9 strap
+of that layout's grid (section 6.1). The top's drop was measured on run
+11's routed layout with the present M9 straps and vias laid on it, and is
+far over its share.
+
+============================  ===============================  ==================================
+Figure                        Value                            Run
+============================  ===============================  ==================================
+Partition's drop              0.36% (2.5 mV)                   sign-off of the partition, run r04
+Top's drop                    11.30% (79.07 mV)                sign-off, run 11 on the present
+                                                               grid
+Top's drop                    not measured                     sign-off of run 16
+Partition's power (TT)        114.1 mW, of which 100.9 mW in   sign-off of the partition, run r04
+                              the SRAMs
+Top's own cells' power (TT)   58.9 mW                          sign-off of run 16
+Block's power (TT)            976.9 mW                         sign-off, run 11 on the present
+                                                               grid
+============================  ===============================  ==================================
+
+The power is taken at the bench's workload at 714 ps. The SRAM power rests
+on the sign-off limits' estimates (2.5 mW for each ``fakeram_256x128`` and
+1.5 mW for each ``fakeram_256x64``) and the kit's typical-only SRAM views,
+so every figure that includes the partitions is an estimate. The top's own
+cells' power is the sum of sign-off's instance table of run 16, which
+leaves the partitions out.
 
 7 Hand-off views
 ================
@@ -267,22 +363,22 @@ committed.
 ==================  ===========  ================================================  ==================  =========================
 View                Level        File                                              Target              State
 ==================  ===========  ================================================  ==================  =========================
-GDS                 ``fdb_way``  ``fdb_way/results/asap7/fdb_way/base/             ``fdb_way-final``   built (run r03)
+GDS                 ``fdb_way``  ``fdb_way/results/asap7/fdb_way/base/             ``fdb_way-final``   built (run r04)
                                  6_final.gds``
-LEF (abstract)      ``fdb_way``  ``fdb_way/views/fdb_way.lef``                     ``fdb_way-views``   built (run r03)
-Liberty, slow       ``fdb_way``  ``fdb_way/views/fdb_way_WC.lib``                  ``fdb_way-views``   built (run r03)
-Liberty, fast       ``fdb_way``  ``fdb_way/views/fdb_way_BC.lib``                  ``fdb_way-views``   built (run r03)
-Liberty, typical    ``fdb_way``  ``fdb_way/views/fdb_way_TC.lib``                  none                not built
-Netlist             ``fdb_way``  ``fdb_way/results/asap7/fdb_way/base/6_final.v``  ``fdb_way-final``   built (run r03)
-SPEF                ``fdb_way``  ``fdb_way/results/asap7/fdb_way/base/             ``fdb_way-final``,  built (run r03)
+LEF (abstract)      ``fdb_way``  ``fdb_way/views/fdb_way.lef``                     ``fdb_way-views``   built (run r04)
+Liberty, slow       ``fdb_way``  ``fdb_way/views/fdb_way_WC.lib``                  ``fdb_way-views``   built (run r04)
+Liberty, typical    ``fdb_way``  ``fdb_way/views/fdb_way_TC.lib``                  ``fdb_way-views``   built (run r04)
+Liberty, fast       ``fdb_way``  ``fdb_way/views/fdb_way_BC.lib``                  ``fdb_way-views``   built (run r04)
+Netlist             ``fdb_way``  ``fdb_way/results/asap7/fdb_way/base/6_final.v``  ``fdb_way-final``   built (run r04)
+SPEF                ``fdb_way``  ``fdb_way/results/asap7/fdb_way/base/             ``fdb_way-final``,  built (run r04)
                                  6_final.spef``; ``fdb_way/views/                  ``fdb_way-views``
                                  fdb_way_WC.spef``, ``fdb_way_BC.spef``
 Netlist, synthesis  ``fdb``      ``fdb/synth/fdb.v``                               ``fdb-synth``       built
 DEF, placed         ``fdb``      ``fdb/results/asap7/fdb/base/3_place.def``        ``fdb-place``       built
-GDS                 ``fdb``      ``fdb/results/asap7/fdb/base/6_final.gds``        ``fdb-final``       not built
-DEF, final          ``fdb``      ``fdb/results/asap7/fdb/base/6_final.def``        ``fdb-final``       not built
-Netlist, final      ``fdb``      ``fdb/results/asap7/fdb/base/6_final.v``          ``fdb-final``       not built
-SPEF                ``fdb``      ``fdb/results/asap7/fdb/base/6_final.spef``       ``fdb-final``       not built
+GDS                 ``fdb``      ``fdb/results/asap7/fdb/base/6_final.gds``        ``fdb-final``       built (run 16)
+DEF, final          ``fdb``      ``fdb/results/asap7/fdb/base/6_final.def``        ``fdb-final``       built (run 16)
+Netlist, final      ``fdb``      ``fdb/results/asap7/fdb/base/6_final.v``          ``fdb-final``       built (run 16)
+SPEF                ``fdb``      ``fdb/results/asap7/fdb/base/6_final.spef``       ``fdb-final``       built (run 16)
 LEF (abstract)      ``fdb``      none                                              none                no target
 Liberty             ``fdb``      none                                              none                no target
 SDC                 both         ``constraints/fdb.func.sdc``,                     committed           in the repository
@@ -290,17 +386,12 @@ SDC                 both         ``constraints/fdb.func.sdc``,                  
                                  partition's two)
 ==================  ===========  ================================================  ==================  =========================
 
-The top's final views wait for the top to route (section 9). The chip
-integrates ``fdb`` through an abstract LEF and a Liberty timing model per
-corner, and the top's make file has no target for either yet. The
-partition's views and its typical Liberty view are needed by the top's
-sign-off, which asks for ``fdb_way_TC.lib``; the view step writes the slow
-and fast corners only.
-
-The partition's routed views were built from the way RTL of commit
-``df6846e``. Commit ``be0efb8`` has since changed the journal's overflow
-records, so the views must be built again before hand-off (run record
-"Equivalence of the netlists with the RTL", section 2).
+The chip integrates ``fdb`` through an abstract LEF and a Liberty timing
+model per corner, and the top's make file has no target for either yet. The
+partition's views of run r04 were built from the way RTL of commit
+``be0efb8``, which has not changed since. Run 16 was built from commit
+``ee6f743`` in a clean clone, and its grid is older than the present one
+(section 6.1).
 
 The layout's own constraints (``flow/fdb/flow.sdc``) leave ``scan_en`` free
 for repair and are not for hand-off. The committed SDC of each mode is the
@@ -330,12 +421,19 @@ chains. The scan flops used (SDFH) have only an inverted output, so every
 stage of a chain inverts, and the test program must count the stages of
 each chain.
 
-The partition's chain held 3,260 scan flops in its placed layout, and the
-top's own flops on the nine chains numbered 14,798 in CI run 2 (commit
-``cf6557e``), as the record "Floorplan and scan targets of the placed
-levels" gives them. No chain
-has been shifted in simulation yet: the shift bench (``make
-fdb-check-scan``) needs the top's final netlist.
+The chain lengths of the last layout that was checked are given in the
+following table. The shift bench (``make fdb-check-scan``) shifted a random
+pattern through all nine chains of runs 9 and 11. Run 16's chains have not
+been checked.
+
+=============  ============================  ==================================
+Chains         Flops per chain               Run
+=============  ============================  ==================================
+0 to 6         5,291                         top, run 11
+7              5,284                         top, run 11
+8              88                            top, run 11
+Partition's    3,262                         partition, run r04
+=============  ============================  ==================================
 
 9 Known limitations
 ===================
@@ -343,29 +441,25 @@ fdb-check-scan``) needs the top's final netlist.
 The block is not signed off. The items that stand open for integration are
 the following:
 
-* The top level does not route. Global routing ends in congestion in the
-  spine, where the long buses alone took 1,271 of about 1,450 tracks
-  before the local wiring of the engine and merge (Astrakhan-FDB bus plan,
-  section 3.2, and "Layout runs of the top level", section 2.2). The return
-  path has since been cut from 1,536 to 616 wires (specification, section
-  2), and no layout run has been made with it.
-* The top's timing is not closed. After the clock tree of the fourth layout
-  run the worst setup slack was -310 ps with 3,147 failing endpoints. Flat
-  timing of the through-bus segments (``make fdb-check-flat``) has not run.
-* The CSR bus from the register file to the partitions is not registered
-  per column. Its wire to column 3 takes about 500 ps at the slow corner,
-  against 330 ps for the partition's inputs and 350 ps for its outputs
-  (Astrakhan-FDB bus plan, section 3.5).
-* The port timing, clock insertion delay, power and IR drop of the block
-  are not measured (sections 3, 5.3 and 6.3). No DRC or LVS result is
-  recorded for either level.
-* The top's abstract LEF and Liberty views have no make target, its final
-  views are not built, and the partition's typical Liberty view is missing
-  (section 7).
-* The bench run ``core_reset`` fails. A register read requested as
-  ``rst_n`` is released is performed before initialization ends, and
-  STATUS then reads 0. The miss is listed in the bench's pending list.
-* Coverage, mutant and gate-level runs have not been made, and the scan
-  chains have not been shifted in simulation (section 8).
-* Equivalence of the netlists with the RTL is proved in functional mode
-  only (``scan_en`` low), and the routed top has not been proved.
+* The top's static drop is over its share. On run 11's routed layout with
+  the present M9 straps, sign-off measured 11.30% against 2.5% (section
+  6.3). Run 16's own grid is older than the bump list, so its drop was not
+  measured, and its layout must be built again on the present grid before
+  hand-off.
+* Sign-off's whole run on run 16 is not complete. Its crossings, equiv,
+  rtl, gatesim, electrical and slack checks found nothing to fail on run 16
+  and are marked failed only because the project's pending list still
+  holds rows for them. Its ir check is open (section 6.3).
+* Equivalence of the final netlist with the RTL and with the synthesized
+  netlist is proved with ``scan_en`` low only, and ``scan_out`` is not
+  compared. Four compare points of the merge's corrected-error counter rest
+  on 20,000 random cycles rather than a proof.
+* The scan chains of run 16 have not been checked or shifted in simulation
+  (section 8).
+* The top's abstract LEF and Liberty views have no make target (section 7).
+* The top's synthesized netlist of run 16 holds 62,383 cells against the
+  plan's 35,000, within the specification's ceiling of 70,000. Its final
+  netlist holds 87,408 standard cells with the tree and repair buffers,
+  13.0% of them SLVT.
+* The power and drop figures that include the partitions rest on estimates
+  of the SRAM power (section 6.3).

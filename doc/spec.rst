@@ -352,14 +352,30 @@ mod 256 lies in 0 to 127).
 5 Floorplan
 ===========
 
-The die is about 840 by 430 um. The eight partitions stand in two rows of
-four: the south row (ways 0 to 3) is placed R0 and the north row (ways 4 to
-7) mirrored (MX), so that the ``cmd_`` and ``rsp_`` pins of all eight face a
-horizontal spine between the rows. The spine holds the front end and engine
-at its west end, next to the ingress pins, and one broadcast and one return
-stage per column. The three vertical channels between the columns hold the
-through-bus stations; the middle one also holds the register port logic
-under the ``rp_`` pins on the north edge.
+The die is 840 by 500 um. The eight partitions stand in two rows of four:
+the south row (ways 0 to 3) is placed R0 and the north row (ways 4 to 7)
+mirrored (MX), so that the ``cmd_`` and ``rsp_`` pins of all eight face a
+horizontal spine of 118 um between the rows. The plan's die height of
+430 um left a spine of 48 um, which lacks the M4 and M6 tracks for the long
+broadcast and return buses (Astrakhan-FDB bus plan, section 3.2), so the
+die was raised to 500 um. The floorplan generator derives every coordinate
+from the partition's LEF, and every port pin stands on a track of its
+layer.
+
+The spine holds the front end, merge and engine at its west end, in the
+west block from x = 5 to 205 um, next to the ingress pins, together with
+column 0's broadcast and return stages. Each of columns 1 to 3 has its
+stages in a 60 um wide region of the spine under its ``cmd_`` and ``rsp_``
+pins. The west block and the column regions steer global placement only.
+Logic cells join the region whose registers their cones reach, and every
+region is dropped before repair and the clock tree, whose buffers belong to
+no region and would otherwise be kept out of them.
+
+The three vertical channels between the columns (7, 14 and 7 um) hold the
+through-bus stations, one register bank per channel between the
+feedthrough pins that it joins. The stations are not fenced. The middle
+channel also holds the register port logic under the ``rp_`` pins on the
+north edge. The plain channels along the die edges are 5 um wide.
 
 Each partition is about 200 by 185 um at 62% utilization. Its eight bank
 stacks (a 256x128 above a 256x64, 126 um tall) stand as four pairs, source
@@ -371,11 +387,21 @@ feedthrough crosses the partition on M6.
 6 Clocking
 ==========
 
-``clk`` is distributed from the west end of the spine by a tree that reaches
-each partition's clock pin; each partition has its own tree. ``reg_clk``
-reaches only the register port logic and its synchronizers. The request and
-acknowledge cross between the clocks through two-flop synchronizers; the
-address, data and read data cross as data qualified by them.
+``clk`` enters on the west edge within the spine and is distributed by one
+tree that reaches the top's registers and each partition's clock pin; each
+partition has its own tree behind its pin. The top's tree is bounded to
+40 ps of skew and 55 ps of slew. It reaches the partitions' clock pins
+earlier than the top's registers by about the partition's own insertion
+delay, so the registers on both sides of the partition's ports see about
+the same edge. In the timing of layout run 16 at the slow corner (the
+netlist, parasitics and constraints of its sign-off run), the partitions'
+clock pins are reached 232 to 249 ps before the mean of the top's registers
+(683 ps), and the top's registers lie within 26 ps of that mean.
+
+``reg_clk`` reaches only the register port logic and its synchronizers. The
+request and acknowledge cross between the clocks through two-flop
+synchronizers; the address, data and read data cross as data qualified by
+them.
 
 7 Resets
 ========
