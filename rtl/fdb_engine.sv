@@ -167,7 +167,7 @@ module fdb_engine (
   logic [JOBS-1:0]        j_probe_grant;
 
   logic [1:0][JOBS-1:0]   j_rd_req;
-  logic [JOBS-1:0][1:0]   j_rd_prio;
+  logic [1:0][JOBS-1:0][1:0] j_rd_prio;
   logic [1:0][JOBS-1:0]   j_rd_direct;
   logic [JOBS-1:0]        j_rd_dual;
   logic [JOBS-1:0][16:0]  j_rd_data;
@@ -259,6 +259,7 @@ module fdb_engine (
   logic [1:0]        sd_unvictim;
   logic [1:0]        sd_park;
   logic              w0_park;
+  logic [2:0]        park_victim;
   logic [1:0]        sd_victim_index;
   logic [1:0]        sd_unstash;
   logic [1:0]        sd_update;
@@ -305,7 +306,7 @@ module fdb_engine (
     .place_data        (sd_place_data),
     .unvictim          (sd_unvictim),
     .park              (sd_park),
-    .park_offer        (w0_park),
+    .park_victim       (park_victim),
     .victim_index      (sd_victim_index),
     .unstash           (sd_unstash),
     .update            (sd_update),
@@ -725,22 +726,26 @@ module fdb_engine (
   assign rd1_load = !rd1_valid && rd0_valid;
 
   // The read picks are worked out in copies, each selecting a slice of one
-  // offer's fields: copies 0 to 7 slice rd0's 96 bits by 12, copies 8 to 13
-  // rd1's 81 bits by 14.
-  localparam int RD0_PICKS = 8;
+  // offer's fields: copies 0 to 7 slice rd0's 96 bits by 12, copy 8 gives
+  // rd0's job, copies 9 to 14 slice rd1's 81 bits by 14, and copy 15 gives
+  // rd1's job.
+  localparam int RD0_PICKS = 9;
   localparam int RD0_SLICE = 12;
   localparam int RD1_SLICE = 14;
-  localparam int PICKS     = 14;
+  localparam int PICKS     = 16;
 
   // Priority order of the jobs' requests, highest priority first, then the
-  // lowest job number: beats[j][c] when job j goes before job c.
-  logic [JOBS-1:0][JOBS-1:0] beats;
+  // lowest job number: beats[j][c] when job j goes before job c. It is
+  // worked out twice, from two copies of the priorities: for rd0's picks and
+  // for rd1's.
+  logic [1:0][JOBS-1:0][JOBS-1:0] beats;
 
   always_comb begin
-    for (int j = 0; j < JOBS; j++)
-      for (int c = 0; c < JOBS; c++)
-        beats[j][c] = (j != c) && ((j_rd_prio[j] > j_rd_prio[c])
-                                || ((j_rd_prio[j] == j_rd_prio[c]) && (j < c)));
+    for (int k = 0; k < 2; k++)
+      for (int j = 0; j < JOBS; j++)
+        for (int c = 0; c < JOBS; c++)
+          beats[k][j][c] = (j != c) && ((j_rd_prio[k][j] > j_rd_prio[k][c])
+                                     || ((j_rd_prio[k][j] == j_rd_prio[k][c]) && (j < c)));
   end
 
   // A job stays out of the picks while its read is offered and in the
@@ -773,7 +778,7 @@ module fdb_engine (
       for (int c = 0; c < JOBS; c++) begin
         pick_hot[g][c] = open[c];
         for (int j = 0; j < JOBS; j++)
-          if (open[j] && beats[j][c])
+          if (open[j] && beats[g / RD0_PICKS][j][c])
             pick_hot[g][c] = 1'b0;
       end
     end
@@ -782,8 +787,8 @@ module fdb_engine (
       if (!rst_n)
         in_offer[g] <= '0;
       else
-        in_offer[g] <= (rd0_full[g / 7] ? rd0_own : hot0)
-                     | (rd1_full[g / 7] ? rd1_own : (rd0_full[g / 7] ? hot1 : 4'd0));
+        in_offer[g] <= (rd0_full[g / 8] ? rd0_own : hot0)
+                     | (rd1_full[g / 8] ? rd1_own : (rd0_full[g / 8] ? hot1 : 4'd0));
     end
   end
 
@@ -908,8 +913,10 @@ module fdb_engine (
       rtk0_copy <= 1'b0;
       rtk1_copy <= 1'b0;
     end else begin
-      rd0_held  <= {10{rd0_valid || rd0_found}};
-      rd1_held  <= {10{rd1_valid || (rd0_valid && rd1_found)}};
+      for (int k = 0; k < 10; k++) begin
+        rd0_held[k] <= rd0_valid || (pick_hot[k % RD0_PICKS] != 4'd0);
+        rd1_held[k] <= rd1_valid || (rd0_valid && (pick_hot[RD0_PICKS + k % (PICKS - RD0_PICKS)] != 4'd0));
+      end
       rtk0_copy <= take_rd0;
       rtk1_copy <= take_rd1;
     end
@@ -1375,10 +1382,13 @@ module fdb_engine (
 
   // The history takes the offers' table writes in copies of its own; a take
   // finds w0 always offered, and the copies are loaded again before the next.
+  // The victim index of a park, if one is offered, comes in copies for the
+  // side entries' selects.
   always_ff @(posedge clk) begin
     if (w0_load) begin
-      w0_table   <= w0_op_next != 2'd0;
-      hist_table <= {6{w1_found && (w1_op_next != 2'd0), w0_op_next != 2'd0}};
+      w0_table    <= w0_op_next != 2'd0;
+      hist_table  <= {6{w1_found && (w1_op_next != 2'd0), w0_op_next != 2'd0}};
+      park_victim <= {3{w0_flags_next[5] ? w0_flags_next[4] : w1_flags_next[4]}};
     end
     if (w1_load)
       w1_table <= w1_op_next != 2'd0;
@@ -1624,8 +1634,8 @@ module fdb_engine (
   // before. A scrub clear lowers the count only when the raw valid bit of
   // the source copy was set.
   logic [14:0]      count_base;
-  logic [1:0]       count_up;
-  logic [1:0]       count_down;
+  logic [1:0][2:0]  count_up;
+  logic [1:0][2:0]  count_down;
   logic [14:0]      count_half;
   logic [2:0][4:0]  group_plus1;
   logic [2:0][4:0]  group_minus1;
@@ -1643,15 +1653,16 @@ module fdb_engine (
   logic [14:0]      count_w1;
   logic [14:0]      count_both;
 
-  // the offers' steps of the count, registered as the offers load
+  // the offers' steps of the count, registered as the offers load, in a
+  // copy for each of the three sums
   always_ff @(posedge clk) begin
     if (w0_load) begin
-      count_up[0]   <= w0_rec_word[4] && (w0_rec_word[2:0] == 3'd1);
-      count_down[0] <= w0_rec_word[4] && (w0_rec_word[2:0] == 3'd6) && !w0_flags_next[3];
+      count_up[0]   <= {3{w0_rec_word[4] && (w0_rec_word[2:0] == 3'd1)}};
+      count_down[0] <= {3{w0_rec_word[4] && (w0_rec_word[2:0] == 3'd6) && !w0_flags_next[3]}};
     end
     if (w1_load) begin
-      count_up[1]   <= w1_rec_word[4] && (w1_rec_word[2:0] == 3'd1);
-      count_down[1] <= w1_rec_word[4] && (w1_rec_word[2:0] == 3'd6) && !w1_flags_next[3];
+      count_up[1]   <= {3{w1_rec_word[4] && (w1_rec_word[2:0] == 3'd1)}};
+      count_down[1] <= {3{w1_rec_word[4] && (w1_rec_word[2:0] == 3'd6) && !w1_flags_next[3]}};
     end
   end
 
@@ -1695,9 +1706,9 @@ module fdb_engine (
   end
 
   always_ff @(posedge clk) begin
-    count_w0 <= count_up[0] ? count_plus1 : count_down[0] ? count_minus1 : count_base;
-    count_w1 <= count_up[1] ? count_plus1 : count_down[1] ? count_minus1 : count_base;
-    case ({count_up, count_down})
+    count_w0 <= count_up[0][0] ? count_plus1 : count_down[0][0] ? count_minus1 : count_base;
+    count_w1 <= count_up[1][1] ? count_plus1 : count_down[1][1] ? count_minus1 : count_base;
+    case ({count_up[1][2], count_up[0][2], count_down[1][2], count_down[0][2]})
       4'b1100: count_both <= count_plus2;
       4'b0011: count_both <= count_minus2;
       4'b0100,
@@ -1786,7 +1797,7 @@ module fdb_engine (
       .probe_data      (probe_data),
       .probe_way       (probe_way),
       .rd_req          ({j_rd_req[1][c], j_rd_req[0][c]}),
-      .rd_prio         (j_rd_prio[c]),
+      .rd_prio         ({j_rd_prio[1][c], j_rd_prio[0][c]}),
       .rd_direct       ({j_rd_direct[1][c], j_rd_direct[0][c]}),
       .rd_dual         (j_rd_dual[c]),
       .rd_data         (j_rd_data[c]),

@@ -30,7 +30,7 @@ module fdb_engine_job (
 
   // read request
   output logic [1:0]       rd_req,
-  output logic [1:0]       rd_prio,
+  output logic [1:0][1:0]  rd_prio,
   output logic [1:0]       rd_direct,
   output logic             rd_dual,
   output logic [16:0]      rd_data,
@@ -202,6 +202,8 @@ module fdb_engine_job (
   logic             c_best_slot;
   logic [2:0]       c_unc_way;
   logic             c_unc_some;
+  logic             c_unc_copy;
+  logic [1:0]       c_scrub_unc;
   logic             c_same_attr;
   logic             c_same_all;
   logic [7:0][1:0]  c_unc;
@@ -478,8 +480,60 @@ module fdb_engine_job (
 
   logic [2:0] cand_way;
 
-  assign pn_scrub = c_unc[scrub_way];
+  assign pn_scrub = c_scrub_unc;
   assign cand_way = cand[3:1];
+
+  // The kinds of decision are registered ahead from the job's kind, which
+  // holds from the read's take to the decision; in D1 they meet the
+  // captured summary in one-hot cases, which select the plan's fields.
+  logic m_scrub;
+  logic m_scrub_plan;
+  logic m_keyed;
+  logic m_del;
+  logic m_learn;
+  logic m_host;
+  logic m_gone;
+  logic m_victim;
+  logic m_retry;
+
+  always_ff @(posedge clk) begin
+    m_scrub  <= is_scrub;
+    // a copy for the scrub's own fields
+    m_scrub_plan <= is_scrub;
+    m_keyed  <= keyed;
+    m_del    <= keyed && k_host && hop_delete;
+    m_learn  <= keyed && k_learn;
+    m_host   <= keyed && k_host;
+    m_gone   <= keyed && k_host && (hop_delete || hop_update);
+    m_victim <= !keyed && is_victim;
+    m_retry  <= !keyed && !is_victim;
+  end
+
+  logic base;
+  logic same;
+  logic cs_unc;
+  logic cs_del;
+  logic cs_update;
+  logic cs_hit;
+  logic cs_insert;
+  logic cs_over;
+  logic cs_vfree;
+  logic cs_vplace;
+  logic cs_unpark;
+  logic cs_best;
+
+  assign base      = !m_scrub && !c_unc_some;
+  assign same      = (m_learn && (c_entry[77] || c_same_attr)) || (m_host && c_same_all);
+  assign cs_unc    = !m_scrub_plan && c_unc_copy;
+  assign cs_hit    = base && m_keyed && c_hit_any;
+  assign cs_del    = cs_hit && m_del;
+  assign cs_update = cs_hit && !m_del && !same;
+  assign cs_insert = base && m_keyed && !c_hit_any && !m_gone && c_free_any;
+  assign cs_over   = base && m_keyed && !c_hit_any && !m_gone && !c_free_any;
+  assign cs_vfree  = base && m_victim && c_free_any;
+  assign cs_vplace = base && m_victim && !c_free_any;
+  assign cs_unpark = base && m_retry && c_free_any && !c_hit_any;
+  assign cs_best   = cs_insert || cs_vfree || cs_unpark;
 
   always_comb begin
     pn_st        = S_FREE;
@@ -490,18 +544,21 @@ module fdb_engine_job (
     pn_op        = p_op;
     pn_slot      = p_slot;
     pn_rec       = p_rec;
-    pn_src       = p_src;
+    pn_src       = base ? SRC_JOB : p_src;
     pn_index     = p_index;
-    pn_place     = 1'b0;
-    pn_unvictim  = 1'b0;
+    pn_place     = cs_vplace;
+    pn_unvictim  = cs_vfree || cs_vplace;
     pn_keep      = 1'b0;
-    pn_unstash   = 1'b0;
-    pn_host      = 1'b0;
-    pn_status    = ST_DONE;
+    pn_unstash   = cs_unpark;
+    pn_host      = base && k_host;
+    pn_status    = cs_over ? ST_OVER : ST_DONE;
     pn_next      = N_CLOSE;
-    pn_grant     = 1'b0;
+    pn_grant     = cs_over;
 
-    if (is_scrub) begin
+    if (cs_del || cs_update || cs_best || cs_over || cs_vplace)
+      pn_st = S_WR_WANT;
+
+    if (m_scrub_plan) begin
       pn_op        = 2'd3;
       pn_way       = scrub_way;
       pn_slot      = (pn_scrub != 2'b00) ? !pn_scrub[0] : !scrub_seen;
@@ -512,72 +569,61 @@ module fdb_engine_job (
       pn_next      = N_SCRUB;
       pn_scrub_two = pn_scrub == 2'b11;
       pn_st        = S_WR_WANT;
-    end else if (c_unc_some) begin
+    end
+
+    if (cs_unc) begin
       pn_rk = R_SCRUB;
       pn_st = S_RD_WANT;
-    end else begin
-      pn_src  = SRC_JOB;
-      pn_host = k_host;
-      if (keyed) begin
-        if (c_hit_any) begin
-          pn_way  = c_hit_way;
-          pn_slot = c_hit_slot;
-          if (k_host && hop_delete) begin
-            pn_op  = 2'd2;
-            pn_rec = {1'b1, 1'b0, T_DELETE};
-            pn_src = SRC_READ;
-            pn_st  = S_WR_WANT;
-          end else if (k_learn && (c_entry[77] || c_same_attr)) begin
-            pn_st = S_FREE;
-          end else if (k_host && c_same_all) begin
-            pn_st = S_FREE;
-          end else begin
-            pn_op  = 2'd1;
-            pn_rec = {1'b1, 1'b0, T_UPDATE};
-            pn_st  = S_WR_WANT;
-          end
-        end else if (k_host && (hop_delete || hop_update)) begin
-          pn_st = S_FREE;
-        end else if (c_free_any) begin
-          pn_op   = 2'd1;
-          pn_way  = c_best_way;
-          pn_slot = c_best_slot;
-          pn_rec  = {1'b1, 1'b0, T_INSERT};
-          pn_st   = S_WR_WANT;
-        end else begin
-          pn_op     = 2'd0;
-          pn_way    = 3'd0;
-          pn_slot   = 1'b0;
-          pn_index  = 4'd0;
-          pn_rec    = {1'b1, 1'b0, T_OVERFLOW};
-          pn_status = ST_OVER;
-          pn_grant  = 1'b1;
-          pn_st     = S_WR_WANT;
-        end
-      end else if (is_victim) begin
-        pn_op       = 2'd1;
-        pn_rec      = {1'b1, 1'b0, T_MOVE};
-        pn_unvictim = 1'b1;
-        if (c_free_any) begin
-          pn_way  = c_best_way;
-          pn_slot = c_best_slot;
-        end else begin
-          pn_way   = cand_way;
-          pn_slot  = cand[0];
-          pn_place = 1'b1;
-          pn_next  = (moves == 3'd7) ? N_PARK : N_VICTIM;
-        end
-        pn_st = S_WR_WANT;
-      end else if (c_free_any && !c_hit_any) begin
-        pn_op      = 2'd1;
-        pn_way     = c_best_way;
-        pn_slot    = c_best_slot;
-        pn_rec     = {1'b1, 1'b0, T_UNPARK};
-        pn_index   = where[3:0];
-        pn_unstash = 1'b1;
-        pn_st      = S_WR_WANT;
-      end
     end
+
+    if (cs_hit) begin
+      pn_way  = c_hit_way;
+      pn_slot = c_hit_slot;
+    end
+
+    if (cs_best) begin
+      pn_way  = c_best_way;
+      pn_slot = c_best_slot;
+    end
+
+    if (cs_vplace) begin
+      pn_way  = cand_way;
+      pn_slot = cand[0];
+      pn_next = (moves == 3'd7) ? N_PARK : N_VICTIM;
+    end
+
+    if (cs_over) begin
+      pn_way   = 3'd0;
+      pn_slot  = 1'b0;
+      pn_index = 4'd0;
+    end
+
+    if (cs_unpark)
+      pn_index = where[3:0];
+
+    if (cs_del) begin
+      pn_op  = 2'd2;
+      pn_src = SRC_READ;
+    end
+
+    if (cs_update || cs_best || cs_vplace)
+      pn_op = 2'd1;
+
+    if (cs_over)
+      pn_op = 2'd0;
+
+    if (cs_del)
+      pn_rec = {1'b1, 1'b0, T_DELETE};
+    if (cs_update)
+      pn_rec = {1'b1, 1'b0, T_UPDATE};
+    if (cs_insert)
+      pn_rec = {1'b1, 1'b0, T_INSERT};
+    if (cs_over)
+      pn_rec = {1'b1, 1'b0, T_OVERFLOW};
+    if (cs_vfree || cs_vplace)
+      pn_rec = {1'b1, 1'b0, T_MOVE};
+    if (cs_unpark)
+      pn_rec = {1'b1, 1'b0, T_UNPARK};
   end
 
   always_ff @(posedge clk) begin
@@ -601,10 +647,8 @@ module fdb_engine_job (
     pl_grant     <= pn_grant;
     pl_takes     <= pn_st[I_WR_WANT] && ((pn_next == N_VICTIM) || (pn_next == N_PARK));
     // host commands that end here without a write
-    pl_fin_same   <= !is_scrub && !c_unc_some && keyed && c_hit_any && k_host && !hop_delete
-                  && c_same_all;
-    pl_fin_absent <= !is_scrub && !c_unc_some && keyed && !c_hit_any && k_host
-                  && (hop_delete || hop_update);
+    pl_fin_same   <= cs_hit && m_host && !m_del && c_same_all;
+    pl_fin_absent <= base && m_gone && !c_hit_any;
   end
 
   // The plan is taken in D2 unless the job replays or ends a slot read. The
@@ -1017,8 +1061,8 @@ module fdb_engine_job (
     rk_job       <= nx_rk == R_JOB;
     rk_slot      <= nx_rk[1];
     keyed_wr     <= !nx_kind[1];
-    rd_prio      <= {(nx_kind == K_VICTIM) || nx_rk[0],
-                     (nx_kind == K_VICTIM) || (!nx_rk[0] && nx_replay)};
+    rd_prio      <= {2{(nx_kind == K_VICTIM) || nx_rk[0],
+                       (nx_kind == K_VICTIM) || (!nx_rk[0] && nx_replay)}};
     rd_scrub     <= nx_rk[0];
     rd_direct    <= {2{nx_rk != R_JOB}};
     rd_slot      <= nx_rk[1];
@@ -1194,10 +1238,13 @@ module fdb_engine_job (
       c_best_slot <= n_best_slot;
       c_unc_way   <= n_unc_way;
       c_unc_some  <= cap_unc != '0;
+      c_unc_copy  <= cap_unc != '0;
       // both {static, attr, dest}
       c_same_attr <= cap_data[15:0] == data[15:0];
       c_same_all  <= cap_data == data;
       c_unc    <= cap_unc;
+      // the row of the bucket to scrub, noted at an earlier decision
+      c_scrub_unc <= cap_unc[scrub_way];
       c_cor    <= cap_cor;
       c_bucket <= cap_bucket;
       c_entry  <= cap_entry;

@@ -13,7 +13,7 @@ module fdb_engine_side (
   input  logic [1:0][16:0]  place_data,
   input  logic [1:0]        unvictim,
   input  logic [1:0]        park,
-  input  logic              park_offer,
+  input  logic [2:0]        park_victim,
   input  logic [1:0]        victim_index,
   input  logic [1:0]        unstash,
   input  logic [1:0]        update,
@@ -155,15 +155,16 @@ module fdb_engine_side (
 
   always_ff @(posedge clk) begin
     do_place_port  <= !place[0];
-    do_park_port   <= !park_offer;
-    do_park_victim <= park_offer ? victim_index[0] : victim_index[1];
+    do_park_port   <= !park[0];
+    do_park_victim <= park_victim[2];
     // The parked victim's fields are copied with the controls: its entry
     // was placed by an earlier take and holds until the park. They are
-    // selected by w0's park flag, which holds while the take is registered,
-    // rather than by the take.
-    park_key       <= side_key[park_offer ? victim_index[0] : victim_index[1]];
-    park_data      <= side_data[park_offer ? victim_index[0] : victim_index[1]];
-    park_from      <= side_from[park_offer ? victim_index[0] : victim_index[1]];
+    // selected by the parking offer's victim index, registered in copies as
+    // the offers load, rather than by the take.
+    for (int r = 0; r < 2; r++)
+      park_key[r*30 +: 30] <= side_key[park_victim[r]][r*30 +: 30];
+    park_data      <= side_data[park_victim[2]];
+    park_from      <= side_from[park_victim[2]];
     for (int n = 0; n < 2; n++)
       for (int i = 0; i < 16; i++)
         do_update_hot[n][i] <= index[n] == 4'(i);
@@ -261,6 +262,7 @@ module fdb_engine_side (
 
   // pending update of each entry, as upd_valid and upd_hot together
   logic [1:0][15:0] upd_pend;
+  logic [1:0][15:0] upd_below;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -271,6 +273,14 @@ module fdb_engine_side (
           upd_pend[n] <= do_update_hot[n];
         else if (upd_apply[n])
           upd_pend[n] <= 16'd0;
+  end
+
+  // the entries below each pending update, for the probe's lowest match
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 2; n++)
+      if (do_update_load[n][2])
+        for (int i = 0; i < 16; i++)
+          upd_below[n][i] <= (do_update_hot[n] >> (i + 1)) != 16'd0;
   end
 
   // Stash data with a pending update already applied, read through a
@@ -602,6 +612,24 @@ module fdb_engine_side (
       match_index = match_index | ({4{match_first[i]}} & 4'(i));
   end
 
+  // The probe's data, as stash_pick gives it for the lowest match, with the
+  // pending updates found from the matches directly: an update applies when
+  // its entry matches and no entry below it does.
+  logic [16:0] probe_value;
+  logic [1:0]  probe_upd;
+  logic [16:0] probe_plain;
+
+  always_comb begin
+    probe_plain = '0;
+    for (int n = 0; n < 2; n++)
+      probe_upd[n] = ((match[17:2] & upd_pend[n]) != 16'd0) && ((match[17:2] & upd_below[n]) == 16'd0);
+    for (int i = 0; i < 16; i++)
+      probe_plain = probe_plain
+                  | ({17{match_first[i] && !upd_pend[0][i] && !upd_pend[1][i]}} & stash_value[i]);
+    probe_value = probe_plain | ({17{probe_upd[0]}} & upd_data[0])
+                | ({17{probe_upd[1] && !probe_upd[0]}} & upd_data[1]);
+  end
+
   logic [2:0] match_way;
 
   always_comb begin
@@ -614,7 +642,7 @@ module fdb_engine_side (
     probe_victim   <= {4{match[1:0] != 2'b00}};
     probe_stash    <= {4{match[17:2] != 16'd0}};
     probe_index    <= match_index;
-    probe_data     <= stash_pick(match_first, upd_pend, upd_data, stash_value);
+    probe_data     <= probe_value;
     probe_way      <= match_way;
   end
 
