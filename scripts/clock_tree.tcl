@@ -56,16 +56,40 @@ if {$::clock_path_limit eq ""} { fail "$::env(CLOCK_SDC) sets no set_max_transit
 # Insertion delay and skew
 # ==============================================================================
 
+# The partitions' clock pins are reached ahead of the top's registers by
+# their own tree's latency, so they are reported apart from the registers.
+set macro_cells [get_cells -quiet -filter "ref_name == fdb_way || ref_name =~ fakeram*"]
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  sta::redirect_string_begin
-  report_clock_latency -clocks $name -digits 1
-  set report [sta::redirect_string_end]
-  set latency [regexp -inline {\n\s*(-?[\d.]+)\s+(-?[\d.]+)\s+latency\n\s+(-?[\d.]+)\s+skew} $report]
-  if {![llength $latency]} { fail "$label: no latency of $name at its registers" }
-  lassign $latency -> low high skew
-  if {$low > $high || $skew < 0} { fail "$label: the latency report of $name reads $low to $high, skew $skew" }
-  puts [format "clock_tree: %-12s %-8s insertion %6.1f to %6.1f ps, skew %5.1f ps" $label $name $low $high $skew]
+  set sinks(registers) {}
+  foreach pin [all_registers -clock $name -clock_pins] {
+    if {![string match "fdb_way" [get_property [get_cells -of_objects $pin] ref_name]] &&
+        ![string match "fakeram*" [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend sinks(registers) $pin
+    }
+  }
+  set sinks(macros) {}
+  foreach pin [get_pins -quiet -of_objects $macro_cells -filter "direction == input"] {
+    if {[sta::is_clock $pin] && [lsearch -exact [get_name [get_property $pin clocks]] $name] >= 0} {
+      lappend sinks(macros) $pin
+    }
+  }
+  foreach kind {registers macros} {
+    set arrivals {}
+    foreach pin $sinks($kind) {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq ""} { fail "$label: no clock arrival at [get_full_name $pin]" }
+      lappend arrivals $arrival
+    }
+    if {![llength $arrivals]} {
+      if {$kind eq "registers"} { fail "$label: $name reaches no register" }
+      continue
+    }
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    puts [format "clock_tree: %-12s %-8s %-9s %5d pins, insertion %6.1f to %6.1f ps, skew %5.1f ps" \
+      $label $name $kind [llength $arrivals] $low $high [expr {$high - $low}]]
+  }
 }
 
 # ==============================================================================

@@ -37,6 +37,9 @@ class Module:
             fail(f"no module {name}")
         self.loads = defaultdict(list)
         self.instances = {}
+        self.outputs = set()
+        for names in re.findall(r"^\s*output\s+(?:\[[^\]]*\]\s*)?([^;]+);", body.group(1), re.M):
+            self.outputs.update(clean(name) for name in names.split(","))
         alias = {}
         for match in ASSIGN.finditer(body.group(1)):
             alias[clean(match.group(1))] = clean(match.group(2))
@@ -59,6 +62,9 @@ class Module:
             return []
         seen.add(net)
         found = []
+        # A buffer that drives an output port directly ends the chain there.
+        if net in self.outputs or net.split("[")[0] in self.outputs:
+            found.append(("port", net, 0))
         for inst, pin in self.loads.get(net, []):
             if pin == "=":
                 found.append(("port", inst, 0))
