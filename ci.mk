@@ -5,8 +5,9 @@
 comma      := ,
 CI_BUILD   := build/ci
 CI_THREADS ?= 4
-CI_MAKE    := $(MAKE) --no-print-directory -j1 THREADS=$(CI_THREADS) FDB_THREADS=$(CI_THREADS) \
-              EQ_THREADS=$(CI_THREADS)
+# Synthesis and layout keep their own pinned thread counts (8), at which the
+# recorded runs were made, so that CI rebuilds the same layouts.
+CI_MAKE    := $(MAKE) --no-print-directory -j1 EQ_THREADS=$(CI_THREADS)
 CI_SIGNOFF := signoff run -j $(CI_THREADS)
 
 # The top's own CI target once level.mk has one, else its flow through

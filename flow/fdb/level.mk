@@ -8,7 +8,9 @@ FDB_LOGS    := $(FDB_BUILD)/logs/asap7/fdb/base
 FDB_FLOW    := flow/fdb
 FDB_NETLIST := $(FDB_BUILD)/synth/fdb.v
 FDB_SDC     := constraints/fdb.func.sdc
-FDB_THREADS ?= 4
+# Layouts repeat exactly only at one thread count, so it is pinned; the
+# recorded runs and CI both use it.
+FDB_THREADS ?= 8
 
 # The plan's die is 430 um tall, but its 48 um spine does not route (runs
 # record, runs 4 to 8); the 500 um die of run 9 gives the spine 118 um and
