@@ -188,7 +188,7 @@ module fdb_engine (
   logic [JOBS-1:0]        j_chain_wait;
   logic [JOBS-1:0]        j_chain_release;
 
-  logic [JOBS-1:0]        j_wr_req;
+  logic [1:0][JOBS-1:0]   j_wr_req;
   logic [JOBS-1:0][2:0]   j_wr_way;
   logic [JOBS-1:0][2:0]   j_pair_way;
   logic [JOBS-1:0][1:0]   j_wr_op;
@@ -1134,6 +1134,7 @@ module fdb_engine (
   logic                       w1_found;
   logic [1:0]                 w1_pick;
   logic [JOBS-1:0][JOBS-1:0]  w1_open;
+  logic [JOBS-1:0][JOBS-1:0]  w1_open_copy;
 
   logic [9:0]  w0_bucket;
   logic        w0_place;
@@ -1166,7 +1167,7 @@ module fdb_engine (
   logic        w1_inj_next;
 
   // order of readiness
-  assign wr_rise = j_wr_req & ~wr_req_q;
+  assign wr_rise = j_wr_req[1] & ~wr_req_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1174,7 +1175,7 @@ module fdb_engine (
       older      <= '0;
       older_copy <= '0;
     end else begin
-      wr_req_q <= j_wr_req;
+      wr_req_q <= j_wr_req[1];
       for (int a = 0; a < JOBS; a++)
         for (int b = 0; b < JOBS; b++)
           if (a != b) begin
@@ -1193,7 +1194,10 @@ module fdb_engine (
   end
 
   // the offers load only when both are empty
-  assign wr_open = j_wr_req;
+  logic [JOBS-1:0] wr_open_copy;
+
+  assign wr_open      = j_wr_req[0];
+  assign wr_open_copy = j_wr_req[1];
 
   // Both offers load together while w0 is empty, so a take never meets a
   // load. After a take they hold for two cycles: the jobs and the side
@@ -1237,7 +1241,7 @@ module fdb_engine (
   logic [JOBS-1:0] c1_hot_copy;
 
   assign c0_hot   = oldest_of(wr_open, older);
-  assign c0_hot_copy = oldest_of(wr_open, older_copy);
+  assign c0_hot_copy = oldest_of(wr_open_copy, older_copy);
   assign c0_found    = c0_hot != 4'd0;
   assign c0_pick  = index_of(c0_hot[JOBS-1:1]);
 
@@ -1251,9 +1255,10 @@ module fdb_engine (
     for (genvar c = 0; c < JOBS; c++) begin : g_pair
       assign same_way[k][c] = j_pair_way[c] == j_pair_way[k];
       assign w1_open[k][c]  = wr_open[c] && !same_way[k][c];
+      assign w1_open_copy[k][c] = wr_open_copy[c] && !same_way[k][c];
     end
     assign c1_given[k] = oldest_of(w1_open[k], older);
-    assign c1_copy[k]  = oldest_of(w1_open[k], older_copy);
+    assign c1_copy[k]  = oldest_of(w1_open_copy[k], older_copy);
   end
 
   always_comb begin
@@ -1835,7 +1840,7 @@ module fdb_engine (
       .ok_victim       (victim_ok),
       .ok_stash        (stash_free_any),
       .ok_update       (update_free),
-      .wr_req          (j_wr_req[c]),
+      .wr_req          ({j_wr_req[1][c], j_wr_req[0][c]}),
       .wr_way          (j_wr_way[c]),
       .pair_way        (j_pair_way[c]),
       .wr_op           (j_wr_op[c]),

@@ -76,7 +76,7 @@ module fdb_engine_job (
   input  logic             ok_victim,
   input  logic             ok_stash,
   input  logic             ok_update,
-  output logic             wr_req,
+  output logic [1:0]       wr_req,
   output logic [2:0]       wr_way,
   output logic [2:0]       pair_way,
   output logic [1:0]       wr_op,
@@ -335,19 +335,15 @@ module fdb_engine_job (
   );
 
   // The history's clashes are registered slot by slot and joined in D2.
-  logic [7:0]      d_clash;
-  logic            d_many;
   logic [3:0][7:0] d2_clash;
   logic [3:0]      d2_many;
 
   always_ff @(posedge clk) begin
-    d_clash   <= n_clash;
-    d_many    <= after[8];
-    d2_clash  <= {4{n_clash}};
-    d2_many   <= {4{after[8]}};
+    d2_clash <= {4{n_clash}};
+    d2_many  <= {4{after[8]}};
   end
 
-  assign d_conflict = d_many || (d_clash != 8'd0);
+  assign d_conflict = d2_many[0] || (d2_clash[0] != 8'd0);
 
   // ==========================================================================
   // Writes of others on the rows read, new victims on the key
@@ -397,8 +393,18 @@ module fdb_engine_job (
   // each take for the flags to catch up.
   assign abandon     = table_write && (stale || (keyed_wr && collide));
 
-  assign wr_req = in_wr_req && !abandon
-               && (!p_place || ok_victim) && (!p_park || ok_stash) && (!p_update || ok_update);
+  // The request comes twice, the second from copies of its flags, for the
+  // two copies of the engine's write picks.
+  logic in_wr_req_copy;
+  logic p_table_copy;
+  logic stale_copy;
+  logic collide_copy;
+  logic keyed_wr_copy;
+
+  assign wr_req[0] = in_wr_req && !abandon
+                  && (!p_place || ok_victim) && (!p_park || ok_stash) && (!p_update || ok_update);
+  assign wr_req[1] = in_wr_req_copy && !(p_table_copy && (stale_copy || (keyed_wr_copy && collide_copy)))
+                  && (!p_place || ok_victim) && (!p_park || ok_stash) && (!p_update || ok_update);
 
   assign wr_way          = p_way;
   assign wr_op           = p_op;
@@ -1013,6 +1019,9 @@ module fdb_engine_job (
 
       takes_copy <= 7'd0;
       in_wr_req  <= 1'b0;
+      in_wr_req_copy <= 1'b0;
+      stale_copy     <= 1'b0;
+      collide_copy   <= 1'b0;
     end else begin
       st           <= grant_now ? S_WR_WANT : queue_now ? S_CHAIN : nx_st;
       busy       <= !nx_st[I_FREE];
@@ -1036,6 +1045,9 @@ module fdb_engine_job (
                      : d2_use[3] ? pl_takes
                      : in_wr_keep && takes_copy[0]}};
       in_wr_req  <= at_grant ? grant_ok : nx_st[I_WR_WANT];
+      in_wr_req_copy <= at_grant ? grant_ok : nx_st[I_WR_WANT];
+      stale_copy     <= rd_taken[0] ? 1'b0 : nx_stale;
+      collide_copy   <= nx_collide;
       chain_own    <= grant_now || nx_chain_own;
       chain_queued <= queue_now || (nx_chain_queued && !nx_st[I_FREE]);
       stale     <= rd_taken[0] ? 1'b0 : nx_stale;
@@ -1061,6 +1073,7 @@ module fdb_engine_job (
     rk_job       <= nx_rk == R_JOB;
     rk_slot      <= nx_rk[1];
     keyed_wr     <= !nx_kind[1];
+    keyed_wr_copy <= !nx_kind[1];
     rd_prio      <= {2{(nx_kind == K_VICTIM) || nx_rk[0],
                        (nx_kind == K_VICTIM) || (!nx_rk[0] && nx_replay)}};
     rd_scrub     <= nx_rk[0];
@@ -1091,6 +1104,7 @@ module fdb_engine_job (
     p_op       <= at_grant_plan ? 2'd1 : d2_use[0] ? pl_op : nx_p_op;
     // the table write flag again, for the abandon test
     p_table    <= at_grant_src || ((d2_use[1] ? pl_op : nx_p_op) != 2'd0);
+    p_table_copy <= at_grant_src || ((d2_use[1] ? pl_op : nx_p_op) != 2'd0);
     p_slot     <= at_grant_plan ? cand[0] : d2_use[0] ? pl_slot : nx_p_slot;
     p_rec      <= at_grant_plan ? {1'b1, 1'b0, T_INSERT} : d2_use[0] ? pl_rec : nx_p_rec;
     p_src      <= at_grant_plan ? SRC_JOB : d2_use[0] ? pl_src : nx_p_src;
