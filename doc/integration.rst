@@ -140,8 +140,8 @@ Clock pins                            SS                  TT                  FF
 The partitions' registers are the pin arrival plus the partition's own tree
 from its earliest to its latest register, as its Liberty views give it at
 their smallest input slew (157 to 252 ps slow, 92 to 158 ps fast). Every
-register of the top lies within 26 ps of the mean at SS, against the
-specification's 5% of the period (36 ps) for the port registers. The
+register of the top lies within 26 ps of the mean at SS, against
+sign-off's bound of 5% of the period (36 ps) for the port registers. The
 project's own clock check of run 16 found a worst clock-pin slew of 62.0 ps
 at the slow corner, 52.5 ps typical and 49.0 ps fast, with none over the
 constraints' 80 ps.
@@ -446,10 +446,12 @@ the following:
   6.3). Run 16's own grid is older than the bump list, so its drop was not
   measured, and its layout must be built again on the present grid before
   hand-off.
-* Sign-off's whole run on run 16 is not complete. Its crossings, equiv,
-  rtl, gatesim, electrical and slack checks found nothing to fail on run 16
-  and are marked failed only because the project's pending list still
-  holds rows for them. Its ir check is open (section 6.3).
+* Sign-off's whole run on run 16 has not finished (section 9.1), so the
+  top's DRC, routing and clock checks have no verdict yet.
+* The bench catches 25 of 30 mutants of the top (83.3%), against sign-off's
+  85%. Three survivors lie in the engine's jobs and two in a way's write
+  counter and bank select. The 20 mutants in control logic meet their bar
+  (16 caught, 80%).
 * Equivalence of the final netlist with the RTL and with the synthesized
   netlist is proved with ``scan_en`` low only, and ``scan_out`` is not
   compared. Four compare points of the merge's corrected-error counter rest
@@ -463,3 +465,29 @@ the following:
   13.0% of them SLVT.
 * The power and drop figures that include the partitions rest on estimates
   of the SRAM power (section 6.3).
+
+9.1 Sign-off of run 16
+----------------------
+
+The verdicts of sign-off's whole run on run 16, as far as it had gone when
+this datasheet was written, are given in the following table. A check
+marked "pending row" found nothing to fail on run 16 and fails only because
+the project's pending list still holds a row for it.
+
+=================================================  ===========  ======================================
+Checks                                             Verdict      Note
+=================================================  ===========  ======================================
+lock, design, size, structure, bench, coverage,    pass
+placement, grid, macros, power, parasitics,
+corners
+crossings, equiv, rtl, gatesim, electrical,        pending row  equivalence with ``scan_en`` low
+slack, lvs                                                      only; the kit has no LVS deck, so
+                                                                metal and vias are traced to the
+                                                                cells' pins
+mutants                                            open         25 of 30 (83.3%), at least 85%
+ir                                                 open         bumps on no M9 strap of run 16's
+                                                                grid (section 6.1)
+drc, routing, clocks, sdc, constrained,            not run yet  the sampled DRC windows were still
+exceptions, levels, goals, faults, record                       running
+rebuilt, frozen, antenna                           N/A          nothing to judge
+=================================================  ===========  ======================================
