@@ -249,9 +249,9 @@ Ports                              Setup, SS    Hold, FF     Worst path
 ``reg_rst_n`` (recovery)           +684.8 ps    --           register port
 =================================  ===========  ===========  ==============================
 
-The input segment of the through-bus is the tightest path of the whole
-block, and the setup slack of 23.8 ps is also the block's worst in
-functional mode. In shift mode every port meets with at least 1.50 ns of
+In this timing, which takes the partitions from their Liberty views, the
+input segment of the through-bus is the block's worst setup path
+(23.8 ps). In shift mode every port meets with at least 1.50 ns of
 setup slack and the same hold slack as above (``scan_in`` at least
 98.4 ps). The flat timing of run 16 (both levels' netlists and parasitics
 together) gives a worst setup slack of 19.6 ps at SS and a worst hold slack
@@ -285,7 +285,7 @@ SRAMs take their supply from the partition's M5 straps. The chip connects
 nothing to the partitions directly.
 
 The M9 straps are placed by the grid script of commit ``7063db1``. Run 16
-was laid out from the commit before it, whose grid put ``VSS`` under
+was laid out from commit ``ee6f743``, whose grid put ``VSS`` under
 x = 24.2 + 50i um and ``VDD`` under x = 49.2 + 50i um, so its M9 straps do
 not lie under the bumps of section 6.2. A layout for hand-off must be built
 with the present grid.
@@ -481,9 +481,8 @@ lock, design, size, structure, bench, coverage,    pass
 placement, grid, macros, power, parasitics,
 corners
 crossings, equiv, rtl, gatesim, electrical,        pending row  equivalence with ``scan_en`` low
-slack, lvs                                                      only; the kit has no LVS deck, so
-                                                                metal and vias are traced to the
-                                                                cells' pins
+slack, lvs                                                      only, and LVS traced to the cells'
+                                                                pins (the kit has no LVS deck)
 mutants                                            open         25 of 30 (83.3%), at least 85%
 ir                                                 open         bumps on no M9 strap of run 16's
                                                                 grid (section 6.1)
