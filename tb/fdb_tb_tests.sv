@@ -502,6 +502,7 @@ class fdb_tb_tests extends fdb_tb_env;
   // Way that each stash entry's parked key left, from its stash update
   // record, or -1
   int          stash_left[16] = '{default: -1};
+  int          stash_index[logic [59:0]];
 
   // Reads word 2 (type, stash flag, way and stash index) of every record
   // written since heads, and notes the journal of each stash update
@@ -549,6 +550,7 @@ class fdb_tb_tests extends fdb_tb_env;
                                                           i, data[22:20], stash_left[i]));
       seen[k] = 1'b1;
       parked.push_back(k);
+      stash_index[k] = i;
     end
     say($sformatf("census: %0d parked keys in the stash, each once with its data", parked.size()));
   endtask
@@ -743,21 +745,71 @@ class fdb_tb_tests extends fdb_tb_env;
     end
     expect_reg(R_SEQUENCE, 32'(seq0), "SEQUENCE after MC4");
 
-    say("stash: delete of a parked key, delete of a resident with an unpark, then a chain");
+    say("stash: host commands on parked keys behind table updates, delete of a resident with an unpark, then a chain");
+    parked_commands(g, parked[2], parked[0]);
+    expect_occupancy(15);
     lane_load = 2;
     lane_rr = 1'b0;
-    host_change(OP_DELETE, parked[0], '0, '0, 1'b0, status);
-    settle();
-    expect_occupancy(15);
     host_change(OP_DELETE, g[30], '0, '0, 1'b0, status);
     settle();
     expect_occupancy(14);
     learn(g[31], random_dest(), 2'd3);
     settle();
-    expect_counts(72, 34, 168, 21, 5, 6, 2);
+    expect_counts(72, 36, 168, 21, 5, 6, 2);
     expect_occupancy(15);
     group_count_census(g);
     second_port_flips(g, g1, g2, zb);
+  endtask
+
+  // Host commands on parked keys run in later engine jobs while the first
+  // ones hold updates of table keys, kept from their writes by a busy source
+  // lane: an INSERT with the stash copy's own data in the second job, which
+  // changes nothing, and a DELETE in the third. The delete record, in the
+  // journal of the way that the key left, carries the stash copy's data and
+  // index, not the command's data.
+  task parked_commands(ref logic [59:0] g[$], input logic [59:0] same, input logic [59:0] key);
+    logic [59:0] resident[$];
+    logic [16:0] own = km[same].last_value();
+    logic [16:0] value = km[key].last_value();
+    bit          fixed = km[key].last_static();
+    int          index = stash_index[key];
+    int          way = stash_left[index];
+    logic [2:0]  status;
+    longint      head0, head1, seq0;
+    int          found = 0;
+    foreach (g[i])
+      if (km.exists(g[i]) && km[g[i]].present() && !stash_index.exists(g[i])) resident.push_back(g[i]);
+    read_counter(R_JRN_HEAD + 16'(4 * way), head0);
+    read_counter(R_SEQUENCE, seq0);
+    lane_load = 0;
+    starve_lanes = 2'b01;
+    starve_left = 100000;
+    learn(resident[0], random_dest(), 2'($urandom));
+    wait_cycles(40);
+    host_change(OP_INSERT, same, own[13:0], own[15:14], km[same].last_static(), status);
+    learn(resident[1], random_dest(), 2'($urandom));
+    cmd_setup(key, {!fixed, ~value[15:14], ~value[13:0]}, '0);
+    fork
+      host_change(OP_DELETE, key, ~value[13:0], ~value[15:14], !fixed, status);
+    join_none
+    wait_cycles(120);
+    starve_left = 0;
+    starve_lanes = 2'b11;
+    wait fork;
+    settle();
+    expect_reg(R_SEQUENCE, 32'(seq0 + 3), "SEQUENCE after two updates and a delete of a parked key");
+    read_counter(R_JRN_HEAD + 16'(4 * way), head1);
+    for (longint h = head0; h != head1; h = (h + 1) % 65536) begin
+      logic [31:0] word[4];
+      record_t     r;
+      for (int j = 0; j < 4; j++) rd(R_JRN_WINDOW + 16'(1024 * way + 4 * (h % 256) + j), word[j]);
+      r = {word[3], word[2], word[1], word[0]};
+      if (r.kind != RT_DELETE || r.key != key) continue;
+      found++;
+      check(r.stash && r.bucket[3:0] == 4'(index) && {1'b1, r.attr, r.dest} == value && r.static_ == fixed,
+            $sformatf("host delete of parked key %015h at stash %0d: %s", key, index, record_text(r)));
+    end
+    check(found == 1, $sformatf("%0d delete records for the parked key %015h in the journal of way %0d", found, key, way));
   endtask
 
   // A stash update writes only the journal, so an insert that is picked
