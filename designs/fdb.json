@@ -73,17 +73,17 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=latency",
-   "+test=moves",
-   "+test=collide",
-   "+test=ecc",
-   "+test=stash",
-   "+test=seeds",
+   "+test=latency +reg_period_ns=2.5",
+   "+test=moves +reg_period_ns=2.5",
+   "+test=collide +reg_period_ns=2.5",
+   "+test=ecc +reg_period_ns=2.5",
+   "+test=stash +reg_period_ns=2.5",
+   "+test=seeds +reg_period_ns=2.5",
    "+test=core_reset",
    "+test=reg_reset",
    "+test=both_resets",
-   "+test=replay",
-   "+test=host"
+   "+test=replay +reg_period_ns=2.5",
+   "+test=host +reg_period_ns=2.5"
   ],
   "timescale": "1ns/1ps"
  },

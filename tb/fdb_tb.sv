@@ -53,10 +53,17 @@ module fdb_tb;
   // ==========================================================================
 
   real period_ns = 0.714;
+  real reg_period_ns = 5.0;
 
+  // Runs that use the register port only to set up and read back may halve
+  // reg_clk (+reg_period_ns=2.5): every crossing of the port is a level
+  // through a two-flop synchronizer, so only the port's latency changes. The
+  // reset runs keep the datasheet's 5 ns.
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.714;
+    if (!$value$plusargs("reg_period_ns=%f", reg_period_ns))
+      reg_period_ns = 5.0;
     fork
       forever #(period_ns / 2.0) ports.clk = ~ports.clk;
       // An odd number of picoseconds between the clocks' rising edges keeps
@@ -64,7 +71,7 @@ module fdb_tb;
       // which the simulator takes two edges of one instant
       begin
         #(1.112);
-        forever #(2.5) ports.reg_clk = ~ports.reg_clk;
+        forever #(reg_period_ns / 2.0) ports.reg_clk = ~ports.reg_clk;
       end
     join_none
   end
