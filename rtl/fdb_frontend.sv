@@ -309,7 +309,11 @@ module fdb_frontend
   logic [1:0]  head;
   logic [1:0]  tail;
   logic [2:0]  count;
+  logic [2:0]  count_push;
+  logic [2:0]  count_hold;
   logic [2:0]  count_next;
+  logic        ready_push;
+  logic        ready_hold;
   logic        ready_q;
   logic        accept;
   logic        push;
@@ -320,13 +324,13 @@ module fdb_frontend
   assign push   = accept && learn_enable;
   assign pop    = lq_pop && lq_valid;
 
-  always_comb begin
-    count_next = count;
-    if (push && !pop)
-      count_next = count + 3'd1;
-    else if (pop && !push)
-      count_next = count - 3'd1;
-  end
+  // Both outcomes of a push are worked out from registers, and the port's
+  // valid only picks one, because it arrives late in the cycle.
+  assign count_push = pop ? count : count + 3'd1;
+  assign count_hold = pop ? count - 3'd1 : count;
+  assign ready_push = (count_push != 3'd4) && init_done;
+  assign ready_hold = (count_hold != 3'd4) && init_done;
+  assign count_next = push ? count_push : count_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -341,7 +345,7 @@ module fdb_frontend
       if (pop)
         head <= head + 2'd1;
       count            <= count_next;
-      ready_q          <= (count_next != 3'd4) && init_done;
+      ready_q          <= push ? ready_push : ready_hold;
       ev_learn_discard <= accept && !learn_enable;
     end
   end
