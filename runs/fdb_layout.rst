@@ -35,6 +35,8 @@ Run    Partition views  Change                                       Placed ps  
 14     partition's own  as 13, regions dropped after global place    -419        -31        0           not counted
 15     partition's own  as 14, port pins on the track grid           not kept    -35        0           6 edges
 16     partition's own  as 15, routed repair, engine RTL ee6f743     not kept    -35        0           6 edges
+17     partition's own  as 16, engine RTL da504c8, M9 under bumps    not kept    -105       0           not counted
+18     partition's own  as 17, learn queue RTL b0bd1bd               not kept    -55        0           not counted
 =====  ===============  ===========================================  ==========  =========  ==========  ===========
 
 Run 1 stopped in global placement, whose overflow did not fall below 9%.
@@ -67,6 +69,15 @@ Runs 12 to 16 carry the tree's figure after the repair that follows it.
 Run 14 was routed in detail to the end but left 1,493 violations on the
 port pins (section 2.5). Runs 15 and 16 routed with no violation, and run 16
 is the layout of the top's second whole sign-off run (runs/signoff_fdb.rst).
+Run 17 took the engine's last retiming (synthesis of the top with ideal
+clocks: worst engine path -27 ps, 63,370 cells) and the grid whose M9
+straps stand under the bumps; after the routed repair it missed setup by
+27.6 ps on learn_valid to the learn queue's ready register (290 ps of input
+delay, then 185 ps of logic), the only failing paths. Run 18 took the
+learn queue's RTL change that followed (both outcomes of a push from
+registers, learn_valid picking one) and routed with the router's own
+extraction reading setup +20.3 ps and hold +4.3 ps.
+
 Run 15's sign-off timing group (``--only slack,clocks,electrical``) passed
 every item: setup +1.5 ps at SS, hold +9.4 ps at FF, clock pins and port
 registers within their limits, no slew or capacitance over. Its RTL lay
