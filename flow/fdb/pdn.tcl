@@ -32,9 +32,12 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offs
 # Power-only layers. The M9 straps are centred under the bump columns, VDD
 # at x = 25 + 50i and VSS at x = 50 + 50i. The bump generator reads these
 # two lines. An offset places a strap's centre line, and a pair starts with
-# its ground strap unless -starts_with says otherwise.
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.2
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 25.0 -starts_with POWER
+# its ground strap unless -starts_with says otherwise. Both layers take the
+# rules' widest strap (2 um) and M8 runs every 10 um per rail, because the
+# partitions' current reaches M7 only through them and M7 takes no more
+# straps over the partitions.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 4.2
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset 25.0 -starts_with POWER
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
