@@ -411,7 +411,8 @@ Address    Name                 Type  Description
 0x0057     CMD_RESULT_HI        RO    Entry key [59:32] in [27:0]
 0x0058     CMD_RESULT_DATA      RO    [13:0] dest, [15:14] attr, [16] static,
                                       [17] valid, [18] corrected,
-                                      [19] uncorrectable, [22:20] way (stash)
+                                      [19] uncorrectable, [22:20] way (stash:
+                                      the way that the entry left)
 0x0080+4w  JRN_HEAD[w]          RO    Records written to way w's journal,
                                       modulo 2\ :sup:`16`
 0x0081+4w  JRN_TAIL[w]          RW    Records consumed by the host, modulo
@@ -477,6 +478,10 @@ Code  Operation    Effect
 CMD_STATUS outcomes: 1 DONE (a change was made, or the read is in CMD_RESULT),
 2 NO_CHANGE, 3 NOT_FOUND, 4 OVERFLOW (the key was dropped), 7 BAD_OPERATION.
 A host command waits for an unfinished job on its key, as a learn event does.
+An INSERT or UPDATE that finds its key, in the table or the stash, with the
+same data and static flag returns NO_CHANGE and writes no record. A DELETE
+record carries the removed entry's key and data as they were stored, which
+for a parked key are the stash copy's, whatever CMD_DATA holds.
 
 8 Change journal
 ================
