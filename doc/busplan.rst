@@ -28,8 +28,8 @@ which does not hold the long wires (section 3.2), so the die was raised to
 500 um.
 
 This plan is final for the RTL freeze. Its measured figures come from the
-top's layout run 16 (runs record of the top level) and the partition's run
-r04, timed flat with extracted parasitics (section 4).
+top's layout runs 16 and 19 (runs record of the top level) and the
+partition's run r04, timed flat with extracted parasitics (section 4).
 
 1.1 Timing figures
 ------------------
@@ -240,32 +240,33 @@ latency only.
 4 Measured figures
 ==================
 
-The flat timing of run 16 with extracted parasitics (``make fdb-check-flat``:
+The flat timing of run 19 with extracted parasitics (``make fdb-check-flat``:
 both levels' final netlists and SPEF, the partitions under their instance
 paths) gives the worst slack of each segment in the following table, in ps,
 at the slow (SS) and fast (FF) corner in functional mode. Every segment
-meets setup and hold at both corners.
+meets setup and hold at both corners. Run 16 gave the same picture (worst
+setup 19.6 ps at SS, worst hold 8.3 ps at FF).
 
 ======================================  ============  ===========  ============  ===========
 Segment                                 Setup (SS)    Hold (SS)    Setup (FF)    Hold (FF)
 ======================================  ============  ===========  ============  ===========
-broadcast IN to BC, columns 0 to 3      106, 230,     55, 97,      387, 422,     19, 56,
-                                        116, 59       183, 248     349, 323      101, 134
-broadcast BC to ways, columns 0 to 3    86, 97,       161, 161,    385, 405,     73, 66,
-                                        107, 123      153, 165     405, 410      65, 68
-return ways to RT, columns 0 to 3       63, 31,       85, 89,      371, 358,     30, 35,
-                                        48, 136       76, 72       364, 401      31, 30
-return RT to MG0, columns 0 to 3        107, 236,     52, 79,      395, 464,     17, 38,
-                                        118, 86       166, 218     391, 340      90, 125
-engine offers to IN                     195           44           421           13
-MG0 to engine                           87            45           378           13
-through-bus port to station 0           29            57           221           26
-through-bus station 0 to station 1      298           109          479           51
-through-bus station 1 to station 2      188           126          446           55
-through-bus station 2 to port           125           199          273           110
+broadcast IN to BC, columns 0 to 3      116, 197,     54, 83,      368, 409,     21, 47,
+                                        116, 29       187, 270     355, 304      111, 149
+broadcast BC to ways, columns 0 to 3    124, 103,     149, 150,    402, 399,     66, 62,
+                                        115, 128      147, 148     411, 415      56, 60
+return ways to RT, columns 0 to 3       96, 14,       92, 93,      378, 361,     32, 33,
+                                        80, 129       78, 81       384, 390      30, 29
+return RT to MG0, columns 0 to 3        119, 223,     46, 67,      393, 476,     14, 23,
+                                        127, 124      174, 233     399, 373      83, 131
+engine offers to IN                     125           34           398           12
+MG0 to engine                           34            49           338           16
+through-bus port to station 0           24            50           216           26
+through-bus station 0 to station 1      308           116          482           59
+through-bus station 1 to station 2      212           139          463           52
+through-bus station 2 to port           133           193          273           114
 ======================================  ============  ===========  ============  ===========
 
-Over the whole flat design the worst setup slack is 19.6 ps at SS and the
-worst hold slack 8.3 ps at FF. The input segment of the through-bus keeps
-29 ps of its 250 ps port budget at SS, the least of the four, as section
-2.4 foresaw for the end segments.
+Over the whole flat design the worst setup slack is 13.7 ps at SS and the
+worst hold slack 10.0 ps at FF. The input segment of the through-bus keeps
+24 ps at SS, the broadcast to column 3, the farthest, 29 ps, and the return
+from ways 1 and 5 to RT1 14 ps, the least of all segments.

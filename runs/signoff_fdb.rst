@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
-.. signoff_fdb.rst    First whole sign-off run of the top level
+.. signoff_fdb.rst    Whole sign-off runs of the top level
 .. ----------------------------------------------------------------------------
 
-========================================
-Whole sign-off of the top level, first run
-========================================
+=================================
+Whole sign-off runs of the top level
+=================================
 
 1 Run
 =====
@@ -59,5 +59,35 @@ equiv, rtl   4,696 registers differ from the synthesized     The layout is older
              netlist and 4,628 from the RTL                  than the netlist given; stale inputs
 ===========  ==============================================  =======================================
 
-The two RTL changes and the bench fixes are not yet in a laid-out top.
-Each open item stands in ``signoff/pending``.
+The two RTL changes and the bench fixes were laid out in the runs that
+followed (section 3).
+
+3 Second run, layout run 16
+===========================
+
+Layout run 16 (runs record of the top level) was built from commit
+``ee6f743`` in a clean clone and judged by ``signoff run signoff/fdb.toml
+-j 6`` there, with the partition's views of run r04. It is the first top
+that routes with no violation on the current RTL, with the front end, merge
+and engine in a west block and a clock tree bounded in skew.
+
+Every check that finished passed, but for the pending list's rows: slack
+(39 items), electrical, clocks, crossings, equivalence, RTL, gatesim (24
+runs), LVS and routing each failed only with "nothing fails under the
+pending row", so those rows were removed. Lock, design, size, structure,
+placement, bench, coverage, grid, macros, power, parasitics, corners, sdc,
+constrained and exceptions passed. Two items stayed open:
+
+* ir stopped at a bump point that lay on no M9 strap, because the grid laid
+  a strap pair ground first and by its edge; the grid and the bump list now
+  come from one source, and the present grid reads 7.86% (pending row
+  ``fdb:ir``);
+* mutants caught 25 of 30 (83.3%); better tests of the stash read, the
+  write history and the host commands on parked keys took it to 27 of 30
+  (90%) at commit ``7e1a6b9``.
+
+The drc check was stopped after 260 of its windows, when the third run
+(section 4) took over. The markers found by then lie in rules that stock
+blocks break, and in kinds that the partition's windows also hold but that
+its passing drc check did not count. The run had taken about 90 minutes up
+to that point, most of it in drc.
