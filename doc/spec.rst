@@ -25,6 +25,9 @@ lookup lane, and a change journal: 17 macros, 136 in all.
 The sizing parameter ``SLOTS`` (slots per bucket) is 2. The RTL is written
 for that value only; other values are not built.
 
+The RTL is frozen at commit ``b0bd1bd``. A later change to it needs a reason
+from a report, a review or a failing test, written in its commit.
+
 1.1 Sizes
 ---------
 
