@@ -33,13 +33,10 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offs
 # at x = 25 + 50i and VSS at x = 50 + 50i. The bump generator reads these
 # two lines. An offset places a strap's centre line, and a pair starts with
 # its ground strap unless -starts_with says otherwise. Both layers take the
-# rules' widest strap (2 um), because the partitions' current reaches M7
-# only through them and M7 takes no more straps over the partitions. M8
-# runs every 6 um per rail, at the least spacing of such wide straps (1 um),
-# since it carries the current of the west edge's port buffers 46 um sideways
-# to the nearest VSS column (run 19: 2.81% of VSS drop there at a 10 um
-# pitch).
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 3.0
+# rules' widest strap (2 um) and M8 runs every 10 um per rail, because the
+# partitions' current reaches M7 only through them and M7 takes no more
+# straps over the partitions.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 4.2
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset 25.0 -starts_with POWER
 
 add_pdn_connect -grid top -layers {M1 M2}
