@@ -37,6 +37,8 @@ Run    Partition views  Change                                       Placed ps  
 16     partition's own  as 15, routed repair, engine RTL ee6f743     not kept    -35        0           6 edges
 17     partition's own  as 16, engine RTL da504c8, M9 under bumps    not kept    -105       0           not counted
 18     partition's own  as 17, learn queue RTL b0bd1bd               not kept    -55        0           not counted
+19     partition's own  as 18, M8 and M9 straps 2 um wide            not kept    -70        0           2 edges
+20     partition's own  as 19, M8 every 6 um per rail (study)        not kept    not kept   0           not counted
 =====  ===============  ===========================================  ==========  =========  ==========  ===========
 
 Run 1 stopped in global placement, whose overflow did not fall below 9%.
@@ -77,6 +79,17 @@ delay, then 185 ps of logic), the only failing paths. Run 18 took the
 learn queue's RTL change that followed (both outcomes of a push from
 registers, learn_valid picking one) and routed with the router's own
 extraction reading setup +20.3 ps and hold +4.3 ps.
+
+Run 19 took the grid with 2 um M8 and M9 straps and is the layout of the
+top's last whole sign-off run (runs/signoff_fdb.rst, section 4): every
+check passed but the static drop, VDD 0.91% and VSS 2.81% against 2.5%,
+and drc, which was run on its own. Its placement read -70 ps after the tree
+on the placer's wire estimates, and routed it met setup and hold at every
+corner, so the placement figure of run 16 (-35 ps) stands for the placed
+goal. Run 20 laid M8 every 6 um per rail to shorten the sideways path from
+the worst VSS points; its partial sign-off (grid, power, ir, slack,
+electrical) read VSS 2.78% at the same cells and setup +7.5 ps, so the
+change was taken back (section 2.6).
 
 Run 15's sign-off timing group (``--only slack,clocks,electrical``) passed
 every item: setup +1.5 ps at SS, hold +9.4 ps at FF, clock pins and port
@@ -185,6 +198,29 @@ been snapped to their layer's pitch without the tracks' offset (M4 and M5
 0.012 um, M6 0.016 um); run 11 had ended with the same count. Run 15 puts
 every pin on a track and routes with none.
 
+2.6 Static drop of the top
+--------------------------
+
+Sign-off's ir check feeds the top at the bump list's points (170 VDD and
+144 VSS bumps on a 50 um pitch per rail) and adds each partition's power
+from its own run (114 mW). On run 19 VDD drops 0.91% at most and VSS
+2.81% (19.7 mV), against the specification's 2.5% for the top. The 891 VSS
+points over the limit all lie in the 5 um plain channel on the west edge,
+between y = 20 and 80 um, where the through-bus input buffers stand beside
+their pins::
+
+    fail drop/VSS: 2.8149 % (at most 2.5), 19.7 mV at input515 (4.158, 49.68)
+
+Those cells reach the grid through their rails and the channel's single M5
+strap pair at x = 0.3 um, and the nearest VSS bump column stands at x = 50
+um. Run 20's denser M8 (every 6 um per rail) moved the worst point by
+0.03%, so the sideways M8 path is not what limits it. The next steps are a
+strap pair on the channel's east side, or the port buffers moved off the
+edge channel; neither is in a layout yet. The project's own drop script
+reads 7.55% (VDD) on the same layout, because it sinks each partition's
+current at the centres of its M6 supply pins; it is listed as failed with
+that cause.
+
 3 Checks
 ========
 
@@ -196,7 +232,7 @@ given in the following table (logs under ``build/fdb/checks/bad`` and
 Check                  Bad input                                        Result
 =====================  ===============================================  ===========================================
 utilization            the partition's placement against 55%            60.4%, FAIL, exit 1
-channel_widths         run 16's placement with u_way3 moved 10 um      east channel 14.986 um, FAIL, exit 1
+channel_widths         run 16's placement with u_way3 moved 10 um       east channel 14.986 um, FAIL, exit 1
                        west (run 2's before the stage test changed)
 slvt_share             the netlist with every RVT cell made SLVT        92.4% SLVT, FAIL, exit 1
 clock_tree             the partition's SDC, which sets no clock-path    FAIL: no set_max_transition -clock_path
@@ -204,17 +240,39 @@ clock_tree             the partition's SDC, which sets no clock-path    FAIL: no
 ir_sum                 both levels at the partition's placed drop       8.4% and 9.0%, FAIL, exit 1
 reset_x bench          the frontend's reset synchronizer never reset    learn_ready unknown, FAIL, exit 1
 scan_chains            run 4's netlist with one station register's      chain 2 breaks at net _005599_, FAIL
-                       shift input tied low
+                       shift input tied low; again on run 16's final    chain 3 breaks at net _004597_, FAIL,
+                       netlist after the trace learned port buffers     exit 1
 scan_shift bench       the same netlist, with the good netlist's        chain 2: 2,578 straight and 2,583 inverted
                        chain lengths                                    bits, FAIL, exit 1
 flat_timing            run 9, first version of the script               no path for the renamed front-end
                                                                         registers, FAIL, exit 1
 =====================  ===============================================  ===========================================
 
-The results on the final netlist, parasitics and DEF of runs 9 and 11, with
-the partition's final netlist and parasitics, are given in the following
-table. The partition has no typical view, so its slow view stood in at the
-typical corner.
+The results on the final netlist, parasitics and DEF of run 19 (``make
+fdb-checks`` in a clean clone of commit ``4e74dac``), with the partition's
+final netlist and parasitics of run r04, are given in the following table.
+The results of runs 9 and 11 follow it for comparison.
+
+=====================  ==================================================================  ========
+Check                  Result (run 19)                                                     Verdict
+=====================  ==================================================================  ========
+utilization            the partition: 60.8% of the core (limit 62%)                        PASS
+channel_widths         widest plain channel 5.184 um (limit 12 um)                         PASS
+slvt_share             top 12.7% of 88,982 cells; partition 17.0% (limit 32%)              PASS
+scan_chains            chains 0 to 6 of 5,485 flops, chain 7 of 5,480, 8 of 88             PASS
+scan_shift bench       all nine chains shift a random pattern through                      PASS
+reset_x bench          600 edges after reset, every control output known                   PASS
+clock_tree, insertion  clk at the top's registers 660.5 to 687.2 ps (WC, skew 26.7 ps),    reported
+                       502.0 to 518.1 ps (TC), 404.2 to 422.6 ps (BC); partitions' clock
+                       pins 425.1 to 438.3 ps (WC); reg_clk 103.4 to 104.8 ps (WC)
+clock_tree, slew       worst 63.5 ps (WC), 51.8 ps (TC), 47.1 ps (BC), limit 80 ps        PASS
+flat_timing            setup 13.7 ps worst (WC), hold 10.0 ps worst (BC), every segment    PASS
+                       met (bus plan, section 4)
+ir_drop, ir_sum        top 7.55% (VDD), 7.26% (VSS) at the bumps; partition 1.06%,         FAIL
+                       1.10%; sum 8.60% against 3% (section 2.6)
+=====================  ==================================================================  ========
+
+The results of runs 9 and 11 are given in the following table.
 
 =====================  ==================================================================  ========
 Check                  Result                                                              Verdict
