@@ -265,7 +265,7 @@ reset_x bench          600 edges after reset, every control output known        
 clock_tree, insertion  clk at the top's registers 660.5 to 687.2 ps (WC, skew 26.7 ps),    reported
                        502.0 to 518.1 ps (TC), 404.2 to 422.6 ps (BC); partitions' clock
                        pins 425.1 to 438.3 ps (WC); reg_clk 103.4 to 104.8 ps (WC)
-clock_tree, slew       worst 63.5 ps (WC), 51.8 ps (TC), 47.1 ps (BC), limit 80 ps        PASS
+clock_tree, slew       worst 63.5 ps (WC), 51.8 ps (TC), 47.1 ps (BC), limit 80 ps         PASS
 flat_timing            setup 13.7 ps worst (WC), hold 10.0 ps worst (BC), every segment    PASS
                        met (bus plan, section 4)
 ir_drop, ir_sum        top 7.55% (VDD), 7.26% (VSS) at the bumps; partition 1.06%,         FAIL
