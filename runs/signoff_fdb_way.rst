@@ -46,7 +46,7 @@ Setup slack, SS / TT / FF       +27.5 / +90.7 /      0
                                 +110.3 ps
 Hold slack, FF / TT / SS        +8.5 / +11.6 /       0
                                 +11.6 ps
-Clock latency, skew, slew       179 ps, 30 ps, 27 ps 60 ps slew
+Clock latency, skew, slew       179, 30, 27 ps       60 ps slew
 Cells synthesized, placed       18,054, 24,105       58,000
 Utilization                     60.8%                62% (own check)
 Power at the workload (TT)      114.1 mW, of which   none
