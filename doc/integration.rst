@@ -274,8 +274,8 @@ M1, M2   0.018 um rails on every row (0.54 um pitch)   cell rails
 M5, M6   5.4 um pitch, cut over the partitions         the top's own logic
 M7       0.544 um wide, 10.8 um pitch                  over the whole die; lands on the
                                                        partitions' M6 supply pins
-M8       1.6 um wide, 20 um pitch per pair             power only
-M9       1.6 um wide, 50 um pitch per pair             power only; centred under the bump
+M8       2 um wide, 10 um pitch per pair               power only
+M9       2 um wide, 50 um pitch per pair               power only; centred under the bump
                                                        columns, ``VDD`` at x = 25 + 50i um,
                                                        ``VSS`` at x = 50 + 50i um
 =======  ============================================  =======================================
@@ -284,11 +284,9 @@ The partition's supply pins are its own M6 straps (10.8 um pitch), and the
 SRAMs take their supply from the partition's M5 straps. The chip connects
 nothing to the partitions directly.
 
-The M9 straps are placed by the grid script of commit ``7063db1``. Run 16
-was laid out from commit ``ee6f743``, whose grid put ``VSS`` under
-x = 24.2 + 50i um and ``VDD`` under x = 49.2 + 50i um, so its M9 straps do
-not lie under the bumps of section 6.2. A layout for hand-off must be built
-with the present grid.
+The M9 straps are placed by the grid script as it stands since commit
+``b07f00f``, and run 19 was laid out with it, so its M9 straps lie under the
+bumps of section 6.2.
 
 6.2 Bumps
 ---------
@@ -326,24 +324,22 @@ Level        Share  Where it is measured
 Sum          3%     bump to cell
 ===========  =====  ================================================
 
-The measured figures are given in the following table. Sign-off's drop
-check could not measure run 16, because its bump points lie on no M9 strap
-of that layout's grid (section 6.1). The top's drop was measured on run
-11's routed layout with the present M9 straps and vias laid on it, and is
-far over its share.
+The measured figures are given in the following table. The top's drop is
+sign-off's on run 19, fed at the bump list's points with each partition
+drawing its own run's power. ``VSS`` is over its share at the through-bus
+input buffers in the 5 um plain channel on the west edge (x about 4 um,
+y 47 to 50 um), which reach the grid through their rails and one M5 strap
+pair; everywhere else both nets are within it.
 
 ============================  ===============================  ==================================
 Figure                        Value                            Run
 ============================  ===============================  ==================================
 Partition's drop              0.36% (2.5 mV)                   sign-off of the partition, run r04
-Top's drop                    11.30% (79.07 mV)                sign-off, run 11 on the present
-                                                               grid
-Top's drop                    not measured                     sign-off of run 16
+Top's drop, ``VDD``           0.91% (6.3 mV)                   sign-off of run 19
+Top's drop, ``VSS``           2.81% (19.7 mV)                  sign-off of run 19
 Partition's power (TT)        114.1 mW, of which 100.9 mW in   sign-off of the partition, run r04
                               the SRAMs
 Top's own cells' power (TT)   58.9 mW                          sign-off of run 16
-Block's power (TT)            976.9 mW                         sign-off, run 11 on the present
-                                                               grid
 ============================  ===============================  ==================================
 
 The power is taken at the bench's workload at 714 ps. The SRAM power rests
@@ -375,10 +371,10 @@ SPEF                ``fdb_way``  ``fdb_way/results/asap7/fdb_way/base/          
                                  fdb_way_WC.spef``, ``fdb_way_BC.spef``
 Netlist, synthesis  ``fdb``      ``fdb/synth/fdb.v``                               ``fdb-synth``       built
 DEF, placed         ``fdb``      ``fdb/results/asap7/fdb/base/3_place.def``        ``fdb-place``       built
-GDS                 ``fdb``      ``fdb/results/asap7/fdb/base/6_final.gds``        ``fdb-final``       built (run 16)
-DEF, final          ``fdb``      ``fdb/results/asap7/fdb/base/6_final.def``        ``fdb-final``       built (run 16)
-Netlist, final      ``fdb``      ``fdb/results/asap7/fdb/base/6_final.v``          ``fdb-final``       built (run 16)
-SPEF                ``fdb``      ``fdb/results/asap7/fdb/base/6_final.spef``       ``fdb-final``       built (run 16)
+GDS                 ``fdb``      ``fdb/results/asap7/fdb/base/6_final.gds``        ``fdb-final``       built (run 19)
+DEF, final          ``fdb``      ``fdb/results/asap7/fdb/base/6_final.def``        ``fdb-final``       built (run 19)
+Netlist, final      ``fdb``      ``fdb/results/asap7/fdb/base/6_final.v``          ``fdb-final``       built (run 19)
+SPEF                ``fdb``      ``fdb/results/asap7/fdb/base/6_final.spef``       ``fdb-final``       built (run 19)
 LEF (abstract)      ``fdb``      none                                              none                no target
 Liberty             ``fdb``      none                                              none                no target
 SDC                 both         ``constraints/fdb.func.sdc``,                     committed           in the repository
@@ -423,15 +419,15 @@ each chain.
 
 The chain lengths of the last layout that was checked are given in the
 following table. The shift bench (``make fdb-check-scan``) shifted a random
-pattern through all nine chains of runs 9 and 11. Run 16's chains have not
-been checked.
+pattern through all nine chains of runs 9, 11, 16 and 19, from the final
+netlists of both levels.
 
 =============  ============================  ==================================
 Chains         Flops per chain               Run
 =============  ============================  ==================================
-0 to 6         5,291                         top, run 11
-7              5,284                         top, run 11
-8              88                            top, run 11
+0 to 6         5,485                         top, run 19
+7              5,480                         top, run 19
+8              88                            top, run 19
 Partition's    3,262                         partition, run r04
 =============  ============================  ==================================
 
@@ -441,52 +437,41 @@ Partition's    3,262                         partition, run r04
 The block is not signed off. The items that stand open for integration are
 the following:
 
-* The top's static drop is over its share. On run 11's routed layout with
-  the present M9 straps, sign-off measured 11.30% against 2.5% (section
-  6.3). Run 16's own grid is older than the bump list, so its drop was not
-  measured, and its layout must be built again on the present grid before
-  hand-off.
-* Sign-off's whole run on run 16 has not finished (section 9.1), so the
-  top's DRC, routing and clock checks have no verdict yet.
-* The bench catches 25 of 30 mutants of the top (83.3%), against sign-off's
-  85%. Three survivors lie in the engine's jobs and two in a way's write
-  counter and bank select. The 20 mutants in control logic meet their bar
-  (16 caught, 80%).
+* The top's static drop on ``VSS`` is 2.81% against its share of 2.5% on
+  run 19, at the through-bus input buffers on the west edge (section 6.3),
+  and with the partition's 0.36% the sum is over 3%.
+* Sign-off's drc check of the top samples 857 windows of 10 um and takes
+  longer than a whole run of the other checks; its result on run 19 is
+  given in the record of the top's whole sign-off runs.
 * Equivalence of the final netlist with the RTL and with the synthesized
   netlist is proved with ``scan_en`` low only, and ``scan_out`` is not
   compared. Four compare points of the merge's corrected-error counter rest
   on 20,000 random cycles rather than a proof.
-* The scan chains of run 16 have not been checked or shifted in simulation
-  (section 8).
 * The top's abstract LEF and Liberty views have no make target (section 7).
-* The top's synthesized netlist of run 16 holds 62,383 cells against the
-  plan's 35,000, within the specification's ceiling of 70,000. Its final
-  netlist holds 87,408 standard cells with the tree and repair buffers,
-  13.0% of them SLVT.
+* The top's synthesized netlist holds 63,377 cells against the plan's
+  35,000, within the specification's ceiling of 70,000. The final netlist
+  of run 19 holds 88,982 standard cells with the tree and repair buffers,
+  12.7% of them SLVT.
 * The power and drop figures that include the partitions rest on estimates
   of the SRAM power (section 6.3).
 
-9.1 Sign-off of run 16
+9.1 Sign-off of run 19
 ----------------------
 
-The verdicts of sign-off's whole run on run 16, as far as it had gone when
-this datasheet was written, are given in the following table. A check
-marked "pending row" found nothing to fail on run 16 and fails only because
-the project's pending list still holds a row for it.
+The verdicts of sign-off's whole run on run 19 (clean clone of commit
+``4e74dac``, whose flow and RTL are those of the RTL freeze) are given in
+the following table.
 
 =================================================  ===========  ======================================
 Checks                                             Verdict      Note
 =================================================  ===========  ======================================
-lock, design, size, structure, bench, coverage,    pass
-placement, grid, macros, power, parasitics,
-corners
-crossings, equiv, rtl, gatesim, electrical,        pending row  equivalence with ``scan_en`` low
-slack, lvs                                                      only, and LVS traced to the cells'
-                                                                pins (the kit has no LVS deck)
-mutants                                            open         25 of 30 (83.3%), at least 85%
-ir                                                 open         bumps on no M9 strap of run 16's
-                                                                grid (section 6.1)
-drc, routing, clocks, sdc, constrained,            not run yet  the sampled DRC windows were still
-exceptions, levels, goals, faults, record                       running
+lock, design, size, structure, crossings, equiv,   pass         equivalence with ``scan_en`` low
+rtl, bench, coverage, mutants, gatesim,                         only, and LVS traced to the cells'
+placement, grid, macros, power, parasitics,                     pins (the kit has no LVS deck)
+corners, slack, electrical, clocks, sdc,
+constrained, exceptions, lvs, routing
+ir                                                 open         ``VSS`` 2.81%, ``VDD`` 0.91%, against
+                                                                2.5% (section 6.3)
+drc                                                own run      run on its own after the others
 rebuilt, frozen, antenna                           N/A          nothing to judge
 =================================================  ===========  ======================================
