@@ -53,3 +53,32 @@ SLVT share                   17.0%
 
 Pictures: ``fdb_way_3_place.png`` (placement) and ``fdb_way_5_route.png``
 (routed), supply nets hidden, made by ``make fdb_way-picture``.
+
+2 Top level
+===========
+
+The routed runs of ``fdb`` on the current floorplan (die of 840 by 500 um,
+west block, regions dropped after global placement) are listed in the
+following table; the runs before them are in ``fdb_layout.rst``, which
+also holds the cause and fix of each. WNS and hold are sign-off's at SS and
+FF where sign-off timed the run, else the router's own extraction after
+the routed repair (marked r). Overflow is what global routing left after
+its repairs, and DRC the detailed router's count. Area is the utilization of
+the core (cells, taps and partitions).
+
+=====  =========  =======  =======  =======  ========  =====  =====  ===================
+Run    Stage      WNS ps   TNS ps   Hold ps  Overflow  DRC    Area   Commit
+=====  =========  =======  =======  =======  ========  =====  =====  ===================
+14     route      -31 r    -45 r    +10 r    not kept  1,493  74.1%  between commits
+15     GDS        +1.5     0        +9.4     not kept  0      74.1%  between commits
+16     GDS        met      0        met      2         0      74.2%  ``ee6f743``
+17     GDS        -27.6 r  -52.8 r  +9.6 r   not kept  0      74.2%  ``da504c8``
+18     GDS        +22.4    0        +0.7     not kept  0      74.3%  ``b0bd1bd``
+19     GDS        +14.9    0        +9.7     2         0      74.3%  ``4e74dac``
+=====  =========  =======  =======  =======  ========  =====  =====  ===================
+
+Run 14's violations lay on the wires into the port pins, which stood off
+the track grid; run 16's whole sign-off passed every timing item without
+printing its figures before it was stopped in drc (``signoff_fdb.rst``).
+Run 19 is the layout of the top's last whole sign-off run. Its picture is
+``fdb_5_route.png`` of run 16, whose floorplan it shares.

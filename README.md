@@ -16,57 +16,72 @@ holding eight copies of the hardened way partition `fdb_way` (17 SRAM
 macros each, 136 in all).
 
 **Status: the way partition `fdb_way` is signed off (SIGNOFF PASS,
-commit `846133f`); the top level `fdb` is not.** The partition passes all
-28 checks of a whole sign-off run. The top level routed to GDS only on a
-die of 840 by 500 um (the plan's 430 um spine does not route) and on RTL
-older than the current one, where it missed setup by 313 ps at the slow
-corner; on the current RTL its detailed routing does not close. Every miss
-stands in `signoff/pending` with its figure.
+commit `846133f`); the top level `fdb` is not, because of its static IR
+drop.** The partition passes all 28 checks of a whole sign-off run. The top
+level routes with no violation on an 840 by 500 um die and meets setup and
+hold at every corner in both modes; its last whole sign-off run (layout run
+19, commit `4e74dac`, whose flow and RTL equal the freeze's) passed every
+check but ir (VSS 2.81% against 2.5%), with drc run on its own. Every miss stands in `signoff/pending` with
+its figure. **RTL freeze: commit `b0bd1bd`.** From there on an RTL change
+needs a reason from a report, a review or a failing test, written in its
+commit.
 
 ![fdb routed](runs/fdb_5_route.png)
 
-*The top level after detailed routing (run 11, 840 by 500 um): eight way
-partitions in two rows, the spine between them, the station channels
-between the columns.*
+*The top level after detailed routing (run 19, 840 by 500 um): eight way
+partitions in two rows, the spine between them with the front end, merge
+and engine at its west end, and the station channels between the columns.*
 
 ## Targets and measured results
 
-The partition's figures come from its whole sign-off run (runs/signoff_fdb_way.rst,
-clean clone of commit `16785e2`); the top's from run 11 (runs/fdb_layout.rst);
-and the bench figures from the bench check of that same whole run.
+The partition's figures come from its whole sign-off run
+(runs/signoff_fdb_way.rst, clean clone of commit `846133f`); the top's from
+the whole sign-off run on its layout run 19 (runs/signoff_fdb.rst, clean
+clone of commit `4e74dac`) and the project's own checks on that layout
+(runs/fdb_layout.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 714 ps, 21 ps uncertainty | `fdb_way` +27.5 ps; `fdb` -313 ps (sign-off), flat -296 ps | signoff_fdb_way.rst; fdb_layout.rst run 11 |
-| Hold at FF | 8 ps uncertainty | `fdb_way` +8.5 ps; `fdb` +0.5 ps | same |
-| Register port clock, scan shift at 200 MHz | 5 ns | `fdb_way` shift setup +2.28 ns | signoff_fdb_way.rst |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 714 ps, 21 ps uncertainty | `fdb_way` +27.5 ps; `fdb` +14.9 ps (sign-off), flat +13.7 ps | signoff_fdb_way.rst; top run 19 |
+| Hold at FF | 8 ps uncertainty | `fdb_way` +8.5 ps; `fdb` +9.7 ps, flat +10.0 ps | same |
+| Register port clock, scan shift at 200 MHz | 5 ns | `fdb_way` shift setup +2.28 ns; `fdb` +1.54 ns | same |
 | Learn rate at 90% occupancy, lanes busy 7 of 8 | at most 16 cycles per insert | 12.27 cycles (bench), 11.41 (model) | bench test=workload; throughput.rst |
 | Lookups delayed | 0 | 0 | bench test=workload |
-| Lookup latency, every way | 13 cycles | 13 on both lanes from all eight ways (RTL) | bench test=latency |
-| Through-bus latency | 3 cycles | 3 (RTL); its end segments miss 20 to 57 ps in layout | bench test=latency; fdb_layout.rst |
+| Lookup latency, every way | 13 cycles | 13 on both lanes from all eight ways, RTL and both netlists | bench and gatesim test=latency |
+| Through-bus latency | 3 cycles | 3; its four segments meet at SS and FF in flat timing | test=latency; busplan.rst |
 | Partition utilization | 62% | 60.8% | signoff_fdb_way.rst |
-| Plain channels | at most 12 um | 5.18 um widest | fdb_layout.rst run 11 |
+| Plain channels | at most 12 um | 5.18 um widest | top run 19 |
 | Routing layers | M6 partition, M7 top, M8 and M9 power | as specified, router clean at both levels | both records |
-| SLVT share per level | at most 32% | `fdb_way` 17.0%, `fdb` 12.6% | runs/README.rst; fdb_layout.rst |
-| Static IR drop | 0.5% partition, 2.5% top, 3% sum | `fdb_way` 0.36%; top not measured credibly | signoff_fdb_way.rst |
-| Cells | 58,000 / 70,000 ceilings (29,000 / 35,000 planned) | `fdb_way` 18,054 synthesized; `fdb` about 59,800 | signoff_fdb_way.rst; fdb_layout.rst |
-| Coverage | 90% lines and branches | 98.8% / 97.3% | signoff_fdb_way.rst |
-| Mutants | 85% all, 70% control | partition 86.7% / 85%; top 80% / 80% | signoff_fdb_way.rst; pending |
+| SLVT share per level | at most 32% | `fdb_way` 17.0%, `fdb` 12.7% | top run 19 |
+| Clock tree | slew 80 ps (SDC), 60 ps at TT (sign-off) | top registers 660 to 687 ps at SS (skew 27 ps), clock-pin slew at most 63.5 ps SS, 51.8 ps TT | top run 19 |
+| Static IR drop | 0.5% partition, 2.5% top, 3% sum | `fdb_way` 0.36%; `fdb` VDD 0.91%, VSS 2.81% (sign-off) | signoff_fdb_way.rst; top run 19 |
+| Cells | 58,000 / 70,000 ceilings (29,000 / 35,000 planned) | `fdb_way` 18,054; `fdb` 63,377 synthesized | signoff records |
+| Coverage | 90% lines and branches | `fdb_way` 98.8% / 97.3%; `fdb` 99.2% / 98.6% | top run 19 |
+| Mutants | 85% all, 70% control | partition 86.7% / 85%; top 90% (27 of 30) | signoff records |
+
+SRAM timing and power are estimates, since the kit's SRAM views are
+typical only.
 
 ## Closed and open
 
 Closed: the specification and interface datasheet (doc/), the Python
 reference and throughput models, both Murphi models (`make model`), the RTL
-of every unit at full size, all twelve bench runs on the RTL, coverage, the
-partition, signed off whole by the command (SIGNOFF PASS at commit
-`846133f`), equivalence of each level's
-netlist with its RTL, scan shift through all nine chains and the
-four-state reset simulation on the final netlists, and CI.
+of every unit at full size and its freeze, all twelve bench runs, coverage
+and mutants at both levels, the partition signed off whole (SIGNOFF PASS at
+commit `846133f`), the top routed clean with timing met at every corner and
+mode, flat timing of every bus segment, equivalence and gate-level
+simulation of both levels' netlists, scan shift through all nine chains and
+the four-state reset simulation on the final netlists, the final bus plan,
+and CI.
 
-Open: the top level's routing on the current RTL, its timing (register port, engine, broadcast and return
-segments, recovery of the reset synchronizers), its clock tree (skew and
-clock-pin slew), its die (500 um tall where the plan has 430), the top's
-IR drop, gate-level simulation at the top, the mutant bar at the top, and RTL freeze.
+Open: the top's static IR drop on VSS (2.81% against 2.5%, at the
+through-bus input buffers in the 5 um west edge channel, which reach the
+grid through their rails and one M5 strap pair), so the sum of both levels
+is over 3% too; the project's own drop script, which reads 7.55% because it
+sinks each partition's current at the centres of its supply pins; and the
+top's cell count, 1.81 times the requirements' estimate. The top's drc
+check samples 857 windows and runs for hours on this machine; its run on
+layout run 19 is recorded in runs/signoff_fdb.rst.
 
 ## Building and testing
 
