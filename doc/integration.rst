@@ -441,8 +441,7 @@ the following:
   run 19, at the through-bus input buffers on the west edge (section 6.3),
   and with the partition's 0.36% the sum is over 3%.
 * Sign-off's drc check of the top samples 857 windows of 10 um and takes
-  longer than a whole run of the other checks; its result on run 19 is
-  given in the record of the top's whole sign-off runs.
+  about an hour on its own; on run 19 it passed in a run of its own.
 * Equivalence of the final netlist with the RTL and with the synthesized
   netlist is proved with ``scan_en`` low only, and ``scan_out`` is not
   compared. Four compare points of the merge's corrected-error counter rest
@@ -472,6 +471,6 @@ corners, slack, electrical, clocks, sdc,
 constrained, exceptions, lvs, routing
 ir                                                 open         ``VSS`` 2.81%, ``VDD`` 0.91%, against
                                                                 2.5% (section 6.3)
-drc                                                own run      run on its own after the others
+drc                                                pass         run on its own, 857 windows
 rebuilt, frozen, antenna                           N/A          nothing to judge
 =================================================  ===========  ======================================

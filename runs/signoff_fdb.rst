@@ -91,3 +91,50 @@ The drc check was stopped after 260 of its windows, when the third run
 blocks break, and in kinds that the partition's windows also hold but that
 its passing drc check did not count. The run had taken about 90 minutes up
 to that point, most of it in drc.
+
+4 Third run, layout run 19
+==========================
+
+Layout run 19 was built from commit ``4e74dac`` in a clean clone, whose
+flow and RTL are those of the RTL freeze (``b0bd1bd``) and of the commits
+after it, and judged there by ``signoff run signoff/fdb.toml -j 6
+--record``, with the partition's views of run r04. Its drc check samples
+857 windows of 10 um and ran at about three windows a minute beside the
+other checks, so that run was stopped after all other checks but levels,
+goals, faults and record had ended, and drc and the record were run as
+runs of their own on the same layout (``--only drc`` with ``-j 10``;
+``--only`` bench, size, placement, exceptions, constrained, slack, power,
+routing and record with ``--record``).
+
+The verdict lines were::
+
+    PASS  lock, design, size, structure, crossings, equiv, rtl, bench,
+          coverage, mutants, gatesim, placement, grid, macros, power,
+          parasitics, corners, slack, electrical, clocks, sdc,
+          constrained, exceptions, lvs, routing
+    OPEN  ir           1 of 2 items passed
+          fail drop/VSS: 2.8149 % (at most 2.5), 19.7 mV at input515
+          (4.158, 49.68)
+    N/A   record       17 figures were written to runs/signoff.csv
+    figures: setup_slack_ns=0.014916 hold_slack_ns=0.009732
+             power_mw=60.718 synth_cells=63369 wire_length_um=1.61766e+06
+
+Coverage read 99.2% of lines (2,179 of 2,196) and 98.6% of branches (854
+of 866), mutants 27 of 30, with survivors in a way's entry counter, a
+way's held bank select and the third job's slot-read flag, none of which
+reaches a port (the bench's record of the survivors). Gatesim passed 24 of
+24 runs on the synthesized and the final netlists. The static drop is the
+one open item of the command; section 2.6 of the runs record of the top
+level gives its cause.
+
+The drc run of its own passed in 66 minutes::
+
+    PASS  drc          3 of 3 items passed, 3954 s
+          note: the deck ran on 857 of the die's 4284 windows
+          note: 618991 markers lie in 16 rules that stock blocks break
+          too, and are not judged
+
+So every check of the command passed on layout run 19 but ir. The checks
+levels, goals and faults were not run in these runs: the configuration
+lists no [[fault]], the goals are the bench's figures, which the bench
+check passed, and levels reads the partition's whole run of ``846133f``.

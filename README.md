@@ -21,7 +21,8 @@ drop.** The partition passes all 28 checks of a whole sign-off run. The top
 level routes with no violation on an 840 by 500 um die and meets setup and
 hold at every corner in both modes; its last whole sign-off run (layout run
 19, commit `4e74dac`, whose flow and RTL equal the freeze's) passed every
-check but ir (VSS 2.81% against 2.5%), with drc run on its own. Every miss stands in `signoff/pending` with
+check but ir (VSS 2.81% against 2.5%); drc, run on its own on that layout,
+passed. Every miss stands in `signoff/pending` with
 its figure. **RTL freeze: commit `b0bd1bd`.** From there on an RTL change
 needs a reason from a report, a review or a failing test, written in its
 commit.
@@ -80,8 +81,9 @@ grid through their rails and one M5 strap pair), so the sum of both levels
 is over 3% too; the project's own drop script, which reads 7.55% because it
 sinks each partition's current at the centres of its supply pins; and the
 top's cell count, 1.81 times the requirements' estimate. The top's drc
-check samples 857 windows and runs for hours on this machine; its run on
-layout run 19 is recorded in runs/signoff_fdb.rst.
+check samples 857 windows and takes about an hour on its own, so it ran
+apart from the other checks (runs/signoff_fdb.rst); levels, goals and
+faults were not run at the top in that run.
 
 ## Building and testing
 
