@@ -2,9 +2,9 @@
 .. signoff_fdb.rst    Whole sign-off runs of the top level
 .. ----------------------------------------------------------------------------
 
-=================================
+====================================
 Whole sign-off runs of the top level
-=================================
+====================================
 
 1 Run
 =====
