@@ -106,3 +106,33 @@ missing-tool path of ``.ci/run`` was seen to fail, with exit 1 and the
 seven missing tools named, on a path that held only ``/usr/bin`` and
 ``/bin``. Its apt-get path was not exercised, since the image lacked none
 of the utilities.
+
+4 Run on the routed top
+=======================
+
+Run 5 was made from a clean clone of commit ``d5a607e`` with ``bash
+.ci/run`` (15 threads for sign-off and the equivalence check; synthesis and
+layout at their pinned 8 threads), beside a drc run of the top that kept
+the load near 10. Every step passed, as given in the following table. The
+top's layout step now runs the flow to GDS and sign-off's constraint,
+placement, macro, grid, routing and slack checks on it.
+
+=============  ===========
+Step           Run 5
+=============  ===========
+signoff-way    PASS 1:08
+signoff-top    PASS 6:50
+model          PASS 0:03
+layout-way     PASS 8:35
+layout-top     PASS 35:42
+early-way      PASS 0:36
+early-top      PASS 2:00
+targets-way    PASS 0:02
+targets-top    PASS 0:03
+equiv-way      PASS 0:12
+equiv-top      PASS 0:22
+Total          55 min 33 s
+=============  ===========
+
+The top's layout step takes most of the time, and the mutants of the top
+most of the sign-off step.
