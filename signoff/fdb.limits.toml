@@ -83,3 +83,13 @@ max    = 0
 [[goal]]
 figure = "bench_occupancy_pct"
 min    = 90.0
+
+# ------------------------------------------------------------------------------
+# Outline at RTL freeze
+# ------------------------------------------------------------------------------
+
+# 840 by 500 um: four columns of 62% partitions with their station channels,
+# and a spine of 118 um that the broadcast and return wires need
+[[goal]]
+figure = "die_area_um2"
+max    = 420000

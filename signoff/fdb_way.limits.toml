@@ -32,3 +32,12 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 5.0
 uncertainty_ns = [0.008, 0.021]
+
+# ------------------------------------------------------------------------------
+# Outline at RTL freeze
+# ------------------------------------------------------------------------------
+
+# 200.5 by 185.8 um, the outline that gives 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 37300
