@@ -3,11 +3,13 @@
 # bumps.py    Supply bump feed points of the top level
 # ------------------------------------------------------------------------------
 """Writes the supply feed points of fdb for sign-off. Each rail has one bump
-column on every M9 strap of its net and one bump row every strap pitch,
-starting as far up as its first column lies across (VDD at (25, 25), VSS at
-(50, 50) for the present grid). A bump is fed at five points along the M9
-strap under its 16 um pad. The straps are read from the power grid script
-and the die from the floorplan's outline, so the list follows both."""
+column on every M9 strap of its net and one bump row every strap pitch. The
+rows lie alike about the core's middle line: the rail whose M9 strap comes
+first is half a pitch off it, the other on it, so the two rails stagger
+(VSS rows at y = 25 + 50j and VDD rows at y = 50 + 50j for the present
+grid). A bump is fed at five points along the M9 strap under its 16 um pad.
+The straps are read from the power grid script and the die from the
+floorplan's outline, so the list follows both."""
 
 import argparse
 import re
@@ -103,8 +105,8 @@ def read_grid(path, grid="top"):
         if first not in rails:
             fail(f"{where}: -starts_with {first} is neither POWER nor GROUND")
         second = "GROUND" if first == "POWER" else "POWER"
-        straps[layer] = {rails[first]: dict(shape, start=shape["offset"]),
-                         rails[second]: dict(shape, start=shape["offset"] + shape["step"])}
+        straps[layer] = {rails[first]: dict(shape, start=shape["offset"], first=True),
+                         rails[second]: dict(shape, start=shape["offset"] + shape["step"], first=False)}
     return straps
 
 
@@ -136,7 +138,8 @@ def bumps(rail, straps, die, core):
     for x in columns:
         if x - PAD / 2 < die[0] or x + PAD / 2 > die[2]:
             continue
-        y = columns[0] - core[0] + core[1]
+        middle = (core[1] + core[3]) / 2 + (pitch / 2 if straps["M9"][rail]["first"] else 0.0)
+        y = middle - pitch * int((middle - core[1]) // pitch)
         while y + PAD / 2 <= die[3]:
             if y + POINTS[0] >= low and y + POINTS[-1] <= high:
                 found.append((x, y))
