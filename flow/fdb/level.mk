@@ -26,7 +26,7 @@ FDB_WAY_DEPS  := $(if $(filter $(FDB_BUILD)/plan,$(FDB_WAY_VIEWS)),$(FDB_BUILD)/
 export FDB_WAY_DIR = $(ROOT)/$(FDB_WAY_VIEWS)
 
 .PHONY: fdb-plan fdb-synth fdb-floorplan fdb-place fdb-cts fdb-route fdb-final \
-        fdb-early fdb-picture fdb-checks
+        fdb-eco fdb-early fdb-picture fdb-checks
 
 fdb-plan:      $(FDB_BUILD)/plan/fdb_way.lef
 fdb-synth:     $(FDB_RESULTS)/1_synth.odb
@@ -35,6 +35,7 @@ fdb-place:     $(FDB_RESULTS)/3_place.odb $(FDB_RESULTS)/3_place.def
 fdb-cts:       $(FDB_RESULTS)/4_cts.odb $(FDB_RESULTS)/4_cts.def
 fdb-route:     $(FDB_RESULTS)/5_route.odb $(FDB_RESULTS)/5_route.def
 fdb-final:     $(FDB_RESULTS)/6_final.gds $(FDB_RESULTS)/6_final.def
+fdb-eco:       $(FDB_RESULTS)/7_eco.odb
 
 # ==============================================================================
 # Planned partition views
@@ -96,6 +97,10 @@ $(FDB_RESULTS)/5_route.odb: $(FDB_RESULTS)/4_cts.odb tools/post_route.tcl
 
 $(FDB_RESULTS)/6_final.gds: $(FDB_RESULTS)/5_route.odb
 	$(call orfs,fdb,do-finish do-gds NUM_CORES=$(FDB_THREADS) FDB_TREE_BUILT=1)
+
+$(FDB_RESULTS)/7_eco.odb: THREADS = $(FDB_THREADS)
+$(FDB_RESULTS)/7_eco.odb: $(FDB_RESULTS)/6_final.gds flow/common/eco.tcl
+	$(call eco_stage,fdb,NUM_CORES=$(FDB_THREADS))
 
 # DEF copies for sign-off and the checks, written by the layout tool itself.
 $(FDB_RESULTS)/%.def: THREADS = $(FDB_THREADS)
@@ -209,26 +214,9 @@ fdb-check-reset: $(FDB_SIM)/cells.f
 	  | tr ' ' '\n' > $(FDB_SIM)/reset.f
 	$(call fdb_sim,$(FDB_SIM)/reset.f,reset_x_tb,,$(FDB_SIM)/reset.log)
 
-# The top fed at its bumps with each partition at its own run's power, the
-# partition at its supply pins; typical corner.
-# The partition's slow view stands in where it has no typical one.
-FDB_WAY_TC_LIB := $(firstword $(wildcard $(FDB_WAY_VIEWS)/fdb_way_TC.lib) $(FDB_WAY_VIEWS)/fdb_way_WC.lib)
-FDB_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-
+# The drop sum adds sign-off's own ir figures of both levels, read from the
+# reports of their whole runs in make signoff.
 fdb-check-ir:
-	@mkdir -p $(FDB_CHECKS)
 	python3 $(FDB_FLOW)/bumps.py --outline $(FDB_BUILD)/floorplan/outline.mk --check signoff/fdb.bumps.toml
-	IR_DEF=$(FDB_RESULTS)/6_final.def IR_SDC=constraints/fdb.func.sdc IR_RC=$(PLATFORM_DIR)/setRC.tcl \
-	IR_LEFS="$(FDB_TECH_LEF) $(FDB_CELL_LEFS) $(FDB_WAY_VIEWS)/fdb_way.lef" \
-	IR_LIBS="$(call fdb_corner_libs,TT) $(FDB_WAY_TC_LIB)" \
-	IR_SOURCES=BUMPS IR_BUMPS=signoff/fdb.bumps.toml IR_SUPPLY=0.7 IR_REPORT=$(FDB_CHECKS)/ir_top.txt \
-	IR_MACRO_POWER="fdb_way=$$(awk -F, '$$1 == "fdb_way" && $$2 == "power_mw" {print $$3}' runs/signoff.csv)" \
-	  openroad -exit -no_init -threads $(FDB_THREADS) scripts/ir_drop.tcl > $(FDB_CHECKS)/ir_top.log 2>&1 || \
-	  (tail -5 $(FDB_CHECKS)/ir_top.log; exit 1)
-	IR_DEF=$(FDB_WAY_RESULTS)/6_final.def IR_SDC=constraints/fdb_way.func.sdc IR_RC=$(PLATFORM_DIR)/setRC.tcl \
-	IR_LEFS="$(FDB_TECH_LEF) $(FDB_CELL_LEFS) $(FDB_SRAM_LEFS)" \
-	IR_LIBS="$(call fdb_corner_libs,TT) $(FDB_SRAM_LIBS)" \
-	IR_SOURCES=STRAPS IR_SUPPLY=0.7 IR_REPORT=$(FDB_CHECKS)/ir_way.txt \
-	  openroad -exit -no_init -threads $(FDB_THREADS) scripts/ir_drop.tcl > $(FDB_CHECKS)/ir_way.log 2>&1 || \
-	  (tail -5 $(FDB_CHECKS)/ir_way.log; exit 1)
-	python3 scripts/ir_sum.py --top $(FDB_CHECKS)/ir_top.txt --partition $(FDB_CHECKS)/ir_way.txt --limit 3
+	python3 scripts/ir_sum.py --top $(SIGNOFF_OUT)/fdb/report.json \
+	  --partition $(SIGNOFF_OUT)/fdb_way/report.json --limit 3
