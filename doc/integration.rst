@@ -88,6 +88,52 @@ the bus is not in bit order along the west and east edges. The neighbours
 of the block must take each bit at the height of its pin, because the bus
 runs straight across the block on M6.
 
+2.3 Deviation from the requested outline
+----------------------------------------
+
+The requirements ask for an outline about twice as wide as it is tall. The
+block is 840 by 500 um, 1.68 to 1, against the plan's 840 by 430 um (1.95
+to 1). All of the added 70 um goes to the spine between the partition
+rows, which is 118 um tall instead of the plan's 48 um, because the long
+east-west wires of the spine and the west block at its west end do not fit
+in 48 um. The figures are given in the following table.
+
+================================  ========================  ========================  ==========================
+Figure                            Spine of 118 um           Spine of 48 um            Source
+================================  ========================  ========================  ==========================
+Die, width to height              840 by 500 um, 1.68 to 1  840 by 430 um, 1.95 to 1  floorplan
+M4 and M6 tracks along the        about 2,450 and 1,700     about 1,000 and 700       bus plan, section 3.2
+spine, after the supply straps
+Wires across the spine at         1,673 (634 on M4,         the same                  run 19, measured
+x = 260 um                        589 on M6, 450 on M2)
+Wires across the spine at         1,294 and 903             the same                  run 19, measured
+x = 420 and 600 um
+Share of the M4 and M6 tracks     40%                       98%                       run 19's wires
+taken at x = 260 um
+Global routing over the spine     2 congested edges, none   10,447 cells over         runs 19 and 4 (record
+                                  after detailed routing    capacity, up to 2.5       "Layout runs of the top
+                                                            times around column 2     level", sections 1, 2.2)
+West block (x = 5 to 205 um),     8,713 um\ :sup:`2` in     the same                  run 19, measured
+standard cells                    56,724 cells
+West block, density               36.8% of                  91% of                    run 19's cells
+                                  23,648 um\ :sup:`2`       9,600 um\ :sup:`2`
+================================  ========================  ========================  ==========================
+
+The wires and cells were measured on the final DEF of run 19, whose spine
+lies between y = 190.944 and 309.184 um. A wire is counted where a routed
+segment on a horizontal layer crosses the vertical line at the given x
+within the spine. The cell area leaves out fill, tap and decap cells. On a
+48 um spine the wires of run 19 would take 98% of the M4 and M6 tracks,
+which leaves nothing for the local wiring of the column stages, and the
+west block's cells would fill 91% of its area, against a placement density
+of 0.55. Run 4, on the 430 um die, was not routed in detail, and raising the
+die to 500 um (run 6) took the spine's congested cells from 10,447 to about
+2,250.
+
+The chip must plan for the 840 by 500 um outline. A lower block would need
+fewer wires along the spine or a west block spread further along it, and
+neither is in the frozen RTL and floorplan.
+
 3 Clocks
 ========
 

@@ -84,6 +84,18 @@ check samples 857 windows and takes about an hour on its own, so it ran
 apart from the other checks (runs/signoff_fdb.rst); levels, goals and
 faults were not run at the top in that run.
 
+Deviation: the die is 840 by 500 um (1.68 to 1), where the requirements ask
+for an outline about twice as wide as it is tall, as the plan's 840 by
+430 um (1.95 to 1) was. The added height goes to the spine between the
+partition rows, 118 um instead of 48 um. In layout run 19, 1,673 wires cross
+the spine at x = 260 um, 40% of its about 4,150 M4 and M6 tracks (bus
+plan), and would take 98% of the about 1,700 tracks of a 48 um spine. Run 4,
+on the 430 um die, found the spine up to 2.5 times over capacity in global
+routing. The west block's standard cells (8,713 um2 in run 19) fill 36.8% of
+its 200 by 118 um and would fill 91% of 200 by 48 um, against a placement
+density of 0.55. The integration datasheet (section 2.3) gives the figures
+and their runs.
+
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs sign-off's
