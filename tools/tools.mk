@@ -24,7 +24,7 @@ endef
 
 # The place-and-route tool runs the stock flow's scripts in place of openroad.
 PNR_EXE := /usr/local/bin/laypnr
-PNR_ORFS_ARGS := OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
+PNR_ORFS_ARGS := OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) ECO_REPAIR_TCL=$(ROOT)/tools/eco_repair.tcl
 
 # Scripts that only this tool runs: a routed design is read from its own
 # database and passed on as DEF.
