@@ -16,7 +16,7 @@ CI_TOP_TARGET := $(firstword $(filter ci-top ci-fdb,$(shell sed -n 's/^\(ci-[a-z
 CI_TOP_CHECKS := sdc$(comma)constrained$(comma)exceptions$(comma)placement$(comma)macros$(comma)grid$(comma)routing$(comma)slack
 # The top goes as far as it can. A flow that stops short of a routed layout
 # passes only while signoff/pending lists the top's routing as open.
-CI_TOP_LAYOUT  = $(CI_MAKE) fdb-final && \
+CI_TOP_LAYOUT  = $(CI_MAKE) fdb-eco && \
                    $(CI_SIGNOFF) signoff/fdb.toml --only $(CI_TOP_CHECKS) --out $(CI_BUILD)/so_fdb_layout
 CI_TOP_OPEN    = { echo "ci: the top's flow stopped short of a routed layout"; \
                    grep '^fdb:routing ' signoff/pending; }

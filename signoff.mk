@@ -3,7 +3,9 @@
 # ------------------------------------------------------------------------------
 
 # The partition signs off first, since the top reads its views and its run.
-# Each run gets a folder of its own, because a run empties its folder.
+# Each level goes through its ECO stage before sign-off, and the partition's
+# views are written from the ECO stage's database. Each run gets a folder of
+# its own, because a run empties its folder.
 
 SIGNOFF_OUT := build/signoff
 
@@ -11,8 +13,8 @@ SIGNOFF_OUT := build/signoff
 
 signoff: signoff-way signoff-top fdb-checks
 
-signoff-way: fdb_way-final fdb_way-views
+signoff-way: fdb_way-eco fdb_way-views
 	signoff run signoff/fdb_way.toml --out $(SIGNOFF_OUT)/fdb_way
 
-signoff-top: signoff-way fdb-final
+signoff-top: signoff-way fdb-eco
 	signoff run signoff/fdb.toml --out $(SIGNOFF_OUT)/fdb

@@ -10,15 +10,15 @@ patience = 4
 # (build/fdb/plan/fdb_way.lef and fdb_way_WC, _TC and _BC.lib).
 [vars]
 way_lef         = "build/fdb_way/views/fdb_way.lef"
-way_gds         = "build/fdb_way/results/asap7/fdb_way/base/6_final.gds"
+way_gds         = "build/fdb_way/results/asap7/fdb_way/base/7_eco.gds"
 way_lib_slow    = "build/fdb_way/views/fdb_way_WC.lib"
 way_lib_typical = "build/fdb_way/views/fdb_way_TC.lib"
 way_lib_fast    = "build/fdb_way/views/fdb_way_BC.lib"
 
 [files]
 synth = "build/fdb/synth/fdb.v"
-def   = "build/fdb/results/asap7/fdb/base/6_final.def"
-gds   = "build/fdb/results/asap7/fdb/base/6_final.gds"
+def   = "build/fdb/results/asap7/fdb/base/7_eco.def"
+gds   = "build/fdb/results/asap7/fdb/base/7_eco.gds"
 
 # ------------------------------------------------------------------------------
 # Port budgets

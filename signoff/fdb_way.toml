@@ -7,12 +7,12 @@ design  = "designs/fdb_way.json"
 
 [vars]
 results = "build/fdb_way/results/asap7/fdb_way/base"
-stage   = "6_final"
+stage   = "7_eco"
 
 [files]
 synth = "build/fdb_way/synth/fdb_way.v"
 def   = "$results/$stage.def"
-gds   = "$results/6_final.gds"
+gds   = "$results/7_eco.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

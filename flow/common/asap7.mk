@@ -78,3 +78,26 @@ do-fdb-report:
 	  $(ROOT)/flow/common/report.tcl > $(WORK_HOME)/reports/$(REPORT_STAGE).log 2>&1 || \
 	  (tail $(WORK_HOME)/reports/$(REPORT_STAGE).log; exit 1)
 	@cat $(WORK_HOME)/reports/$(REPORT_STAGE)/summary.txt
+
+# ==============================================================================
+# ECO
+# ==============================================================================
+
+# make ... do-fdb-eco ECO_IN=6_final ECO_RC=DIR: one repair session on
+# sign-off's parasitics in DIR (eco.tcl); do-fdb-eco-gds streams its DEF.
+ECO_HOLD_MARGIN  ?= 0
+ECO_SETUP_MARGIN ?= 0
+
+.PHONY: do-fdb-eco do-fdb-eco-gds
+do-fdb-eco:
+	ECO_OUT=$(RESULTS_DIR) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  $(OPENROAD_CMD) -no_splash $(ROOT)/flow/common/eco.tcl > $(LOG_DIR)/$(ECO_LOG).log 2>&1 || \
+	  (tail $(LOG_DIR)/$(ECO_LOG).log; exit 1)
+	@grep '^eco:' $(LOG_DIR)/$(ECO_LOG).log
+
+do-fdb-eco-gds:
+	$(SCRIPTS_DIR)/klayout.sh -zz -rd design_name=$(DESIGN_NAME) \
+	  -rd in_def=$(RESULTS_DIR)/7_eco.def -rd in_files="$(GDSOAS_FILES) $(WRAPPED_GDSOAS)" \
+	  -rd seal_file="$(SEAL_GDSOAS)" -rd out_file=$(RESULTS_DIR)/7_eco.gds \
+	  -rd tech_file=$(OBJECTS_DIR)/klayout.lyt -rd layer_map=$(GDS_LAYER_MAP) \
+	  -r $(UTILS_DIR)/def2stream.py > $(LOG_DIR)/7_eco_gds.log 2>&1 || (tail $(LOG_DIR)/7_eco_gds.log; exit 1)

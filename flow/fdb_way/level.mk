@@ -13,7 +13,7 @@ WAY_LEFS    := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_2
                $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
 .PHONY: fdb_way-synth fdb_way-floorplan fdb_way-place fdb_way-cts fdb_way-route \
-        fdb_way-final fdb_way-views fdb_way-early fdb_way-picture fdb_way-report ci-way
+        fdb_way-final fdb_way-eco fdb_way-views fdb_way-early fdb_way-picture fdb_way-report ci-way
 
 fdb_way-synth:     $(WAY_RESULTS)/1_synth.odb
 fdb_way-floorplan: $(WAY_RESULTS)/2_floorplan.odb
@@ -21,6 +21,7 @@ fdb_way-place:     $(WAY_RESULTS)/3_place.odb $(WAY_RESULTS)/3_place.def
 fdb_way-cts:       $(WAY_RESULTS)/4_cts.odb
 fdb_way-route:     $(WAY_RESULTS)/5_route.odb $(WAY_RESULTS)/5_route.def
 fdb_way-final:     $(WAY_RESULTS)/6_final.gds
+fdb_way-eco:       $(WAY_RESULTS)/7_eco.odb
 fdb_way-views:     $(WAY_BUILD)/views/fdb_way.lef $(WAY_BUILD)/views/fdb_way_WC.lib \
                    $(WAY_BUILD)/views/fdb_way_TC.lib $(WAY_BUILD)/views/fdb_way_BC.lib
 
@@ -71,6 +72,9 @@ $(WAY_RESULTS)/5_route.odb: $(WAY_RESULTS)/4_cts.odb $(WAY_FLOW)/fastroute.tcl t
 $(WAY_RESULTS)/6_final.gds: $(WAY_RESULTS)/5_route.odb
 	$(call orfs,fdb_way,do-finish do-gds FDB_TREE_BUILT=1)
 
+$(WAY_RESULTS)/7_eco.odb: $(WAY_RESULTS)/6_final.gds flow/common/eco.tcl
+	$(call eco_stage,fdb_way,)
+
 # DEF copies for sign-off and pictures, written by the layout tool itself.
 $(WAY_RESULTS)/%.def: $(WAY_RESULTS)/%.odb
 	DB_IN=$< DEF_OUT=$@ $(PNR_RUN) flow/common/write_def.tcl > $(WAY_LOGS)/$*_def.log 2>&1 || \
@@ -88,9 +92,9 @@ WAY_VIEW_LIBS_BC = $(shell $(call orfs,fdb_way,print-BC_LIB_FILES) | sed -n 's/^
 WAY_VIEW_LIBS_TC = $(shell $(call orfs,fdb_way,print-TC_NLDM_LIB_FILES) | sed -n 's/^TC_NLDM_LIB_FILES: //p') \
                    $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
-$(WAY_BUILD)/views/fdb_way_%.lib: $(WAY_RESULTS)/6_final.gds flow/common/views.tcl flow/common/cuts.tcl
+$(WAY_BUILD)/views/fdb_way_%.lib: $(WAY_RESULTS)/7_eco.odb flow/common/views.tcl flow/common/cuts.tcl
 	@mkdir -p $(@D)
-	VIEWS_DB=$(WAY_RESULTS)/6_final.odb VIEWS_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	VIEWS_DB=$(WAY_RESULTS)/7_eco.odb VIEWS_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	VIEWS_LIBS='$(WAY_VIEW_LIBS_$*)' VIEWS_CORNER=$* VIEWS_SDC=$(WAY_FLOW)/flow.sdc \
 	VIEWS_OUT=$(@D) VIEWS_NAME=fdb_way FDB_ROOT=$(ROOT) VIEWS_WITHOUT_DRIVER=1 \
 	  $(PNR_RUN) flow/common/views.tcl > $(@D)/fdb_way_$*.log 2>&1 || (tail $(@D)/fdb_way_$*.log; exit 1)
