@@ -8,13 +8,15 @@
 # its own, because a run empties its folder.
 
 SIGNOFF_OUT := build/signoff
+# Flags for both runs, such as -j 14 --record, or --release
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-way signoff-top
 
 signoff: signoff-way signoff-top fdb-checks
 
 signoff-way: fdb_way-eco fdb_way-views
-	signoff run signoff/fdb_way.toml --out $(SIGNOFF_OUT)/fdb_way
+	signoff run signoff/fdb_way.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fdb_way
 
 signoff-top: signoff-way fdb-eco
-	signoff run signoff/fdb.toml --out $(SIGNOFF_OUT)/fdb
+	signoff run signoff/fdb.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fdb

@@ -4,7 +4,12 @@
 
 include = ["signoff/fdb.limits.toml", "signoff/fdb.bumps.toml"]
 design  = "designs/fdb.json"
-patience = 4
+# drc checks 857 windows of the top, each a run of the deck of one to four
+# minutes (layout run 19: 66 minutes in all at -j 10), far within its
+# 90-minute time-out; the slowest single runs at the top, the mutants' and
+# gate-level benches, take under a quarter of theirs. Patience 2 keeps a
+# margin for a loaded machine without hiding a hung run for hours.
+patience = 2
 
 # The partition's views; before its flow has run, -D points them at the plan
 # (build/fdb/plan/fdb_way.lef and fdb_way_WC, _TC and _BC.lib).
