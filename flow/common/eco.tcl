@@ -4,7 +4,6 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
-set results $::env(RESULTS_DIR)
 set rc      $::env(ECO_RC)
 set out     $::env(ECO_OUT)
 set hold_margin  $::env(ECO_HOLD_MARGIN)

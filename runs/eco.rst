@@ -1,0 +1,137 @@
+.. ----------------------------------------------------------------------------
+.. eco.rst    ECO stage on the routed database and its first runs
+.. ----------------------------------------------------------------------------
+
+==============================
+ECO stage on the routed layout
+==============================
+
+1 Stage
+=======
+
+Each level has an ECO stage between the final database and sign-off
+(``make fdb_way-eco``, ``make fdb-eco``). It repairs what the routed layout
+still misses on the parasitics that sign-off itself extracts, so that the
+repair and the verdict see the same wires. ``make signoff`` runs the levels in
+the order layout, ECO stage, the partition's views, sign-off, and CI's top
+layout step ends with the stage too.
+
+The stage copies ``6_final.def``, ``.gds``, ``.v`` and ``.sdc`` to
+``7_eco.*``, which sign-off's ``[files]`` name at both levels, and runs
+``signoff run signoff/LEVEL.toml --only parasitics --out
+build/signoff/LEVEL_eco_rc``. That run leaves the slow, typical and fast
+extraction in ``parasitics/SS.spef``, ``TT.spef`` and ``FF.spef``. One
+session (``flow/common/eco.tcl``) then reads ``6_final.odb``, the flow's
+SDC with the shift enable free and without the flow's extra hold at the
+SRAM clock pins, and the slow and fast SPEF by ``read_spef -corner``. It
+counts the violations of each class: setup and hold endpoints under their
+margins (``ECO_SETUP_MARGIN`` and ``ECO_HOLD_MARGIN``, both 0 ps by default),
+slew and capacitance limits, and antenna rules.
+
+With no violation the session writes ``7_eco.status`` as ``clean`` and the
+log says that nothing was edited. ``7_eco.odb`` is then a copy of
+``6_final.odb``, and every output equals its input.
+
+With violations the session removes the fillers, opens an incremental global
+route, and repairs each class that misses (``repair_design``,
+``repair_timing -setup``, ``repair_timing -hold``; the router's own options
+come from its hook in tools/). Every cell that was there before and is
+neither resized nor moved is LOCKED during detailed placement, so only new
+and resized cells move. The wires of every signal net on a touched cell are
+destroyed, the global route is closed, and the nets are routed again. Up to
+three rounds of antenna repair and routing follow if check_antennas finds
+any. Fill and global connections come last. The session writes
+``7_eco.def``, ``7_eco.v`` and the database, and reports the classes again on
+its own extraction. The stage then streams ``7_eco.gds`` from the DEF,
+extracts again with sign-off, reports on that extraction in
+``7_eco_after.log``, and writes ``7_eco.odb`` last.
+
+2 No-op on the real layouts
+===========================
+
+Both levels were run from copies of their final databases: the top's
+layout run 19 and the partition's signed-off layout (commit ``846133f``).
+The following lines are from the session logs. Setup at the slow corner
+reads below sign-off's figure, because the flow's SDC leaves the scan
+inputs free and so also times the shift paths at the core period.
+
+::
+
+  fdb     eco: before  WC  setup      9.6 ps   hold     29.5 ps
+  fdb     eco: before  BC  setup    185.0 ps   hold      9.7 ps
+  fdb     eco: before  setup / hold / slew / capacitance / antenna    0 / 0 / 0 / 0 / 0
+  fdb     eco: no violation on the routed database, no edit; the outputs equal the inputs
+  fdb_way eco: before  WC  setup     20.9 ps   hold     13.9 ps
+  fdb_way eco: before  BC  setup     95.2 ps   hold      8.6 ps
+  fdb_way eco: before  setup / hold / slew / capacitance / antenna    0 / 0 / 0 / 0 / 0
+  fdb_way eco: no violation on the routed database, no edit; the outputs equal the inputs
+
+The ``7_eco.*`` files had the same checksums as the ``6_final.*`` files at
+both levels. The run times of the stage are given in the following table,
+with two threads and sign-off's parasitics run with ``-j 2``, beside another
+sign-off run on the machine.
+
+=========  ==================  =======  =====
+Level      Sign-off's extract  Session  Stage
+=========  ==================  =======  =====
+fdb        496 s               8 s      505 s
+fdb_way    122 s               3 s      126 s
+=========  ==================  =======  =====
+
+3 Repair on a bad input
+=======================
+
+The repair path was run on a copy of the partition with
+``ECO_HOLD_MARGIN=12``, so that every endpoint with less than 12 ps of hold
+slack counts as a violation. Four threads were used. The session found 33
+hold endpoints, inserted 415 hold buffers and resized 4 cells, moved no
+other cell, and routed 829 nets again. Detailed routing ended with no
+violation after six iterations, and no antenna violation was found. The
+lines below are from the session and from the report on sign-off's second
+extraction.
+
+::
+
+  eco: margins setup 0 ps, hold 12 ps
+  eco: before  hold             33
+  [INFO RSZ-0046] Found 33 endpoints with hold violations.
+  [INFO RSZ-0132] Resized 4 instances.
+  [INFO RSZ-0032] Inserted 415 hold buffers.
+  eco: 419 cells added, resized or moved, 0 removed
+  eco: 829 nets routed again
+  [INFO DRT-0199]   Number of violations = 0.
+  eco: signoff hold              0
+
+Slack before and after the edit is given in the following table. Before is
+on sign-off's first extraction, the session's own extraction comes next,
+and the last column is on sign-off's extraction of the edited layout.
+
+===========================  ========  ===============  ================
+Figure                       Before    After, session   After, sign-off
+===========================  ========  ===============  ================
+Setup, slow corner (WC)      20.9 ps   21.8 ps          20.9 ps
+Setup, fast corner (BC)      95.2 ps   101.7 ps         95.2 ps
+Hold, slow corner (WC)       13.9 ps   29.6 ps          28.4 ps
+Hold, fast corner (BC)       8.6 ps    14.7 ps          14.5 ps
+Hold endpoints under 12 ps   33        0                0
+Slew, capacitance, antenna   0, 0, 0   0, 0, 0          0, 0, 0
+===========================  ========  ===============  ================
+
+The stage took 221 s, of which sign-off's two extractions took about
+200 s. A second run on the same input wrote the same DEF, netlist and
+database, byte for byte, and the same figures in 224 s. Its GDS merge gave
+the same three warnings as the flow's own merge (the SRAMs' empty GDS). In
+the first run the copy's KLayout technology file still named the LEFs
+relative to the original build folder, so that run's GDS lacked the cells
+and is not counted.
+
+4 Not covered
+=============
+
+The repair was shown for hold only. Setup, slew, capacitance and antenna
+repair follow the same path but were not run on a bad input. The edited
+partition's GDS, views and sign-off were not checked, and no whole sign-off
+run has read the stage's outputs yet. The top's own checks (clock tree,
+flat timing, scan, reset, SLVT share) still read ``6_final.*``, and the top's
+GDS merge still takes the partition's ``6_final.gds``. These are the same
+files as long as the stage makes no edit.
