@@ -39,6 +39,7 @@ Run    Partition views  Change                                       Placed ps  
 18     partition's own  as 17, learn queue RTL b0bd1bd               not kept    -55        0           not counted
 19     partition's own  as 18, M8 and M9 straps 2 um wide            not kept    -70        0           2 edges
 20     partition's own  as 19, M8 every 6 um per rail (study)        not kept    not kept   0           not counted
+21     partition's own  as 19, M5 from x = 0.9 um, bumps symmetric   not kept    -56        0           1 edge
 =====  ===============  ===========================================  ==========  =========  ==========  ===========
 
 Run 1 stopped in global placement, whose overflow did not fall below 9%.
@@ -89,7 +90,11 @@ corner, so the placement figure of run 16 (-35 ps) stands for the placed
 goal. Run 20 laid M8 every 6 um per rail to shorten the sideways path from
 the worst VSS points; its partial sign-off (grid, power, ir, slack,
 electrical) read VSS 2.78% at the same cells and setup +7.5 ps, so the
-change was taken back (section 2.6).
+change was taken back (section 2.6). Run 21 restored the ground straps of
+the west edge channel and moved the bump columns (section 2.6); the router's
+extraction read setup +15.0 ps and hold +10.2 ps, with no violation, and
+sign-off's ir read VDD 1.12% and VSS 1.03%. Its flow is the one of the
+closing sign-off run (runs/signoff_fdb.rst).
 
 Run 15's sign-off timing group (``--only slack,clocks,electrical``) passed
 every item: setup +1.5 ps at SS, hold +9.4 ps at FF, clock pins and port
@@ -201,25 +206,59 @@ every pin on a track and routes with none.
 2.6 Static drop of the top
 --------------------------
 
-Sign-off's ir check feeds the top at the bump list's points (170 VDD and
-144 VSS bumps on a 50 um pitch per rail) and adds each partition's power
-from its own run (114 mW). On run 19 VDD drops 0.91% at most and VSS
-2.81% (19.7 mV), against the specification's 2.5% for the top. The 891 VSS
-points over the limit all lie in the 5 um plain channel on the west edge,
-between y = 20 and 80 um, where the through-bus input buffers stand beside
-their pins::
+Sign-off's ir check feeds the top at the bump list's points and adds each
+partition's power from its own run (114 mW). On run 19 (170 VDD and 144 VSS
+bumps on a 50 um pitch per rail) VDD dropped 0.91% at most and VSS 2.81%
+(19.7 mV), against the specification's 2.5% for the top::
 
     fail drop/VSS: 2.8149 % (at most 2.5), 19.7 mV at input515 (4.158, 49.68)
 
-Those cells reach the grid through their rails and the channel's single M5
-strap pair at x = 0.3 um, and the nearest VSS bump column stands at x = 50
-um. Run 20's denser M8 (every 6 um per rail) moved the worst point by
-0.03%, so the sideways M8 path is not what limits it. The next steps are a
-strap pair on the channel's east side, or the port buffers moved off the
-edge channel; neither is in a layout yet. The project's own drop script
-reads 7.55% (VDD) on the same layout, because it sinks each partition's
-current at the centres of its M6 supply pins; it is listed as failed with
-that cause.
+The drop map of each rail, binned by 4 um along the west edge, shows the
+cause. VSS rose along the 5 um edge channel from both of its ends, from
+2.5 mV at y = 0 um to 19.7 mV at y = 48 um and back to 0.2 mV at y = 112 um,
+while VDD stayed between 0.7 and 1.4 mV on the same cells, and every VSS
+point over 8 mV lay in that channel below y = 90 um. So the channel's cells
+reached ground only at its two ends. The floorplan database confirmed it:
+between y = 6 and 86 um, where the port pins stand on M6 at the west edge,
+the channel had every VDD M6 strap (x = 0.43 to 2.36 um) and no VSS M6
+strap. The ground strap of the channel's M5 pair stood at x = 0.3 um, so
+each VSS M6 strap had to reach the die edge to meet it, ran onto the M6
+pins there, and was dropped by the grid generator. The distance to the
+bump columns (25 um for VDD and 50 um for VSS) and the M8 path were not the
+cause, as run 20's denser M8 had shown.
+
+Run 21 moves the first M5 pair to x = 0.9 um, so that both rails' M6 straps
+end on it clear of the pins (VSS M6 now at x = 0.73 to 1.27 um every
+5.4 um). It also moves the bump columns so that both rails lie alike about
+the die's middle line: VSS at x = 20 + 50i (17 columns, rows at
+y = 25 + 50j) and VDD at x = 45 + 50i (16 columns, rows at y = 50 + 50j),
+so that each edge has a VSS column 20 um in. The bump list is generated
+from the grid script and the outline as before. The results of sign-off's
+ir alone (``--only ir``, out folder of its own, 18 minutes) are given in
+the following table.
+
+=================================  ===========================  ===========================
+Figure                             Run 19                       Run 21
+=================================  ===========================  ===========================
+Bumps, VDD and VSS                 170 and 144                  144 and 170
+VDD worst drop                     0.91%                        1.12% (7.86 mV, clock
+                                                                buffer at x = 8 um,
+                                                                y = 236 um)
+VSS worst drop                     2.81% (19.7 mV, west edge    1.03% (7.19 mV, clock
+                                   channel)                     buffer at x = 208 um,
+                                                                y = 42 um)
+VSS worst in the west edge         19.7 mV                      1.44 mV
+channel below y = 100 um
+Verdict                            FAIL (limit 2.5%)            PASS
+=================================  ===========================  ===========================
+
+The VDD figure rose because that rail now has 144 bumps instead of 170. With
+the partition's own 0.36% and 0.35%, the drop sum is 1.48% (VDD) and 1.38%
+(VSS) against 3%.
+
+The project's own drop script, which sank each partition's current at the
+centres of its supply pins and read 7.55%, was removed. The drop sum now
+adds sign-off's own figures from both levels' reports (``ir_sum.py``).
 
 3 Checks
 ========
@@ -237,7 +276,9 @@ channel_widths         run 16's placement with u_way3 moved 10 um       east cha
 slvt_share             the netlist with every RVT cell made SLVT        92.4% SLVT, FAIL, exit 1
 clock_tree             the partition's SDC, which sets no clock-path    FAIL: no set_max_transition -clock_path
                        limit
-ir_sum                 both levels at the partition's placed drop       8.4% and 9.0%, FAIL, exit 1
+ir_sum                 doctored copies of the partition's report:       FAIL, exit 1 on each: no drop for VSS;
+                       without the VSS item; with an unreadable figure;  unreadable figure; 3.161% over 3%;
+                       with VSS at 2.81%; with another partition GDS     different contents of the partition GDS
 reset_x bench          the frontend's reset synchronizer never reset    learn_ready unknown, FAIL, exit 1
 scan_chains            run 4's netlist with one station register's      chain 2 breaks at net _005599_, FAIL
                        shift input tied low; again on run 16's final    chain 3 breaks at net _004597_, FAIL,
