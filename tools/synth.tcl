@@ -34,6 +34,11 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# The count of cells per unit needs the units' boundaries
+if {[info exists ::env(SYNTH_KEEP_HIERARCHY)] && $::env(SYNTH_KEEP_HIERARCHY)} {
+  set_keep_hierarchy -all -across
+}
+
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 read_rtl -top $top {*}$::env(SYNTH_RTL)
