@@ -2047,9 +2047,17 @@ class fdb_tb_tests extends fdb_tb_env;
     foreach (cmd_cached[i]) cmd_cached[i] = 1'b0;
     wr(R_CONTROL, 32'hFFFF_FFFF);
     expect_reg(R_CONTROL, 32'd1, "CONTROL after writing all ones");
-    wr(R_JRN_TAIL + 16'd8, 32'h0001_2345);
-    expect_reg(R_JRN_TAIL + 16'd8, 32'h0000_2345, "JRN_TAIL[2]");
-    wr(R_JRN_TAIL + 16'd8, 32'd0);
+    // Each JRN_TAIL read back once with other data on rp_wdata, which a read
+    // must not write
+    for (int i = 0; i < 8; i++) begin
+      logic [15:0] value = 16'h2345 + 16'(i);
+      wr(R_JRN_TAIL + 16'(4 * i), {16'h0001, value});
+      rp_access(1'b0, R_JRN_TAIL + 16'(4 * i), 32'h0000_5A5A, data, err, aborted);
+      check(data == {16'd0, value} && !err, $sformatf("JRN_TAIL[%0d] reads %08h after writing %04h", i, data, value));
+      expect_reg(R_JRN_TAIL + 16'(4 * i), {16'd0, value}, $sformatf("JRN_TAIL[%0d] read again", i));
+      wr(R_JRN_TAIL + 16'(4 * i), 32'd0);
+      expect_reg(R_JRN_TAIL + 16'(4 * i), 32'd0, $sformatf("JRN_TAIL[%0d] after writing 0", i));
+    end
 
     say("host: INSERT, UPDATE, DELETE, READ_SLOT and READ_STASH outcomes");
     pool.delete();
