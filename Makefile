@@ -32,6 +32,7 @@ include tools/tools.mk
 include tools/eqcheck.mk
 include flow/common/orfs.mk
 include $(wildcard flow/*/level.mk)
+include flow/common/handoff.mk
 -include model/murphi/model.mk
 include ci.mk
 include signoff.mk
