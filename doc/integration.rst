@@ -398,46 +398,103 @@ leaves the partitions out.
 7 Hand-off views
 ================
 
-The views that the make files build for each level, and their state, are
-given in the following table. Paths are under the build folder, which is not
-committed.
+``make handoff`` writes the views of both levels that the chip needs, from
+the routed databases that the layout flow leaves in
+``build/LEVEL/results/asap7/LEVEL/base`` (``6_final.odb`` and
+``6_final.gds``) once ``make signoff`` has built both levels. It runs no
+layout stage. The steps are in ``flow/common/handoff.mk``, and each timing
+view and report is written in a session of its own with one corner loaded and
+four threads. ``HANDOFF_BUILD`` names another build folder and ``HANDOFF_OUT``
+another output folder.
 
-==================  ===========  ================================================  ==================  =========================
-View                Level        File                                              Target              State
-==================  ===========  ================================================  ==================  =========================
-GDS                 ``fdb_way``  ``fdb_way/results/asap7/fdb_way/base/             ``fdb_way-final``   built (run r04)
-                                 6_final.gds``
-LEF (abstract)      ``fdb_way``  ``fdb_way/views/fdb_way.lef``                     ``fdb_way-views``   built (run r04)
-Liberty, slow       ``fdb_way``  ``fdb_way/views/fdb_way_WC.lib``                  ``fdb_way-views``   built (run r04)
-Liberty, typical    ``fdb_way``  ``fdb_way/views/fdb_way_TC.lib``                  ``fdb_way-views``   built (run r04)
-Liberty, fast       ``fdb_way``  ``fdb_way/views/fdb_way_BC.lib``                  ``fdb_way-views``   built (run r04)
-Netlist             ``fdb_way``  ``fdb_way/results/asap7/fdb_way/base/6_final.v``  ``fdb_way-final``   built (run r04)
-SPEF                ``fdb_way``  ``fdb_way/results/asap7/fdb_way/base/             ``fdb_way-final``,  built (run r04)
-                                 6_final.spef``; ``fdb_way/views/                  ``fdb_way-views``
-                                 fdb_way_WC.spef``, ``fdb_way_BC.spef``
-Netlist, synthesis  ``fdb``      ``fdb/synth/fdb.v``                               ``fdb-synth``       built
-DEF, placed         ``fdb``      ``fdb/results/asap7/fdb/base/3_place.def``        ``fdb-place``       built
-GDS                 ``fdb``      ``fdb/results/asap7/fdb/base/6_final.gds``        ``fdb-final``       built (run 19)
-DEF, final          ``fdb``      ``fdb/results/asap7/fdb/base/6_final.def``        ``fdb-final``       built (run 19)
-Netlist, final      ``fdb``      ``fdb/results/asap7/fdb/base/6_final.v``          ``fdb-final``       built (run 19)
-SPEF                ``fdb``      ``fdb/results/asap7/fdb/base/6_final.spef``       ``fdb-final``       built (run 19)
-LEF (abstract)      ``fdb``      none                                              none                no target
-Liberty             ``fdb``      none                                              none                no target
-SDC                 both         ``constraints/fdb.func.sdc``,                     committed           in the repository
-                                 ``constraints/fdb.shift.sdc`` (and the
-                                 partition's two)
-==================  ===========  ================================================  ==================  =========================
+The views are given in the following table, where ``LEVEL`` is ``fdb_way`` or
+``fdb`` and paths are under ``build/handoff/LEVEL``, which is not committed.
+Views marked as estimates rest on the kit's SRAM views, which are typical
+only and serve every corner.
 
-The chip integrates ``fdb`` through an abstract LEF and a Liberty timing
-model per corner, and the top's make file has no target for either yet. The
-partition's views of run r04 were built from the way RTL of commit
-``be0efb8``, which has not changed since. Run 16 was built from commit
-``ee6f743`` in a clean clone, and its grid is older than the present one
-(section 6.1).
+======================  =======================================  ==================================================  ========
+View                    File                                     How it is made                                      SRAMs
+======================  =======================================  ==================================================  ========
+GDS                     ``LEVEL.gds``                            the flow's ``6_final.gds``, with the partition's    --
+                                                                 hand-off GDS written over its cell at the top
+                                                                 (``handoff_gds.py``)
+LEF (abstract)          ``LEVEL.lef``                            ``write_abstract_lef -bloat_occupied_layers``,      --
+                                                                 with pins, obstructions on every used layer and
+                                                                 the ``VDD`` and ``VSS`` pins
+Liberty                 ``LEVEL_WC.lib``, ``LEVEL_TC.lib``,      ``write_timing_model`` at the slow, typical and     estimate
+                        ``LEVEL_BC.lib``                         fast corner, each from its own session
+                                                                 (``views.tcl``)
+Netlist                 ``LEVEL.v``                              ``write_verilog``, without fill, decap and tap      --
+                                                                 cells
+Netlist with supplies   ``LEVEL_pg.v``                           ``write_verilog -include_pwr_gnd``, every cell      --
+SPEF                    ``LEVEL_WC.spef``, ``LEVEL_TC.spef``,    extraction in each corner's Liberty session         --
+                        ``LEVEL_BC.spef``
+SDC                     ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``  ``write_sdc`` from the routed database, with the    --
+                                                                 port delays as plain numbers (``handoff_sdc.tcl``,
+                                                                 section 7.2)
+Timing reports          ``reports/LEVEL.MODE.CORNER.txt``        setup, hold and the worst path of each port         estimate
+                                                                 group, from the committed SDC and the corner's
+                                                                 hand-off SPEF (``handoff_timing.tcl``)
+Flat timing of the top  ``reports/flat_WC.log``,                 ``make fdb-check-flat`` on the same layouts, for    estimate
+                        ``reports/flat_BC.log``                  every segment of the buses
+======================  =======================================  ==================================================  ========
 
-The layout's own constraints (``flow/fdb/flow.sdc``) leave ``scan_en`` free
-for repair and are not for hand-off. The committed SDC of each mode is the
-one to hand on.
+7.1 Layout and abstract
+-----------------------
+
+The flow's ``6_final.gds`` of the top is already merged. Its ``fdb_way``
+cell holds the same 319,627 shapes as the partition's own GDS, and the
+hand-off step writes the partition's hand-off GDS over it all the same. The
+kit has no layout of the SRAMs (``fakeram_256x128``, ``fakeram_256x64``), so
+they stay empty cells of their LEF's name, and the step fails on any other
+empty cell. The chip must put in the SRAMs' layout. The layout holds fill and
+decap cells in every row (434,865 at the top in run 19). The kit gives no
+metal fill rules and its deck has no density rule, so no metal fill is drawn.
+
+The top takes its supplies at the bumps on its M9 straps (section 6.2), so
+its LEF carries those straps as the ``VDD`` and ``VSS`` pins, besides the
+strap ends at the die edge. The partition's supply pins are its M6 straps.
+
+7.2 Constraints and timing views
+--------------------------------
+
+The Liberty views are written from the functional constraints without
+``set_driving_cell``, because the timing model would count the driver's
+delay into every arc. Scan enable and scan inputs are left free, as in
+layout, so that the model also holds the shift paths. The clock's source
+latency is 0, and each model holds the block's own insertion delay.
+
+The committed constraints count each port budget from the mean clock arrival
+at the block's registers, through a helper of the sign-off command that names
+a register clock pin (``-reference_pin``). The hand-off SDC gives each port
+delay as a plain number from the clock edge at the port, which is the budget
+plus that pin's arrival for an input and the budget less it for an output.
+The max delays take the slow corner's arrival and the min delays the fast
+corner's, so the file is meant for setup at SS and hold at FF. The build
+fails if the written file sources or calls the helper. Against the committed
+constraints on the partition's layout, its inputs time exactly, and its
+outputs read tighter (by at most 9.4 ps in setup at SS and 5.0 ps in hold at
+FF), because the committed constraints credit the clock path that the
+output's register shares with the reference register.
+
+The timing reports are taken from the committed constraints, as sign-off
+reads them, on the hand-off SPEF and Liberty of each corner. On the top's
+run 19 and the partition it was built with, they read as given in the
+following table (worst slack in ps).
+
+===========  =====  ==========  ========  ==========  ========  ==========  ========
+Level        Mode   Setup, SS   Hold, SS  Setup, TT   Hold, TT  Setup, FF   Hold, FF
+===========  =====  ==========  ========  ==========  ========  ==========  ========
+``fdb_way``  func   +21.9       +13.6     +76.3       +5.2      +101.0      +10.0
+``fdb``      func   +7.9        +30.8     +140.3      +16.6     +190.8      +10.3
+``fdb``      shift  +1,485.8    +30.8     +1,810.5    +16.6     +1,991.4    +10.3
+===========  =====  ==========  ========  ==========  ========  ==========  ========
+
+The top's worst setup path is a ``bm_wr_in`` input. Its +7.9 ps is 7 ps
+below sign-off's +14.9 ps on the same layout, within the agreement of the
+layout tool's extraction with sign-off's (about 10 ps in setup). The flat
+timing of run 19 gives a worst setup slack of 13.7 ps at SS and a worst hold
+slack of 10.0 ps at FF, and every bus segment meets at both corners.
 
 8 Scan
 ======
