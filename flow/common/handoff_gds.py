@@ -50,7 +50,7 @@ for path in args.macro:
     if cell is None:
         fail(f"{args.gds} has no cell {name}")
     before = shape_count(layout, cell)
-    state = "already merged, equal" if before == own else "replaced"
+    state = "same shape count, already merged" if before == own else "replaced"
     print(f"macro {name}: {before} shapes in {args.gds}, {own} in {path}: {state}")
     layout.read(path, replace)
 
