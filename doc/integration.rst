@@ -472,10 +472,18 @@ plus that pin's arrival for an input and the budget less it for an output.
 The max delays take the slow corner's arrival and the min delays the fast
 corner's, so the file is meant for setup at SS and hold at FF. The build
 fails if the written file sources or calls the helper. Against the committed
-constraints on the partition's layout, its inputs time exactly, and its
-outputs read tighter (by at most 9.4 ps in setup at SS and 5.0 ps in hold at
-FF), because the committed constraints credit the clock path that the
-output's register shares with the reference register.
+constraints, its inputs time exactly at both levels, and its outputs read
+tighter, because the committed constraints credit the clock path that the
+output's register shares with the reference register. The outputs' loss is
+given in the following table (port groups of the functional mode, run 19 and
+its partition).
+
+===========  ===================  ==================
+Level        Setup at SS, up to   Hold at FF, up to
+===========  ===================  ==================
+``fdb_way``  9.4 ps               5.0 ps
+``fdb``      34.1 ps              21.3 ps
+===========  ===================  ==================
 
 The timing reports are taken from the committed constraints, as sign-off
 reads them, on the hand-off SPEF and Liberty of each corner. On the top's
