@@ -36,7 +36,8 @@ HANDOFF_DB_$(1) := $(call handoff_results,$(1))/6_final.odb
 handoff-$(1): $$(HANDOFF_$(1))/$(1).gds $$(HANDOFF_$(1))/$(1).lef \
   $$(foreach corner,$(HANDOFF_CORNERS),$$(HANDOFF_$(1))/$(1)_$$(corner).lib) \
   $$(HANDOFF_$(1))/$(1).v $$(foreach mode,$(HANDOFF_MODES),$$(HANDOFF_$(1))/$(1).$$(mode).sdc) \
-  $$(foreach mode,$(HANDOFF_MODES),$$(foreach corner,$(HANDOFF_CORNERS),$$(HANDOFF_$(1))/reports/$(1).$$(mode).$$(corner).txt))
+  $$(foreach mode,$(HANDOFF_MODES),$$(foreach corner,$(HANDOFF_CORNERS),$$(HANDOFF_$(1))/reports/$(1).$$(mode).$$(corner).txt)) \
+  $$(foreach mode,$(HANDOFF_MODES),$$(foreach corner,WC BC,$$(HANDOFF_$(1))/reports/standalone/$(1).$$(mode).$$(corner).txt))
 
 $$(HANDOFF_$(1))/%: THREADS = $(HANDOFF_THREADS)
 
@@ -132,6 +133,22 @@ $$(HANDOFF_$(1))/reports/$(1).%.txt: $$(HANDOFF_DB_$(1)) flow/common/handoff_tim
 	  $$(PNR_RUN) flow/common/handoff_timing.tcl > $$(@D)/$(1).$$*.log 2>&1 || \
 	  (tail $$(@D)/$(1).$$*.log; rm -f $$@; exit 1)
 	@sed -n '/^summary/,/^$$$$/p' $$@
+
+# The same reports from the stand-alone SDC, in sessions without the helper,
+# setup at the slow corner and hold at the fast one, where its port delays
+# hold
+$$(HANDOFF_$(1))/reports/standalone/$(1).%.txt: $$(HANDOFF_DB_$(1)) flow/common/handoff_timing.tcl \
+    $$(foreach mode,$(HANDOFF_MODES),$$(HANDOFF_$(1))/$(1).$$(mode).sdc)
+	@mkdir -p $$(@D)
+	@echo "handoff: $$@"
+	@corner=$$(lastword $$(subst ., ,$$*)); mode=$$(firstword $$(subst ., ,$$*)); \
+	case $$$$corner in WC) libs='$$(call handoff_libs,$(1),WC)'; delays=max;; \
+	  BC) libs='$$(call handoff_libs,$(1),BC)'; delays=min;; esac; \
+	HANDOFF_DB=$$(HANDOFF_DB_$(1)) HANDOFF_SDC=$$(HANDOFF_$(1))/$(1).$$$$mode.sdc HANDOFF_DELAYS=$$$$delays \
+	HANDOFF_SPEF=$$(HANDOFF_$(1))/$(1)_$$$$corner.spef HANDOFF_LIBS="$$$$libs" \
+	HANDOFF_REPORT=$$@ HANDOFF_LABEL="$(1) $$$$mode $$$$corner, stand-alone SDC" \
+	  $$(PNR_RUN) flow/common/handoff_timing.tcl > $$(@D)/$(1).$$*.log 2>&1 || \
+	  (tail $$(@D)/$(1).$$*.log; rm -f $$@; exit 1)
 endef
 
 $(eval $(call handoff_level,fdb_way,))

@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------------
 
 set report $::env(HANDOFF_REPORT)
+set delays [expr {[info exists ::env(HANDOFF_DELAYS)] ? $::env(HANDOFF_DELAYS) : {max min}}]
 
 foreach lib $::env(HANDOFF_LIBS) {
   read_liberty $lib
@@ -46,15 +47,22 @@ proc group_slack {ports direction delay} {
 
 set file [open $report w]
 puts $file "summary $::env(HANDOFF_LABEL)"
-puts $file [format "%-24s %10.1f" worst_setup_ps [sta::worst_slack -max]]
-puts $file [format "%-24s %10.1f" tns_setup_ps [sta::total_negative_slack -max]]
-puts $file [format "%-24s %10.1f" worst_hold_ps [sta::worst_slack -min]]
+if {"max" in $delays} {
+  puts $file [format "%-24s %10.1f" worst_setup_ps [sta::worst_slack -max]]
+  puts $file [format "%-24s %10.1f" tns_setup_ps [sta::total_negative_slack -max]]
+}
+if {"min" in $delays} {
+  puts $file [format "%-24s %10.1f" worst_hold_ps [sta::worst_slack -min]]
+}
 puts $file [format "%-24s %10s %10s" "port group" setup_ps hold_ps]
 foreach group [lsort [dict keys $groups]] {
   set ports [dict get $groups $group]
   set direction [lindex $group 1]
-  puts $file [format "%-24s %10s %10s" $group \
-    [group_slack $ports $direction max] [group_slack $ports $direction min]]
+  set slacks {}
+  foreach delay {max min} {
+    lappend slacks [expr {$delay in $delays ? [group_slack $ports $direction $delay] : ""}]
+  }
+  puts $file [format "%-24s %10s %10s" $group {*}$slacks]
 }
 puts $file ""
 close $file
@@ -63,15 +71,15 @@ close $file
 # Paths
 # ==============================================================================
 
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 1 -format full_clock_expanded >> $report
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 1 -format full_clock_expanded >> $report
+foreach delay $delays {
+  report_checks -path_delay $delay -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 -format full_clock_expanded >> $report
+}
 
 foreach group [lsort [dict keys $groups]] {
   set ports [get_ports [dict get $groups $group]]
   set side [expr {[lindex $group 1] eq "inputs" ? "-from" : "-to"}]
-  foreach delay {max min} {
+  foreach delay $delays {
     set file [open $report a]
     puts $file "\n==== $group, worst $delay path\n"
     close $file
