@@ -35,34 +35,17 @@ The floorplan generator of the top derives every coordinate from the
 partition's LEF, whose outline is 200.502 by 185.760 um (run r04). The
 figures of run 16 are given in the following table.
 
-======================================  ============================================  ==================================================  ========
-View                    File                                          How it is made                                      SRAMs
-======================  ============================================  ==================================================  ========
-GDS                     ``LEVEL.gds``                                 the flow's ``6_final.gds``, with the partition's    --
-                                                                      hand-off GDS written over its cell at the top
-                                                                      (``handoff_gds.py``)
-LEF (abstract)          ``LEVEL.lef``                                 ``write_abstract_lef -bloat_occupied_layers``,      --
-                                                                      with pins, obstructions on every used layer and
-                                                                      the ``VDD`` and ``VSS`` pins
-Liberty                 ``LEVEL_WC.lib``, ``LEVEL_TC.lib``,           ``write_timing_model`` at the slow, typical and     estimate
-                        ``LEVEL_BC.lib``                              fast corner, each from its own session
-                                                                      (``views.tcl``)
-Netlist                 ``LEVEL.v``                                   ``write_verilog``, without fill, decap and tap      --
-                                                                      cells
-Netlist with supplies   ``LEVEL_pg.v``                                ``write_verilog -include_pwr_gnd``, every cell      --
-SPEF                    ``LEVEL_WC.spef``, ``LEVEL_TC.spef``,         extraction in each corner's Liberty session         --
-                        ``LEVEL_BC.spef``
-SDC                     ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``       ``write_sdc`` from the routed database, with the    --
-                                                                      port delays as plain numbers (``handoff_sdc.tcl``,
-                                                                      section 7.2)
-Timing reports          ``reports/LEVEL.MODE.CORNER.txt``             setup, hold and the worst path of each port         estimate
-                                                                      group, from the committed SDC and the corner's
-                                                                      hand-off SPEF (``handoff_timing.tcl``)
-Timing reports, SDC     ``reports/standalone/LEVEL.MODE.CORNER.txt``  the same from the hand-off SDC, without the         estimate
-                                                                      helper, setup at SS and hold at FF
-Flat timing of the top  ``reports/flat_WC.log``,                      ``make fdb-check-flat`` on the same layouts, for    estimate
-                        ``reports/flat_BC.log``                       every segment of the buses
-======================  ============================================  ==================================================  ========
+======================================  ===============================================
+Item                                    Value
+======================================  ===============================================
+Die and core area                       (0, 0) to (840.0, 500.0) um
+Partition columns (lower-left x)        5.022, 212.490, 426.978, 634.500 um
+South row, ways 0 to 3                  y = 5.130 um, orientation R0
+North row, ways 4 to 7                  y = 309.150 um, orientation MX (FS in DEF)
+Spine between the rows                  y = 190.890 to 309.150 um (118.26 um)
+Station channels between the columns    6.998, 13.996 and 6.998 um wide
+Plain channels along the die edges      5 um (the specification's limit is 12 um)
+======================================  ===============================================
 
 The north row is mirrored so that the ``cmd_`` and ``rsp_`` pins of all
 eight partitions face the spine. The west end of the spine (x = 5 to
@@ -429,34 +412,34 @@ The views are given in the following table, where ``LEVEL`` is ``fdb_way`` or
 Views marked as estimates rest on the kit's SRAM views, which are typical
 only and serve every corner.
 
-======================  =======================================  ==================================================  ========
-View                    File                                     How it is made                                      SRAMs
-======================  =======================================  ==================================================  ========
-GDS                     ``LEVEL.gds``                            the flow's ``6_final.gds``, with the partition's    --
-                                                                 hand-off GDS written over its cell at the top
-                                                                 (``handoff_gds.py``)
-LEF (abstract)          ``LEVEL.lef``                            ``write_abstract_lef -bloat_occupied_layers``,      --
-                                                                 with pins, obstructions on every used layer and
-                                                                 the ``VDD`` and ``VSS`` pins
-Liberty                 ``LEVEL_WC.lib``, ``LEVEL_TC.lib``,      ``write_timing_model`` at the slow, typical and     estimate
-                        ``LEVEL_BC.lib``                         fast corner, each from its own session
-                                                                 (``views.tcl``)
-Netlist                 ``LEVEL.v``                              ``write_verilog``, without fill, decap and tap      --
-                                                                 cells
-Netlist with supplies   ``LEVEL_pg.v``                           ``write_verilog -include_pwr_gnd``, every cell      --
-SPEF                    ``LEVEL_WC.spef``, ``LEVEL_TC.spef``,    extraction in each corner's Liberty session         --
+======================  ============================================  ==================================================  ========
+View                    File                                          How it is made                                      SRAMs
+======================  ============================================  ==================================================  ========
+GDS                     ``LEVEL.gds``                                 the flow's ``6_final.gds``, with the partition's    --
+                                                                      hand-off GDS written over its cell at the top
+                                                                      (``handoff_gds.py``)
+LEF (abstract)          ``LEVEL.lef``                                 ``write_abstract_lef -bloat_occupied_layers``,      --
+                                                                      with pins, obstructions on every used layer and
+                                                                      the ``VDD`` and ``VSS`` pins
+Liberty                 ``LEVEL_WC.lib``, ``LEVEL_TC.lib``,           ``write_timing_model`` at the slow, typical and     estimate
+                        ``LEVEL_BC.lib``                              fast corner, each from its own session
+                                                                      (``views.tcl``)
+Netlist                 ``LEVEL.v``                                   ``write_verilog``, without fill, decap and tap      --
+                                                                      cells
+Netlist with supplies   ``LEVEL_pg.v``                                ``write_verilog -include_pwr_gnd``, every cell      --
+SPEF                    ``LEVEL_WC.spef``, ``LEVEL_TC.spef``,         extraction in each corner's Liberty session         --
                         ``LEVEL_BC.spef``
-SDC                     ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``  ``write_sdc`` from the routed database, with the    --
-                                                                 port delays as plain numbers (``handoff_sdc.tcl``,
-                                                                 section 7.2)
-Timing reports          ``reports/LEVEL.MODE.CORNER.txt``        setup, hold and the worst path of each port         estimate
-                                                                 group, from the committed SDC and the corner's
-                                                                 hand-off SPEF (``handoff_timing.tcl``)
-Timing reports from     ``reports/standalone/LEVEL.MODE.         the same from the hand-off SDC, without the         estimate
-the hand-off SDC        CORNER.txt``                             helper, setup at SS and hold at FF
-Flat timing of the top  ``reports/flat_WC.log``,                 ``make fdb-check-flat`` on the same layouts, for    estimate
-                        ``reports/flat_BC.log``                  every segment of the buses
-======================  =======================================  ==================================================  ========
+SDC                     ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``       ``write_sdc`` from the routed database, with the    --
+                                                                      port delays as plain numbers (``handoff_sdc.tcl``,
+                                                                      section 7.2)
+Timing reports          ``reports/LEVEL.MODE.CORNER.txt``             setup, hold and the worst path of each port         estimate
+                                                                      group, from the committed SDC and the corner's
+                                                                      hand-off SPEF (``handoff_timing.tcl``)
+Timing reports, SDC     ``reports/standalone/LEVEL.MODE.CORNER.txt``  the same from the hand-off SDC, without the         estimate
+                                                                      helper, setup at SS and hold at FF
+Flat timing of the top  ``reports/flat_WC.log``,                      ``make fdb-check-flat`` on the same layouts, for    estimate
+                        ``reports/flat_BC.log``                       every segment of the buses
+======================  ============================================  ==================================================  ========
 
 7.1 Layout and abstract
 -----------------------
