@@ -400,12 +400,15 @@ leaves the partitions out.
 
 ``make handoff`` writes the views of both levels that the chip needs, from
 the routed databases that the layout flow leaves in
-``build/LEVEL/results/asap7/LEVEL/base`` (``6_final.odb`` and
-``6_final.gds``) once ``make signoff`` has built both levels. It runs no
-layout stage. The steps are in ``flow/common/handoff.mk``, and each timing
-view and report is written in a session of its own with one corner loaded and
-four threads. ``HANDOFF_BUILD`` names another build folder and ``HANDOFF_OUT``
-another output folder.
+``build/LEVEL/results/asap7/LEVEL/base`` once ``make signoff`` has built both
+levels. These are the ECO stage's ``7_eco.odb`` and ``7_eco.gds``, which
+sign-off judges and which equal ``6_final.*`` where the ECO stage finds
+nothing to repair. It runs no layout stage. The steps are in
+``flow/common/handoff.mk``, and each timing view and report is written in a
+session of its own with one corner loaded and four threads.
+``HANDOFF_BUILD`` names another build folder, ``HANDOFF_OUT`` another output
+folder and ``HANDOFF_STAGE`` another stage (``6_final`` for a layout from
+before the ECO stage, such as run 19).
 
 The views are given in the following table, where ``LEVEL`` is ``fdb_way`` or
 ``fdb`` and paths are under ``build/handoff/LEVEL``, which is not committed.
@@ -415,7 +418,7 @@ only and serve every corner.
 ======================  ============================================  ==================================================  ========
 View                    File                                          How it is made                                      SRAMs
 ======================  ============================================  ==================================================  ========
-GDS                     ``LEVEL.gds``                                 the flow's ``6_final.gds``, with the partition's    --
+GDS                     ``LEVEL.gds``                                 the flow's merged GDS, with the partition's         --
                                                                       hand-off GDS written over its cell at the top
                                                                       (``handoff_gds.py``)
 LEF (abstract)          ``LEVEL.lef``                                 ``write_abstract_lef -bloat_occupied_layers``,      --

@@ -6,10 +6,16 @@
 #
 # HANDOFF_BUILD holds the flow's fdb_way/ and fdb/ folders. The routed
 # databases are read as they stand, and no layout stage is run from here.
+# They are named by their absolute paths, which no rule of the layout flow
+# matches, so that make never rebuilds them on a stale time stamp.
 
 HANDOFF_BUILD   ?= build
 HANDOFF_OUT     ?= build/handoff
 HANDOFF_THREADS ?= 4
+
+# Sign-off judges the ECO stage's copy of the final layout, so it is the one
+# handed on.
+HANDOFF_STAGE ?= 7_eco
 
 HANDOFF_CORNERS := WC TC BC
 HANDOFF_MODES   := func shift
@@ -31,7 +37,7 @@ handoff: handoff-fdb_way handoff-fdb
 # $(call handoff_level,LEVEL,PARTITIONS,BUMP_LAYER)
 define handoff_level
 HANDOFF_$(1) := $(HANDOFF_OUT)/$(1)
-HANDOFF_DB_$(1) := $(call handoff_results,$(1))/6_final.odb
+HANDOFF_DB_$(1) := $(abspath $(call handoff_results,$(1))/$(HANDOFF_STAGE).odb)
 
 handoff-$(1): $$(HANDOFF_$(1))/$(1).gds $$(HANDOFF_$(1))/$(1).lef \
   $$(foreach corner,$(HANDOFF_CORNERS),$$(HANDOFF_$(1))/$(1)_$$(corner).lib) \
@@ -45,7 +51,7 @@ $$(HANDOFF_$(1))/%: THREADS = $(HANDOFF_THREADS)
 $$(HANDOFF_$(1))/$(1).gds: $$(HANDOFF_DB_$(1)) flow/common/handoff_gds.py $(foreach part,$(2),$(HANDOFF_OUT)/$(part)/$(part).gds)
 	@mkdir -p $$(@D)/logs
 	@echo "handoff: $$@"
-	@python3 flow/common/handoff_gds.py --top $(1) --gds $(call handoff_results,$(1))/6_final.gds \
+	@python3 flow/common/handoff_gds.py --top $(1) --gds $(call handoff_results,$(1))/$(HANDOFF_STAGE).gds \
 	  $(foreach part,$(2),--macro $(HANDOFF_OUT)/$(part)/$(part).gds) --black-box 'fakeram_*' \
 	  --out $$@ > $$(@D)/logs/gds.log 2>&1 || (tail $$(@D)/logs/gds.log; rm -f $$@; exit 1)
 	@cat $$(@D)/logs/gds.log
