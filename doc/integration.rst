@@ -447,8 +447,8 @@ Flat timing of the top  ``reports/flat_WC.log``,                      ``make fdb
 7.1 Layout and abstract
 -----------------------
 
-The flow's ``6_final.gds`` of the top is already merged. Its ``fdb_way``
-cell holds the same 319,627 shapes as the partition's own GDS, and the
+The flow's GDS of the top is already merged. In run 19 its ``fdb_way`` cell
+holds the same number of shapes (319,627) as the partition's own GDS, and the
 hand-off step writes the partition's hand-off GDS over it all the same. The
 kit has no layout of the SRAMs (``fakeram_256x128``, ``fakeram_256x64``), so
 they stay empty cells of their LEF's name, and the step fails on any other
