@@ -64,6 +64,24 @@ $(FDB_NETLIST): $(FDB_RTL) $(FDB_SDC) $(SYNTH_SCRIPT) $(FDB_WAY_DEPS)
 	SYNTH_SDC=$(FDB_SDC) SYNTH_LIBS='$(FDB_LIBS)' SYNTH_LEFS='' SYNTH_DONT_USE='$(DONT_USE)' \
 	$(call run_synth,$(@D)/synth.log)
 
+# Cells per unit for the specification's planned size: a synthesis with the
+# hierarchy kept. Its constraints name the register port's cells with the
+# hierarchical separator, or the crossing exceptions find no pins.
+FDB_UNITS := $(FDB_BUILD)/units
+
+.PHONY: fdb-units
+# Pinned: the kept hierarchy gives a few cells more or less at other counts
+fdb-units: THREADS = 2
+fdb-units: $(FDB_NETLIST)
+	@mkdir -p $(FDB_UNITS)
+	sed 's|u_regport\.|u_regport/|g; s|_sync\.stage|_sync/stage|g' $(FDB_SDC) > $(FDB_UNITS)/fdb.func.sdc
+	SYNTH_KEEP_HIERARCHY=1 SYNTH_TOP=fdb SYNTH_NETLIST=$(FDB_UNITS)/fdb.v SYNTH_REPORTS=$(FDB_UNITS) \
+	SYNTH_RTL='$(FDB_RTL)' SYNTH_SDC=$(FDB_UNITS)/fdb.func.sdc SYNTH_LIBS='$(FDB_LIBS)' SYNTH_LEFS='' \
+	SYNTH_DONT_USE='$(DONT_USE)' $(call run_synth,$(FDB_UNITS)/synth.log)
+	python3 scripts/cell_units.py --netlist $(FDB_UNITS)/fdb.v --top fdb \
+	  --total $$(awk '$$1 == "cells" {print $$2}' $(FDB_BUILD)/synth/synth_results.txt) > $(FDB_UNITS)/units.rst
+	cat $(FDB_UNITS)/units.rst
+
 # ==============================================================================
 # Layout stages
 # ==============================================================================

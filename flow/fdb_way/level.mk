@@ -41,6 +41,22 @@ $(WAY_NETLIST): $(WAY_RTL) $(WAY_SDC) $(SYNTH_SCRIPT)
 	SYNTH_DONT_USE='$(DONT_USE)' \
 	$(call run_synth,$(@D)/synth.log)
 
+# Cells per unit for the specification's planned size: a synthesis with the
+# hierarchy kept.
+WAY_UNITS := $(WAY_BUILD)/units
+
+.PHONY: fdb_way-units
+fdb_way-units: THREADS = 2
+fdb_way-units: $(WAY_NETLIST)
+	@mkdir -p $(WAY_UNITS)
+	SYNTH_KEEP_HIERARCHY=1 SYNTH_TOP=fdb_way SYNTH_NETLIST=$(WAY_UNITS)/fdb_way.v SYNTH_REPORTS=$(WAY_UNITS) \
+	SYNTH_RTL='$(WAY_RTL)' SYNTH_SDC=$(WAY_SDC) SYNTH_LIBS='$(WAY_LIBS)' \
+	SYNTH_LEFS='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(WAY_LEFS)' \
+	SYNTH_DONT_USE='$(DONT_USE)' $(call run_synth,$(WAY_UNITS)/synth.log)
+	python3 scripts/cell_units.py --netlist $(WAY_UNITS)/fdb_way.v --top fdb_way \
+	  --total $$(awk '$$1 == "cells" {print $$2}' $(WAY_BUILD)/synth/synth_results.txt) > $(WAY_UNITS)/units.rst
+	cat $(WAY_UNITS)/units.rst
+
 $(WAY_BUILD)/floorplan/outline.mk: $(WAY_NETLIST) $(WAY_FLOW)/floorplan.py $(WAY_FLOW)/config.mk
 	python3 $(WAY_FLOW)/floorplan.py --netlist $< $(addprefix --lef ,$(WAY_LEFS)) --out $(@D) \
 	  --m6-strap $(shell sed -n 's/^export FDB_M6_STRAP *= *//p' $(WAY_FLOW)/config.mk)
