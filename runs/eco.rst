@@ -81,12 +81,13 @@ fdb_way    122 s               3 s      126 s
 3 Repair on a bad input
 =======================
 
-The repair path was run on a copy of the partition with
-``ECO_HOLD_MARGIN=12``, so that every endpoint with less than 12 ps of hold
-slack counts as a violation. Four threads were used. The session found 33
-hold endpoints, inserted 415 hold buffers and resized 4 cells, moved no
-other cell, and routed 829 nets again. Detailed routing ended with no
-violation after six iterations, and no antenna violation was found. The
+The repair path was run on copies of both levels with a raised hold margin
+(``ECO_HOLD_MARGIN``), so that every endpoint with less hold slack than the
+margin counts as a violation. Four threads were used.
+
+On the partition, with 12 ps, the session found 33 hold endpoints, inserted
+34 hold buffers, moved no other cell, and routed 68 nets again. Detailed
+routing ended with no violation, and no antenna violation was found. The
 lines below are from the session and from the report on sign-off's second
 extraction.
 
@@ -95,43 +96,64 @@ extraction.
   eco: margins setup 0 ps, hold 12 ps
   eco: before  hold             33
   [INFO RSZ-0046] Found 33 endpoints with hold violations.
-  [INFO RSZ-0132] Resized 4 instances.
-  [INFO RSZ-0032] Inserted 415 hold buffers.
-  eco: 419 cells added, resized or moved, 0 removed
-  eco: 829 nets routed again
+  [INFO RSZ-0032] Inserted 34 hold buffers.
+  eco: 34 cells added, resized or moved, 0 removed
+  eco: 68 nets routed again
   [INFO DRT-0199]   Number of violations = 0.
-  eco: signoff hold              0
+  eco: after   hold              0
 
-Slack before and after the edit is given in the following table. Before is
-on sign-off's first extraction, the session's own extraction comes next,
-and the last column is on sign-off's extraction of the edited layout.
+Slack before and after the partition's edit is given in the following
+table. Before is on sign-off's first extraction, the session's own
+extraction comes next, and the last column is on sign-off's extraction of
+the edited layout.
 
 ===========================  ========  ===============  ================
 Figure                       Before    After, session   After, sign-off
 ===========================  ========  ===============  ================
-Setup, slow corner (WC)      20.9 ps   21.8 ps          20.9 ps
+Setup, slow corner (WC)      20.9 ps   21.9 ps          20.9 ps
 Setup, fast corner (BC)      95.2 ps   101.7 ps         95.2 ps
-Hold, slow corner (WC)       13.9 ps   29.6 ps          28.4 ps
-Hold, fast corner (BC)       8.6 ps    14.7 ps          14.5 ps
+Hold, slow corner (WC)       13.9 ps   18.7 ps          18.2 ps
+Hold, fast corner (BC)       8.6 ps    12.4 ps          12.0 ps
 Hold endpoints under 12 ps   33        0                0
 Slew, capacitance, antenna   0, 0, 0   0, 0, 0          0, 0, 0
 ===========================  ========  ===============  ================
 
-The stage took 221 s, of which sign-off's two extractions took about
-200 s. A second run on the same input wrote the same DEF, netlist and
-database, byte for byte, and the same figures in 224 s. Its GDS merge gave
-the same three warnings as the flow's own merge (the SRAMs' empty GDS). In
-the first run the copy's KLayout technology file still named the LEFs
-relative to the original build folder, so that run's GDS lacked the cells
-and is not counted.
+The stage took 214 s, of which sign-off's two extractions took about
+200 s. Hold repair pads only the endpoints under the margin. Without that
+option the router's hold repair also keeps slack in hand at endpoints that
+meet it, and in two earlier runs on the same input it inserted 415 buffers
+and routed 829 nets again (fast-corner hold +14.5 ps on sign-off's
+extraction). Those two runs wrote the same DEF, netlist and database, byte
+for byte, so the stage repeats exactly on the same input.
+
+On the top, with 11 ps and the earlier hold repair that keeps slack in hand,
+the session found 8 hold endpoints, inserted 909 hold buffers, resized 11
+cells and routed 1,776 nets again, with no routing or antenna violation.
+Its figures are given in the following table, on sign-off's extraction
+before and after the edit.
+
+===========================  ========  ================
+Figure                       Before    After, sign-off
+===========================  ========  ================
+Setup, slow corner (WC)      9.6 ps    9.5 ps
+Setup, fast corner (BC)      185.0 ps  181.6 ps
+Hold, slow corner (WC)       29.5 ps   37.0 ps
+Hold, fast corner (BC)       9.7 ps    13.4 ps
+Hold endpoints under 11 ps   8         0
+===========================  ========  ================
+
+The top's stage took 964 s, of which sign-off's two extractions took 893 s.
+The GDS merge of both edited layouts gave the same three warnings as the
+flow's own merge (the SRAMs' empty GDS).
 
 4 Not covered
 =============
 
 The repair was shown for hold only. Setup, slew, capacitance and antenna
-repair follow the same path but were not run on a bad input. The edited
-partition's GDS, views and sign-off were not checked, and no whole sign-off
-run has read the stage's outputs yet. The top's own checks (clock tree,
+repair follow the same path but were not run on a bad input. The top was not
+run again with the present hold repair. The edited layouts' views, DRC, LVS
+and whole sign-off were not checked, and no whole sign-off run has read the
+stage's outputs yet. The top's own checks (clock tree,
 flat timing, scan, reset, SLVT share) still read ``6_final.*``, and the top's
 GDS merge still takes the partition's ``6_final.gds``. These are the same
 files as long as the stage makes no edit.
