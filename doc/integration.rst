@@ -317,22 +317,26 @@ The nominal supply used by the drop check is 0.7 V.
 Layer    Straps                                        Use
 =======  ============================================  =======================================
 M1, M2   0.018 um rails on every row (0.54 um pitch)   cell rails
-M5, M6   5.4 um pitch, cut over the partitions         the top's own logic
+M5, M6   5.4 um pitch, cut over the partitions;        the top's own logic
+         first M5 pair at x = 0.9 um
 M7       0.544 um wide, 10.8 um pitch                  over the whole die; lands on the
                                                        partitions' M6 supply pins
 M8       2 um wide, 10 um pitch per pair               power only
 M9       2 um wide, 50 um pitch per pair               power only; centred under the bump
-                                                       columns, ``VDD`` at x = 25 + 50i um,
-                                                       ``VSS`` at x = 50 + 50i um
+                                                       columns, ``VSS`` at x = 20 + 50i um,
+                                                       ``VDD`` at x = 45 + 50i um
 =======  ============================================  =======================================
 
 The partition's supply pins are its own M6 straps (10.8 um pitch), and the
 SRAMs take their supply from the partition's M5 straps. The chip connects
 nothing to the partitions directly.
 
-The M9 straps are placed by the grid script as it stands since commit
-``b07f00f``, and run 19 was laid out with it, so its M9 straps lie under the
-bumps of section 6.2.
+The first M5 pair stands 0.9 um in from the west edge so that the M6
+straps of both nets in the 5 um edge channel end on it clear of the port
+pins, which stand on M6 at that edge. With the pair at 0.3 um the grid
+generator dropped every ``VSS`` M6 strap there, because each would have
+run onto the pins, and the channel's cells reached ground only at its ends
+(runs record of the top, section 2.6).
 
 6.2 Bumps
 ---------
@@ -346,14 +350,16 @@ given in the following table.
 =======  =====  =====================================  ==========================================
 Net      Bumps  Centres                                Feed points
 =======  =====  =====================================  ==========================================
-``VDD``  170    (25 + 50i, 25 + 50j) um, i = 0 to 16,  five along the M9 strap under each 16 um
+``VSS``  170    (20 + 50i, 25 + 50j) um, i = 0 to 16,  five along the M9 strap under each 16 um
                 j = 0 to 9                             pad, at -8, -4, 0, +4 and +8 um in y
-``VSS``  144    (50 + 50i, 50 + 50j) um, i = 0 to 15,  the same
+``VDD``  144    (45 + 50i, 50 + 50j) um, i = 0 to 15,  the same
                 j = 0 to 8
 =======  =====  =====================================  ==========================================
 
 The bump pattern is a 50 um grid of each net, offset by half a pitch in both
-axes between ``VDD`` and ``VSS``. The chip's bump plan must place its bumps
+axes between ``VDD`` and ``VSS``, and each net's bumps lie alike about the
+die's middle lines, so that both die edges see the same pattern (a ``VSS``
+column 20 um in from each edge, a ``VDD`` column 45 um in). The chip's bump plan must place its bumps
 at these centres, or the drop figures of section 6.3 do not hold for it.
 
 6.3 Power and IR drop
