@@ -73,3 +73,22 @@ fdb-eqcheck:
 	  --dont-use '$(DONT_USE)' --effort $(SYNTH_EFFORT) \
 	  --libs $(FDB_LIBS) --box-libs $(EQ_WAY_VIEW) \
 	  --clock clk reg_clk $(EQ_SCAN) --wall $(EQ_WALL) --threads $(EQ_THREADS)
+
+# ==============================================================================
+# Mutants
+# ==============================================================================
+
+# A survivor of sign-off's mutant draw, named in mutant.py: its mutated RTL
+# copy is synthesized and proved against the RTL from reset. The copy lives
+# in the work folder only. bank_read is a mutant that a lookup sees, and
+# must fail. Usage: make fdb_way-eqcheck-mutant-bank_hold
+EQ_MUTANT_BUILD ?= $(EQ_BUILD)/mutants
+
+fdb_way-eqcheck-mutant-%:
+	@python3 $(ROOT)/tools/eqcheck/mutant.py --root $(ROOT) --top fdb_way --mutant $* \
+	  --work $(EQ_MUTANT_BUILD)/fdb_way_$* \
+	  --rtl $(WAY_RTL) --sdc $(WAY_SDC) \
+	  --synth-libs $(WAY_LIBS) --lefs $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(WAY_LEFS) \
+	  --dont-use '$(DONT_USE)' --effort $(SYNTH_EFFORT) \
+	  --libs $(WAY_LIBS) --box-libs $(EQ_SRAM_LIBS) \
+	  --clock clk $(EQ_SCAN) --wall $(EQ_WALL) --threads $(EQ_THREADS)
