@@ -75,10 +75,15 @@ Run    Stage      WNS ps   TNS ps   Hold ps  Overflow  DRC    Area   Commit
 17     GDS        -27.6 r  -52.8 r  +9.6 r   not kept  0      74.2%  ``da504c8``
 18     GDS        +22.4    0        +0.7     not kept  0      74.3%  ``b0bd1bd``
 19     GDS        +14.9    0        +9.7     2         0      74.3%  ``4e74dac``
+20     GDS        +7.5     0        not kept not kept  0      74.3%  between commits
+21     GDS        +15.0 r  0        +10.2 r  1         0      74.3%  ``a5eb982``
 =====  =========  =======  =======  =======  ========  =====  =====  ===================
 
 Run 14's violations lay on the wires into the port pins, which stood off
 the track grid; run 16's whole sign-off passed every timing item without
 printing its figures before it was stopped in drc (``signoff_fdb.rst``).
-Run 19 is the layout of the top's last whole sign-off run. Its picture is
-``fdb_5_route.png`` of run 16, whose floorplan it shares.
+Run 19 is the layout of the top's third whole sign-off run. Run 20 was a
+study of a denser M8, judged by a partial sign-off, and run 21 carries the
+grid that closes the static drop (``fdb_layout.rst``, section 2.6).
+The closing ``make signoff`` from a clean clone of ``502d233`` rebuilt run
+21's flow; its final layout is pictured in ``fdb_final.png``.

@@ -27,9 +27,10 @@ its figure. **RTL freeze: commit `b0bd1bd`.** From there on an RTL change
 needs a reason from a report, a review or a failing test, written in its
 commit.
 
-![fdb routed](runs/fdb_5_route.png)
+![fdb final layout](runs/fdb_final.png)
 
-*The top level after detailed routing (run 19, 840 by 500 um): eight way
+*The top level's final layout from the closing `make signoff` (clean clone
+of commit `502d233`, the flow of layout run 21; 840 by 500 um): eight way
 partitions in two rows, the spine between them with the front end, merge
 and engine at its west end, and the station channels between the columns.*
 
