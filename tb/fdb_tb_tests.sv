@@ -883,7 +883,7 @@ class fdb_tb_tests extends fdb_tb_env;
     logic [2:0]  status;
     longint      t0, t1, worst;
     longint      upd_iters;
-    cycle_limit = 80000;
+    cycle_limit = 120000;
 
     use_collision_seeds();
 
@@ -1004,6 +1004,63 @@ class fdb_tb_tests extends fdb_tb_env;
     expect_reg(R_ENTRY_COUNT, 32'(present_count()), "ENTRY_COUNT after the chains");
     sweep(g);
     sweep(keys);
+
+    parked_key_learns();
+  endtask
+
+  // One full group from reset: sixteen residents, a key outside the group,
+  // and a learn of the seventeenth key whose chain parks an entry
+  task park_setup(ref logic [59:0] g[$], input logic [59:0] other);
+    lane_load = 0;
+    pulse_rst_n(8);
+    wait_init();
+    use_collision_seeds();
+    learn(other, 14'd41, 2'd1);
+    foreach (g[i]) if (i < 16) learn(g[i], 14'(512 + i), 2'd0);
+    settle();
+  endtask
+
+  task park_chain(ref logic [59:0] g[$], input logic [59:0] other, output longint t0);
+    t0 = cyc + 20;
+    learn(other, 14'd41, 2'd1, t0);
+    learn(g[16], 14'h2AA, 2'd3, t0 + 1);
+  endtask
+
+  // A learn for the entry that the eighth move displaces, presented so that
+  // it starts in the cycle in which that entry enters the victim register.
+  // The learn that runs first, for a key outside the group, changes nothing
+  // and ends early, so that the parked key's learn takes the first free
+  // engine job. Each round starts from reset, so that every round repeats
+  // the same chain.
+  task parked_key_learns();
+    logic [59:0] g[$], resident[$], parked[$], other, target;
+    longint      t0;
+    say("collide: learns for the key that a chain parks, as it enters the victim register, from reset");
+    make_group(random_key(), 17, g);
+    do other = new_key(); while (bucket_of(other, seed_model[0]) == bucket_of(g[0], seed_model[0]));
+    park_setup(g, other);
+    park_chain(g, other, t0);
+    settle();
+    group_census(g, resident, parked);
+    if (parked.size() != 1) begin
+      fail($sformatf("bench: %0d parked keys after one chain", parked.size()));
+      return;
+    end
+    target = parked[0];
+
+    // Offset 204 meets the eighth move's write; a sweep of offsets 100 to
+    // 300 found no other.
+    for (int d = 203; d <= 205; d++) begin
+      park_setup(g, other);
+      park_chain(g, other, t0);
+      learn(target, 14'(16'h1C0 + d), 2'(d), t0 + d);
+      settle();
+      expect_occupancy(1);
+      expect_reg(R_OVERFLOWS, 32'd0, "OVERFLOWS after a learn of the parked key");
+      check(km[target].last_value() == result_of(14'(16'h1C0 + d), 2'(d)), "bench: parked key model");
+    end
+    group_census(g, resident, parked);
+    sweep(g);
   endtask
 
   // ==========================================================================
