@@ -82,7 +82,10 @@ fdb-eqcheck:
 # copy is synthesized and proved against the RTL from reset. The copy lives
 # in the work folder only. bank_read is a mutant that a lookup sees, and
 # must fail. Usage: make fdb_way-eqcheck-mutant-bank_hold
+# EQ_UNSET sets what the registers that the reset leaves unset may power up
+# as (unset_registers); the pass line names it.
 EQ_MUTANT_BUILD ?= $(EQ_BUILD)/mutants
+EQ_UNSET ?=
 
 fdb_way-eqcheck-mutant-%:
 	@python3 $(ROOT)/tools/eqcheck/mutant.py --root $(ROOT) --top fdb_way --mutant $* \
@@ -91,4 +94,5 @@ fdb_way-eqcheck-mutant-%:
 	  --synth-libs $(WAY_LIBS) --lefs $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(WAY_LEFS) \
 	  --dont-use '$(DONT_USE)' --effort $(SYNTH_EFFORT) \
 	  --libs $(WAY_LIBS) --box-libs $(EQ_SRAM_LIBS) \
-	  --clock clk $(EQ_SCAN) --wall $(EQ_WALL) --threads $(EQ_THREADS)
+	  --clock clk $(EQ_SCAN) --wall $(EQ_WALL) --threads $(EQ_THREADS) \
+	  $(if $(EQ_UNSET),--unset $(EQ_UNSET))

@@ -69,6 +69,8 @@ def prove_from_reset(args, work, label, netlist):
     prove.write_job(job, args, label, copy, "in/stages")
     lines = job.read_text().replace("mode: replace\n", "mode: reset\n")
     lines += f"reset: {{{args.reset}: 0}}\nreset_cycles: {args.reset_cycles}\n"
+    if args.unset:
+        lines += f"unset_registers: {args.unset}\n"
     job.write_text(lines)
     start = time.time()
     status = prove.run(["eqcheck", "--config", job.name], work / f"{label}.out", cwd=work)
@@ -104,6 +106,7 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--reset", default="rst_n")
     parser.add_argument("--reset-cycles", type=int, default=4)
+    parser.add_argument("--unset", choices=["fixed", "chosen_after_reset", "coupled", "unseen"])
     args = parser.parse_args()
 
     prove.need(args.rtl, "RTL")
