@@ -817,7 +817,7 @@ class fdb_tb_tests extends fdb_tb_env;
   // flips. While the source lane starves the table of write slots, a host
   // delete of another parked key holds the first port, and the update and
   // the insert become ready behind it, so that both are picked together. The
-  // second pass puts p1 four above p0.
+  // second pass flips codeword bits 66 and 70.
   task second_port_flips(ref logic [59:0] g[$], ref logic [59:0] g1[$], ref logic [59:0] g2[$], ref int zb[int]);
     slot_t       s;
     logic [59:0] p = '0, held[$], z;
@@ -837,7 +837,7 @@ class fdb_tb_tests extends fdb_tb_env;
     say("stash: flips carried by the second write of a slot, an insert picked with a stash update");
     lane_load = 0;
     for (int it = 0; it < 2; it++) begin
-      int p0 = data_position(20 + 17 * it);
+      int p0 = it ? 66 : data_position(20);
       do begin
         z = new_key();
         zbucket = int'(bucket_of(z, seed_model[0]));
