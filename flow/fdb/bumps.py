@@ -7,7 +7,8 @@ column on every M9 strap of its net and one bump row every strap pitch. The
 rows lie alike about the core's middle line: the rail whose M9 strap comes
 first is half a pitch off it, the other on it, so the two rails stagger
 (VSS rows at y = 25 + 50j and VDD rows at y = 50 + 50j for the present
-grid). A bump is fed at five points along the M9 strap under its 16 um pad.
+grid). A bump is fed at five points along each M9 strap under its 16 um
+pad, and a rail's straps that fit under one pad make one bump column.
 The straps are read from the power grid script and the die from the
 floorplan's outline, so the list follows both."""
 
@@ -84,29 +85,38 @@ def read_grid(path, grid="top"):
             starts_with = settings.get("starts_with", starts_with)
         elif words[0] == "add_pdn_stripe" and settings.get("grid") == grid \
                 and settings.get("layer") in ("M8", "M9"):
-            stripes[settings["layer"]] = settings
+            stripes.setdefault(settings["layer"], []).append(settings)
     if not rails or None in rails.values():
         fail(f"{path} names no power and ground net")
     for layer in ("M8", "M9"):
         if layer not in stripes:
             fail(f"{path} has no {layer} stripe in grid {grid}")
 
+    # Each layer may have several stripe lines; each line lays one strap of
+    # each rail per pitch.
     straps = {}
-    for layer, settings in stripes.items():
-        where = f"{path}: {layer} stripe"
-        width = number(settings, "width", where)
-        shape = {
-            "width": width,
-            "pitch": number(settings, "pitch", where),
-            "offset": number(settings, "offset", where),
-            "step": width + number(settings, "spacing", where),
-        }
-        first = settings.get("starts_with", starts_with).upper()
-        if first not in rails:
-            fail(f"{where}: -starts_with {first} is neither POWER nor GROUND")
-        second = "GROUND" if first == "POWER" else "POWER"
-        straps[layer] = {rails[first]: dict(shape, start=shape["offset"], first=True),
-                         rails[second]: dict(shape, start=shape["offset"] + shape["step"], first=False)}
+    for layer, lines in stripes.items():
+        leading = lines[0].get("starts_with", starts_with).upper()
+        order = ("POWER", "GROUND") if leading == "POWER" else ("GROUND", "POWER")
+        straps[layer] = {rails[kind]: [] for kind in order}
+        for settings in lines:
+            where = f"{path}: {layer} stripe"
+            width = number(settings, "width", where)
+            shape = {
+                "width": width,
+                "pitch": number(settings, "pitch", where),
+                "offset": number(settings, "offset", where),
+                "step": width + number(settings, "spacing", where),
+            }
+            first = settings.get("starts_with", starts_with).upper()
+            if first not in rails:
+                fail(f"{where}: -starts_with {first} is neither POWER nor GROUND")
+            second = "GROUND" if first == "POWER" else "POWER"
+            straps[layer][rails[first]].append(dict(shape, start=shape["offset"], first=True))
+            straps[layer][rails[second]].append(dict(shape, start=shape["offset"] + shape["step"], first=False))
+        for rail, found in straps[layer].items():
+            if len({(strap["pitch"], strap["first"]) for strap in found}) != 1:
+                fail(f"{path}: the {layer} stripes of {rail} differ in pitch or in which rail comes first")
     return straps
 
 
@@ -125,24 +135,39 @@ def centres(strap, low, high):
     return found
 
 
+def columns(rail_straps, low, high):
+    """Bump columns of one rail: each group of its M9 straps that fits under
+    one pad, as (centre of the pad, centre lines of the group's straps)."""
+    lines = sorted(x for strap in rail_straps for x in centres(strap, low, high))
+    width = rail_straps[0]["width"]
+    groups = []
+    for x in lines:
+        if groups and x - groups[-1][0] + width <= PAD + 1e-9:
+            groups[-1].append(x)
+        else:
+            groups.append([x])
+    return [(round((group[0] + group[-1]) / 2, 3), group) for group in groups]
+
+
 def bumps(rail, straps, die, core):
-    columns = centres(straps["M9"][rail], core[0], core[2])
-    rows_on_m8 = centres(straps["M8"][rail], core[1], core[3])
-    if not columns or not rows_on_m8:
+    found_columns = columns(straps["M9"][rail], core[0], core[2])
+    rows_on_m8 = sorted(y for strap in straps["M8"][rail] for y in centres(strap, core[1], core[3]))
+    if not found_columns or not rows_on_m8:
         fail(f"{rail} has no M9 or M8 strap on the core")
 
     # An M9 strap is trimmed to its outermost M8 straps of the same rail.
     low, high = rows_on_m8[0], rows_on_m8[-1]
-    pitch = straps["M9"][rail]["pitch"]
+    pitch = straps["M9"][rail][0]["pitch"]
+    first = straps["M9"][rail][0]["first"]
     found = []
-    for x in columns:
+    for x, group in found_columns:
         if x - PAD / 2 < die[0] or x + PAD / 2 > die[2]:
             continue
-        middle = (core[1] + core[3]) / 2 + (pitch / 2 if straps["M9"][rail]["first"] else 0.0)
+        middle = (core[1] + core[3]) / 2 + (pitch / 2 if first else 0.0)
         y = middle - pitch * int((middle - core[1]) // pitch)
         while y + PAD / 2 <= die[3]:
             if y + POINTS[0] >= low and y + POINTS[-1] <= high:
-                found.append((x, y))
+                found.append((x, y, group))
             y += pitch
     return found
 
@@ -164,7 +189,7 @@ def render(straps, die, core, source):
             fail(f"no {rail} bump fits on the die")
         lines.append(f"# {rail}: {len(pads)} bumps")
         lines.append(f"sources.{rail} = [")
-        lines += [f'  ["M9", {x:.1f}, {y + step:.1f}],' for x, y in pads for step in POINTS]
+        lines += [f'  ["M9", {strap:.1f}, {y + step:.1f}],' for x, y, group in pads for strap in group for step in POINTS]
         lines.append("]")
     return "\n".join(lines) + "\n"
 

@@ -29,19 +29,23 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.900
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 runs over the partitions too and lands on their M6 supply pins.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
+# M7 runs over the partitions too and lands on their M6 supply pins. Each
+# partition draws about 160 mA a rail through these crossings, so M7 takes a
+# pair every 3.6 um, which leaves 40% of its tracks to the top's few M7 wires.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 3.6 -offset 1.0
 
-# Power-only layers. The M9 straps are centred under the bump columns, VSS
-# at x = 20 + 50i and VDD at x = 45 + 50i, so that both rails' columns lie
-# alike about the die's middle line and each edge has a VSS column 20 um
-# in. The bump generator reads these two lines. An offset places a strap's centre line, and a pair starts with
-# its ground strap unless -starts_with says otherwise. Both layers take the
-# rules' widest strap (2 um) and M8 runs every 10 um per rail, because the
-# partitions' current reaches M7 only through them and M7 takes no more
-# straps over the partitions.
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 4.2
+# Power-only layers. Three M9 straps of each rail run under each bump
+# column, 6 um apart under its 16 um pad, VSS centred at x = 20 + 50i and
+# VDD at x = 45 + 50i, so that both rails' columns lie alike about the die's
+# middle line and each edge has a VSS column 20 um in. The bump generator
+# reads the M8 and M9 lines. An offset places a strap's centre line, and a
+# pair starts with its ground strap unless -starts_with says otherwise.
+# Both layers take the rules' widest strap (2 um), and M8 runs at the least
+# pitch that the wide-metal spacing (1 um) allows, 6 um per pair.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 4.2
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset 14.0 -starts_with GROUND
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset 20.0 -starts_with GROUND
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset 26.0 -starts_with GROUND
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
