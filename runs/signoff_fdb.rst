@@ -138,3 +138,40 @@ So every check of the command passed on layout run 19 but ir. The checks
 levels, goals and faults were not run in these runs: the configuration
 lists no [[fault]], the goals are the bench's figures, which the bench
 check passed, and levels reads the partition's whole run of ``846133f``.
+
+The ir figures of this run and of the ``--only ir`` run on layout run 21
+(section 5) drew only the top's own cells (60.7 mW): neither clone held the
+partition's own sign-off run, so sign-off had no power for the eight
+partitions. Section 5 gives the figures with it.
+
+5 Fourth run, the first closing run (commit 502d233)
+====================================================
+
+``make signoff SIGNOFF_FLAGS=--record`` was run from a clean clone of commit
+``502d233``, whose grid is that of layout run 21. It rebuilt both levels,
+ran the ECO stage (no violation at either level, no edit), signed off the
+partition whole (SIGNOFF PASS, ``runs/signoff_fdb_way.rst``, section 5) and
+then ran every check of the top with ``-j 14``, drc included. The top's run
+took 65 minutes, 3,906 s of it in drc, and the whole make 85 minutes. It
+ended::
+
+    PASS  lock, design, bench, coverage, mutants, gatesim, size, equiv,
+          rtl, structure, crossings, placement, macros, grid, routing,
+          power, drc, lvs, corners, parasitics, slack, clocks,
+          electrical, sdc, constrained, exceptions, levels, goals
+    FAIL  ir           0 of 2 items passed
+          fail drop/VDD: 8.1544 % (at most 2.5), 57.1 mV at u_way2
+          (527.259, 94.641)
+          fail drop/VSS: 7.4953 % (at most 2.5), 52.5 mV at u_way0
+          (105.291, 94.257)
+    SIGNOFF FAIL fdb (not signed off): 28 passed; failed: ir
+
+Setup slack was +14.4 ps at SS and hold +9.4 ps at FF, the design drew
+973.0 mW, 912.6 mW of it in the eight partitions at their own run's
+114.1 mW each, and drc passed its 857 windows. With the partition's run
+beside it, the ir check now draws each partition's power, which it sinks at
+one node per partition at the centre of the partition's supply pins. The
+worst drops lie at those nodes, and the top's own cells in the 5 um plain
+channels at the partitions' outer edges read up to 29.7 mV (``VDD``), so
+the grid itself sags under the partitions' current. The grid that followed
+is described in section 2.7 of the runs record of the top.
