@@ -3,11 +3,11 @@
 # bumps.py    Supply bump feed points of the top level
 # ------------------------------------------------------------------------------
 """Writes the supply feed points of fdb for sign-off. Each rail has one bump
-column on every M9 strap of its net and one bump row every strap pitch. The
-rows lie alike about the core's middle line: the rail whose M9 strap comes
-first is half a pitch off it, the other on it, so the two rails stagger
-(VSS rows at y = 25 + 50j and VDD rows at y = 50 + 50j for the present
-grid). A bump is fed at five points along each M9 strap under its 16 um
+column on every group of M9 straps of its net and one bump row every strap
+pitch. Both rails share the rows, which lie alike about the core's middle
+line, half a pitch off it (y = 25 + 50j for the present grid), and alternate
+by column, so that each row of partitions has four bump rows of each rail
+over it. A bump is fed at five points along each M9 strap under its 16 um
 pad, and a rail's straps that fit under one pad make one bump column.
 The straps are read from the power grid script and the die from the
 floorplan's outline, so the list follows both."""
@@ -158,12 +158,11 @@ def bumps(rail, straps, die, core):
     # An M9 strap is trimmed to its outermost M8 straps of the same rail.
     low, high = rows_on_m8[0], rows_on_m8[-1]
     pitch = straps["M9"][rail][0]["pitch"]
-    first = straps["M9"][rail][0]["first"]
     found = []
     for x, group in found_columns:
         if x - PAD / 2 < die[0] or x + PAD / 2 > die[2]:
             continue
-        middle = (core[1] + core[3]) / 2 + (pitch / 2 if first else 0.0)
+        middle = (core[1] + core[3]) / 2 + pitch / 2
         y = middle - pitch * int((middle - core[1]) // pitch)
         while y + PAD / 2 <= die[3]:
             if y + POINTS[0] >= low and y + POINTS[-1] <= high:
