@@ -319,12 +319,12 @@ Layer    Straps                                        Use
 M1, M2   0.018 um rails on every row (0.54 um pitch)   cell rails
 M5, M6   5.4 um pitch, cut over the partitions;        the top's own logic
          first M5 pair at x = 0.9 um
-M7       0.544 um wide, 10.8 um pitch                  over the whole die; lands on the
+M7       0.544 um wide, 3.6 um pitch per pair          over the whole die; lands on the
                                                        partitions' M6 supply pins
-M8       2 um wide, 10 um pitch per pair               power only
-M9       2 um wide, 50 um pitch per pair               power only; centred under the bump
-                                                       columns, ``VSS`` at x = 20 + 50i um,
-                                                       ``VDD`` at x = 45 + 50i um
+M8       2 um wide, 6 um pitch per pair                power only
+M9       2 um wide, three straps of a rail 6 um        power only; under the bump columns,
+         apart, 50 um pitch per rail                   centred at x = 20 + 50i um (``VSS``)
+                                                       and x = 45 + 50i um (``VDD``)
 =======  ============================================  =======================================
 
 The partition's supply pins are its own M6 straps (10.8 um pitch), and the
@@ -350,16 +350,20 @@ given in the following table.
 =======  =====  =====================================  ==========================================
 Net      Bumps  Centres                                Feed points
 =======  =====  =====================================  ==========================================
-``VSS``  170    (20 + 50i, 25 + 50j) um, i = 0 to 16,  five along the M9 strap under each 16 um
-                j = 0 to 9                             pad, at -8, -4, 0, +4 and +8 um in y
-``VDD``  144    (45 + 50i, 50 + 50j) um, i = 0 to 15,  the same
-                j = 0 to 8
+``VSS``  170    (20 + 50i, 25 + 50j) um, i = 0 to 16,  five along each of the three M9 straps
+                j = 0 to 9                             under each 16 um pad (x -6, 0 and +6 um),
+                                                       at -8, -4, 0, +4 and +8 um in y
+``VDD``  160    (45 + 50i, 25 + 50j) um, i = 0 to 15,  the same
+                j = 0 to 9
 =======  =====  =====================================  ==========================================
 
-The bump pattern is a 50 um grid of each net, offset by half a pitch in both
-axes between ``VDD`` and ``VSS``, and each net's bumps lie alike about the
+The bump pattern is a 50 um grid of each net. Both nets share the rows and
+alternate by column, 25 um apart, so that each row of partitions has four
+bump rows of each net over it, and each net's bumps lie alike about the
 die's middle lines, so that both die edges see the same pattern (a ``VSS``
-column 20 um in from each edge, a ``VDD`` column 45 um in). The chip's bump plan must place its bumps
+column 20 um in from each edge, a ``VDD`` column 45 um in). The least
+distance between two bump centres is 25 um, between a ``VSS`` and a
+``VDD`` bump in one row. The chip's bump plan must place its bumps
 at these centres, or the drop figures of section 6.3 do not hold for it.
 
 6.3 Power and IR drop

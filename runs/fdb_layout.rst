@@ -256,9 +256,75 @@ The VDD figure rose because that rail now has 144 bumps instead of 170. With
 the partition's own 0.36% and 0.35%, the drop sum is 1.48% (VDD) and 1.38%
 (VSS) against 3%.
 
+These figures, like run 19's, drew only the top's own cells (60 mW): the
+clones that judged them held no sign-off run of the partition, so sign-off
+had no power for the partitions. Section 2.7 gives the drop with it.
+
 The project's own drop script, which sank each partition's current at the
 centres of its supply pins and read 7.55%, was removed. The drop sum now
 adds sign-off's own figures from both levels' reports (``ir_sum.py``).
+
+2.7 The partitions' current
+---------------------------
+
+The first closing sign-off run (commit ``502d233``, the grid of run 21)
+held the partition's own run, so its ir check drew each partition's
+114.1 mW, 973 mW in all, and read ``VDD`` 8.15% and ``VSS`` 7.50%::
+
+    fail drop/VDD: 8.1544 % (at most 2.5), 57.1 mV at u_way2 (527.259, 94.641)
+    fail drop/VSS: 7.4953 % (at most 2.5), 52.5 mV at u_way0 (105.291, 94.257)
+
+The check sinks each partition's current at one node, the centre of the
+bounding box of its supply pins, and the worst drops are those eight nodes.
+The top's own cells in the plain channels at the partitions' outer edges
+read up to 29.7 mV on ``VDD``, so the grid over the partitions sags as well:
+each partition draws about 160 mA a rail through the M7 straps that cross
+its M6 supply pins, and M7, M8 and M9 have 0.4 ohm a square in sign-off's
+resistances.
+
+Grids were compared in a study with the analysis that sign-off runs, on the
+closing run's database with a new grid laid over it, the partitions at
+114 mW each and the top's cells left out (``VDD``, 144 bumps), and with the
+router's own analysis on run 21's placement for a quicker ranking. The
+results are given in the following table.
+
+=========================================================  ===========  ==========
+Grid                                                       Sign-off's   Router's
+                                                           analysis     analysis
+=========================================================  ===========  ==========
+run 21: M7 pair every 10.8 um, M8 every 10 um, one M9      8.14%        3.06%
+M7 every 5.4 um                                            not run      2.08%
+M8 every 6 um                                              not run      2.68%
+M7 every 5.4 um, M8 every 6 um                             4.80%        1.72%
+M7 every 3.6 um, M8 every 6 um                             not run      1.39%
+M7 every 5.4 um, M8 every 6 um, three M9 straps a pad      not run      1.09%
+M7 every 3.6 um, M8 every 6 um, three M9 straps a pad      3.22%        0.93%
+M7 every 2.4 um, M8 every 6 um, three M9 straps a pad      2.81%        0.80%
+M7 every 3.6 um, M8 every 6 um, three M9 straps a pad,     3.05%        0.51%
+both rails' bumps in shared rows (160 VDD bumps)
+=========================================================  ===========  ==========
+
+Halving one layer's resistance in the router's analysis of the fourth grid
+took its 0.93% to 0.73% (M7), 0.77% (M9) and 0.79% (M8), and any via layer
+to 0.91% or more, so no single layer limits it. The fourth grid (M7 pairs
+every 3.6 um, which leaves 40% of M7 to the top's 96.8 mm of M7 wiring; M8
+pairs at the least pitch that the 1 um wide-metal spacing allows; three M9
+straps of each rail, 6 um apart, under each 16 um pad) is the flow's since
+commit ``c83d080``, and the bump list feeds each of the three straps under a
+pad at five points. Four or five M9 straps under a pad lost straps in the
+grid generator and left feed points on no metal.
+
+With the staggered rows, ``VDD`` had three bump rows over each row of
+partitions and ``VSS`` four. Since commit ``505d77d`` both rails share the
+rows at y = 25 + 50j and alternate by column, 25 um apart, so that each
+rail has four rows over each row of partitions and ``VDD`` 160 bumps. The
+router's analysis nearly halved with it (0.93% to 0.51%), and sign-off's
+analysis moved only from 3.22% to 3.05%. Both analyses report each
+partition at the same single node, and differ by a factor of three to six
+on these grids. Sign-off's responds far less to the bumps and the upper
+straps than to the M7 contacts (2.81% at M7 pairs every 2.4 um), which
+points to the surroundings of that node as what sets its figure; what
+either analysis does inside is not visible to the project.
 
 3 Checks
 ========

@@ -140,7 +140,7 @@ lists no [[fault]], the goals are the bench's figures, which the bench
 check passed, and levels reads the partition's whole run of ``846133f``.
 
 The ir figures of this run and of the ``--only ir`` run on layout run 21
-(section 5) drew only the top's own cells (60.7 mW): neither clone held the
+(runs record of the top, section 2.6) drew only the top's own cells (60.7 mW): neither clone held the
 partition's own sign-off run, so sign-off had no power for the eight
 partitions. Section 5 gives the figures with it.
 
