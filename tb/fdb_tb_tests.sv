@@ -1008,8 +1008,7 @@ class fdb_tb_tests extends fdb_tb_env;
     parked_key_learns();
   endtask
 
-  // One full group from reset: sixteen residents, a key outside the group,
-  // and a learn of the seventeenth key whose chain parks an entry
+  // One full group from reset: sixteen residents and a key outside the group
   task park_setup(ref logic [59:0] g[$], input logic [59:0] other);
     lane_load = 0;
     pulse_rst_n(8);
@@ -1020,6 +1019,7 @@ class fdb_tb_tests extends fdb_tb_env;
     settle();
   endtask
 
+  // The learn of the seventeenth key, whose chain parks an entry
   task park_chain(ref logic [59:0] g[$], input logic [59:0] other, output longint t0);
     t0 = cyc + 20;
     learn(other, 14'd41, 2'd1, t0);
@@ -1030,36 +1030,36 @@ class fdb_tb_tests extends fdb_tb_env;
   // it starts in the cycle in which that entry enters the victim register.
   // The learn that runs first, for a key outside the group, changes nothing
   // and ends early, so that the parked key's learn takes the first free
-  // engine job. Each round starts from reset, so that every round repeats
-  // the same chain.
+  // engine job. Both chains start from reset, so that the second repeats
+  // the first.
   task parked_key_learns();
-    logic [59:0] g[$], resident[$], parked[$], other, target;
+    logic [59:0] g[$], other, target;
+    slot_t       s;
     longint      t0;
-    say("collide: learns for the key that a chain parks, as it enters the victim register, from reset");
+    say("collide: a learn for the key that a chain parks, as it enters the victim register, from reset");
     make_group(random_key(), 17, g);
     do other = new_key(); while (bucket_of(other, seed_model[0]) == bucket_of(g[0], seed_model[0]));
+    // The park takes stash entry 0, the lowest free one
     park_setup(g, other);
     park_chain(g, other, t0);
     settle();
-    group_census(g, resident, parked);
-    if (parked.size() != 1) begin
-      fail($sformatf("bench: %0d parked keys after one chain", parked.size()));
+    expect_occupancy(1);
+    read_stash(0, s);
+    if (!s.valid || !entry_matches(s)) begin
+      fail($sformatf("stash 0 after one chain: valid %0d key %015h dest %0d", s.valid, s.key, s.dest));
       return;
     end
-    target = parked[0];
+    target = s.key;
 
-    // Offset 204 meets the eighth move's write; a sweep of offsets 100 to
-    // 300 found no other.
-    for (int d = 203; d <= 205; d++) begin
-      park_setup(g, other);
-      park_chain(g, other, t0);
-      learn(target, 14'(16'h1C0 + d), 2'(d), t0 + d);
-      settle();
-      expect_occupancy(1);
-      expect_reg(R_OVERFLOWS, 32'd0, "OVERFLOWS after a learn of the parked key");
-      check(km[target].last_value() == result_of(14'(16'h1C0 + d), 2'(d)), "bench: parked key model");
-    end
-    group_census(g, resident, parked);
+    // Offset 204 puts the learn's probe grant on the eighth move's write; a
+    // sweep of offsets 100 to 300 found no other.
+    park_setup(g, other);
+    park_chain(g, other, t0);
+    learn(target, 14'h1C4, 2'd2, t0 + 204);
+    settle();
+    expect_occupancy(1);
+    expect_reg(R_OVERFLOWS, 32'd0, "OVERFLOWS after a learn of the parked key");
+    check(km[target].last_value() == result_of(14'h1C4, 2'd2), "bench: parked key model");
     sweep(g);
   endtask
 
