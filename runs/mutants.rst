@@ -15,36 +15,46 @@ bars are 26 of 30 (85%) and 14 of 20 (70%). The partition has no bench of
 its own: the top's testbench runs with the partition where it stands
 (``dut.u_way0``), so a partition mutant lives in way 0 and is seen only
 through the top's ports. The draw comes from the RTL's text, which is
-frozen, so the numbers below hold at both runs.
+frozen, so the numbers below hold at every run.
 
-The figures were made with these commands, each with its own output folder::
+The figures were made with these commands, each with its own output folder
+(``-j 3`` in the first pass, ``-j 2`` in the second)::
 
-    signoff run signoff/fdb_way.toml --only mutants -j 3 --out DIR
-    signoff run signoff/fdb.toml --only mutants -j 3 --out DIR
-    signoff run signoff/fdb_way.toml --only bench -j 3 --out DIR
-    signoff run signoff/fdb.toml --only bench -j 3 --out DIR
+    signoff run signoff/fdb_way.toml --only mutants -j 2 --out DIR
+    signoff run signoff/fdb.toml --only mutants -j 2 --out DIR
+    signoff run signoff/fdb_way.toml --only bench -j 2 --out DIR
+    signoff run signoff/fdb.toml --only bench -j 2 --out DIR
 
 2 Figures
 =========
 
-The figures before and after the new test are given in the following table.
-The runs before used the testbench as it stood before commit ``a5f73d7``,
-the runs after that commit's. The RTL is the same in both.
+The figures of both passes are given in the following table. The first
+column used the testbench as it stood before commit ``a5f73d7``, the second
+that commit's (first pass), and the third that of commit ``ef6c3ab``
+(second pass). The RTL is the same in all three.
 
-===========  ==========  ===================  ===================
-Level        Draw        Before               After
-===========  ==========  ===================  ===================
-``fdb_way``  all         26 of 30 (86.7%)     26 of 30 (86.7%)
-``fdb_way``  control     17 of 20 (85.0%)     18 of 20 (90.0%)
-``fdb``      all         27 of 30 (90.0%)     27 of 30 (90.0%)
-``fdb``      control     19 of 20 (95.0%)     19 of 20 (95.0%)
-===========  ==========  ===================  ===================
+===========  ==========  ================  ================  ================
+Level        Draw        Before a5f73d7    At a5f73d7        At ef6c3ab
+===========  ==========  ================  ================  ================
+``fdb_way``  all         26 of 30 (86.7%)  26 of 30 (86.7%)  27 of 30 (90.0%)
+``fdb_way``  control     17 of 20 (85.0%)  18 of 20 (90.0%)  18 of 20 (90.0%)
+``fdb``      all         27 of 30 (90.0%)  27 of 30 (90.0%)  27 of 30 (90.0%)
+``fdb``      control     19 of 20 (95.0%)  19 of 20 (95.0%)  20 of 20 (100%)
+===========  ==========  ================  ================  ================
 
-The bench passed at both levels after the change (``--only bench``, 15 of
-15 items for the partition and 16 of 16 for the top). The top's bench check
-noted that its twelve runs took 47 s in all, 24 s of them in the workload
-run, against the 40 s that the check asks for. The host run, the only one
-that changed, took 3.8 s.
+Each level's mutants check ran twice in the second pass, at commit
+``ff2f429`` (with the parked key's learn at three offsets) and at
+``ef6c3ab``, with the same figures. At the partition, mutant 13 (an address
+bit of a RAM inverted at every access) was set aside by sign-off's rule and
+redrawn, as in the first pass.
+
+The bench passed at both levels at commit ``ef6c3ab`` (``--only bench``, 16
+of 16 items for the top and 15 of 15 for the partition). The collide run
+took 11,641 cycles and 2.4 s, against 8,226 cycles and 2.3 s before the
+change, and the stash run kept its 16,918 cycles. The twelve runs took
+36.6 s in all in the top's check and 42 s in the partition's, which noted
+the 40 s bound again. The same runs took 47 s and 48 s in earlier checks of
+the top, so the total follows the machine's load more than the change.
 
 3 Survivors
 ===========
@@ -58,22 +68,22 @@ Level    No.    Mutant                                     Outcome
 =======  =====  =========================================  ======================
 fdb_way  93     ``u_csr.do_write`` inverted in the write   Test (``test=host``)
                 enable of JRN_TAIL
-fdb      14     ``u_way7.u_replica_d.bank_q[0]`` set in    Open (proof undecided)
-                every cycle without a read
+fdb      96     ``g_job[0]`` victim compare stuck at 0     Test (``test=collide``)
+                at the job's start
+fdb_way  19     bit 2 of the second flip position          Test (``test=stash``)
+                inverted in write port 1's injection
+fdb      14     ``u_way7.u_replica_d.bank_q[0]`` set in    Open (three proofs
+                every cycle without a read                 undecided)
 fdb      13     bit 5 of the way entry counter's           Open
                 decrement inverted (``u_way7``)
 fdb_way  21     a constant bit inverted in the entry       Open
                 counter's decrement enable
 fdb      31     ``g_job[2]`` read flag ``rd_slot`` stuck   Open
                 at 1
-fdb      96     ``g_job[0]`` victim compare stuck at 0     Open
-                at the job's start
 fdb_way  0      the lane's slot-0 match stuck at 0 in      Open
                 the hit slot select
 fdb_way  14     bank 2's high macro of the destination     Open
                 replica enabled in every cycle
-fdb_way  19     bit 2 of the second flip position          Open
-                inverted in write port 1's injection
 fdb_way  90     the CSR block's busy flag without reset    Open
 fdb_way  106    the destination lane active in every       Open
                 cycle after initialization
@@ -89,6 +99,38 @@ JRN_TAIL of every way, and reads it once with other data on ``rp_wdata``.
 The mutant fails that run ("JRN_TAIL[0] read again (0081) reads 00005a5a,
 expected 00002345").
 
+Mutant 96 clears job 0's collision flag in the cycle in which the job's key
+probe is granted, where the RTL sets it if a write taken in that cycle puts
+the job's key in the victim register. The probe compares the side entries
+one cycle later, and an entry placed in the grant cycle is not yet among
+them, so the flag is the only record of that victim. A victim that moves
+on is written to one of the rows that the job read, which makes the job
+read again, so only the entry that a chain parks in the stash escapes
+that check.
+
+The collide run now builds, from reset, a full group of sixteen residents
+and learns a seventeenth key, whose chain makes eight moves and parks an
+entry in stash entry 0, where the bench reads its key. It then builds the
+same group again from reset and repeats the chain. A learn of a key outside
+the group runs first in job 0 and changes nothing, the chain holds job 1,
+and a learn for the parked key with new data follows 204 cycles after the
+chain's learn, so that its probe grant falls on the eighth move's write. A
+sweep of offsets 100 to 300 on the mutant found that offset alone. With the
+mutant the learn finds its key in neither table nor stash and inserts it a
+second time, and the run fails ("ENTRY_COUNT (0003) reads 00000013,
+expected 00000012" and "STASH_COUNT (0004) reads 00000002, expected
+00000001"). The interface datasheet holds a key in one place only and has a
+learn for a moving key wait until the move is written. The section adds
+3,415 cycles to the collide run (11,641 in all).
+
+Mutant 19 makes the compare for flip position 70 in the injection of write
+port 1 match a second position of 66 instead of 70. The stash run's second
+pass injected a double flip at codeword bits 44 and 40 through that port
+into way 0, where the mutant changes nothing. It now uses bits 66 and 70,
+which the mutant turns into a single flip at bit 66, so the insert reads
+back corrected instead of uncorrectable ("second-port double flip at 66 and
+70: cor 1 unc 0"). The stash run's length is unchanged.
+
 3.2 Proof attempted
 -------------------
 
@@ -96,17 +138,32 @@ Mutant 14 of the top sets bit 0 of a replica's bank select in every cycle
 without a read. The select is used only in the cycle after a read, when it
 was just loaded, so no port should show the mutant. The equivalence
 target for mutant ``bank_hold`` in the tools' make file (tools/) copies the
-partition's RTL into its work folder, makes the change there, synthesizes the copy with the
-flow's script and proves the netlist against the unchanged RTL at the
-partition's ports, with the SRAMs compared at their pins. A proof there
-would hold for ``u_way7`` at the top too.
+partition's RTL into its work folder, makes the change there, synthesizes
+the copy with the flow's script and proves the netlist against the
+unchanged RTL at the partition's ports, with the SRAMs compared at their
+pins. A proof there would hold for ``u_way7`` at the top too.
 
-The first run, from every power-up state, ended with no answer: the tool
-found no relation between the two registers and asked for the reset. The
-second, after ``rst_n`` held low for four cycles, had no answer when its
-budget of 8 minutes ran out, and it noted that the reset leaves some
-registers unset. The mutant therefore stays open, and the
-control mutant ``bank_read`` (the same bit set on a read) was not run.
+The runs and their results are given in the following table. None of them
+is a proof, so the mutant stays open.
+
+===  ==========================================  ========  =======  ==================
+Run  Formulation                                 Threads   Budget   Result
+===  ==========================================  ========  =======  ==================
+1    from every power-up state                   not kept  15 min   no answer after
+                                                                    7.5 min (no
+                                                                    relation found)
+2    after ``rst_n`` held low for four cycles    3         8 min    no answer (budget
+                                                                    spent at 445 s)
+3    as 2, registers that the reset leaves       2         10 min   no answer (budget
+     unset chosen after it                                          spent at 560 s)
+===  ==========================================  ========  =======  ==================
+
+The third run took the setting that the second had named, which the
+target now passes on (tools/). It again found no relation between the
+registers and ended without an answer after 9.3 minutes. Its only trace pairs the registers by name, where
+``u_replica_d.bank_q[0]`` itself differs, which the mutant does by
+definition. The control mutant ``bank_read`` (the same bit set on a read)
+was not run.
 
 3.3 Open
 --------
@@ -118,19 +175,24 @@ it. At the partition's own ports both mutants are visible, so no proof at
 that level exists. A proof at the top needs the eight ways flattened into
 it and was not run.
 
-Mutant 31 puts the host command's place on ``cmd_L_where`` for every job
-read of job 2, and the ways read that field only for a direct read. Mutant
-96 drops the victim compare at a job's first read, and the compare made
-later in the job seems to cover it. Neither has a test or a proof.
+Mutants 31 and 106 change only what a scrub reads as its first damaged
+slot. Mutant 31 makes a scrub in job 2 address the slot that the job's own
+place field names (way 0, slot 0 for a learn), and puts that field on
+``cmd_L_where`` with every job read of job 2, which the ways ignore.
+Mutant 106 lets way 0 answer, on lane ``d``, every direct read of another
+way, so its slot is ORed into the entry returned, and a slot read that
+returns on lane ``d`` is read again on lane ``s``. The scrub uses the
+entry only for its raw valid bit, and that bit is used only to decide
+whether ENTRY_COUNT falls when a slot is cleared, which happens only when
+the slot is uncorrectable in both replicas. ERR_INJECT flips one replica of
+one write, every write rewrites the row in both replicas from the job's
+corrected copy, and a job that reads an uncorrectable slot scrubs it first,
+so the testbench cannot make such a slot. The ecc run's scrubs, which run
+in later engine jobs behind filler learns, leave both mutants alive. No
+proof was run for either.
 
 Mutant 0 differs only when both slots of a bucket match the key, which the
 engine never writes. Mutant 14 of the partition lets one macro read in idle
 cycles, which changes its held output, and a proof with the macros boxed
-fails on the pin itself. Mutant 19 is in write port 1's flip positions,
-which carry an injection only when port 0 holds a journal-only record in
-the same slot. Tests of paired writes and of a scrub beside a full way 0
-slot were tried and caught neither 19 nor 106, and were left out. Mutant 90
-only changes the busy flag when the reset falls during a CSR access, and
-mutant 106 makes lane ``d`` of way 0 answer direct reads of other ways,
-whose entries the engine does not use. None of these has a test or a
-proof.
+fails on the pin itself. Mutant 90 only changes the busy flag when the
+reset falls during a CSR access. None of these has a test or a proof.
