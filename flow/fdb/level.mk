@@ -172,7 +172,7 @@ fdb-check-utilization:
 	python3 scripts/utilization.py --def $(FDB_WAY_RESULTS)/6_final.def --limit 62 \
 	  $(addprefix --lef ,$(FDB_CELL_LEFS) $(FDB_SRAM_LEFS))
 
-fdb-check-channels:
+fdb-check-channels: $(FDB_RESULTS)/3_place.def
 	python3 scripts/channel_widths.py --def $(FDB_RESULTS)/3_place.def --limit 12 \
 	  --lef $(FDB_WAY_VIEWS)/fdb_way.lef
 
