@@ -240,33 +240,41 @@ latency only.
 4 Measured figures
 ==================
 
-The flat timing of run 19 with extracted parasitics (``make fdb-check-flat``:
-both levels' final netlists and SPEF, the partitions under their instance
-paths) gives the worst slack of each segment in the following table, in ps,
-at the slow (SS) and fast (FF) corner in functional mode. Every segment
-meets setup and hold at both corners. Run 16 gave the same picture (worst
-setup 19.6 ps at SS, worst hold 8.3 ps at FF).
+The flat timing of the closing run's layout (layout run 22, commit
+``505d77d``) with extracted parasitics (``make fdb-check-flat``: both
+levels' final netlists and SPEF, the partitions under their instance paths)
+gives the worst slack of each segment in the following table, in ps, at the
+slow (SS) and fast (FF) corner in functional mode. Every segment meets
+setup and hold at both corners. Run 19 gave the same picture (worst segment
+setup 14 ps at SS, worst hold 12 ps at FF).
 
 ======================================  ============  ===========  ============  ===========
 Segment                                 Setup (SS)    Hold (SS)    Setup (FF)    Hold (FF)
 ======================================  ============  ===========  ============  ===========
-broadcast IN to BC, columns 0 to 3      116, 197,     54, 83,      368, 409,     21, 47,
-                                        116, 29       187, 270     355, 304      111, 149
-broadcast BC to ways, columns 0 to 3    124, 103,     149, 150,    402, 399,     66, 62,
-                                        115, 128      147, 148     411, 415      56, 60
-return ways to RT, columns 0 to 3       96, 14,       92, 93,      378, 361,     32, 33,
-                                        80, 129       78, 81       384, 390      30, 29
-return RT to MG0, columns 0 to 3        119, 223,     46, 67,      393, 476,     14, 23,
-                                        127, 124      174, 233     399, 373      83, 131
-engine offers to IN                     125           34           398           12
-MG0 to engine                           34            49           338           16
-through-bus port to station 0           24            50           216           26
-through-bus station 0 to station 1      308           116          482           59
-through-bus station 1 to station 2      212           139          463           52
-through-bus station 2 to port           133           193          273           114
+broadcast IN to BC, columns 0 to 3      104, 230,     52, 91,      372, 428,     17, 42,
+                                        104, 26       217, 285     349, 301      116, 159
+broadcast BC to ways, columns 0 to 3    106, 106,     150, 150,    402, 409,     63, 63,
+                                        114, 123      155, 157     407, 414      66, 65
+return ways to RT, columns 0 to 3       58, 5,        81, 94,      370, 365,     29, 29,
+                                        84, 128       75, 62       386, 408      34, 27
+return RT to MG0, columns 0 to 3        88, 213,      54, 84,      392, 457,     18, 34,
+                                        110, 89       206, 240     401, 374      94, 130
+engine offers to IN                     62            45           366           13
+MG0 to engine                           58            52           374           17
+through-bus port to station 0           4             47           203           30
+through-bus station 0 to station 1      285           128          477           49
+through-bus station 1 to station 2      229           127          466           65
+through-bus station 2 to port           145           192          278           106
 ======================================  ============  ===========  ============  ===========
 
-Over the whole flat design the worst setup slack is 13.7 ps at SS and the
-worst hold slack 10.0 ps at FF. The input segment of the through-bus keeps
-24 ps at SS, the broadcast to column 3, the farthest, 29 ps, and the return
-from ways 1 and 5 to RT1 14 ps, the least of all segments.
+The least setup slack of a segment is 4.2 ps, on the through-bus input from
+its port to station 0, and the return from ways 1 and 5 to RT1 keeps 5 ps.
+The least hold slack of a segment is 13 ps at FF. Over the whole flat
+design the worst hold slack is 9.9 ps at FF, and the worst setup slack is
+-0.9 ps at SS, on an input path from ``learn_attr[1]`` to the front end's
+learn queue, which is no bus segment. That path is timed here on the
+router's extraction and with the port delays that the constraints derive
+from the mean clock arrival; sign-off's own timing of the top, on its own
+extraction, meets setup on every path (whole sign-off runs of the top level,
+section 6),
+so the flat figure is listed as a weakness, not as a failed segment.

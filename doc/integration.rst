@@ -381,29 +381,33 @@ Sum          3%     bump to cell
 ===========  =====  ================================================
 
 The measured figures are given in the following table. The top's drop is
-sign-off's on run 19, fed at the bump list's points with each partition
-drawing its own run's power. ``VSS`` is over its share at the through-bus
-input buffers in the 5 um plain channel on the west edge (x about 4 um,
-y 47 to 50 um), which reach the grid through their rails and one M5 strap
-pair; everywhere else both nets are within it.
+sign-off's on the closing run (commit ``505d77d``), fed at the bump list's
+points with each partition drawing its own run's power (973 mW in all). Its
+worst points are the eight nodes at which the check sinks each partition's
+current, one per partition on its middle M6 supply pin. The top's own
+cells stay within 1.1% on both nets. ``VDD`` at the partitions' nodes is
+over the top's share, and the sum of ``VDD`` is over 3% (section 9).
 
 ============================  ===============================  ==================================
 Figure                        Value                            Run
 ============================  ===============================  ==================================
-Partition's drop              0.36% (2.5 mV)                   sign-off of the partition, run r04
-Top's drop, ``VDD``           0.91% (6.3 mV)                   sign-off of run 19
-Top's drop, ``VSS``           2.81% (19.7 mV)                  sign-off of run 19
-Partition's power (TT)        114.1 mW, of which 100.9 mW in   sign-off of the partition, run r04
-                              the SRAMs
-Top's own cells' power (TT)   58.9 mW                          sign-off of run 16
+Partition's drop              ``VDD`` 0.36% (2.5 mV),          sign-off of the partition, closing
+                              ``VSS`` 0.35% (2.5 mV)           run
+Top's drop, ``VDD``           3.06% (21.4 mV) at ``u_way1``;   sign-off of the closing run
+                              top's cells at most 1.08%
+Top's drop, ``VSS``           2.63% (18.4 mV) at ``u_way3``;   sign-off of the closing run
+                              top's cells at most 0.91%
+Sum, ``VDD`` and ``VSS``      3.42% and 2.98%                  ``make fdb-check-ir``
+Partition's power (TT)        114.1 mW, of which 100.9 mW in   sign-off of the partition, closing
+                              the SRAMs                        run
+Design's power (TT)           973.0 mW, 912.6 mW of it in      sign-off of the first closing run
+                              the partitions                   (commit ``502d233``)
 ============================  ===============================  ==================================
 
 The power is taken at the bench's workload at 714 ps. The SRAM power rests
 on the sign-off limits' estimates (2.5 mW for each ``fakeram_256x128`` and
 1.5 mW for each ``fakeram_256x64``) and the kit's typical-only SRAM views,
-so every figure that includes the partitions is an estimate. The top's own
-cells' power is the sum of sign-off's instance table of run 16, which
-leaves the partitions out.
+so every figure that includes the partitions is an estimate.
 
 7 Hand-off views
 ================
@@ -560,43 +564,45 @@ Partition's    3,262                         partition, run r04
 9 Known limitations
 ===================
 
-The block is not signed off. The items that stand open for integration are
-the following:
+The block is not signed off at the top. The items that stand open for
+integration are the following:
 
-* The top's static drop on ``VSS`` is 2.81% against its share of 2.5% on
-  run 19, at the through-bus input buffers on the west edge (section 6.3),
-  and with the partition's 0.36% the sum is over 3%.
-* Sign-off's drc check of the top samples 857 windows of 10 um and takes
-  about an hour on its own; on run 19 it passed in a run of its own.
+* The top's static drop is 3.06% on ``VDD`` and 2.63% on ``VSS`` against
+  its share of 2.5% in sign-off's closing run, at the eight nodes where the
+  check sinks each partition's current, and the sum with the partition's
+  0.36% is 3.42% on ``VDD`` against 3% (section 6.3). The top's own cells
+  stay within 1.1%. The runs record of the top (section 2.7) gives the
+  grids tried and what sets the figure.
 * Equivalence of the final netlist with the RTL and with the synthesized
   netlist is proved with ``scan_en`` low only, and ``scan_out`` is not
-  compared. Four compare points of the merge's corrected-error counter rest
-  on 20,000 random cycles rather than a proof.
-* The top's abstract LEF and Liberty views have no make target (section 7).
-* The top's synthesized netlist holds 63,377 cells against the plan's
-  35,000, within the specification's ceiling of 70,000. The final netlist
-  of run 19 holds 88,982 standard cells with the tree and repair buffers,
-  12.7% of them SLVT.
+  compared. Three compare points of the merge's error counters rest on
+  20,000 random cycles rather than a proof.
+* Sign-off's drc check samples 857 of the top's 4,284 windows of 10 um.
+* Several of sign-off's surviving mutants have neither a test nor a proof
+  (runs record of the mutants).
 * The power and drop figures that include the partitions rest on estimates
-  of the SRAM power (section 6.3).
+  of the SRAM power (section 6.3), and the SRAMs have no layout in the kit,
+  so the hand-off GDS holds them as empty cells (section 7).
 
-9.1 Sign-off of run 19
-----------------------
+9.1 Sign-off of the closing run
+-------------------------------
 
-The verdicts of sign-off's whole run on run 19 (clean clone of commit
-``4e74dac``, whose flow and RTL are those of the RTL freeze) are given in
-the following table.
+The verdicts of sign-off's whole runs in the closing ``make signoff``
+(commit ``505d77d``) are given in the following table.
 
 =================================================  ===========  ======================================
 Checks                                             Verdict      Note
 =================================================  ===========  ======================================
-lock, design, size, structure, crossings, equiv,   pass         equivalence with ``scan_en`` low
-rtl, bench, coverage, mutants, gatesim,                         only, and LVS traced to the cells'
+``fdb_way``: every check                           SIGNOFF      28 passed; frozen, antenna, rebuilt,
+                                                   PASS         levels, faults and record N/A
+``fdb``: lock, design, size, structure, crossings, pass         equivalence with ``scan_en`` low
+equiv, rtl, bench, coverage, mutants, gatesim,                  only, and LVS traced to the cells'
 placement, grid, macros, power, parasitics,                     pins (the kit has no LVS deck)
 corners, slack, electrical, clocks, sdc,
-constrained, exceptions, lvs, routing
-ir                                                 open         ``VSS`` 2.81%, ``VDD`` 0.91%, against
+constrained, exceptions, lvs, routing, drc,
+levels, goals
+``fdb``: ir                                        fail         ``VDD`` 3.06%, ``VSS`` 2.63%, against
                                                                 2.5% (section 6.3)
-drc                                                pass         run on its own, 857 windows
-rebuilt, frozen, antenna                           N/A          nothing to judge
+rebuilt, frozen, antenna, faults, record           N/A          nothing to judge, or the record
+                                                                written by the run
 =================================================  ===========  ======================================

@@ -85,5 +85,7 @@ printing its figures before it was stopped in drc (``signoff_fdb.rst``).
 Run 19 is the layout of the top's third whole sign-off run. Run 20 was a
 study of a denser M8, judged by a partial sign-off, and run 21 carries the
 grid that closes the static drop (``fdb_layout.rst``, section 2.6).
-The closing ``make signoff`` from a clean clone of ``502d233`` rebuilt run
-21's flow; its final layout is pictured in ``fdb_final.png``.
+The first closing ``make signoff`` (clean clone of ``502d233``) rebuilt run
+21's flow, and the second (``505d77d``) laid out run 22 with the grid for
+the partitions' current; run 22's final layout is pictured in
+``fdb_final.png``.

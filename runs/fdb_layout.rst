@@ -40,6 +40,8 @@ Run    Partition views  Change                                       Placed ps  
 19     partition's own  as 18, M8 and M9 straps 2 um wide            not kept    -70        0           2 edges
 20     partition's own  as 19, M8 every 6 um per rail (study)        not kept    not kept   0           not counted
 21     partition's own  as 19, M5 from x = 0.9 um, bumps symmetric   not kept    -56        0           1 edge
+22     partition's own  as 21, M7 every 3.6 um, M8 every 6 um, M9   not kept    -38        0           not counted
+       (closing run)    three a pad, bumps in shared rows
 =====  ===============  ===========================================  ==========  =========  ==========  ===========
 
 Run 1 stopped in global placement, whose overflow did not fall below 9%.
@@ -355,10 +357,36 @@ flat_timing            run 9, first version of the script               no path 
                                                                         registers, FAIL, exit 1
 =====================  ===============================================  ===========================================
 
-The results on the final netlist, parasitics and DEF of run 19 (``make
-fdb-checks`` in a clean clone of commit ``4e74dac``), with the partition's
-final netlist and parasitics of run r04, are given in the following table.
-The results of runs 9 and 11 follow it for comparison.
+The results on the final netlist, parasitics and DEF of run 22, the layout
+of the closing ``make signoff`` (clone of commit ``505d77d``; the checks
+were run with ``make fdb-check-NAME`` in that clone while sign-off ran, since
+make signoff stops at a failed sign-off run), with the partition's final
+netlist and parasitics from the same run, are given in the following table.
+The results of run 19 and of runs 9 and 11 follow it for comparison.
+
+=====================  ==================================================================  ========
+Check                  Result (run 22)                                                     Verdict
+=====================  ==================================================================  ========
+utilization            the partition: 60.8% of the core (limit 62%)                        PASS
+channel_widths         widest plain channel 5.184 um (limit 12 um)                         PASS
+slvt_share             top 12.0% of 88,547 cells; partition 17.0% (limit 32%)              PASS
+scan_chains            chains 0 to 6 of 5,485 flops, chain 7 of 5,480, 8 of 88             PASS
+scan_shift bench       all nine chains shift a random pattern through                      PASS
+reset_x bench          600 edges after reset, every control output known                   PASS
+clock_tree, insertion  clk at the top's registers 633.1 to 665.5 ps (WC, skew 32.5 ps),    reported
+                       480.9 to 507.0 ps (TC), 391.5 to 417.1 ps (BC); partitions' clock
+                       pins 392.4 to 408.8 ps (WC); reg_clk 106.1 to 108.1 ps (WC)
+clock_tree, slew       worst 64.7 ps (WC), 54.9 ps (TC), 52.4 ps (BC), limit 80 ps         PASS
+flat_timing            every segment met; least segment setup 4.2 ps (WC), least segment   PASS
+                       hold 13.3 ps (BC); whole design: setup -0.9 ps (WC, learn_attr[1]
+                       to the learn queue, no segment), hold 9.9 ps (BC); bus plan,
+                       section 4
+ir_sum                 sign-off's figures: VDD 3.06% + 0.36% = 3.42%, VSS 2.63% + 0.35%    FAIL
+                       = 2.98%, against 3%
+=====================  ==================================================================  ========
+
+The results of run 19 (``make fdb-checks`` in a clean clone of commit
+``4e74dac``) are given in the following table.
 
 =====================  ==================================================================  ========
 Check                  Result (run 19)                                                     Verdict
@@ -369,14 +397,11 @@ slvt_share             top 12.7% of 88,982 cells; partition 17.0% (limit 32%)   
 scan_chains            chains 0 to 6 of 5,485 flops, chain 7 of 5,480, 8 of 88             PASS
 scan_shift bench       all nine chains shift a random pattern through                      PASS
 reset_x bench          600 edges after reset, every control output known                   PASS
-clock_tree, insertion  clk at the top's registers 660.5 to 687.2 ps (WC, skew 26.7 ps),    reported
-                       502.0 to 518.1 ps (TC), 404.2 to 422.6 ps (BC); partitions' clock
-                       pins 425.1 to 438.3 ps (WC); reg_clk 103.4 to 104.8 ps (WC)
 clock_tree, slew       worst 63.5 ps (WC), 51.8 ps (TC), 47.1 ps (BC), limit 80 ps         PASS
 flat_timing            setup 13.7 ps worst (WC), hold 10.0 ps worst (BC), every segment    PASS
-                       met (bus plan, section 4)
-ir_drop, ir_sum        top 7.55% (VDD), 7.26% (VSS) at the bumps; partition 1.06%,         FAIL
-                       1.10%; sum 8.60% against 3% (section 2.6)
+                       met
+ir_drop, ir_sum        the project's own drop analysis (since removed): 7.55% (VDD),       FAIL
+                       7.26% (VSS) at the top
 =====================  ==================================================================  ========
 
 The results of runs 9 and 11 are given in the following table.

@@ -3,19 +3,19 @@ fdb,bench_cycles,97144
 fdb,bench_insert_interval_cycles,12.27
 fdb,bench_lookups_delayed,0
 fdb,bench_occupancy_pct,90
-fdb,cell_area_um2,12978.1
+fdb,cell_area_um2,12932.8
 fdb,core_area_um2,419792
 fdb,die_area_um2,420000
 fdb,excepted_endpoints,488
 fdb,exceptions,22
-fdb,hold_slack_ns,0.009732
+fdb,hold_slack_ns,0.009613
 fdb,max_delays_ns,5.714
 fdb,period_ns,0.714
-fdb,power_mw,60.718
-fdb,setup_slack_ns,0.014916
+fdb,power_mw,973.186
+fdb,setup_slack_ns,0.001703
 fdb,synth_cells,63369
 fdb,timed_endpoints,78895
-fdb,wire_length_um,1.61766e+06
+fdb,wire_length_um,1.61508e+06
 fdb_way,bench_cycles,97144
 fdb_way,bench_insert_interval_cycles,12.27
 fdb_way,bench_lookups_delayed,0

@@ -175,3 +175,60 @@ worst drops lie at those nodes, and the top's own cells in the 5 um plain
 channels at the partitions' outer edges read up to 29.7 mV (``VDD``), so
 the grid itself sags under the partitions' current. The grid that followed
 is described in section 2.7 of the runs record of the top.
+
+6 Fifth run, the closing run (commit 505d77d)
+=============================================
+
+``make signoff SIGNOFF_FLAGS=--record`` was started from a clean clone of
+commit ``c83d080``, which carries the grid of section 2.7 of the runs
+record of the top (layout run 22). Before the top's sign-off began, the
+clone was brought to commit ``505d77d``, which differs from ``c83d080`` only
+in the bump list (both rails' bumps in shared rows), the bump generator and
+a run record, none of which the layout reads. The partition was rebuilt
+and signed off whole again (SIGNOFF PASS, ``runs/signoff_fdb_way.rst``,
+section 6), the ECO stage found no violation at either level, and the top's
+run took 69 minutes (drc 3,744 s) with ``-j 14``, the whole make 79
+minutes. It ended::
+
+    PASS  lock, design, bench, coverage, mutants, gatesim, size, equiv,
+          rtl, structure, crossings, placement, macros, grid, routing,
+          power, drc, lvs, corners, parasitics, slack, clocks,
+          electrical, sdc, constrained, exceptions, levels, goals
+    FAIL  ir           0 of 2 items passed
+          fail drop/VDD: 3.0574 % (at most 2.5), 21.4 mV at u_way1
+          (312.747, 94.641)
+          fail drop/VSS: 2.6306 % (at most 2.5), 18.4 mV at u_way3
+          (734.763, 94.257)
+    N/A   record       17 figures were written to runs/signoff.csv
+    SIGNOFF FAIL fdb (not signed off): 28 passed; failed: ir
+
+The main figures are given in the following table, beside the first
+closing run's.
+
+=============================  ======================  ======================
+Figure                         Commit ``502d233``      Commit ``505d77d``
+=============================  ======================  ======================
+Setup slack, SS                +14.4 ps                +1.7 ps
+Hold slack, FF                 +9.4 ps                 +9.6 ps
+Shift setup slack, SS          not kept                +1.49 ns
+Static drop, ``VDD``           8.15%                   3.06%
+Static drop, ``VSS``           7.50%                   2.63%
+Power, TT                      973.0 mW                973.2 mW
+Register clock skew            28.2 ps                 34.7 ps
+Wire length                    1,607,877 um            1,615,083 um
+Lines, branches covered        99.2%, 98.6%            99.2%, 98.6%
+Mutants, all and control       90%, 95%                90%, 100%
+Bench, twelve runs             62 s                    54 s
+=============================  ======================  ======================
+
+The denser M7 took setup from +14.4 ps to +1.7 ps, still met; its worst
+path and the router's own extraction, which read -9.3 ps on one path, are
+in the runs record of the top. The top's own cells read at most 1.08%
+(``VDD``) and 0.91% (``VSS``) of drop, and the eight nodes at which ir sinks
+each partition's current read 2.57% to 3.06% (VDD). The drop sum of the levels,
+from both reports (``make fdb-check-ir``), is 3.42% on ``VDD`` and 2.98% on
+``VSS`` against 3%. Both stand in ``signoff/pending``. The run wrote its
+figures to ``runs/signoff.csv``. The ``rtl`` check rests 3 of its 59,814
+compare points on random cycles, and drc ran on 857 of 4,284 windows, as
+their notes say. A release run was not made, since it fails on any open
+item.

@@ -117,3 +117,19 @@ with 37,245 um\ :sup:`2`. The record was written to ``runs/signoff.csv``
 by this run. The ``rtl`` check rests 321 of its 12,151 compare points on
 20,000 random cycles rather than a proof, as its note says, and drc ran on
 80 of the die's 399 windows.
+
+6 Second closing run
+====================
+
+The closing ``make signoff`` of the top's grid for the partitions' current
+(clean clone of commit ``c83d080``, brought to ``505d77d`` before the top's
+run; runs/signoff_fdb.rst, section 6) rebuilt and judged the partition
+again, whose files did not change, and it ended again with
+``SIGNOFF PASS fdb_way: 28 passed`` and the same figures but the mutants,
+which the bench's new tests took to 27 of 30 (90%) and 18 of 20 in control
+logic (90%). A release run
+(``--release``) of the partition passed on the first closing run's clone
+(commit ``502d233``, the same partition files)::
+
+    SIGNOFF PASS fdb_way: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults

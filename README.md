@@ -15,51 +15,50 @@ three cycles. It is built on ASAP7 at 1.40 GHz (714 ps) as a top level `fdb`
 holding eight copies of the hardened way partition `fdb_way` (17 SRAM
 macros each, 136 in all).
 
-**Status: the way partition `fdb_way` is signed off (SIGNOFF PASS,
-commit `846133f`); the top level `fdb` is not, because of its static IR
-drop.** The partition passes all 28 checks of a whole sign-off run. The top
-level routes with no violation on an 840 by 500 um die and meets setup and
-hold at every corner in both modes; its last whole sign-off run (layout run
-19, commit `4e74dac`, whose flow and RTL equal the freeze's) passed every
-check but ir (VSS 2.81% against 2.5%); drc, run on its own on that layout,
-passed. Every miss stands in `signoff/pending` with
-its figure. **RTL freeze: commit `b0bd1bd`.** From there on an RTL change
-needs a reason from a report, a review or a failing test, written in its
-commit.
+**Status: the way partition `fdb_way` is signed off (SIGNOFF PASS); the
+top level `fdb` is not, because sign-off's static IR drop at the
+partitions' supply nodes is over the top's share (VDD 3.06%, VSS 2.63%,
+against 2.5%).** Both verdicts come from the closing `make signoff` of
+commit `505d77d` (runs/signoff_fdb.rst, section 6; runs/signoff_fdb_way.rst,
+section 6). The top passed every other check of that whole run, drc, lvs
+and levels included. Every miss stands in `signoff/pending` with its
+figure. **RTL freeze: commit `b0bd1bd`.** From there on an RTL change needs
+a reason from a report, a review or a failing test, written in its commit.
+No release has been made: a release run fails on any open item.
 
 ![fdb final layout](runs/fdb_final.png)
 
-*The top level's final layout from the closing `make signoff` (clean clone
-of commit `502d233`, the flow of layout run 21; 840 by 500 um): eight way
+*The top level's final layout from the closing `make signoff` (commit
+`505d77d`, layout run 22; 840 by 500 um): eight way
 partitions in two rows, the spine between them with the front end, merge
 and engine at its west end, and the station channels between the columns.*
 
 ## Targets and measured results
 
-The partition's figures come from its whole sign-off run
-(runs/signoff_fdb_way.rst, clean clone of commit `846133f`); the top's from
-the whole sign-off run on its layout run 19 (runs/signoff_fdb.rst, clean
-clone of commit `4e74dac`) and the project's own checks on that layout
-(runs/fdb_layout.rst).
+The figures come from the closing `make signoff` of commit `505d77d`
+(layout run 22): sign-off's whole runs of both levels (runs/signoff_fdb.rst
+and runs/signoff_fdb_way.rst, section 6) and the project's own checks on
+the same layout (runs/fdb_layout.rst, section 3).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 714 ps, 21 ps uncertainty | `fdb_way` +27.5 ps; `fdb` +14.9 ps (sign-off), flat +13.7 ps | signoff_fdb_way.rst; top run 19 |
-| Hold at FF | 8 ps uncertainty | `fdb_way` +8.5 ps; `fdb` +9.7 ps, flat +10.0 ps | same |
-| Register port clock, scan shift at 200 MHz | 5 ns | `fdb_way` shift setup +2.28 ns; `fdb` +1.54 ns | same |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 714 ps, 21 ps uncertainty | `fdb_way` +27.5 ps; `fdb` +1.7 ps (sign-off); flat, every bus segment at least +4.2 ps, and -0.9 ps on one input path of the front end on the router's extraction | closing run |
+| Hold at FF | 8 ps uncertainty | `fdb_way` +8.5 ps; `fdb` +9.6 ps, flat +9.9 ps | closing run |
+| Register port clock, scan shift at 200 MHz | 5 ns | `fdb_way` shift setup +2.28 ns; `fdb` +1.49 ns | closing run |
 | Learn rate at 90% occupancy, lanes busy 7 of 8 | at most 16 cycles per insert | 12.27 cycles (bench), 11.41 (model) | bench test=workload; throughput.rst |
 | Lookups delayed | 0 | 0 | bench test=workload |
 | Lookup latency, every way | 13 cycles | 13 on both lanes from all eight ways, RTL and both netlists | bench and gatesim test=latency |
 | Through-bus latency | 3 cycles | 3; its four segments meet at SS and FF in flat timing | test=latency; busplan.rst |
-| Partition utilization | 62% | 60.8% | signoff_fdb_way.rst |
-| Plain channels | at most 12 um | 5.18 um widest | top run 19 |
-| Routing layers | M6 partition, M7 top, M8 and M9 power | as specified, router clean at both levels | both records |
-| SLVT share per level | at most 32% | `fdb_way` 17.0%, `fdb` 12.7% | top run 19 |
-| Clock tree | slew 80 ps (SDC), 60 ps at TT (sign-off) | top registers 660 to 687 ps at SS (skew 27 ps), clock-pin slew at most 63.5 ps SS, 51.8 ps TT | top run 19 |
-| Static IR drop | 0.5% partition, 2.5% top, 3% sum | `fdb_way` 0.36%; `fdb` VDD 0.91%, VSS 2.81% (sign-off) | signoff_fdb_way.rst; top run 19 |
-| Cells | 58,000 / 70,000 ceilings; planned 18,054 / 63,369, estimated 29,000 / 35,000 | `fdb_way` 18,054; `fdb` 63,369 synthesized (63,377 with the eight partitions) | signoff records; specification, 1.1 |
-| Coverage | 90% lines and branches | `fdb_way` 98.8% / 97.3%; `fdb` 99.2% / 98.6% | top run 19 |
-| Mutants | 85% all, 70% control | partition 86.7% / 85%; top 90% (27 of 30) | signoff records |
+| Partition utilization | 62% | 60.8% | closing run |
+| Plain channels | at most 12 um | 5.18 um widest | closing run |
+| Routing layers | M6 partition, M7 top, M8 and M9 power | as specified, router clean at both levels | closing run |
+| SLVT share per level | at most 32% | `fdb_way` 17.0%, `fdb` 12.0% | closing run |
+| Clock tree | slew 80 ps (SDC), 60 ps at TT (sign-off) | top registers 633 to 666 ps at SS (skew 32.5 ps), clock-pin slew at most 64.7 ps SS, 54.9 ps TT | closing run |
+| Static IR drop | 0.5% partition, 2.5% top, 3% sum | `fdb_way` 0.36%; `fdb` VDD 3.06%, VSS 2.63% (sign-off, at the partitions' supply nodes; the top's own cells at most 1.08%); sum VDD 3.42%, VSS 2.98% | closing run |
+| Cells | 58,000 / 70,000 ceilings; planned 18,054 / 63,369, estimated 29,000 / 35,000 | `fdb_way` 18,054; `fdb` 63,369 synthesized (63,377 with the eight partitions) | closing run; specification, 1.1 |
+| Outline | at most 37,300 / 420,000 um2 | `fdb_way` 37,245 um2; `fdb` 420,000 um2 (840 by 500 um) | closing run |
+| Coverage | 90% lines and branches | `fdb_way` 98.8% / 97.3%; `fdb` 99.2% / 98.6% | closing run |
+| Mutants | 85% all, 70% control | partition 90% / 90%; top 90% / 100% | closing run; runs/mutants.rst |
 
 SRAM timing and power are estimates, since the kit's SRAM views are
 typical only.
@@ -69,21 +68,30 @@ typical only.
 Closed: the specification and interface datasheet (doc/), the Python
 reference and throughput models, both Murphi models (`make model`), the RTL
 of every unit at full size and its freeze, all twelve bench runs, coverage
-and mutants at both levels, the partition signed off whole (SIGNOFF PASS at
-commit `846133f`), the top routed clean with timing met at every corner and
-mode, flat timing of every bus segment, equivalence and gate-level
-simulation of both levels' netlists, scan shift through all nine chains and
-the four-state reset simulation on the final netlists, the final bus plan,
+and mutants at both levels, the partition signed off whole (SIGNOFF PASS in
+the closing run, and in a release run at commit `502d233`), the top routed
+clean with timing met at every corner and mode in sign-off, every sign-off
+check of the top but ir (drc, lvs and levels included), flat timing of
+every bus segment, equivalence and gate-level simulation of both levels'
+netlists, scan shift through all nine chains and the four-state reset
+simulation on the final netlists, an ECO stage on sign-off's parasitics
+(no violation left to repair), the hand-off views (`make handoff`), the
+cells per unit (`make fdb-units`, `make fdb_way-units`), the final bus plan,
 and CI.
 
-Open: the top's static IR drop on VSS (2.81% against 2.5%, at the
-through-bus input buffers in the 5 um west edge channel, which reach the
-grid through their rails and one M5 strap pair), so the sum of both levels
-is over 3% too, and the project's own drop script, which reads 7.55% because
-it sinks each partition's current at the centres of its supply pins. The top's drc
-check samples 857 windows and takes about an hour on its own, so it ran
-apart from the other checks (runs/signoff_fdb.rst); levels, goals and
-faults were not run at the top in that run.
+Open: the top's static drop in sign-off (VDD 3.06% and VSS 2.63% against
+2.5%, so the sum of both levels is 3.42% on VDD against 3%). The worst
+points are the eight nodes at which the check sinks each partition's
+114 mW, one per partition on its middle M6 supply pin; the top's own cells
+stay within 1.1%. A denser M7, M8 and M9 grid and bumps of both rails in
+shared rows took the figure from 8.15% to 3.06%, and halving M6's
+resistance in the same analysis, which at the top touches only the
+partitions' pins, gives 2.19% (runs/fdb_layout.rst, section 2.7). Flat
+timing of the whole design reads -0.9 ps on one input path of the front
+end (`learn_attr[1]` to the learn queue) on the router's extraction, where
+sign-off's timing meets. Several surviving mutants have neither a test nor
+a proof (runs/mutants.rst). Release 1.0 is not made, since the top is not
+signed off.
 
 Deviation: the die is 840 by 500 um (1.68 to 1), where the requirements ask
 for an outline about twice as wide as it is tall, as the plan's 840 by
@@ -106,9 +114,11 @@ floorplan and scan target check, and the equivalence checks, and prints one
 line per step.
 
 Other targets: `make model` (the Murphi models, outside CI), `make
-LEVEL-synth`, `LEVEL-place`, `LEVEL-route`, `LEVEL-final`, `LEVEL-views`
-for `fdb_way` and `fdb`, and `make signoff` for the whole sign-off of both
-levels.
+LEVEL-synth`, `LEVEL-place`, `LEVEL-route`, `LEVEL-final`, `LEVEL-eco`,
+`LEVEL-views` and `LEVEL-units` for `fdb_way` and `fdb`, `make signoff` for
+the whole sign-off of both levels with the ECO stage and the project's own
+checks, and `make handoff` for the hand-off views of both levels
+(doc/integration.rst, section 7).
 
 The project needs the machine's `signoff` command (sign-off is only its
 SIGNOFF PASS), synthesis, place-and-route, simulation and equivalence tools
