@@ -400,8 +400,8 @@ Top's drop, ``VSS``           2.63% (18.4 mV) at ``u_way3``;   sign-off of the c
 Sum, ``VDD`` and ``VSS``      3.42% and 2.98%                  ``make fdb-check-ir``
 Partition's power (TT)        114.1 mW, of which 100.9 mW in   sign-off of the partition, closing
                               the SRAMs                        run
-Design's power (TT)           973.0 mW, 912.6 mW of it in      sign-off of the first closing run
-                              the partitions                   (commit ``502d233``)
+Design's power (TT)           973.2 mW, 912.6 mW of it in      sign-off of the closing run
+                              the partitions
 ============================  ===============================  ==================================
 
 The power is taken at the bench's workload at 714 ps. The SRAM power rests
@@ -547,18 +547,18 @@ chains. The scan flops used (SDFH) have only an inverted output, so every
 stage of a chain inverts, and the test program must count the stages of
 each chain.
 
-The chain lengths of the last layout that was checked are given in the
-following table. The shift bench (``make fdb-check-scan``) shifted a random
-pattern through all nine chains of runs 9, 11, 16 and 19, from the final
-netlists of both levels.
+The chain lengths of the closing run's layout (layout run 22) are given in
+the following table. The shift bench (``make fdb-check-scan``) shifted a
+random pattern through all nine chains of runs 9, 11, 16, 19 and 22, from
+the final netlists of both levels.
 
 =============  ============================  ==================================
 Chains         Flops per chain               Run
 =============  ============================  ==================================
-0 to 6         5,485                         top, run 19
-7              5,480                         top, run 19
-8              88                            top, run 19
-Partition's    3,262                         partition, run r04
+0 to 6         5,485                         top, run 22
+7              5,480                         top, run 22
+8              88                            top, run 22
+Partition's    3,262                         partition, closing run
 =============  ============================  ==================================
 
 9 Known limitations

@@ -76,16 +76,17 @@ Run    Stage      WNS ps   TNS ps   Hold ps  Overflow  DRC    Area   Commit
 18     GDS        +22.4    0        +0.7     not kept  0      74.3%  ``b0bd1bd``
 19     GDS        +14.9    0        +9.7     2         0      74.3%  ``4e74dac``
 20     GDS        +7.5     0        not kept not kept  0      74.3%  between commits
-21     GDS        +15.0 r  0        +10.2 r  1         0      74.3%  ``a5eb982``
+21     GDS        +14.4    0        +9.4     1         0      74.2%  ``502d233``
+22     GDS        +1.7     0        +9.6     not kept  0      74.2%  ``505d77d``
 =====  =========  =======  =======  =======  ========  =====  =====  ===================
 
 Run 14's violations lay on the wires into the port pins, which stood off
 the track grid; run 16's whole sign-off passed every timing item without
 printing its figures before it was stopped in drc (``signoff_fdb.rst``).
 Run 19 is the layout of the top's third whole sign-off run. Run 20 was a
-study of a denser M8, judged by a partial sign-off, and run 21 carries the
-grid that closes the static drop (``fdb_layout.rst``, section 2.6).
-The first closing ``make signoff`` (clean clone of ``502d233``) rebuilt run
-21's flow, and the second (``505d77d``) laid out run 22 with the grid for
-the partitions' current; run 22's final layout is pictured in
+study of a denser M8, judged by a partial sign-off. Run 21 restored the
+edge channel's ground straps (``fdb_layout.rst``, section 2.6); its figures
+are those of the first closing run, which rebuilt its flow at ``502d233``.
+Run 22 carries the grid for the partitions' current (section 2.7) and is
+the layout of the second closing run. Its final layout is pictured in
 ``fdb_final.png``.
