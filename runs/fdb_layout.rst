@@ -95,8 +95,16 @@ electrical) read VSS 2.78% at the same cells and setup +7.5 ps, so the
 change was taken back (section 2.6). Run 21 restored the ground straps of
 the west edge channel and moved the bump columns (section 2.6); the router's
 extraction read setup +15.0 ps and hold +10.2 ps, with no violation, and
-sign-off's ir read VDD 1.12% and VSS 1.03%. Its flow is the one of the
-closing sign-off run (runs/signoff_fdb.rst).
+sign-off's ir read VDD 1.12% and VSS 1.03%, figures that left out the
+partitions' power (section 2.7). The first closing sign-off run rebuilt its
+flow (runs/signoff_fdb.rst, section 5). Run 22 is the layout of the second
+closing run: the grid of section 2.7 (M7 pairs every 3.6 um, M8 every
+6 um, three M9 straps a pad). The denser M7 left the top's signal wiring
+10% less M7 (87.0 mm against 96.8 mm) and cost setup slack: after the
+tree -38 ps on the placer's estimates, and once routed the router's
+extraction read -9.3 ps on one path and hold +9.8 ps, with no violation,
+while sign-off's own extraction met setup with +1.7 ps and hold with
++9.6 ps (runs/signoff_fdb.rst, section 6).
 
 Run 15's sign-off timing group (``--only slack,clocks,electrical``) passed
 every item: setup +1.5 ps at SS, hold +9.4 ps at FF, clock pins and port
