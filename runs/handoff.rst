@@ -1,0 +1,61 @@
+.. ----------------------------------------------------------------------------
+.. handoff.rst    Hand-off views built from the closing run
+.. ----------------------------------------------------------------------------
+
+==========================================
+Hand-off views built from the closing run
+==========================================
+
+1 Run
+=====
+
+``make handoff`` was run in the clone of the closing ``make signoff``
+(commit ``505d77d``, layout run 22, runs/signoff_fdb.rst, section 6) on the
+ECO stage's databases of both levels, which equal the final layouts since
+the stage found nothing to repair. It ran no layout stage, used four threads
+a session, and took 583 s. The views are described in the integration
+datasheet, section 7, and stay under ``build/handoff``, uncommitted.
+
+The views written are given in the following table, in bytes.
+
+==========================  ============  ============
+View                        ``fdb_way``   ``fdb``
+==========================  ============  ============
+GDS                         45,741,162    215,101,850
+LEF (abstract)              184,356       388,817
+Liberty WC, TC, BC          2,565,673,    3,820,274,
+                            2,541,281,    3,807,618,
+                            2,517,856     3,851,436
+SPEF, each corner           60,806,525    175,561,540
+Netlist, without and with   2,766,752,    11,121,631,
+supplies                    8,012,904     44,361,439
+SDC, func and shift         343,467,      450,005,
+                            343,473       451,152
+==========================  ============  ============
+
+The top's GDS holds 552 cells under one top cell, the partition's layout
+written over its cell, and 433,700 fill and decap cells; the SRAMs stay
+empty cells, since the kit has no layout of them::
+
+    black box fakeram_256x64: no layout in the kit, 8 placements
+    wrote build/handoff/fdb/fdb.gds: 1 top cell, 552 cells
+
+2 Timing reports
+================
+
+The worst slack of each level's report, in ps, on the layout tool's own
+extraction, is given in the following table.
+
+===========  =====  ============  ===========  ============  ===========  ============  ===========
+Level        Mode   Setup WC      Hold WC      Setup TC      Hold TC      Setup BC      Hold BC
+===========  =====  ============  ===========  ============  ===========  ============  ===========
+``fdb_way``  func   21.9          13.6         76.3          5.2          101.0         10.0
+``fdb_way``  shift  2,251.4       13.6         2,315.4       5.2          2,367.8       10.0
+``fdb``      func   4.6           29.8         123.0         16.7         188.3         9.9
+``fdb``      shift  1,454.2       29.8         1,781.7       16.7         1,963.8       9.9
+===========  =====  ============  ===========  ============  ===========  ============  ===========
+
+The flat timing of the top in the same build passed every segment at both
+corners (worst hold 9.9 ps at BC over the flat design). The Liberty views,
+the timing reports and the flat timing rest on the kit's typical-only SRAM
+views, so every path through an SRAM is an estimate.
