@@ -505,23 +505,25 @@ Level        Setup at SS, up to   Hold at FF, up to
 ===========  ===================  ==================
 
 The timing reports are taken from the committed constraints, as sign-off
-reads them, on the hand-off SPEF and Liberty of each corner. On the top's
-run 19 and the partition it was built with, they read as given in the
-following table (worst slack in ps).
+reads them, on the hand-off SPEF and Liberty of each corner. On the closing
+run's layout (layout run 22, commit ``505d77d``; runs record of the hand-off
+views) they read as given in the following table (worst slack in ps).
 
 ===========  =====  ==========  ========  ==========  ========  ==========  ========
 Level        Mode   Setup, SS   Hold, SS  Setup, TT   Hold, TT  Setup, FF   Hold, FF
 ===========  =====  ==========  ========  ==========  ========  ==========  ========
 ``fdb_way``  func   +21.9       +13.6     +76.3       +5.2      +101.0      +10.0
-``fdb``      func   +7.9        +30.8     +140.3      +16.6     +190.8      +10.3
-``fdb``      shift  +1,485.8    +30.8     +1,810.5    +16.6     +1,991.4    +10.3
+``fdb``      func   +4.6        +29.8     +123.0      +16.7     +188.3      +9.9
+``fdb``      shift  +1,454.2    +29.8     +1,781.7    +16.7     +1,963.8    +9.9
 ===========  =====  ==========  ========  ==========  ========  ==========  ========
 
-The top's worst setup path is a ``bm_wr_in`` input. Its +7.9 ps is 7 ps
-below sign-off's +14.9 ps on the same layout, within the agreement of the
-layout tool's extraction with sign-off's (about 10 ps in setup). The flat
-timing of run 19 gives a worst setup slack of 13.7 ps at SS and a worst hold
-slack of 10.0 ps at FF, and every bus segment meets at both corners.
+On the layout tool's extraction the top's setup reads +4.6 ps, against
+sign-off's +1.7 ps on its own extraction of the same layout; the two
+extractions agree within about 10 ps in setup. The flat timing of the
+closing run's layout meets every bus segment at both corners (least segment
+setup 4.2 ps at SS, worst hold 9.9 ps at FF over the flat design), and reads
+-0.9 ps at SS on one input path of the front end, which is no segment (bus
+plan, section 4).
 
 8 Scan
 ======
