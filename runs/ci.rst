@@ -117,22 +117,28 @@ the load near 10. Every step passed, as given in the following table. The
 top's layout step now runs the flow to GDS and sign-off's constraint,
 placement, macro, grid, routing and slack checks on it.
 
-=============  ===========
-Step           Run 5
-=============  ===========
-signoff-way    PASS 1:08
-signoff-top    PASS 6:50
-model          PASS 0:03
-layout-way     PASS 8:35
-layout-top     PASS 35:42
-early-way      PASS 0:36
-early-top      PASS 2:00
-targets-way    PASS 0:02
-targets-top    PASS 0:03
-equiv-way      PASS 0:12
-equiv-top      PASS 0:22
-Total          55 min 33 s
-=============  ===========
+Run 6 was made from a clean clone of commit ``aa6a273`` with ``CI=true
+CI_THREADS=6 bash .ci/run`` beside the hand-off build of the closing run.
+Its top layout step also runs the ECO stage (``fdb-eco``, with sign-off's
+parasitics) on the grid of layout run 22. Every step passed in both runs,
+as given in the following table.
+
+=============  ===========  ===========
+Step           Run 5        Run 6
+=============  ===========  ===========
+signoff-way    PASS 1:08    PASS 1:03
+signoff-top    PASS 6:50    PASS 7:07
+model          PASS 0:03    PASS 0:01
+layout-way     PASS 8:35    PASS 5:31
+layout-top     PASS 35:42   PASS 36:05
+early-way      PASS 0:36    PASS 0:34
+early-top      PASS 2:00    PASS 2:00
+targets-way    PASS 0:02    PASS 0:01
+targets-top    PASS 0:03    PASS 0:04
+equiv-way      PASS 0:12    PASS 0:11
+equiv-top      PASS 0:22    PASS 0:20
+Total          55 min 33 s  52 min 57 s
+=============  ===========  ===========
 
 The top's layout step takes most of the time, and the mutants of the top
 most of the sign-off step.
