@@ -27,7 +27,7 @@ export MACRO_ROWS_HALO_Y   = 1.08
 export MACRO_PLACE_HALO    = 1.08 1.08
 export PDN_TCL             = $(ROOT)/flow/fdb_way/pdn.tcl
 # M6 supply straps: offset, pitch and width in um (also read by floorplan.py)
-export FDB_M6_STRAP        = 0.513 10.8 0.288
+export FDB_M6_STRAP        = 0.513 10.8 0.544
 export POST_FLOORPLAN_TCL  = $(ROOT)/flow/fdb_way/post_floorplan.tcl
 export FDB_PINS_TCL        = $(FLOORPLAN_OUT)/pins.tcl
 

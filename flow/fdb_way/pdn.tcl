@@ -16,7 +16,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # pins. Over the stacks M6 is the only horizontal layer (the SRAMs block M1
 # to M4), so its straps stand at 10.8 um; the floorplan script puts the
 # feedthrough tracks between them (FDB_M6_STRAP). A denser M6 did not lower
-# the drop.
+# the partition's own drop. The straps take M6's widest width, 0.544 um,
+# because the top's static analysis draws the partition's whole current
+# from the middle of each of these pins, and at 0.288 um the M6 run from
+# there to the nearest M7 crossing took a third of the top's drop.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
