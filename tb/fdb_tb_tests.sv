@@ -1544,6 +1544,43 @@ class fdb_tb_tests extends fdb_tb_env;
     expect_counts(present_count(), 0, 0, 0, 0, 0, 0);
     expect_reg(R_LEARN_DISCARDED, 32'd0, "LEARN_DISCARDED after rst_n");
     sweep(keys);
+    interrupted_window_read();
+  endtask
+
+  // Journal window read of way 0 cut by rst_n
+  // The reset falls 7 cycles after the request edge, which in this run is
+  // while way 0 holds the read and waits for its journal macro.
+  task interrupted_window_read();
+    logic [31:0] data;
+    logic [63:0] r0 = reset_seed(0);
+    bit          err, aborted;
+    longint      init_before = inits;
+
+    say("core_reset: journal window read of way 0 with rst_n falling during the transfer");
+    fork
+      begin
+        rp_end_edge = -1;
+        rp_access(1'b0, R_JRN_WINDOW, '0, data, err, aborted);
+      end
+      begin
+        reg_edge();
+        wait_cycles(7);
+        pulse_rst_n(8);
+      end
+    join
+    check(!err && !aborted && inits == init_before + 1 && rp_ack_cyc >= init_done_cyc,
+          $sformatf("window read cut by rst_n acknowledged at edge %0d, initialization ended at edge %0d",
+                    rp_ack_cyc, init_done_cyc));
+    check(data == 32'd0, $sformatf("window read cut by rst_n reads %08h, expected 00000000", data));
+
+    expect_reg(R_JRN_WINDOW, 32'd0, "JRN_WINDOW[0] after rst_n");
+    expect_reg(R_JRN_WINDOW + 16'd3, 32'd0, "JRN_WINDOW[0] word 3 after rst_n");
+    expect_reg(R_JRN_HEAD, 32'd0, "JRN_HEAD[0] after rst_n");
+    expect_reg(R_SEED, r0[31:0], "SEED_LO[0] after rst_n");
+    wr(R_JRN_TAIL, 32'h0000_1234);
+    expect_reg(R_JRN_TAIL, 32'h0000_1234, "JRN_TAIL[0] after rst_n");
+    wr(R_JRN_TAIL, 32'd0);
+    expect_reg(R_STATUS, 32'h0000_0007, "STATUS after rst_n");
   endtask
 
   // ==========================================================================
