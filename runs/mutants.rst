@@ -18,7 +18,7 @@ through the top's ports. The draw comes from the RTL's text, which is
 frozen, so the numbers below hold at every run.
 
 The figures were made with these commands, each with its own output folder
-(``-j 3`` in the first pass, ``-j 2`` in the second)::
+(``-j 3`` in the first pass, ``-j 2`` in the second and third)::
 
     signoff run signoff/fdb_way.toml --only mutants -j 2 --out DIR
     signoff run signoff/fdb.toml --only mutants -j 2 --out DIR
@@ -28,19 +28,20 @@ The figures were made with these commands, each with its own output folder
 2 Figures
 =========
 
-The figures of both passes are given in the following table. The first
-column used the testbench as it stood before commit ``a5f73d7``, the second
-that commit's (first pass), and the third that of commit ``ef6c3ab``
-(second pass). The RTL is the same in all three.
+The figures of the three passes are given in the following table. The
+first column used the testbench as it stood before commit ``a5f73d7``, the
+second that commit's (first pass), the third that of commit ``ef6c3ab``
+(second pass) and the fourth that of commit ``b8f45e7`` (third pass). The
+RTL is the same in all four.
 
-===========  ==========  ================  ================  ================
-Level        Draw        Before a5f73d7    At a5f73d7        At ef6c3ab
-===========  ==========  ================  ================  ================
-``fdb_way``  all         26 of 30 (86.7%)  26 of 30 (86.7%)  27 of 30 (90.0%)
-``fdb_way``  control     17 of 20 (85.0%)  18 of 20 (90.0%)  18 of 20 (90.0%)
-``fdb``      all         27 of 30 (90.0%)  27 of 30 (90.0%)  27 of 30 (90.0%)
-``fdb``      control     19 of 20 (95.0%)  19 of 20 (95.0%)  20 of 20 (100%)
-===========  ==========  ================  ================  ================
+===========  ==========  ================  ================  ================  ================
+Level        Draw        Before a5f73d7    At a5f73d7        At ef6c3ab        At b8f45e7
+===========  ==========  ================  ================  ================  ================
+``fdb_way``  all         26 of 30 (86.7%)  26 of 30 (86.7%)  27 of 30 (90.0%)  27 of 30 (90.0%)
+``fdb_way``  control     17 of 20 (85.0%)  18 of 20 (90.0%)  18 of 20 (90.0%)  18 of 20 (90.0%)
+``fdb``      all         27 of 30 (90.0%)  27 of 30 (90.0%)  27 of 30 (90.0%)  27 of 30 (90.0%)
+``fdb``      control     19 of 20 (95.0%)  19 of 20 (95.0%)  20 of 20 (100%)   20 of 20 (100%)
+===========  ==========  ================  ================  ================  ================
 
 Each level's mutants check ran twice in the second pass, at commit
 ``ff2f429`` (with the parked key's learn at three offsets) and at
@@ -55,6 +56,14 @@ change, and the stash run kept its 16,918 cycles. The twelve runs took
 36.6 s in all in the top's check and 42 s in the partition's, which noted
 the 40 s bound again. The same runs took 47 s and 48 s in earlier checks of
 the top, so the total follows the machine's load more than the change.
+
+In the third pass the mutants check of the partition took 244 s and that
+of the top 982 s, both at commit ``b8f45e7`` and with the same survivors
+as in the second pass. The bench passed at both levels at that commit (16
+of 16 items for the top and 15 of 15 for the partition). The core_reset
+run took 4,006 cycles and 0.68 s, against 3,297 cycles before, and the
+twelve runs took 32.6 s in all in the top's check and 35.0 s in the
+partition's.
 
 3 Survivors
 ===========
@@ -80,11 +89,12 @@ fdb_way  21     a constant bit inverted in the entry       Open
                 counter's decrement enable
 fdb      31     ``g_job[2]`` read flag ``rd_slot`` stuck   Open
                 at 1
-fdb_way  0      the lane's slot-0 match stuck at 0 in      Open
-                the hit slot select
-fdb_way  14     bank 2's high macro of the destination     Open
-                replica enabled in every cycle
-fdb_way  90     the CSR block's busy flag without reset    Open
+fdb_way  0      the lane's slot-0 match stuck at 0 in      Open (no bucket
+                the hit slot select                        holds a key twice)
+fdb_way  14     bank 2's high macro of the destination     Open (no read meets
+                replica enabled in every cycle             a write)
+fdb_way  90     the CSR block's busy flag without reset    Open (test added,
+                                                           mutant passes it)
 fdb_way  106    the destination lane active in every       Open
                 cycle after initialization
 =======  =====  =========================================  ======================
@@ -191,8 +201,40 @@ so the testbench cannot make such a slot. The ecc run's scrubs, which run
 in later engine jobs behind filler learns, leave both mutants alive. No
 proof was run for either.
 
-Mutant 0 differs only when both slots of a bucket match the key, which the
-engine never writes. Mutant 14 of the partition lets one macro read in idle
-cycles, which changes its held output, and a proof with the macros boxed
-fails on the pin itself. Mutant 90 only changes the busy flag when the
-reset falls during a CSR access. None of these has a test or a proof.
+Mutant 90 leaves the way's CSR busy flag set through a reset that falls
+while the way holds a journal window read, and the read then completes at
+the first edge after the way's reset rises. The core_reset run now ends
+with such a read of way 0 (window word 0x8000), whose ``rst_n`` falls 7
+cycles after the request edge, and then reads the window, JRN_HEAD[0],
+SEED_LO[0], JRN_TAIL[0] after a write, and STATUS. The interface datasheet
+has a request that is pending during the reset performed after
+initialization, and the run checks that the read is acknowledged only then,
+with the cleared record (0). In a private copy of the RTL with the mutant and a
+display of the flag, offsets 7 and 8 of this run, and 12 and 13 of a
+separate sweep of 0 to 34, left the flag set during the reset. The run
+passes with the mutant all the same. The way's late acknowledge reaches
+the register file during initialization, when its sequencer is idle and
+discards every acknowledge, and the host's read is repeated after
+initialization as on the unchanged RTL. The register file starts no way
+access before initialization ends, so no sequence that the testbench can
+drive shows the mutant at a top port. It stays open, since no proof was
+run.
+
+Mutant 14 of the partition enables one macro of bank 2 of the destination
+replica in every cycle, so the macro also reads in cycles without a read
+of that bank, and its held output changes. The lane registers the replica's
+row in every cycle but uses it only in the cycle after its own read, in
+which the bank's output is that read's data with and without the mutant.
+The output would differ only if a lane read and a table write fell in one
+cycle, where the write wins the address. The front end takes a write only
+in a cycle in which both lanes are idle and takes no job read in it, so the
+testbench cannot make that cycle. The earlier proof with the macros boxed
+fails on the pin itself. It stays open.
+
+Mutant 0 makes the source lane pick slot 1 when both slots of a bucket
+match the key, where the RTL picks slot 0. The engine holds a key in one
+place only, and a move or a park writes the displaced entry only after it
+has been overwritten. ERR_INJECT flips at most two bits of one written
+codeword, which SEC-DED reports as uncorrectable and never corrects into
+another key, and the next write of the row rewrites both slots. So the
+testbench cannot place one key twice in a bucket. It stays open.
