@@ -11,6 +11,15 @@ set setup_margin $::env(ECO_SETUP_MARGIN)
 
 load_design $::env(ECO_IN).odb 1_synth.sdc
 
+# Sign-off's slow and fast extraction. It comes before the constraints,
+# whose port delays count from the register nearest the mean clock arrival:
+# chosen on the flow's own wire estimates, that register put the top's
+# input paths 10 ps better than sign-off did.
+set spef_names [dict create WC SS BC FF]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $rc/[dict get $spef_names $corner].spef
+}
+
 # The functional constraints with the shift enable free, as the flow times
 # them, but without the flow's extra hold at the SRAMs: the stage repairs
 # what sign-off would see.
@@ -18,12 +27,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $::env(FDB_SDC)
 set_propagated_clock [all_clocks]
-
-# Sign-off's slow and fast extraction
-set spef_names [dict create WC SS BC FF]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $rc/[dict get $spef_names $corner].spef
-}
 
 # ==============================================================================
 # Violations by class
@@ -99,6 +102,13 @@ set repair_design  [dict get $before slew]
 incr repair_design [dict get $before capacitance]
 set repair_setup   [dict get $before setup]
 set repair_hold    [dict get $before hold]
+
+# Setup repair can spend hold slack at the same ends, so hold is repaired
+# after it as well.
+if {$repair_setup} {
+  set repair_hold 1
+}
+
 if {[info exists ::env(ECO_REPAIR_TCL)]} {
   source $::env(ECO_REPAIR_TCL)
 } else {

@@ -74,3 +74,11 @@ export MAX_ROUTING_LAYER     = M7
 export POST_DETAIL_ROUTE_TCL = $(ROOT)/tools/post_route.tcl
 
 export PRE_FINAL_REPORT_TCL  = $(ROOT)/flow/fdb/pre_final_report.tcl
+
+# ==============================================================================
+# ECO
+# ==============================================================================
+
+# The stage's setup repair keeps 5 ps in hand, since the nets that it
+# touches are routed and extracted again afterwards.
+export ECO_SETUP_MARGIN = 5

@@ -134,6 +134,28 @@ proc scan_drop_dangling {net} {
   }
 }
 
+# The flow buffers the ports before the chains exist, and a chain's end
+# takes its port over from the netlist's buffer, so each scan output gets a
+# buffer of its own again, beside its pin.
+proc scan_port_buffer {block port} {
+  set net [$port getNet]
+  set name [string map {[ _ ] {}} [$port getName]]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${name}_port_buffer"]
+  set out [odb::dbNet_create $block "${name}_port"]
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $out
+  $port disconnect
+  $port connect $out
+
+  lassign [scan_pin_centre $block [$port getName]] px py
+  set core [$block getCoreArea]
+  set master [$inst getMaster]
+  set x [expr {max([$core xMin], min($px, [$core xMax] - [$master getWidth]))}]
+  set y [expr {max([$core yMin], min($py, [$core yMax] - [$master getHeight]))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
 proc scan_stitch {} {
   set block [ord::get_db_block]
 
@@ -207,4 +229,9 @@ proc scan_stitch {} {
   $port connect $last
   if {$constant ne "NULL"} { scan_drop_dangling $constant }
   puts "scan_stitch: chain 8 holds [llength $flops] reg_clk flops"
+
+  for {set chain 0} {$chain <= 8} {incr chain} {
+    scan_port_buffer $block [$block findBTerm "scan_out\[$chain\]"]
+  }
+  global_connect
 }
