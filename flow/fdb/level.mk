@@ -165,11 +165,19 @@ FDB_KIT_CORNER_BC := FF
 .PHONY: fdb-check-utilization fdb-check-channels fdb-check-slvt fdb-check-clocks \
         fdb-check-flat fdb-check-scan fdb-check-reset fdb-check-ir
 
+# The own checks read the layouts that sign-off reads: the ECO stage's, with
+# its session's extraction after an edit, else the final extraction.
+$(FDB_RESULTS)/7_eco.spef: $(FDB_RESULTS)/7_eco.odb
+	if [ -f $(@D)/7_eco.session.spef ]; then cp $(@D)/7_eco.session.spef $@; else cp $(@D)/6_final.spef $@; fi
+
+$(FDB_WAY_RESULTS)/7_eco.spef: $(FDB_WAY_RESULTS)/7_eco.odb
+	if [ -f $(@D)/7_eco.session.spef ]; then cp $(@D)/7_eco.session.spef $@; else cp $(@D)/6_final.spef $@; fi
+
 fdb-checks: fdb-check-utilization fdb-check-channels fdb-check-slvt fdb-check-clocks \
             fdb-check-flat fdb-check-scan fdb-check-reset fdb-check-ir
 
 fdb-check-utilization:
-	python3 scripts/utilization.py --def $(FDB_WAY_RESULTS)/6_final.def --limit 62 \
+	python3 scripts/utilization.py --def $(FDB_WAY_RESULTS)/7_eco.def --limit 62 \
 	  $(addprefix --lef ,$(FDB_CELL_LEFS) $(FDB_SRAM_LEFS))
 
 fdb-check-channels: $(FDB_RESULTS)/3_place.def
@@ -177,29 +185,29 @@ fdb-check-channels: $(FDB_RESULTS)/3_place.def
 	  --lef $(FDB_WAY_VIEWS)/fdb_way.lef
 
 fdb-check-slvt:
-	python3 scripts/slvt_share.py --netlist $(FDB_RESULTS)/6_final.v --limit 32
-	python3 scripts/slvt_share.py --netlist $(FDB_WAY_RESULTS)/6_final.v --limit 32
+	python3 scripts/slvt_share.py --netlist $(FDB_RESULTS)/7_eco.v --limit 32
+	python3 scripts/slvt_share.py --netlist $(FDB_WAY_RESULTS)/7_eco.v --limit 32
 
 # Each corner and mode in a session of its own.
-fdb-check-clocks:
+fdb-check-clocks: $(FDB_RESULTS)/7_eco.spef
 	@mkdir -p $(FDB_CHECKS)
 	@status=0; for corner in WC TC BC; do for mode in func shift; do \
 	  case $$corner in WC) libs="$(call fdb_corner_libs,SS)";; TC) libs="$(call fdb_corner_libs,TT)";; \
 	    BC) libs="$(call fdb_corner_libs,FF)";; esac; \
 	  way=$(FDB_WAY_VIEWS)/fdb_way_$$corner.lib; [ -f $$way ] || way=$(FDB_WAY_VIEWS)/fdb_way_WC.lib; \
-	  CLOCK_NETLIST=$(FDB_RESULTS)/6_final.v CLOCK_TOP=fdb CLOCK_SPEF=$(FDB_RESULTS)/6_final.spef \
+	  CLOCK_NETLIST=$(FDB_RESULTS)/7_eco.v CLOCK_TOP=fdb CLOCK_SPEF=$(FDB_RESULTS)/7_eco.spef \
 	  CLOCK_SDC=constraints/fdb.$$mode.sdc CLOCK_LABEL=$$corner/$$mode \
 	  CLOCK_LIBS="$$libs $$way" \
 	    sta -exit -no_init scripts/clock_tree.tcl > $(FDB_CHECKS)/clocks_$${corner}_$$mode.log 2>&1 || status=1; \
 	  grep "^clock_tree:" $(FDB_CHECKS)/clocks_$${corner}_$$mode.log | tail -4; \
 	done; done; exit $$status
 
-fdb-check-flat:
+fdb-check-flat: $(FDB_RESULTS)/7_eco.spef $(FDB_WAY_RESULTS)/7_eco.spef
 	@mkdir -p $(FDB_CHECKS)
 	@status=0; for corner in WC BC; do \
 	  case $$corner in WC) libs="$(call fdb_corner_libs,SS)";; BC) libs="$(call fdb_corner_libs,FF)";; esac; \
-	  FLAT_TOP_NETLIST=$(FDB_RESULTS)/6_final.v FLAT_WAY_NETLIST=$(FDB_WAY_RESULTS)/6_final.v \
-	  FLAT_TOP_SPEF=$(FDB_RESULTS)/6_final.spef FLAT_WAY_SPEF=$(FDB_WAY_RESULTS)/6_final.spef \
+	  FLAT_TOP_NETLIST=$(FDB_RESULTS)/7_eco.v FLAT_WAY_NETLIST=$(FDB_WAY_RESULTS)/7_eco.v \
+	  FLAT_TOP_SPEF=$(FDB_RESULTS)/7_eco.spef FLAT_WAY_SPEF=$(FDB_WAY_RESULTS)/7_eco.spef \
 	  FLAT_SDC=constraints/fdb.func.sdc FLAT_CORNER=$$corner \
 	  FLAT_LIBS="$$libs $(FDB_SRAM_LIBS)" \
 	    sta -exit -no_init scripts/flat_timing.tcl > $(FDB_CHECKS)/flat_$$corner.log 2>&1 || status=1; \
@@ -221,14 +229,14 @@ $(FDB_SIM)/cells.f: $(FDB_CELL_MODELS)
 	ls $(abspath $(@D))/cells_*.v $(abspath $(@D))/empty_*.v $(abspath tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v) > $@
 
 fdb-check-scan: $(FDB_SIM)/cells.f
-	python3 scripts/scan_chains.py --top $(FDB_RESULTS)/6_final.v --way $(FDB_WAY_RESULTS)/6_final.v \
+	python3 scripts/scan_chains.py --top $(FDB_RESULTS)/7_eco.v --way $(FDB_WAY_RESULTS)/7_eco.v \
 	  > $(FDB_SIM)/lengths.txt
-	(cat $(FDB_SIM)/cells.f; echo $(abspath $(FDB_WAY_RESULTS)/6_final.v $(FDB_RESULTS)/6_final.v scripts/sim/scan_shift_tb.sv)) \
+	(cat $(FDB_SIM)/cells.f; echo $(abspath $(FDB_WAY_RESULTS)/7_eco.v $(FDB_RESULTS)/7_eco.v scripts/sim/scan_shift_tb.sv)) \
 	  | tr ' ' '\n' > $(FDB_SIM)/scan.f
 	$(call fdb_sim,$(FDB_SIM)/scan.f,scan_shift_tb,$$(cat $(FDB_SIM)/lengths.txt),$(FDB_SIM)/scan.log)
 
 fdb-check-reset: $(FDB_SIM)/cells.f
-	(cat $(FDB_SIM)/cells.f; echo $(abspath $(FDB_WAY_RESULTS)/6_final.v $(FDB_RESULTS)/6_final.v scripts/sim/reset_x_tb.sv)) \
+	(cat $(FDB_SIM)/cells.f; echo $(abspath $(FDB_WAY_RESULTS)/7_eco.v $(FDB_RESULTS)/7_eco.v scripts/sim/reset_x_tb.sv)) \
 	  | tr ' ' '\n' > $(FDB_SIM)/reset.f
 	$(call fdb_sim,$(FDB_SIM)/reset.f,reset_x_tb,,$(FDB_SIM)/reset.log)
 
