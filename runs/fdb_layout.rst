@@ -42,6 +42,9 @@ Run    Partition views  Change                                       Placed ps  
 21     partition's own  as 19, M5 from x = 0.9 um, bumps symmetric   not kept    -56        0           1 edge
 22     partition's own  as 21, M7 every 3.6 um, M8 every 6 um, M9   not kept    -38        0           not counted
        (closing run)    three a pad, bumps in shared rows
+23     partition's own  as 22, partition's M6 supply pins 0.544 um   -453        -79        0           not counted
+24     partition's own  as 23, scan outputs buffered, ECO timed on   -454        -80        0           not counted
+       (closing run)    sign-off's parasitics first
 =====  ===============  ===========================================  ==========  =========  ==========  ===========
 
 Run 1 stopped in global placement, whose overflow did not fall below 9%.
@@ -333,8 +336,87 @@ analysis moved only from 3.22% to 3.05%. Both analyses report each
 partition at the same single node, and differ by a factor of three to six
 on these grids. Sign-off's responds far less to the bumps and the upper
 straps than to the M7 contacts (2.81% at M7 pairs every 2.4 um), which
-points to the surroundings of that node as what sets its figure; what
-either analysis does inside is not visible to the project.
+points to the surroundings of that node as what sets its figure. Section
+2.8 gives what the voltage file shows of that node.
+
+2.8 The partitions' supply pins
+-------------------------------
+
+The voltage file of the closing run holds one node per partition, at the
+mean position of its supply pins (``u_way1`` at 312.747, 94.641 um on
+``VDD``), and the analysis joins that node, through a resistance of about
+1 milliohm, to the middle of each of the partition's M6 pin shapes. The
+partition's whole current (about 160 mA a rail) therefore enters the top's
+grid at the middle of its seventeen M6 straps of each rail, about 9.6 mA a
+strap, and runs along 0.288 um of M6 (0.38 ohm a square in sign-off's
+resistances, 1.3 ohm per um) to the nearest M7 crossing, up to 1.8 um away.
+The M7 pairs stand at a different phase to each column's strap middles,
+which is why ``u_way1`` read 21.4 mV and ``u_way0`` 18.2 mV on ``VDD``.
+
+The partition's pins were widened in the same study as section 2.7: the
+pin shapes of the partition's master grown in the closing run's database,
+the top's grid built again over them, and sign-off's analysis run with
+sign-off's power and feed points. The worst partition node on ``VDD`` is
+given in the following table. The rebuilt grid lost vias at the corners of
+the partitions' rows, where the study's worst top cell read 83.5 mV in every
+variant, and the ``VSS`` analysis stopped on unconnected cells there, so
+only the partitions' nodes on ``VDD`` are compared.
+
+==============================================  ===============
+Partition's M6 supply pins                      Worst node, VDD
+==============================================  ===============
+0.288 um (closing run, study's grid rebuilt)    21.4 mV (3.06%)
+0.544 um, M6's widest width                     15.8 mV (2.26%)
+0.800 um (not a legal width, for the trend)     12.8 mV (1.83%)
+==============================================  ===============
+
+Since commit ``51507cc`` the partition's straps are 0.544 um wide at the
+same 10.8 um pitch, and the feedthrough tracks between them moved from a
+pitch of 0.225 um to 0.209 um. On run 23 (a ``make signoff`` in a clean
+clone of that commit) the partition passed its whole run, with its own drop
+at 0.40% (``VDD``) and 0.45% (``VSS``), and sign-off's ir at the top read::
+
+    VDD  Worstcase IR drop: 1.52e-02 V    (2.17%)
+    VSS  Worstcase IR drop: 1.34e-02 V    (1.91%)
+
+and failed only on the pending row that the drop had held, which was then
+removed. The same run failed two other checks, described in section 2.9.
+Its top run was stopped in drc after 518 of 857 windows; the windows run
+held the same classes of the deck's markers as those of the closing run.
+
+2.9 Run 23's timing and port misses
+-----------------------------------
+
+Sign-off's electrical check failed on run 23::
+
+    fail port_buffers: 8 ports meet logic with no buffer or pad between:
+         scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+
+The flow buffers the ports during global placement, before the scan chains
+exist. The chains are stitched right after, and each chain's end takes its
+port over from the netlist's buffer, which the stitch removes with the old
+tie net. In the closing run, hold repair had put a hold buffer on each of
+these ports, so the check passed there by chance. Since commit ``fb7ff32``
+the stitch puts a ``BUFx2_ASAP7_75t_R`` of its own beside each of the nine
+scan output pins.
+
+Its slack check failed at the slow corner::
+
+    fail setup/func/SS: -0.006537 ns (at least 0), sa_valid to
+         u_frontend.d_key_w1[1]$_DFF_P_/D; 29 of 38753 endpoints miss
+
+while the ECO stage, timing the same layout on sign-off's parasitics, had
+read +3.6 ps and left it unedited. The committed constraints count the
+port delays from the register whose clock arrives nearest the mean, and the
+ECO session read them before sign-off's parasitics, so that register was
+chosen on the flow's wire estimates. With the parasitics read first, the
+same session read -6.3 ps at 30 endpoints, where sign-off read -6.5 ps at
+29. Since commit ``fb7ff32`` the stage reads the parasitics first, the
+top's ECO keeps 5 ps of setup in hand, and hold is repaired after any setup
+repair. On run 24 the stage found 50 endpoints under 5 ps (-11.6 ps worst),
+resized or added 41 cells and routed 82 nets again, and sign-off's
+``--only slack,electrical`` on the edited layout passed with setup +1.4 ps
+and hold +9.1 ps, and no port without a buffer.
 
 3 Checks
 ========
