@@ -240,41 +240,40 @@ latency only.
 4 Measured figures
 ==================
 
-The flat timing of the closing run's layout (layout run 22, commit
-``505d77d``) with extracted parasitics (``make fdb-check-flat``: both
-levels' final netlists and SPEF, the partitions under their instance paths)
-gives the worst slack of each segment in the following table, in ps, at the
-slow (SS) and fast (FF) corner in functional mode. Every segment meets
-setup and hold at both corners. Run 19 gave the same picture (worst segment
-setup 14 ps at SS, worst hold 12 ps at FF).
+The flat timing of the closing run's layout (layout run 24, commit
+``3638e98``) with extracted parasitics (``make fdb-check-flat``: both
+levels' ECO-stage netlists and SPEF, the partitions under their instance
+paths) gives the worst slack of each segment in the following table, in ps,
+at the slow (SS) and fast (FF) corner in functional mode. Every segment
+meets setup and hold at both corners. Runs 19 and 22 gave the same picture
+(worst segment setup 14 ps and 4.2 ps at SS, worst hold 12 ps and 13 ps at
+FF).
 
 ======================================  ============  ===========  ============  ===========
 Segment                                 Setup (SS)    Hold (SS)    Setup (FF)    Hold (FF)
 ======================================  ============  ===========  ============  ===========
-broadcast IN to BC, columns 0 to 3      104, 230,     52, 91,      372, 428,     17, 42,
-                                        104, 26       217, 285     349, 301      116, 159
-broadcast BC to ways, columns 0 to 3    106, 106,     150, 150,    402, 409,     63, 63,
-                                        114, 123      155, 157     407, 414      66, 65
-return ways to RT, columns 0 to 3       58, 5,        81, 94,      370, 365,     29, 29,
-                                        84, 128       75, 62       386, 408      34, 27
-return RT to MG0, columns 0 to 3        88, 213,      54, 84,      392, 457,     18, 34,
-                                        110, 89       206, 240     401, 374      94, 130
-engine offers to IN                     62            45           366           13
-MG0 to engine                           58            52           374           17
-through-bus port to station 0           4             47           203           30
-through-bus station 0 to station 1      285           128          477           49
-through-bus station 1 to station 2      229           127          466           65
-through-bus station 2 to port           145           192          278           106
+broadcast IN to BC, columns 0 to 3      141, 223,     60, 74,      383, 404,     20, 31,
+                                        132, 63       166, 220     345, 297      103, 131
+broadcast BC to ways, columns 0 to 3    102, 85,      161, 157,    414, 406,     63, 76,
+                                        99, 101       160, 162     406, 407      68, 69
+return ways to RT, columns 0 to 3       67, 87,       71, 73,      376, 386,     33, 28,
+                                        115, 114      78, 80       388, 396      33, 27
+return RT to MG0, columns 0 to 3        124, 166,     51, 72,      394, 454,     18, 34,
+                                        114, 71       199, 211     404, 351      102, 133
+engine offers to IN                     106           36           387           14
+MG0 to engine                           110           47           367           16
+through-bus port to station 0           4             51           198           33
+through-bus station 0 to station 1      290           122          471           65
+through-bus station 1 to station 2      195           138          453           62
+through-bus station 2 to port           139           196          281           104
 ======================================  ============  ===========  ============  ===========
 
-The least setup slack of a segment is 4.2 ps, on the through-bus input from
-its port to station 0, and the return from ways 1 and 5 to RT1 keeps 5 ps.
-The least hold slack of a segment is 13 ps at FF. Over the whole flat
-design the worst hold slack is 9.9 ps at FF, and the worst setup slack is
--0.9 ps at SS, on an input path from ``learn_attr[1]`` to the front end's
-learn queue, which is no bus segment. That path is timed here on the
-router's extraction and with the port delays that the constraints derive
-from the mean clock arrival; sign-off's own timing of the top, on its own
-extraction, meets setup on every path (whole sign-off runs of the top level,
-section 6),
-so the flat figure is listed as a weakness, not as a failed segment.
+The least setup slack of a segment is 4.4 ps, on the through-bus input from
+its port to station 0; every other segment keeps at least 63 ps. The least
+hold slack of a segment is 13.7 ps at FF. Over the whole flat design the
+worst hold slack is 9.7 ps at FF and the worst setup slack 0.0 ps at SS, on
+the router's extraction and with the port delays that the constraints
+derive from the mean clock arrival. Sign-off's own timing of the top, on its
+own extraction, meets setup by 1.4 ps (whole sign-off runs of the top
+level, section 7). On layout run 22 the whole flat design read -0.9 ps, on
+an input path from ``learn_attr[1]`` to the front end's learn queue.

@@ -19,8 +19,9 @@ the supplies reach the block on M8 and M9 only.
 The plan's die of 840 by 430 um left a spine of 48 um, which lacks the
 tracks for the long broadcast and return buses (Astrakhan-FDB bus plan,
 section 3.2), so the die height was raised to 500 um. The reference layout
-is run 16 of the top (record "Layout runs of the top level"), and each
-figure below names the run that made it.
+is run 24 of the top, the layout of the closing sign-off run (record
+"Layout runs of the top level"), and each figure below names the run that
+made it.
 
 What the block does at its ports is specified in the Astrakhan-FDB interface
 datasheet. Where a figure below has not been measured, the text says so.
@@ -164,33 +165,29 @@ The constraints limit the clock-path transition to 80 ps.
 3.2 Insertion delay
 -------------------
 
-The tree of run 16 is built with a skew bound of 40 ps and a slew bound of
-55 ps. It reaches each partition's clock pin earlier than the top's
-registers by about the partition's own insertion delay, so the registers
-inside the partitions see the edge together with the top's. The arrivals in
-the following table come from sign-off's timing of run 16 in functional
-mode (mean of the early and late derated arrival, as sign-off gives it).
-The partitions' clock pins were read by a static timing query on the same
-netlist, parasitics and constraints.
+The tree is built with a skew bound of 40 ps and a slew bound of 55 ps. It
+reaches each partition's clock pin earlier than the top's registers by
+about the partition's own insertion delay, so the registers inside the
+partitions see the edge together with the top's. The arrivals in the
+following table come from the project's own clock check
+(``make fdb-check-clocks``) on the closing run's layout (layout run 24), one
+corner a session, on the layout tool's extraction, in functional mode.
 
 ====================================  ==================  ==================  ==================
 Clock pins                            SS                  TT                  FF
 ====================================  ==================  ==================  ==================
-``clk``, top's registers (17,236)     657 to 693 ps,      501 to 528 ps,      410 to 432 ps,
-                                      mean 683 ps         mean 518 ps         mean 422 ps
-``clk``, partitions' clock pins (8)   434 to 451 ps       not read            277 to 290 ps
-``clk``, partitions' registers        591 to 703 ps       not read            369 to 448 ps
-``reg_clk``, registers (98)           93 to 94 ps         66 to 67 ps         51 to 52 ps
+``clk``, top's registers (17,857)     699 to 728 ps       520 to 544 ps       416 to 441 ps
+``clk``, partitions' clock pins (8)   448 to 466 ps       339 to 359 ps       277 to 296 ps
+``reg_clk``, registers (98)           141 to 143 ps       100 to 101 ps       76 to 77 ps
 ====================================  ==================  ==================  ==================
 
-The partitions' registers are the pin arrival plus the partition's own tree
-from its earliest to its latest register, as its Liberty views give it at
-their smallest input slew (157 to 252 ps slow, 92 to 158 ps fast). Every
-register of the top lies within 26 ps of the mean at SS, against
-sign-off's bound of 5% of the period (36 ps) for the port registers. The
-project's own clock check of run 16 found a worst clock-pin slew of 62.0 ps
-at the slow corner, 52.5 ps typical and 49.0 ps fast, with none over the
-constraints' 80 ps.
+The skew at the top's registers is 29.0 ps at SS (24.5 ps TT, 24.7 ps FF),
+within sign-off's bound of 5% of the period (36 ps) for the port registers,
+and sign-off's clock check of the closing run passes. The worst clock-pin
+slew is 73.2 ps at SS, 67.5 ps at TT and 65.1 ps at FF, at the input of the
+tree's first buffer below its root, with none over the constraints' 80 ps.
+The figures of the earlier reference layout (run 16) were 657 to 693 ps at
+SS for the top's registers and a worst slew of 62.0 ps.
 
 4 Resets
 ========
@@ -327,8 +324,11 @@ M9       2 um wide, three straps of a rail 6 um        power only; under the bum
                                                        and x = 45 + 50i um (``VDD``)
 =======  ============================================  =======================================
 
-The partition's supply pins are its own M6 straps (10.8 um pitch), and the
-SRAMs take their supply from the partition's M5 straps. The chip connects
+The partition's supply pins are its own M6 straps, 0.544 um wide (M6's
+widest width) at a 10.8 um pitch, and the SRAMs take their supply from the
+partition's M5 straps. Sign-off's drop analysis of the top draws each
+partition's current in at the middle of these pins, so their width sets
+most of the top's drop (runs record of the top, section 2.8). The chip connects
 nothing to the partitions directly.
 
 The first M5 pair stands 0.9 um in from the west edge so that the M6
@@ -381,26 +381,23 @@ Sum          3%     bump to cell
 ===========  =====  ================================================
 
 The measured figures are given in the following table. The top's drop is
-sign-off's on the closing run (commit ``505d77d``), fed at the bump list's
-points with each partition drawing its own run's power (973 mW in all). Its
-worst points are the eight nodes at which the check sinks each partition's
-current, one per partition on its middle M6 supply pin. The top's own
-cells stay within 1.1% on both nets. ``VDD`` at the partitions' nodes is
-over the top's share, and the sum of ``VDD`` is over 3% (section 9).
+sign-off's on the closing run (commit ``3638e98``), fed at the bump list's
+points with each partition drawing its own run's power (977.6 mW in all).
+Its worst points are the eight nodes at which the check takes in each
+partition's current, at the middle of the partition's M6 supply pins
+(section 6.1).
 
 ============================  ===============================  ==================================
 Figure                        Value                            Run
 ============================  ===============================  ==================================
-Partition's drop              ``VDD`` 0.36% (2.5 mV),          sign-off of the partition, closing
-                              ``VSS`` 0.35% (2.5 mV)           run
-Top's drop, ``VDD``           3.06% (21.4 mV) at ``u_way1``;   sign-off of the closing run
-                              top's cells at most 1.08%
-Top's drop, ``VSS``           2.63% (18.4 mV) at ``u_way3``;   sign-off of the closing run
-                              top's cells at most 0.91%
-Sum, ``VDD`` and ``VSS``      3.42% and 2.98%                  ``make fdb-check-ir``
-Partition's power (TT)        114.1 mW, of which 100.9 mW in   sign-off of the partition, closing
+Partition's drop              ``VDD`` 0.40% (2.8 mV),          sign-off of the partition, closing
+                              ``VSS`` 0.45% (3.1 mV)           run
+Top's drop, ``VDD``           2.17% (15.2 mV)                  sign-off of the closing run
+Top's drop, ``VSS``           1.91% (13.4 mV)                  sign-off of the closing run
+Sum, ``VDD`` and ``VSS``      2.57% and 2.36%            ``make fdb-check-ir``
+Partition's power (TT)        114.6 mW, of which 100.9 mW in   sign-off of the partition, closing
                               the SRAMs                        run
-Design's power (TT)           973.2 mW, 912.6 mW of it in      sign-off of the closing run
+Design's power (TT)           977.6 mW, 916.6 mW of it in    sign-off of the closing run
                               the partitions
 ============================  ===============================  ==================================
 
@@ -518,12 +515,11 @@ Level        Mode   Setup, SS   Hold, SS  Setup, TT   Hold, TT  Setup, FF   Hold
 ===========  =====  ==========  ========  ==========  ========  ==========  ========
 
 On the layout tool's extraction the top's setup reads +4.6 ps, against
-sign-off's +1.7 ps on its own extraction of the same layout; the two
-extractions agree within about 10 ps in setup. The flat timing of the
-closing run's layout meets every bus segment at both corners (least segment
-setup 4.2 ps at SS, worst hold 9.9 ps at FF over the flat design), and reads
--0.9 ps at SS on one input path of the front end, which is no segment (bus
-plan, section 4).
+sign-off's +1.7 ps on its own extraction of the same layout (run 22). The
+flat timing of the closing run's layout (run 24) meets every bus segment at
+both corners (least segment setup 4.4 ps at SS, worst hold 9.7 ps at FF
+over the flat design) and reads 0.0 ps of setup at SS over the whole flat
+design (bus plan, section 4).
 
 8 Scan
 ======
@@ -549,32 +545,33 @@ chains. The scan flops used (SDFH) have only an inverted output, so every
 stage of a chain inverts, and the test program must count the stages of
 each chain.
 
-The chain lengths of the closing run's layout (layout run 22) are given in
+Each ``scan_out`` pin is driven by a buffer of its own beside the pin,
+which the layout flow adds after stitching the chains.
+
+The chain lengths of the closing run's layout (layout run 24) are given in
 the following table. The shift bench (``make fdb-check-scan``) shifted a
-random pattern through all nine chains of runs 9, 11, 16, 19 and 22, from
-the final netlists of both levels.
+random pattern through all nine chains of runs 9, 11, 16, 19, 22 and 24,
+from the final netlists of both levels.
 
 =============  ============================  ==================================
 Chains         Flops per chain               Run
 =============  ============================  ==================================
-0 to 6         5,485                         top, run 22
-7              5,480                         top, run 22
-8              88                            top, run 22
+0 to 6         5,485                         top, run 24
+7              5,480                         top, run 24
+8              88                            top, run 24
 Partition's    3,262                         partition, closing run
 =============  ============================  ==================================
 
 9 Known limitations
 ===================
 
-The block is not signed off at the top. The items that stand open for
-integration are the following:
+Both levels are signed off. The items that integration should know of are
+the following:
 
-* The top's static drop is 3.06% on ``VDD`` and 2.63% on ``VSS`` against
-  its share of 2.5% in sign-off's closing run, at the eight nodes where the
-  check sinks each partition's current, and the sum with the partition's
-  0.36% is 3.42% on ``VDD`` against 3% (section 6.3). The top's own cells
-  stay within 1.1%. The runs record of the top (section 2.7) gives the
-  grids tried and what sets the figure.
+* The top's setup slack is thin: +1.4 ps at SS in sign-off, and 0.0 ps
+  over the flat design at SS on the layout tool's extraction (section 7.2).
+  The ECO stage repaired the last setup ends of the closing layout
+  (runs record of the ECO stage, section 4).
 * Equivalence of the final netlist with the RTL and with the synthesized
   netlist is proved with ``scan_en`` low only, and ``scan_out`` is not
   compared. Three compare points of the merge's error counters rest on
@@ -585,26 +582,25 @@ integration are the following:
 * The power and drop figures that include the partitions rest on estimates
   of the SRAM power (section 6.3), and the SRAMs have no layout in the kit,
   so the hand-off GDS holds them as empty cells (section 7).
+* Sign-off's drop analysis takes each partition's current in at the middle
+  of its M6 supply pins. The top's drop figure is that model's, and the
+  partitions' pins are at M6's widest width for it (section 6.1).
 
 9.1 Sign-off of the closing run
 -------------------------------
 
 The verdicts of sign-off's whole runs in the closing ``make signoff``
-(commit ``505d77d``) are given in the following table.
+(commit ``3638e98``) are given in the following table.
 
 =================================================  ===========  ======================================
 Checks                                             Verdict      Note
 =================================================  ===========  ======================================
 ``fdb_way``: every check                           SIGNOFF      28 passed; frozen, antenna, rebuilt,
                                                    PASS         levels, faults and record N/A
-``fdb``: lock, design, size, structure, crossings, pass         equivalence with ``scan_en`` low
-equiv, rtl, bench, coverage, mutants, gatesim,                  only, and LVS traced to the cells'
-placement, grid, macros, power, parasitics,                     pins (the kit has no LVS deck)
-corners, slack, electrical, clocks, sdc,
-constrained, exceptions, lvs, routing, drc,
-levels, goals
-``fdb``: ir                                        fail         ``VDD`` 3.06%, ``VSS`` 2.63%, against
-                                                                2.5% (section 6.3)
-rebuilt, frozen, antenna, faults, record           N/A          nothing to judge, or the record
-                                                                written by the run
+``fdb``: every check                               SIGNOFF      29 passed; equivalence with
+                                                   PASS         ``scan_en`` low only, and LVS traced
+                                                                to the cells' pins (the kit has no
+                                                                LVS deck); rebuilt, frozen, antenna,
+                                                                faults and record N/A
 =================================================  ===========  ======================================
+

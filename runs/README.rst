@@ -78,6 +78,8 @@ Run    Stage      WNS ps   TNS ps   Hold ps  Overflow  DRC    Area   Commit
 20     GDS        +7.5     0        not kept not kept  0      74.3%  between commits
 21     GDS        +14.4    0        +9.4     1         0      74.2%  ``502d233``
 22     GDS        +1.7     0        +9.6     not kept  0      74.2%  ``505d77d``
+23     GDS        -6.5     -69.6    +8.2     not kept  0      n.k.   ``51507cc``
+24     GDS        +1.4     0        +9.1     not kept  0      74.3%  ``3638e98``
 =====  =========  =======  =======  =======  ========  =====  =====  ===================
 
 Run 14's violations lay on the wires into the port pins, which stood off
@@ -88,5 +90,9 @@ study of a denser M8, judged by a partial sign-off. Run 21 restored the
 edge channel's ground straps (``fdb_layout.rst``, section 2.6); its figures
 are those of the first closing run, which rebuilt its flow at ``502d233``.
 Run 22 carries the grid for the partitions' current (section 2.7) and is
-the layout of the second closing run. Its final layout is pictured in
-``fdb_final.png``.
+the layout of the second closing run. Run 23 took the partition's wider
+supply pins (section 2.8) and missed setup and the scan outputs' port
+buffers; its top run was stopped in drc before it wrote its figures, so
+its area was not kept (n.k.). Run 24 fixed both (section 2.9)
+and is the layout of the third closing run, in which both levels signed
+off. Its final layout is pictured in ``fdb_final.png``.

@@ -447,6 +447,33 @@ flat_timing            run 9, first version of the script               no path 
                                                                         registers, FAIL, exit 1
 =====================  ===============================================  ===========================================
 
+The results on the layout of run 24, the layout of the closing
+``make signoff`` (clean clone of commit ``d019ee3``, brought to ``3638e98``
+before the top's sign-off; ``make fdb-checks`` is its last step), are given
+in the following table. Since commit ``3638e98`` the checks read the ECO
+stage's layouts: the ``7_eco`` netlists of both levels, the partition's
+``7_eco`` DEF, and the session's extraction of the edited top.
+
+=====================  ==================================================================  ========
+Check                  Result (run 24)                                                     Verdict
+=====================  ==================================================================  ========
+utilization            the partition: 60.7% of the core (limit 62%)                        PASS
+channel_widths         widest plain channel 5.184 um (limit 12 um)                         PASS
+slvt_share             top 16.0% of 88,661 cells; partition 15.2% of 23,541 (limit 32%)    PASS
+scan_chains            chains 0 to 6 of 5,485 flops, chain 7 of 5,480, 8 of 88             PASS
+scan_shift bench       all nine chains shift a random pattern through                      PASS
+reset_x bench          600 edges after reset, every control output known                   PASS
+clock_tree, insertion  clk at the top's registers 699.0 to 728.1 ps (WC, skew 29.0 ps),    reported
+                       519.9 to 544.4 ps (TC), 416.4 to 441.1 ps (BC); partitions' clock
+                       pins 447.7 to 465.9 ps (WC); reg_clk 141.0 to 142.7 ps (WC)
+clock_tree, slew       worst 73.2 ps (WC), 67.5 ps (TC), 65.1 ps (BC), limit 80 ps         PASS
+flat_timing            every segment met; least segment setup 4.4 ps (WC, through-bus      PASS
+                       port to station 0), least segment hold 13.7 ps (BC); whole
+                       design: setup 0.0 ps (WC), hold 9.7 ps (BC); bus plan, section 4
+ir_sum                 sign-off's figures: VDD 2.169% + 0.402% = 2.570%, VSS 1.909% +      PASS
+                       0.449% = 2.358%, against 3%
+=====================  ==================================================================  ========
+
 The results on the final netlist, parasitics and DEF of run 22, the layout
 of the closing ``make signoff`` (clone of commit ``505d77d``; the checks
 were run with ``make fdb-check-NAME`` in that clone while sign-off ran, since

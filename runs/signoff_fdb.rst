@@ -232,3 +232,57 @@ figures to ``runs/signoff.csv``. The ``rtl`` check rests 3 of its 59,814
 compare points on random cycles, and drc ran on 857 of 4,284 windows, as
 their notes say. A release run was not made, since it fails on any open
 item.
+
+7 Sixth run, the closing run (commit 3638e98)
+=====================================================
+
+``make signoff SIGNOFF_FLAGS=--record`` was started from a clean clone of
+commit ``d019ee3``, whose partition has its M6 supply pins at 0.544 um
+(runs record of the top, section 2.8), whose flow buffers the scan outputs
+and whose ECO stage reads sign-off's parasitics before the constraints
+(section 2.9 there). Before the top's sign-off began, the clone was brought
+to commit ``3638e98``, which differs only in the make rules of the
+project's own checks (they read the ECO stage's layouts) and in run
+records, none of which the layouts or sign-off read. The partition was
+rebuilt and signed off whole (SIGNOFF PASS, ``runs/signoff_fdb_way.rst``,
+section 7). The top's ECO stage found 50 setup ends under its 5 ps margin
+(-11.6 ps worst on sign-off's parasitics), resized or added 41 cells and
+routed 82 nets again. Its layout is byte for byte that of layout run 24,
+built in another clone of commit ``fb7ff32``. The top's run took 87
+minutes (drc 5,321 s) with ``-j 14``, and the make had run 129 minutes
+when it ended, ahead of its last step, the project's own checks. It
+ended::
+
+    PASS  lock, design, size, bench, structure, placement, coverage,
+          crossings, equiv, parasitics, electrical, slack, corners,
+          gatesim, mutants, grid, macros, rtl, power, lvs, exceptions,
+          constrained, clocks, sdc, ir, routing, drc, levels, goals
+    N/A   record       17 figures were written to runs/signoff.csv, not
+          compared
+    SIGNOFF PASS fdb: 29 passed; not applicable: frozen, antenna,
+    rebuilt, faults, record
+
+Its figures are given in the following table, beside the second closing
+run's.
+
+=============================  ======================  ======================
+Figure                         Commit ``505d77d``      Commit ``3638e98``
+=============================  ======================  ======================
+Setup slack, SS                +1.7 ps                 +1.4 ps
+Hold slack, FF                 +9.6 ps                 +9.1 ps
+Shift setup slack, SS          +1.49 ns                +1.55 ns
+Static drop, ``VDD``           3.06%                   2.17% (15.2 mV)
+Static drop, ``VSS``           2.63%                   1.91% (13.4 mV)
+Power, TT                      973.2 mW                977.6 mW
+Register clock skew            34.7 ps                 22.7 ps
+Wire length                    1,615,083 um            1,618,179 um
+Lines, branches covered        99.2%, 98.6%            99.2%, 98.6%
+Mutants, all and control       90%, 100%               90%, 100%
+=============================  ======================  ======================
+
+The drop sum of the levels, from both reports (``make fdb-check-ir``), is
+2.57% on ``VDD`` and 2.36% on ``VSS`` against 3%, and every other own
+check passed on the same layouts (runs record of the top, section 3). The
+run wrote its figures to ``runs/signoff.csv``. The ``rtl`` check rests 3
+of its 59,814 compare points on random cycles, and drc ran on 857 of 4,284
+windows, as their notes say.

@@ -133,3 +133,37 @@ logic (90%). A release run
 
     SIGNOFF PASS fdb_way: 29 passed; not applicable: frozen, antenna,
     rebuilt, levels, faults
+
+7 Third closing run
+===================
+
+The closing ``make signoff`` of the partition's wider supply pins (clean
+clone of commit ``d019ee3``; runs/signoff_fdb.rst, section 7) rebuilt the
+partition with its M6 straps at 0.544 um and judged it whole::
+
+    SIGNOFF PASS fdb_way: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+Its figures are given in the following table, beside the second closing
+run's.
+
+=============================  ======================  ======================
+Figure                         Commit ``505d77d``      Commit ``d019ee3``
+=============================  ======================  ======================
+Setup slack, SS                +27.5 ps                +28.9 ps
+Hold slack, FF                 +8.5 ps                 +8.2 ps
+Static drop, ``VDD``           0.36%                   0.40% (2.8 mV)
+Static drop, ``VSS``           0.35%                   0.45% (3.1 mV)
+Power, TT                      114.1 mW                114.6 mW
+Utilization                    60.8%                   60.7%
+Lines, branches covered        98.8%, 97.3%            98.8%, 97.3%
+Mutants, all and control       90%, 90%                90%, 90%
+=============================  ======================  ======================
+
+The drop moved up by 0.04 to 0.1 points although the pins are wider: the
+partition is fed over all of its M6 pins, so their width barely enters its
+own figure, and the new layout's feedthrough tracks and cells lie
+differently. It stays within the partition's share of 0.5%. The same
+partition files were rebuilt, byte for byte, by the earlier clone of commit
+``51507cc`` (layout run 23 of the top), whose partition run passed with the
+same figures.
