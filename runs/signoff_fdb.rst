@@ -249,9 +249,9 @@ section 7). The top's ECO stage found 50 setup ends under its 5 ps margin
 (-11.6 ps worst on sign-off's parasitics), resized or added 41 cells and
 routed 82 nets again. Its layout is byte for byte that of layout run 24,
 built in another clone of commit ``fb7ff32``. The top's run took 87
-minutes (drc 5,321 s) with ``-j 14``, and the make had run 129 minutes
-when it ended, ahead of its last step, the project's own checks. It
-ended::
+minutes (drc 5,321 s) with ``-j 14``, and the whole make 147 minutes, of
+which its last step, the project's own checks, took 18 minutes beside the
+release runs. The top's run ended::
 
     PASS  lock, design, size, bench, structure, placement, coverage,
           crossings, equiv, parasitics, electrical, slack, corners,
