@@ -416,7 +416,7 @@ levels. These are the ECO stage's ``7_eco.odb`` and ``7_eco.gds``, which
 sign-off judges and which equal ``6_final.*`` where the ECO stage finds
 nothing to repair. It runs no layout stage. The steps are in
 ``flow/common/handoff.mk``, and each timing view and report is written in a
-session of its own with one corner loaded and four threads.
+session of its own with one corner loaded and four threads (``HANDOFF_THREADS``).
 ``HANDOFF_BUILD`` names another build folder, ``HANDOFF_OUT`` another output
 folder and ``HANDOFF_STAGE`` another stage (``6_final`` for a layout from
 before the ECO stage, such as run 19).
@@ -503,23 +503,25 @@ Level        Setup at SS, up to   Hold at FF, up to
 
 The timing reports are taken from the committed constraints, as sign-off
 reads them, on the hand-off SPEF and Liberty of each corner. On the closing
-run's layout (layout run 22, commit ``505d77d``; runs record of the hand-off
-views) they read as given in the following table (worst slack in ps).
+run's layout (layout run 24, built from commit ``bfc128e``; runs record of
+the hand-off views, section 3) they read as given in the following table
+(worst slack in ps).
 
 ===========  =====  ==========  ========  ==========  ========  ==========  ========
 Level        Mode   Setup, SS   Hold, SS  Setup, TT   Hold, TT  Setup, FF   Hold, FF
 ===========  =====  ==========  ========  ==========  ========  ==========  ========
-``fdb_way``  func   +21.9       +13.6     +76.3       +5.2      +101.0      +10.0
-``fdb``      func   +4.6        +29.8     +123.0      +16.7     +188.3      +9.9
-``fdb``      shift  +1,454.2    +29.8     +1,781.7    +16.7     +1,963.8    +9.9
+``fdb_way``  func   +18.8       +2.6      +76.9       +16.9     +95.2       +9.7
+``fdb``      func   +11.3       +26.8     +128.5      +15.7     +184.9      +9.6
+``fdb``      shift  +1,484.9    +26.8     +1,800.3    +15.7     +1,980.2    +9.6
 ===========  =====  ==========  ========  ==========  ========  ==========  ========
 
-On the layout tool's extraction the top's setup reads +4.6 ps, against
-sign-off's +1.7 ps on its own extraction of the same layout (run 22). The
-flat timing of the closing run's layout (run 24) meets every bus segment at
-both corners (least segment setup 4.4 ps at SS, worst hold 9.7 ps at FF
-over the flat design) and reads 0.0 ps of setup at SS over the whole flat
-design (bus plan, section 4).
+On the layout tool's extraction the top's setup reads +11.3 ps, against
+sign-off's +1.4 ps on its own extraction of the same layout, and the
+partition's hold at SS reads +2.6 ps (its ``cmd`` inputs), against at least
++8.2 ps at every corner in sign-off. The flat timing of the same layout
+meets every bus segment at both corners (least segment setup 4.4 ps at SS,
+worst hold 9.7 ps at FF over the flat design) and reads 0.0 ps of setup at
+SS over the whole flat design (bus plan, section 4).
 
 8 Scan
 ======

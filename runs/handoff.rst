@@ -59,3 +59,49 @@ The flat timing of the top in the same build passed every segment at both
 corners (worst hold 9.9 ps at BC over the flat design). The Liberty views,
 the timing reports and the flat timing rest on the kit's typical-only SRAM
 views, so every path through an SRAM is an estimate.
+
+3 Rebuild on the closing layouts
+================================
+
+``make handoff HANDOFF_THREADS=2`` was run again in the clone of the third
+closing ``make signoff`` (layout run 24, commit ``bfc128e`` checked out,
+runs/signoff_fdb.rst, section 7), on the ECO stage's databases of both
+levels, after the partition's release run and beside the top's. It ran no
+layout stage and took 13 minutes 29 s. The views written are given in the
+following table, in bytes.
+
+==========================  ============  ============
+View                        ``fdb_way``   ``fdb``
+==========================  ============  ============
+GDS                         45,851,900    211,649,592
+LEF (abstract)              184,330       388,853
+Liberty WC, TC, BC          2,604,467,    3,838,595,
+                            2,592,487,    3,853,579,
+                            2,563,012     3,890,718
+SPEF, each corner           62,511,072    176,300,449
+Netlist, without and with   2,718,763,    11,101,402,
+supplies                    8,044,188     44,257,240
+SDC, func and shift         343,467,      450,005,
+                            343,473       451,152
+==========================  ============  ============
+
+The top's GDS holds 551 cells under one top cell and 432,346 fill and decap
+cells, the partition's 248 cells and 63,570 fill and decap cells. The worst
+slack of each level's report, in ps, on the layout tool's own extraction, is
+given in the following table.
+
+===========  =====  ============  ===========  ============  ===========  ============  ===========
+Level        Mode   Setup WC      Hold WC      Setup TC      Hold TC      Setup BC      Hold BC
+===========  =====  ============  ===========  ============  ===========  ============  ===========
+``fdb_way``  func   18.8          2.6          76.9          16.9         95.2          9.7
+``fdb_way``  shift  2,267.3       2.6          2,343.7       16.9         2,378.1       9.7
+``fdb``      func   11.3          26.8         128.5         15.7         184.9         9.6
+``fdb``      shift  1,484.9       26.8         1,800.3       15.7         1,980.2       9.6
+===========  =====  ============  ===========  ============  ===========  ============  ===========
+
+The partition's least hold slack, 2.6 ps at WC on its ``cmd`` inputs, is
+the layout tool's extraction; sign-off's own timing of the same layout reads
+at least 8.2 ps of hold at every corner. The flat timing of the top in the
+same build passed every segment at both corners (worst setup 0.0 ps at WC
+and worst hold 9.7 ps at BC over the flat design).
+
