@@ -166,4 +166,6 @@ own figure, and the new layout's feedthrough tracks and cells lie
 differently. It stays within the partition's share of 0.5%. The same
 partition files were rebuilt, byte for byte, by the earlier clone of commit
 ``51507cc`` (layout run 23 of the top), whose partition run passed with the
-same figures.
+same figures. A release run (``--release``) of the
+partition on commit ``bfc128e``, in the same clone, passed with 29 checks,
+the record check among them (runs record of the release).
