@@ -300,6 +300,32 @@ setup slack and the same hold slack as above (``scan_in`` at least
 together) gives a worst setup slack of 19.6 ps at SS and a worst hold slack
 of 8.3 ps at FF over the whole design (Astrakhan-FDB bus plan, section 4).
 
+
+On the closing run's layout (run 24), the hand-off timing reports (section
+7.2; the layout tool's extraction, the partitions from their Liberty views)
+give the worst slack of each port group in functional mode as in the
+following table, setup at the slow corner and hold at the fast corner, in
+ps. Sign-off's timing of the same layout meets every budget at every corner
+and mode, with +1.4 ps of setup and +9.1 ps of hold at its least.
+
+===========================  ===========  ===========
+Ports                        Setup, SS    Hold, FF
+===========================  ===========  ===========
+``sa_`` inputs               +16.4        +24.2
+``da_`` inputs               +11.3        +21.1
+``learn_`` inputs            +15.9        +21.3
+``bm_wr_in``                 +15.1        +22.4
+``rp_`` inputs               +1,912.2     +9.6
+``sa_result``                +84.5        +35.2
+``da_result``                +76.8        +33.4
+``learn_ready``              +90.2        +59.5
+``bm_wr_out``                +84.1        +92.6
+``rp_`` outputs              +1,929.1     +78.3
+``scan_out``                 +176.8       +49.6
+``rst_n`` (recovery)         +165.3       --
+``reg_rst_n`` (recovery)     +694.7       --
+===========================  ===========  ===========
+
 6 Power
 =======
 
@@ -394,10 +420,10 @@ Partition's drop              ``VDD`` 0.40% (2.8 mV),          sign-off of the p
                               ``VSS`` 0.45% (3.1 mV)           run
 Top's drop, ``VDD``           2.17% (15.2 mV)                  sign-off of the closing run
 Top's drop, ``VSS``           1.91% (13.4 mV)                  sign-off of the closing run
-Sum, ``VDD`` and ``VSS``      2.57% and 2.36%            ``make fdb-check-ir``
+Sum, ``VDD`` and ``VSS``      2.57% and 2.36%                  ``make fdb-check-ir``
 Partition's power (TT)        114.6 mW, of which 100.9 mW in   sign-off of the partition, closing
                               the SRAMs                        run
-Design's power (TT)           977.6 mW, 916.6 mW of it in    sign-off of the closing run
+Design's power (TT)           977.6 mW, 916.6 mW of it in      sign-off of the closing run
                               the partitions
 ============================  ===============================  ==================================
 

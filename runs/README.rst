@@ -75,7 +75,7 @@ Run    Stage      WNS ps   TNS ps   Hold ps  Overflow  DRC    Area   Commit
 17     GDS        -27.6 r  -52.8 r  +9.6 r   not kept  0      74.2%  ``da504c8``
 18     GDS        +22.4    0        +0.7     not kept  0      74.3%  ``b0bd1bd``
 19     GDS        +14.9    0        +9.7     2         0      74.3%  ``4e74dac``
-20     GDS        +7.5     0        not kept not kept  0      74.3%  between commits
+20     GDS        +7.5     0        n.k.     not kept  0      74.3%  between commits
 21     GDS        +14.4    0        +9.4     1         0      74.2%  ``502d233``
 22     GDS        +1.7     0        +9.6     not kept  0      74.2%  ``505d77d``
 23     GDS        -6.5     -69.6    +8.2     not kept  0      n.k.   ``51507cc``

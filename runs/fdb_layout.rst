@@ -40,7 +40,7 @@ Run    Partition views  Change                                       Placed ps  
 19     partition's own  as 18, M8 and M9 straps 2 um wide            not kept    -70        0           2 edges
 20     partition's own  as 19, M8 every 6 um per rail (study)        not kept    not kept   0           not counted
 21     partition's own  as 19, M5 from x = 0.9 um, bumps symmetric   not kept    -56        0           1 edge
-22     partition's own  as 21, M7 every 3.6 um, M8 every 6 um, M9   not kept    -38        0           not counted
+22     partition's own  as 21, M7 every 3.6 um, M8 every 6 um, M9    not kept    -38        0           not counted
        (closing run)    three a pad, bumps in shared rows
 23     partition's own  as 22, partition's M6 supply pins 0.544 um   -453        -79        0           not counted
 24     partition's own  as 23, scan outputs buffered, ECO timed on   -454        -80        0           not counted
@@ -435,8 +435,9 @@ slvt_share             the netlist with every RVT cell made SLVT        92.4% SL
 clock_tree             the partition's SDC, which sets no clock-path    FAIL: no set_max_transition -clock_path
                        limit
 ir_sum                 doctored copies of the partition's report:       FAIL, exit 1 on each: no drop for VSS;
-                       without the VSS item; with an unreadable figure;  unreadable figure; 3.161% over 3%;
-                       with VSS at 2.81%; with another partition GDS     different contents of the partition GDS
+                       without the VSS item; with an unreadable         unreadable figure; 3.161% over 3%;
+                       figure; with VSS at 2.81%; with another          different contents of the partition GDS
+                       partition GDS
 reset_x bench          the frontend's reset synchronizer never reset    learn_ready unknown, FAIL, exit 1
 scan_chains            run 4's netlist with one station register's      chain 2 breaks at net _005599_, FAIL
                        shift input tied low; again on run 16's final    chain 3 breaks at net _004597_, FAIL,
