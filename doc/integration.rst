@@ -630,5 +630,11 @@ Checks                                             Verdict      Note
                                                                 to the cells' pins (the kit has no
                                                                 LVS deck); rebuilt, frozen, antenna,
                                                                 faults and record N/A
+``fdb_way``: release run (``--release``), commit   SIGNOFF      29 passed, the record check included
+``bfc128e``                                        PASS
+``fdb``: release run (``--release``), commit       SIGNOFF      30 passed, the record check included
+``bfc128e``                                        PASS
 =================================================  ===========  ======================================
+
+Release 1.0 is commit ``bfc128e`` (runs record of the release).
 

@@ -286,3 +286,7 @@ check passed on the same layouts (runs record of the top, section 3). The
 run wrote its figures to ``runs/signoff.csv``. The ``rtl`` check rests 3
 of its 59,814 compare points on random cycles, and drc ran on 857 of 4,284
 windows, as their notes say.
+
+A release run (``--release``) of the top on commit ``bfc128e``, in the same
+clone, passed with 30 checks, the record check among them (runs record of
+the release).

@@ -1,0 +1,84 @@
+.. ----------------------------------------------------------------------------
+.. release.rst    Release 1.0 runs of both levels
+.. ----------------------------------------------------------------------------
+
+==========================
+Release 1.0 of both levels
+==========================
+
+1 Runs
+======
+
+The release commit is ``bfc128e``: the closing ``make signoff`` of the
+third closing run (runs/signoff_fdb.rst, section 7; clean clone of commit
+``d019ee3``, brought to ``3638e98`` before the top's sign-off) built both
+levels to GDS with the ECO stage, signed both off whole and ran every one of
+the project's own checks, and ``bfc128e`` adds only its record
+(``runs/signoff.csv``), which the layouts do not read. In the same clone,
+brought to ``bfc128e``, both levels were then run with the release bars,
+each into a folder of its own so that the closing runs' reports stayed in
+place for the top's levels and ir checks::
+
+    signoff run signoff/fdb_way.toml --release -j 3 --out build/signoff/fdb_way_release
+    signoff run signoff/fdb.toml --release -j 11 --out build/signoff/fdb_release
+
+The two runs went side by side, with the closing make's own checks and then
+the hand-off build beside them.
+
+2 Partition
+===========
+
+The partition's release run took 34.5 minutes and ended::
+
+    PASS  lock, design, size, structure, placement, lvs, grid, equiv,
+          electrical, parasitics, corners, slack, bench, crossings, rtl,
+          coverage, macros, power, ir, routing, clocks, constrained,
+          exceptions, sdc, gatesim, drc, mutants, goals, record
+    SIGNOFF PASS fdb_way: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+The record check compared the run's main figures with the closing run's
+record in ``runs/signoff.csv`` (19 of 19 within 2%).
+
+3 Top level
+===========
+
+The top's release run took 79 minutes (drc 4,740 s with ``-j 11``) and
+ended::
+
+    PASS  lock, design, size, bench, structure, placement, coverage,
+          crossings, equiv, parasitics, electrical, slack, corners,
+          gatesim, mutants, grid, macros, rtl, power, lvs, exceptions,
+          constrained, clocks, sdc, ir, routing, drc, levels, goals,
+          record
+    SIGNOFF PASS fdb: 30 passed; not applicable: frozen, antenna,
+    rebuilt, faults
+
+Its figures equal the closing run's (setup +1.4 ps at SS, hold +9.1 ps at
+FF, ``VDD`` drop 2.17%, 977.6 mW), and the record check found all 19 of its
+main figures within 2% of ``runs/signoff.csv``.
+
+4 Figures of the release
+========================
+
+The targets and their figures are given in the README, from the closing
+run, whose layouts the release runs judged. The own checks of the closing
+make passed on the same layouts (runs record of the top, section 3): flat
+timing of every bus segment at SS and FF, clock-pin slew at every corner
+and mode (at most 73.2 ps), scan shift through all nine chains, the
+four-state reset, SLVT share (16.0% top, 15.2% partition), utilization
+(60.7%), channel widths (5.184 um) and the drop sum (2.57% ``VDD``, 2.36%
+``VSS``). The hand-off views were built from the same databases (runs
+record of the hand-off views, section 3).
+
+5 Not checked
+=============
+
+Neither release run was made from a clean clone of ``bfc128e`` itself: the
+clone was that of the closing make, brought from ``d019ee3`` through
+``3638e98`` to ``bfc128e``, and the layouts, which no commit after
+``d019ee3`` changes, were not built again. Sign-off's drc samples 857 of the
+top's 4,284 windows, the rtl check rests 3 of its 59,814 compare points on
+random cycles, and equivalence is proved with ``scan_en`` low only, as their
+notes say. The surviving mutants listed in the runs record of the mutants
+have neither a test nor a proof.

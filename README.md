@@ -20,6 +20,9 @@ top level `fdb` each end their whole sign-off run with SIGNOFF PASS in the
 closing `make signoff` of commit `3638e98` (runs/signoff_fdb.rst, section 7;
 runs/signoff_fdb_way.rst, section 7), and every one of the project's own
 checks passes on the same layouts. `signoff/pending` is empty.**
+**Release 1.0: commit `bfc128e`.** Release runs (`--release`) of both levels
+on that commit passed (SIGNOFF PASS, `fdb_way` 29 and `fdb` 30 checks,
+the record check included; runs/release.rst).
 **RTL freeze: commit `b0bd1bd`.** From there on an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
 
@@ -81,7 +84,7 @@ partition's mutant 13 is set aside by sign-off's rule. The top's setup slack
 is thin (+1.4 ps in sign-off, 0.0 ps over the flat design on the router's
 extraction). Equivalence is proved with `scan_en` low only. The SRAM views
 are typical only, so every figure that includes the SRAMs is an estimate.
-Release 1.0 is not recorded at this commit: the release runs (`--release`) of both levels on commit `bfc128e` had not ended.
+The release runs were made in the closing make's clone brought to the release commit, not in a clean clone of it; the layouts were not built again (runs/release.rst, section 5).
 
 Deviation: the die is 840 by 500 um (1.68 to 1), where the requirements ask
 for an outline about twice as wide as it is tall, as the plan's 840 by
