@@ -142,3 +142,35 @@ Total          55 min 33 s  52 min 57 s
 
 The top's layout step takes most of the time, and the mutants of the top
 most of the sign-off step.
+
+5 Run on the released design
+============================
+
+Run 7 was made from a clean clone of commit ``1a52965`` (the release
+commit ``bfc128e`` with its records) with ``CI=true CI_THREADS=4 bash
+.ci/run``, beside the top's release run, which kept the load between 4 and
+15. The top's ECO stage now edits (41 cells, runs record of the ECO stage,
+section 4), so its layout step extracts the top twice more. Every step
+passed, as given in the following table.
+
+=============  ===========
+Step           Run 7
+=============  ===========
+signoff-way    PASS 0:58
+signoff-top    PASS 10:21
+model          PASS 0:02
+layout-way     PASS 7:33
+layout-top     PASS 49:25
+early-way      PASS 0:46
+early-top      PASS 3:46
+targets-way    PASS 0:03
+targets-top    PASS 0:07
+equiv-way      PASS 0:20
+equiv-top      PASS 0:41
+Total          74 min 3 s
+=============  ===========
+
+The ECO stage's second extraction and sign-off's parasitics after the edit
+took the top's layout step from 36 to 49 minutes. Later commits change only
+records and documents.
+
