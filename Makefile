@@ -30,6 +30,7 @@ all: fdb_way-route
 
 include tools/tools.mk
 include tools/eqcheck.mk
+include flow/common/outline.mk
 include flow/common/orfs.mk
 include $(wildcard flow/*/level.mk)
 include flow/common/handoff.mk

@@ -8,7 +8,7 @@ CI_THREADS ?= 4
 # Synthesis and layout keep their own pinned thread counts (8), at which the
 # recorded runs were made, so that CI rebuilds the same layouts.
 CI_MAKE    := $(MAKE) --no-print-directory -j1 EQ_THREADS=$(CI_THREADS)
-CI_SIGNOFF := signoff run -j $(CI_THREADS)
+CI_SIGNOFF = signoff run $(SIGNOFF_VARS) -j $(CI_THREADS)
 
 # The top's own CI target once level.mk has one, else its flow through
 # detailed routing on the partition's built views.

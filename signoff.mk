@@ -26,7 +26,7 @@ signoff:
 	$(MAKE) --no-print-directory fdb-checks
 
 signoff-way: fdb_way-eco fdb_way-views
-	signoff run signoff/fdb_way.toml -j $(SIGNOFF_WAY_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fdb_way
+	signoff run signoff/fdb_way.toml $(SIGNOFF_VARS) -j $(SIGNOFF_WAY_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fdb_way
 
 signoff-top: fdb-eco
-	signoff run signoff/fdb.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fdb
+	signoff run signoff/fdb.toml $(SIGNOFF_VARS) -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fdb

@@ -2,7 +2,7 @@
 # fdb.toml    Sign-off configuration of the top level
 # ------------------------------------------------------------------------------
 
-include = ["signoff/fdb.limits.toml", "signoff/fdb.bumps.toml"]
+include = ["signoff/fdb.limits.toml", "signoff/outline-$outline/fdb.bumps.toml"]
 design  = "designs/fdb.json"
 # drc checks 857 windows of the top, each a run of the deck of one to four
 # minutes (layout run 19: 66 minutes in all at -j 10), far within its
@@ -12,8 +12,10 @@ design  = "designs/fdb.json"
 patience = 2
 
 # The partition's views; before its flow has run, -D points them at the plan
-# (build/fdb/plan/fdb_way.lef and fdb_way_WC, _TC and _BC.lib).
+# (build/fdb/plan/fdb_way.lef and fdb_way_WC, _TC and _BC.lib). The outline
+# (1.0 or 1.1) picks the bump list; make passes its FDB_OUTLINE.
 [vars]
+outline         = "1.0"
 way_lef         = "build/fdb_way/views/fdb_way.lef"
 way_gds         = "build/fdb_way/results/asap7/fdb_way/base/7_eco.gds"
 way_lib_slow    = "build/fdb_way/views/fdb_way_WC.lib"

@@ -2,10 +2,13 @@
 # fdb_way.toml    Way partition sign-off configuration
 # ------------------------------------------------------------------------------
 
-include = "signoff/fdb_way.limits.toml"
+include = ["signoff/fdb_way.limits.toml", "signoff/outline-$outline/fdb_way.toml"]
 design  = "designs/fdb_way.json"
 
+# The outline (1.0 or 1.1) picks the feedthrough's budget; make passes its
+# FDB_OUTLINE.
 [vars]
+outline = "1.0"
 results = "build/fdb_way/results/asap7/fdb_way/base"
 stage   = "7_eco"
 
@@ -20,11 +23,11 @@ gds   = "$results/7_eco.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/fdb_way.func.sdc"]
+sdc  = ["constraints/fdb_way.func.sdc", "constraints/outline-$outline/fdb_way.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/fdb_way.shift.sdc"]
+sdc  = ["constraints/fdb_way.shift.sdc", "constraints/outline-$outline/fdb_way.sdc"]
 
 # ------------------------------------------------------------------------------
 # Port budgets, from the top's pipeline (see the SDC for the derivation)
@@ -39,16 +42,6 @@ input_ns  = [0.025, 0.330]
 name      = ["rsp_*", "csr_ack", "csr_rdata*", "init_done"]
 modes     = ["func", "shift"]
 output_ns = [0.0, 0.350]
-
-[[timing.port]]
-name      = "ft_in*"
-modes     = ["func", "shift"]
-input_ns  = [0.025, 0.250]
-
-[[timing.port]]
-name      = "ft_out*"
-modes     = ["func", "shift"]
-output_ns = [0.0, 0.243]
 
 [[timing.port]]
 name      = ["scan_en", "scan_in"]

@@ -60,9 +60,11 @@ $$(HANDOFF_$(1))/$(1).gds: $$(HANDOFF_DB_$(1)) flow/common/handoff_gds.py $(fore
 # without the input driver, whose delay the model would count into every
 # arc. Scan enable and scan inputs are left free as in layout, so that the
 # model also holds the shift paths.
-$$(HANDOFF_$(1))/logs/liberty.sdc: constraints/$(1).func.sdc flow/$(1)/flow.sdc
+$$(HANDOFF_$(1))/logs/liberty.sdc: constraints/$(1).func.sdc flow/$(1)/flow.sdc \
+    $(wildcard constraints/outline-$(FDB_OUTLINE)/$(1).sdc)
 	@mkdir -p $$(@D)
 	@sed '/set_driving_cell/d' constraints/$(1).func.sdc > $$@
+	@$(if $(wildcard constraints/outline-$(FDB_OUTLINE)/$(1).sdc),cat constraints/outline-$(FDB_OUTLINE)/$(1).sdc >> $$@,true)
 	@sed -n '/^unset_case_analysis/p' flow/$(1)/flow.sdc >> $$@
 	@! grep -n set_driving_cell $$@
 

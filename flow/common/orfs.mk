@@ -30,7 +30,7 @@ ECO_RC_OUT ?= build/signoff/$(1)_eco_rc
 define eco_stage
 	rm -f $(call orfs_results,$(1))/7_eco.*
 	for ext in def gds v sdc; do cp $(call orfs_results,$(1))/6_final.$$ext $(call orfs_results,$(1))/7_eco.$$ext; done
-	signoff run signoff/$(1).toml -j $(THREADS) --only parasitics --out $(ECO_RC_OUT)
+	signoff run signoff/$(1).toml $(SIGNOFF_VARS) -j $(THREADS) --only parasitics --out $(ECO_RC_OUT)
 	ls $(ECO_RC_OUT)/parasitics/SS.spef $(ECO_RC_OUT)/parasitics/FF.spef
 	$(call orfs,$(1),do-fdb-eco $(2) ECO_IN=6_final ECO_LOG=7_eco ECO_RC=$(ROOT)/$(ECO_RC_OUT)/parasitics)
 	if grep -q '^clean' $(call orfs_results,$(1))/7_eco.status; then \
@@ -38,7 +38,7 @@ define eco_stage
 	else \
 	  grep '^edited' $(call orfs_results,$(1))/7_eco.status && \
 	  $(call orfs,$(1),do-fdb-eco-gds $(2)) && \
-	  signoff run signoff/$(1).toml -j $(THREADS) --only parasitics --out $(ECO_RC_OUT) && \
+	  signoff run signoff/$(1).toml $(SIGNOFF_VARS) -j $(THREADS) --only parasitics --out $(ECO_RC_OUT) && \
 	  $(call orfs,$(1),do-fdb-eco $(2) ECO_IN=7_eco.edit ECO_LOG=7_eco_after ECO_REPORT=signoff \
 	    ECO_RC=$(ROOT)/$(ECO_RC_OUT)/parasitics) && \
 	  mv $(call orfs_results,$(1))/7_eco.edit.odb $(call orfs_results,$(1))/7_eco.odb; \

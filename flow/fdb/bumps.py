@@ -5,8 +5,9 @@
 """Writes the supply feed points of fdb for sign-off. Each rail has one bump
 column on every group of M9 straps of its net and one bump row every strap
 pitch. Both rails share the rows, which lie alike about the core's middle
-line, half a pitch off it (y = 25 + 50j for the present grid), and alternate
-by column, so that each row of partitions has four bump rows of each rail
+line, on it or half a pitch off it, whichever fits more rows (y = 25 + 50j
+on the 500 um die, 25.75 + 50j on the 451.5 um die), and alternate by
+column, so that each row of partitions has four bump rows of each rail
 over it. A bump is fed at five points along each M9 strap under its 16 um
 pad, and a rail's straps that fit under one pad make one bump column.
 The straps are read from the power grid script and the die from the
@@ -149,25 +150,44 @@ def columns(rail_straps, low, high):
     return [(round((group[0] + group[-1]) / 2, 3), group) for group in groups]
 
 
+def m8_span(rail, straps, core):
+    """An M9 strap is trimmed to its outermost M8 straps of the same rail."""
+    lines = sorted(y for strap in straps["M8"][rail] for y in centres(strap, core[1], core[3]))
+    if not lines:
+        fail(f"{rail} has no M8 strap on the core")
+    return lines[0], lines[-1]
+
+
+def rows(straps, die, core):
+    """Bump rows shared by both rails: on the core's middle line or half a
+    pitch off it, whichever fits more rows (half a pitch on a tie)."""
+    spans = [m8_span(rail, straps, core) for rail in straps["M9"]]
+    low, high = max(span[0] for span in spans), min(span[1] for span in spans)
+    pitch = straps["M9"][next(iter(straps["M9"]))][0]["pitch"]
+    best = []
+    for shift in (pitch / 2, 0.0):
+        middle = (core[1] + core[3]) / 2 + shift
+        y = middle - pitch * int((middle - core[1]) // pitch)
+        found = []
+        while y + PAD / 2 <= die[3]:
+            if y + POINTS[0] >= low and y + POINTS[-1] <= high:
+                found.append(y)
+            y += pitch
+        if len(found) > len(best):
+            best = found
+    return best
+
+
 def bumps(rail, straps, die, core):
     found_columns = columns(straps["M9"][rail], core[0], core[2])
-    rows_on_m8 = sorted(y for strap in straps["M8"][rail] for y in centres(strap, core[1], core[3]))
-    if not found_columns or not rows_on_m8:
-        fail(f"{rail} has no M9 or M8 strap on the core")
-
-    # An M9 strap is trimmed to its outermost M8 straps of the same rail.
-    low, high = rows_on_m8[0], rows_on_m8[-1]
-    pitch = straps["M9"][rail][0]["pitch"]
+    if not found_columns:
+        fail(f"{rail} has no M9 strap on the core")
     found = []
     for x, group in found_columns:
         if x - PAD / 2 < die[0] or x + PAD / 2 > die[2]:
             continue
-        middle = (core[1] + core[3]) / 2 + pitch / 2
-        y = middle - pitch * int((middle - core[1]) // pitch)
-        while y + PAD / 2 <= die[3]:
-            if y + POINTS[0] >= low and y + POINTS[-1] <= high:
-                found.append((x, y, group))
-            y += pitch
+        for y in rows(straps, die, core):
+            found.append((x, y, group))
     return found
 
 

@@ -227,6 +227,8 @@ def emit(args, ports, width, height, pins):
     # first station channel, beside the ingress pins, with column 0's stages.
     # Their logic joins them by its cones (cones.tcl), because after flat
     # synthesis only registers carry module names.
+    if WEST_END > columns[1] - channels[0]:
+        sys.exit(f"floorplan: the west block's end {WEST_END} um lies past the first partition column")
     west = Box(EDGE, spine_low, WEST_END, spine_high)
     west_patterns = ["u_frontend*", "u_merge*", "u_engine*", "u_rst_frontend*", "u_rst_ready*",
                      "u_rst_merge*", "u_rst_engine*", "g_result_reset*"]
@@ -335,19 +337,23 @@ def emit(args, ports, width, height, pins):
 
 
 def main():
-    global DIE_HEIGHT
+    global DIE_WIDTH, DIE_HEIGHT, WEST_END
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True, help="the way partition's LEF")
     parser.add_argument("--rtl", required=True, help="the top module, for its ports")
     parser.add_argument("--out", required=True, help="folder to write")
+    parser.add_argument("--die-width", type=float, default=DIE_WIDTH,
+                        help="um; the plan's is %(default)s")
     parser.add_argument("--die-height", type=float, default=DIE_HEIGHT,
                         help="um; the plan's is %(default)s")
+    parser.add_argument("--west-end", type=float, default=WEST_END,
+                        help="um, east end of the west block; the plan's is %(default)s")
     args = parser.parse_args()
 
     for path in (args.lef, args.rtl):
         if not Path(path).is_file():
             sys.exit(f"floorplan: {path} is missing")
-    DIE_HEIGHT = args.die_height
+    DIE_WIDTH, DIE_HEIGHT, WEST_END = args.die_width, args.die_height, args.west_end
     ports = read_ports(Path(args.rtl))
     width, height, pins = read_partition(Path(args.lef))
     files = emit(args, ports, width, height, pins)

@@ -12,10 +12,6 @@ FDB_SDC     := constraints/fdb.func.sdc
 # recorded runs and CI both use it.
 FDB_THREADS ?= 8
 
-# The plan's die is 430 um tall, but its 48 um spine does not route (runs
-# record, runs 4 to 8); the 500 um die of run 9 gives the spine 118 um and
-# routes, so it is the build's until the spine's traffic is cut.
-FDB_DIE_HEIGHT ?= 500
 FDB_RTL     := rtl/fdb_top_pkg.sv $(filter-out rtl/fdb_top_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
                rtl/way/fdb_reset_sync.sv rtl/way/fdb_sync2.sv
 
@@ -86,8 +82,11 @@ fdb-units: $(FDB_NETLIST)
 # Layout stages
 # ==============================================================================
 
-$(FDB_BUILD)/floorplan/outline.mk: $(FDB_FLOW)/floorplan.py $(FDB_WAY_DEPS) rtl/fdb.sv
-	python3 $< --lef $(FDB_WAY_VIEWS)/fdb_way.lef --rtl rtl/fdb.sv --out $(@D) --die-height $(FDB_DIE_HEIGHT)
+$(FDB_BUILD)/floorplan/args: outline-force
+	$(call outline_args,$@,$(FDB_OUTLINE_ARGS))
+
+$(FDB_BUILD)/floorplan/outline.mk: $(FDB_FLOW)/floorplan.py $(FDB_WAY_DEPS) rtl/fdb.sv $(FDB_BUILD)/floorplan/args
+	python3 $< --lef $(FDB_WAY_VIEWS)/fdb_way.lef --rtl rtl/fdb.sv --out $(@D) $(FDB_OUTLINE_ARGS)
 
 $(FDB_RESULTS)/1_synth.odb: $(FDB_NETLIST) $(FDB_FLOW)/flow.sdc $(FDB_BUILD)/floorplan/outline.mk
 	@mkdir -p $(@D)
@@ -134,7 +133,7 @@ FDB_EARLY_VIEWS := -D way_lef=$(FDB_WAY_VIEWS)/fdb_way.lef -D way_lib_slow=$(FDB
   -D way_lib_typical=$(FDB_WAY_VIEWS)/fdb_way_TC.lib -D way_lib_fast=$(FDB_WAY_VIEWS)/fdb_way_BC.lib
 
 fdb-early: $(FDB_RESULTS)/3_place.def
-	signoff run signoff/fdb.toml --early $< $(FDB_EARLY_VIEWS)
+	signoff run signoff/fdb.toml $(SIGNOFF_VARS) --early $< $(FDB_EARLY_VIEWS)
 
 # make fdb-picture [STAGE=5_route]
 fdb-picture: $(FDB_RESULTS)/$(or $(STAGE),3_place).def
@@ -243,6 +242,6 @@ fdb-check-reset: $(FDB_SIM)/cells.f
 # The drop sum adds sign-off's own ir figures of both levels, read from the
 # reports of their whole runs in make signoff.
 fdb-check-ir:
-	python3 $(FDB_FLOW)/bumps.py --outline $(FDB_BUILD)/floorplan/outline.mk --check signoff/fdb.bumps.toml
+	python3 $(FDB_FLOW)/bumps.py --outline $(FDB_BUILD)/floorplan/outline.mk --check signoff/outline-$(FDB_OUTLINE)/fdb.bumps.toml
 	python3 scripts/ir_sum.py --top $(SIGNOFF_OUT)/fdb/report.json \
 	  --partition $(SIGNOFF_OUT)/fdb_way/report.json --limit 3

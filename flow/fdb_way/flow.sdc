@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------------
 
 source $::env(FDB_ROOT)/constraints/fdb_way.func.sdc
+source $::env(FDB_ROOT)/constraints/outline-$::env(FDB_OUTLINE)/fdb_way.sdc
 
 # Layout leaves the shift enable free, so that shift paths get hold repair
 # and scan_en gets its buffer tree; sign-off's modes hold it.

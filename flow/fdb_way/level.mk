@@ -57,11 +57,16 @@ fdb_way-units: $(WAY_NETLIST)
 	  --total $$(awk '$$1 == "cells" {print $$2}' $(WAY_BUILD)/synth/synth_results.txt) > $(WAY_UNITS)/units.rst
 	cat $(WAY_UNITS)/units.rst
 
-$(WAY_BUILD)/floorplan/outline.mk: $(WAY_NETLIST) $(WAY_FLOW)/floorplan.py $(WAY_FLOW)/config.mk
-	python3 $(WAY_FLOW)/floorplan.py --netlist $< $(addprefix --lef ,$(WAY_LEFS)) --out $(@D) \
-	  --m6-strap $(shell sed -n 's/^export FDB_M6_STRAP *= *//p' $(WAY_FLOW)/config.mk)
+$(WAY_BUILD)/floorplan/args: outline-force
+	$(call outline_args,$@,$(WAY_OUTLINE_ARGS))
 
-$(WAY_RESULTS)/1_synth.odb: $(WAY_NETLIST) $(WAY_FLOW)/flow.sdc $(WAY_BUILD)/floorplan/outline.mk
+$(WAY_BUILD)/floorplan/outline.mk: $(WAY_NETLIST) $(WAY_FLOW)/floorplan.py $(WAY_FLOW)/config.mk \
+    $(WAY_BUILD)/floorplan/args
+	python3 $(WAY_FLOW)/floorplan.py --netlist $< $(addprefix --lef ,$(WAY_LEFS)) --out $(@D) \
+	  --m6-strap $(shell sed -n 's/^export FDB_M6_STRAP *= *//p' $(WAY_FLOW)/config.mk) $(WAY_OUTLINE_ARGS)
+
+$(WAY_RESULTS)/1_synth.odb: $(WAY_NETLIST) $(WAY_FLOW)/flow.sdc $(WAY_BUILD)/floorplan/outline.mk \
+    constraints/outline-$(FDB_OUTLINE)/fdb_way.sdc
 	@mkdir -p $(@D)
 	cp $(WAY_NETLIST) $(WAY_RESULTS)/1_2_yosys.v
 	cp $(WAY_FLOW)/flow.sdc $(WAY_RESULTS)/1_2_yosys.sdc
@@ -122,7 +127,7 @@ $(WAY_BUILD)/views/fdb_way.lef: $(WAY_BUILD)/views/fdb_way_WC.lib
 # ==============================================================================
 
 fdb_way-early: $(WAY_RESULTS)/3_place.def
-	signoff run signoff/fdb_way.toml --early $<
+	signoff run signoff/fdb_way.toml $(SIGNOFF_VARS) --early $<
 
 # make fdb_way-picture [STAGE=5_route]
 fdb_way-picture: $(WAY_RESULTS)/$(or $(STAGE),3_place).def
@@ -144,5 +149,5 @@ fdb_way-report:
 # a supply pin off the grid, an open, a short or a router violation, and
 # negative slack. Only failures that signoff/pending lists pass.
 ci-way: $(WAY_RESULTS)/5_route.def
-	signoff run signoff/fdb_way.toml -D stage=5_route \
+	signoff run signoff/fdb_way.toml $(SIGNOFF_VARS) -D stage=5_route \
 	  --only sdc,constrained,exceptions,placement,macros,grid,routing,slack
