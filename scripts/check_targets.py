@@ -3,10 +3,12 @@
 # check_targets.py    Floorplan and scan targets of a placed level
 # ------------------------------------------------------------------------------
 """Holds a placed or routed DEF of fdb_way or fdb, and the level's flow
-settings, to the floorplan and scan targets: core utilization, macro halos,
-pin sides, macro orientation, scan chains and routing layers. Prints one
-line per check and a summary; exits 1 on any failure or on an input that
-cannot be read."""
+settings, to the floorplan and scan targets: core utilization, the top's
+outline, macro halos, pin sides, macro orientation, scan chains and routing
+layers. Prints one line per check and a summary; exits 1 on any failure or
+on an input that cannot be read. A failure whose key (targets:LEVEL:CHECK)
+stands in signoff/pending is printed as OPEN with its row's reason and does
+not fail the run, and a listed check that passes fails it."""
 
 import argparse
 import fnmatch
@@ -31,6 +33,7 @@ EPSILON = 0.001
 TARGETS = {
     "fdb_way": {
         "utilization": (60.0, 64.0),
+        "outline": None,
         "chains": 1,
         "top_layer": "M6",
         "supply_layer": "M6",
@@ -42,6 +45,7 @@ TARGETS = {
     },
     "fdb": {
         "utilization": None,
+        "outline": (1.9, 2.1),
         "chains": 9,
         "top_layer": "M7",
         "supply_layer": None,
@@ -61,16 +65,27 @@ SYNC_FIRST_STAGE = re.compile(r"\.stage\$_")
 
 
 class Report:
-    def __init__(self, level):
+    def __init__(self, level, pending):
         self.level = level
+        self.pending = pending
         self.passed = 0
         self.failed = 0
+        self.open = 0
 
     def line(self, check, ok, text):
-        print(f"{TOOL}: {self.level} {check:12s} {'PASS' if ok else 'FAIL'}  {text}", flush=True)
-        if ok:
-            self.passed += 1
+        reason = self.pending.pop(f"targets:{self.level}:{check}", None)
+        if reason is not None and ok:
+            verdict, text = "FAIL", f"{text}; listed in signoff/pending but passes"
+            ok = False
+        elif reason is not None:
+            verdict, text = "OPEN", f"{text}; pending: {reason}"
+            self.open += 1
         else:
+            verdict = "PASS" if ok else "FAIL"
+        print(f"{TOOL}: {self.level} {check:12s} {verdict}  {text}", flush=True)
+        if verdict == "PASS":
+            self.passed += 1
+        elif verdict == "FAIL":
             self.failed += 1
 
     def note(self, check, text):
@@ -218,6 +233,32 @@ def check_utilization(report, target, args):
     percent = float(figure.group(1))
     report.line("utilization", low <= percent <= high,
                 f"core {percent:.1f}% (target 62%, held to {low:.0f} to {high:.0f}%)")
+
+
+def check_outline(report, target, die):
+    width, height = die[2] - die[0], die[3] - die[1]
+    if target is None:
+        report.note("outline", f"not judged: the specification sets the shape of the top's outline only "
+                               f"({width:.3f} x {height:.3f} um)")
+        return
+    if width <= 0 or height <= 0:
+        fail(TOOL, f"die {width} x {height} um is empty")
+    low, high = target
+    ratio = width / height
+    report.line("outline", low <= ratio <= high,
+                f"die {width:.3f} x {height:.3f} um, {ratio:.3f} to 1 (target {low} to {high})")
+
+
+def read_pending(path, level):
+    """Rows of signoff/pending that name this level's targets, key -> reason."""
+    rows = {}
+    if not path.is_file():
+        return rows
+    for line in path.read_text().splitlines():
+        words = line.split(None, 1)
+        if words and words[0].startswith(f"targets:{level}:"):
+            rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return rows
 
 
 def check_halos(report, design, sizes, macros, settings, floorplan_halo):
@@ -503,10 +544,11 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEFs")
     parser.add_argument("--config", help="the level's config.mk (default flow/LEVEL/config.mk)")
     parser.add_argument("--floorplan", help="the level's floorplan script (default flow/LEVEL/floorplan.py)")
+    parser.add_argument("--pending", default=str(ROOT / "signoff/pending"), help="the open items")
     args = parser.parse_args()
 
     target = TARGETS[args.level]
-    report = Report(args.level)
+    report = Report(args.level, read_pending(Path(args.pending), args.level))
     config = Path(args.config or ROOT / "flow" / args.level / "config.mk")
     floorplan = Path(args.floorplan or ROOT / "flow" / args.level / "floorplan.py")
     settings = make_variables(config)
@@ -538,14 +580,19 @@ def main():
     macros = [(name, box) for name, (_, box, _) in macros_by_name.items()]
 
     check_utilization(report, target["utilization"], args)
+    check_outline(report, target["outline"], design["die"])
     check_halos(report, design, sizes, macros, settings, float(halo.group(1)))
     check_pins(report, pins, design["die"], target["pins"])
     check_orientation(report, args.level, macros_by_name, lef, sizes)
     check_scan(report, target["chains"], design["components"], nets, lef, pins)
     check_layers(report, target, settings, pins, nets)
 
+    for key in sorted(report.pending):
+        print(f"{TOOL}: {args.level} {key.split(':', 2)[2]:12s} FAIL  {key} in signoff/pending names no check")
+        report.failed += 1
     verdict = "PASS" if not report.failed else "FAIL"
-    print(f"{TOOL}: {args.level} {args.def_file}: {report.passed} passed, {report.failed} failed: {verdict}")
+    print(f"{TOOL}: {args.level} {args.def_file}: {report.passed} passed, {report.open} open, "
+          f"{report.failed} failed: {verdict}")
     return 0 if not report.failed else 1
 
 
