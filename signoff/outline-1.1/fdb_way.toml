@@ -2,8 +2,8 @@
 # fdb_way.toml    Feedthrough budget of the partition, outline 1.1
 # ------------------------------------------------------------------------------
 
-# The output end takes 283 ps of the cycle, which leaves the 216.9 um
-# feedthrough 714 - 21 - 250 - 283 = 160 ps (bus plan, section 4).
+# The output end takes 263 ps of the cycle, which leaves the 216.9 um
+# feedthrough 714 - 21 - 250 - 263 = 180 ps (bus plan, section 4).
 [[timing.port]]
 name      = "ft_in*"
 modes     = ["func", "shift"]
@@ -12,4 +12,4 @@ input_ns  = [0.025, 0.250]
 [[timing.port]]
 name      = "ft_out*"
 modes     = ["func", "shift"]
-output_ns = [0.0, 0.283]
+output_ns = [0.0, 0.263]
