@@ -13,9 +13,11 @@ patience = 2
 
 # The partition's views; before its flow has run, -D points them at the plan
 # (build/fdb/plan/fdb_way.lef and fdb_way_WC, _TC and _BC.lib). The outline
-# (1.0 or 1.1) picks the bump list; make passes its FDB_OUTLINE.
+# (1.0 or 1.1) picks the bump list; make passes its FDB_OUTLINE. An earlier
+# stage's DEF (-D stage=3_place) serves a check of the grid alone.
 [vars]
 outline         = "1.0"
+stage           = "7_eco"
 way_lef         = "build/fdb_way/views/fdb_way.lef"
 way_gds         = "build/fdb_way/results/asap7/fdb_way/base/7_eco.gds"
 way_lib_slow    = "build/fdb_way/views/fdb_way_WC.lib"
@@ -24,7 +26,7 @@ way_lib_fast    = "build/fdb_way/views/fdb_way_BC.lib"
 
 [files]
 synth = "build/fdb/synth/fdb.v"
-def   = "build/fdb/results/asap7/fdb/base/7_eco.def"
+def   = "build/fdb/results/asap7/fdb/base/$stage.def"
 gds   = "build/fdb/results/asap7/fdb/base/7_eco.gds"
 
 # ------------------------------------------------------------------------------
