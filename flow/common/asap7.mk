@@ -79,6 +79,16 @@ do-fdb-report:
 	  (tail $(WORK_HOME)/reports/$(REPORT_STAGE).log; exit 1)
 	@cat $(WORK_HOME)/reports/$(REPORT_STAGE)/summary.txt
 
+# make ... do-fdb-study STUDY_STAGE=5_1_grt: the top's spine tracks, west
+# block density and parasitics of one stage (flow/fdb/study.tcl).
+.PHONY: do-fdb-study
+do-fdb-study:
+	@mkdir -p $(WORK_HOME)/study
+	STUDY_DIR=$(WORK_HOME)/study/$(STUDY_STAGE) $(OPENROAD_CMD) -no_splash \
+	  $(ROOT)/flow/fdb/study.tcl > $(WORK_HOME)/study/$(STUDY_STAGE).log 2>&1 || \
+	  (tail $(WORK_HOME)/study/$(STUDY_STAGE).log; exit 1)
+	@cat $(WORK_HOME)/study/$(STUDY_STAGE)/study.txt
+
 # ==============================================================================
 # ECO
 # ==============================================================================

@@ -126,6 +126,26 @@ $(FDB_RESULTS)/%.def: $(FDB_RESULTS)/%.odb
 	  (tail $(FDB_LOGS)/$*_def.log; exit 1)
 
 # ==============================================================================
+# Study at global routing
+# ==============================================================================
+
+# Global routing alone, to judge a floorplan before detailed routing: the
+# spine's tracks, the west block's density, and flat timing of every bus
+# segment on the global routes' parasitics.
+FDB_STUDY := $(FDB_BUILD)/study/5_1_grt
+
+.PHONY: fdb-grt fdb-study
+fdb-grt: $(FDB_RESULTS)/5_1_grt.odb
+
+$(FDB_RESULTS)/5_1_grt.odb: $(FDB_RESULTS)/4_cts.odb
+	$(call orfs,fdb,do-5_1_grt NUM_CORES=$(FDB_THREADS) FDB_TREE_BUILT=1 $(FDB_ROUTE_ARGS))
+
+fdb-study: $(FDB_RESULTS)/5_1_grt.odb
+	$(call orfs,fdb,do-fdb-study STUDY_STAGE=5_1_grt NUM_CORES=$(FDB_THREADS) FDB_TREE_BUILT=1)
+	grep -i "overflow" $(FDB_LOGS)/5_1_grt.log | tail -4
+	$(MAKE) --no-print-directory fdb-check-flat FDB_FLAT_TOP=$(FDB_STUDY)/5_1_grt FDB_CHECKS=$(FDB_STUDY)
+
+# ==============================================================================
 # Sign-off before routing, picture
 # ==============================================================================
 
@@ -201,12 +221,16 @@ fdb-check-clocks: $(FDB_RESULTS)/7_eco.spef
 	  grep "^clock_tree:" $(FDB_CHECKS)/clocks_$${corner}_$$mode.log | tail -4; \
 	done; done; exit $$status
 
-fdb-check-flat: $(FDB_RESULTS)/7_eco.spef $(FDB_WAY_RESULTS)/7_eco.spef
+# The top's netlist and extraction, less their extension; the study at
+# global routing gives its own.
+FDB_FLAT_TOP ?= $(FDB_RESULTS)/7_eco
+
+fdb-check-flat: $(FDB_FLAT_TOP).spef $(FDB_WAY_RESULTS)/7_eco.spef
 	@mkdir -p $(FDB_CHECKS)
 	@status=0; for corner in WC BC; do \
 	  case $$corner in WC) libs="$(call fdb_corner_libs,SS)";; BC) libs="$(call fdb_corner_libs,FF)";; esac; \
-	  FLAT_TOP_NETLIST=$(FDB_RESULTS)/7_eco.v FLAT_WAY_NETLIST=$(FDB_WAY_RESULTS)/7_eco.v \
-	  FLAT_TOP_SPEF=$(FDB_RESULTS)/7_eco.spef FLAT_WAY_SPEF=$(FDB_WAY_RESULTS)/7_eco.spef \
+	  FLAT_TOP_NETLIST=$(FDB_FLAT_TOP).v FLAT_WAY_NETLIST=$(FDB_WAY_RESULTS)/7_eco.v \
+	  FLAT_TOP_SPEF=$(FDB_FLAT_TOP).spef FLAT_WAY_SPEF=$(FDB_WAY_RESULTS)/7_eco.spef \
 	  FLAT_SDC=constraints/fdb.func.sdc FLAT_CORNER=$$corner \
 	  FLAT_LIBS="$$libs $(FDB_SRAM_LIBS)" \
 	    sta -exit -no_init scripts/flat_timing.tcl > $(FDB_CHECKS)/flat_$$corner.log 2>&1 || status=1; \
