@@ -378,3 +378,156 @@ table.
      - All bench runs, the engine unit bench
      - Passes: the eleven bench runs that passed before the change still
        pass; engine unit bench passes
+
+7 Review of the outline 1.1 floorplan
+=====================================
+
+The outline 1.1 floorplan (die 906 by 451.5 um, partition 216.918 by
+170.64 um) was worked through case by case against the figures of release
+1.0 (layout run 24), and its faults F1 to F4 and the cases O1 to O5 are
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 15 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - High
+     - On the 906 um die the top's last M7 pair stands at x = 904.6 um
+       (VSS) and 905.688 um (VDD), so each VDD M6 strap of the east edge
+       channel runs from x = 901.82 to 905.96 um to reach it, onto the
+       ``bm_wr_out`` M6 pins at x = 905.7 to 906 um. The grid generator
+       drops a strap that runs onto a pin (layout run 19, west edge). The
+       14 VDD straps from y = 11.7 to 81.9 um and 7 of the 13 across the
+       north row are lost, and the port buffers of the south row then reach
+       VDD over 81 um of the 0.12 um M5 strap at x = 902.892 um alone, as
+       the west channel's ground did in run 19 (2.81% against 2.5%). On the
+       840 um die the last pair stood at x = 837.288 um, clear of the pins.
+     - The top's M7 pairs start at an offset of 2.5 um. The outermost pairs
+       then stand at x = 2.5 and 3.588 um and at 902.5 and 903.588 um, and
+       every M6 strap of both edge channels ends at least 0.5 um from the
+       pins.
+     - Power grid of layout run 25, M6 straps of both rails at every pitch
+       across the pin rows of both edge channels; sign-off's ir at the top
+     - Open: fix proposed
+   * - F2
+     - High
+     - The register port pins ``rp_wdata[29]`` and ``rp_wdata[28]`` stand
+       at x = 449.052 and 449.244 um, within the M5 pair of the middle
+       channel at 449.1 and 449.292 um (0.12 um wide), and ``scan_out[1]``
+       and ``scan_out[0]`` at 454.524 and 454.716 um lie within the pair at
+       454.5 and 454.692 um, which ``rp_wdata[1:0]`` also touch. These are
+       the only M5 pairs between x = 446.4 and 459.6 um, and each strap
+       reaches the die edge on the rails of the edge rows, so the grid
+       generator drops them as in run 19. The middle channel then keeps no
+       ground strap, and station 1 and the register port logic lose ground.
+       In release 1.0 the pair at x = 416.7 um stood 0.024 um clear of the
+       nearest pin.
+     - The top's north and south pin rows skip every M5 track within
+       0.12 um of an M5 strap's centre line, as the partition's floorplan
+       keeps the feedthrough off its M6 straps.
+     - Power grid of layout run 25, M5 straps of both rails in every
+       station channel; the flow's check for unconnected supplies;
+       sign-off's ir at the top
+     - Open: fix proposed
+   * - F3
+     - Medium
+     - The feedthrough budget of 180 ps does not bound the top's input
+       segment. In layout run 24 that segment met by 4.4 ps with a routed
+       feedthrough of 142 ps, so it allows at most 146.4 ps. A partition
+       that signs off at its budget leaves the segment at -33.6 ps at SS
+       while both levels pass their own port checks. The first outline 1.1
+       layouts of the partition gave 116 ps at a budget of 160 ps and
+       141 ps at 200 ps, so about 128 ps (+18 ps in the segment) is
+       expected at 180 ps, but nothing holds it there. The bus plan's
+       budget for this segment (340 ps) is 194 ps looser than the
+       measurement.
+     - Sign-off's port budget of the partition at outline 1.1 leaves the
+       feedthrough 140 ps (an output delay of 303 ps at ``ft_out``), while
+       the flow's constraints keep 180 ps because placement reads the
+       feedthrough 50 to 60 ps slower than after routing. The bus plan
+       derives the input segment's budget from the measured segment.
+     - The partition's port timing in its sign-off at outline 1.1; flat
+       timing, through-bus port to station 0 at SS, layout run 25
+     - Open: fix proposed
+   * - F4
+     - Medium
+     - At aspect 1.27 the partition's four logic channels are 13.068 um
+       wide (9.612 um in release 1.0), over the specification's 12 um for
+       plain channels. Soft blockages keep global placement out of them from
+       the floor to 4.32 um above the stacks, so they take only repair and
+       hold buffers and no register bank. The project's channel check runs on the top
+       only and does not see them.
+     - The partition is generated at aspect 1.21, which gives logic
+       channels of 11.988 um, a journal channel of 8.964 um, a core of
+       207.414 by 170.64 um (79 row groups) and a die of 211.734 by
+       174.96 um (37,045 um2, 61.2% utilization, logic band 44.35 um). The
+       top becomes about 885.3 by 460.2 um (1.92 to 1) with the same
+       channels and spine. The channel check also runs on the partition's
+       placement.
+     - The project's channel check on the partition's placement of layout
+       run 25; sign-off's outline goal at the partition
+     - Open: fix proposed
+   * - O1
+     - High
+     - With a west column (partition unchanged, a 76 um spine, and the
+       front end, merge and engine in a 76 um column at the west edge),
+       ``IN`` and ``MG0`` move west to about x = 81 um and column 3's
+       stages east to about 771 to 831 um. The farthest broadcast and
+       return wire grows from 555 to about 750 um, and 104 + 0.8 x 750 +
+       30 = 734 ps against 693 ps. Release 1.0's measured slacks less
+       156 ps give about -93 ps for the broadcast and -85 ps for the
+       return.
+     - The west column is not built. The west block stays at the spine's
+       west end (outline 1.1).
+     - Placed setup of the broadcast and return segments at SS on the
+       outline 1.1 floorplan; flat timing of every segment, layout run 25
+     - Open: not yet run
+   * - O2
+     - High
+     - With a west column, ``bm_wr_in`` stays on the west edge, so its wire
+       to column 0's ``ft_in`` grows from 5 to 81 um and adds 18 to 61 ps
+       against the 4.4 ps that the input segment keeps in layout run 24.
+     - As O1.
+     - Flat timing, through-bus port to station 0 at SS, layout run 25
+     - Open: not yet run
+   * - O3
+     - High
+     - At 216.9 um the feedthrough is about 16 um longer than at 200.5 um,
+       which adds 10 to 21 ps against the input segment's 4.4 ps.
+     - The partition's feedthrough budget tightens from 200 to 180 ps at
+       outline 1.1, so that the top's end segments keep their margin (see
+       F3).
+     - The partition's port timing in its sign-off; flat timing of every
+       through-bus segment at global routing and after routing, layout
+       run 25
+     - Open: not yet run
+   * - O4
+     - Medium
+     - The partition's core height comes in steps of 2.16 um. At a core of
+       168.48 um the die is 216.9 by 172.8 um, 37,480 um2, over the
+       outline's 37,300 um2.
+     - A core of 77 row groups gives a die of 216.918 by 170.64 um
+       (37,015 um2, about 61% utilization), and the top's die is 906 by
+       451.5 um.
+     - Sign-off's outline goal at the partition; the project's utilization
+       check, layout run 25
+     - Open: not yet run
+   * - O5
+     - Medium
+     - On a die of about 451 um the bump generator of release 1.0 sets its
+       rows half a pitch off the middle line, which gives 8 rows and 144
+       bumps per rail (160 and 170 in release 1.0) and three bump rows over
+       each row of partitions instead of four. Release 1.0's 2.17% at the
+       top, scaled, gives about 2.3 to 2.5% against 2.5%.
+     - The rows stand on the middle line or half a pitch off it, whichever
+       fits more rows (9 rows and 162 bumps per rail at outline 1.1), and
+       the grid is judged by sign-off's ir alone before routing.
+     - Sign-off's ir at both levels and the drop sum, layout run 25
+     - Open: not yet run

@@ -24,7 +24,8 @@ Geometry, R0 view, north is the spine edge:
 
 Each bank stack is a 256x128 above a 256x64 (126 um). The destination bank
 is mirrored (MY) so that both pin edges face the logic channel between the
-pair. Back edges of neighbouring pairs abut, so no plain channel is left.
+pair. Back edges of neighbouring pairs abut, so no plain channel is left,
+unless the logic channels reach their cap (below).
 
 Sizes and margins:
   - Core margin 2.16 um: a multiple of the row (0.27), the site (0.054) and
@@ -34,7 +35,10 @@ Sizes and margins:
     therefore the channel width less 2.16 um.
   - Logic channel width: what is left of the core width after nine macro
     widths, shared by four logic channels and the journal channel (0.75 of
-    one). Each logic channel carries about 800 signals north; its M3 and M5
+    one). A logic channel holds no register bank, so it is a plain channel
+    and is capped at 11.88 um (the specification allows 12); width beyond
+    that parts the pairs, in three equal gaps too narrow for rows. Each
+    logic channel carries about 800 signals north; its M3 and M5
     tracks (48 a micron) and the M5 tracks over its two macros (about 690)
     take them, and its rows hold the SRAM inputs' hold buffers.
   - Stack gap 0.288 um (six M4 tracks) between the 256x64 and the 256x128
@@ -65,6 +69,7 @@ HALO = 1.08
 STACK_GAP = 0.288
 REPAIR_GROWTH = 0.25
 JOURNAL_CHANNEL_SHARE = 0.75
+CHANNEL_CAP = 11.88
 BAND_MIN = 30.0
 FEED_SHARE = 0.6
 MOUTH = 4.32
@@ -214,9 +219,12 @@ def main():
 
     width = math.sqrt(core_area * args.aspect)
     channel = (width - 9 * stack_w) / (4 + JOURNAL_CHANNEL_SHARE)
-    channel = snap(channel, 2 * SITE_W)
+    channel = min(snap(channel, 2 * SITE_W), CHANNEL_CAP)
     journal_channel = snap(channel * JOURNAL_CHANNEL_SHARE, 2 * SITE_W)
-    core_w = round(9 * stack_w + 4 * channel + journal_channel, 4)
+    pair_gap = max(0.0, snap((width - 9 * stack_w - 4 * channel - journal_channel) / 3, 2 * SITE_W))
+    if pair_gap >= 2 * HALO:
+        sys.exit(f"floorplan: gaps of {pair_gap} um between the pairs would take rows")
+    core_w = round(9 * stack_w + 4 * channel + journal_channel + 3 * pair_gap, 4)
     core_w = snap(core_w + SITE_W / 2, SITE_W) if core_w % SITE_W > 1e-6 else core_w
     core_h = snap(max(core_area / core_w, stack_h + BAND_MIN), 8 * ROW_H)
 
@@ -237,7 +245,7 @@ def main():
             placements.append((stack["fakeram_256x64"], round(x, 4), y0, orient))
             placements.append((stack["fakeram_256x128"], round(x, 4),
                                round(y0 + high_h + STACK_GAP, 4), orient))
-            x += stack_w + (channel if replica == "d" else 0.0)
+            x += stack_w + (channel if replica == "d" else pair_gap)
     placements.append((journal[0], round(x1 - journal_w, 4), y0, "R0"))
 
     # Soft blockages: each logic channel up to MOUTH um above the stacks,
@@ -245,10 +253,10 @@ def main():
     # channel up to the top of the journal.
     channels = []
     for bank in range(4):
-        left = x0 + bank * (2 * stack_w + channel) + stack_w
+        left = x0 + bank * (2 * stack_w + channel + pair_gap) + stack_w
         channels.append((round(left, 4), y0, round(left + channel, 4),
                          round(y0 + stack_h + MOUTH, 4)))
-    channels.append((round(x0 + 8 * stack_w + 4 * channel, 4), y0,
+    channels.append((round(x0 + 8 * stack_w + 4 * channel + 3 * pair_gap, 4), y0,
                      round(x1 - journal_w, 4), round(y0 + journal_h, 4)))
 
     out = Path(args.out)
@@ -339,6 +347,7 @@ def main():
         f.write(f"utilization_target  {args.utilization}\n")
         f.write(f"logic_channel_um    {channel}\n")
         f.write(f"journal_channel_um  {journal_channel}\n")
+        f.write(f"pair_gap_um         {pair_gap}\n")
         f.write(f"logic_band_um       {round(core_h - stack_h, 3)}\n")
         f.write(f"feedthrough_pitch   {round(stride * M6_PITCH, 3)}\n")
     print((out / "floorplan.txt").read_text(), end="")
