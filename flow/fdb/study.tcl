@@ -88,26 +88,24 @@ foreach x $cuts {
 # West block
 # ==============================================================================
 
-set region_area 0.0
-set cell_area 0.0
-foreach region [$block getRegions] {
-  if {[$region getName] ne "west"} continue
-  foreach box [$region getBoundaries] {
-    set region_area [expr {$region_area + double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
-  }
-  foreach box [$region getBoundaries] {
-    foreach inst [$block getInsts] {
-      set master [$inst getMaster]
-      if {![string match CORE* [$master getType]]} continue
-      lassign [$inst getLocation] x y
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
-      }
-    }
-  }
+# The regions are dropped after global placement, so the west block's box
+# is read from the floorplan.
+set regions [open $::env(FDB_FLOORPLAN_OUT)/regions.tcl]
+set found [regexp {place_region west \{\{([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)\}\}} [read $regions] -> wx0 wy0 wx1 wy1]
+close $regions
+if {!$found} {
+  error "study: the floorplan has no west region"
 }
-if {$region_area == 0} {
-  error "study: no region named west"
+lassign [lmap value [list $wx0 $wy0 $wx1 $wy1] { expr {round($value * $dbu)} }] wx0 wy0 wx1 wy1
+set region_area [expr {double($wx1 - $wx0) * ($wy1 - $wy0)}]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match CORE* [$master getType]]} continue
+  lassign [$inst getLocation] x y
+  if {$x >= $wx0 && $x < $wx1 && $y >= $wy0 && $y < $wy1} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
 }
 puts $figures [format "%-34s %.1f%% of %.0f um2" west_block_density \
   [expr {100.0 * $cell_area / $region_area}] [expr {$region_area / $dbu / $dbu}]]
