@@ -143,7 +143,8 @@ $(FDB_RESULTS)/5_1_grt.odb: $(FDB_RESULTS)/4_cts.odb
 fdb-study: $(FDB_RESULTS)/5_1_grt.odb
 	$(call orfs,fdb,do-fdb-study STUDY_STAGE=5_1_grt NUM_CORES=$(FDB_THREADS) FDB_TREE_BUILT=1)
 	grep -i "overflow" $(FDB_LOGS)/5_1_grt.log | tail -4
-	$(MAKE) --no-print-directory fdb-check-flat FDB_FLAT_TOP=$(FDB_STUDY)/5_1_grt FDB_CHECKS=$(FDB_STUDY)
+	$(MAKE) --no-print-directory fdb-check-flat FDB_FLAT_TOP=$(FDB_STUDY)/5_1_grt FDB_CHECKS=$(FDB_STUDY) \
+	  FDB_FLAT_SPEFS="$(FDB_STUDY)/5_1_grt_WC.spef $(FDB_STUDY)/5_1_grt_BC.spef"
 
 # ==============================================================================
 # Sign-off before routing, picture
@@ -222,15 +223,17 @@ fdb-check-clocks: $(FDB_RESULTS)/7_eco.spef
 	done; done; exit $$status
 
 # The top's netlist and extraction, less their extension; the study at
-# global routing gives its own.
-FDB_FLAT_TOP ?= $(FDB_RESULTS)/7_eco
+# global routing gives its own, with parasitics per corner (NAME_WC.spef).
+FDB_FLAT_TOP   ?= $(FDB_RESULTS)/7_eco
+FDB_FLAT_SPEFS ?= $(FDB_FLAT_TOP).spef
 
-fdb-check-flat: $(FDB_FLAT_TOP).spef $(FDB_WAY_RESULTS)/7_eco.spef
+fdb-check-flat: $(FDB_FLAT_SPEFS) $(FDB_WAY_RESULTS)/7_eco.spef
 	@mkdir -p $(FDB_CHECKS)
 	@status=0; for corner in WC BC; do \
 	  case $$corner in WC) libs="$(call fdb_corner_libs,SS)";; BC) libs="$(call fdb_corner_libs,FF)";; esac; \
+	  top_spef=$(FDB_FLAT_TOP).spef; [ -f $(FDB_FLAT_TOP)_$$corner.spef ] && top_spef=$(FDB_FLAT_TOP)_$$corner.spef; \
 	  FLAT_TOP_NETLIST=$(FDB_FLAT_TOP).v FLAT_WAY_NETLIST=$(FDB_WAY_RESULTS)/7_eco.v \
-	  FLAT_TOP_SPEF=$(FDB_FLAT_TOP).spef FLAT_WAY_SPEF=$(FDB_WAY_RESULTS)/7_eco.spef \
+	  FLAT_TOP_SPEF=$$top_spef FLAT_WAY_SPEF=$(FDB_WAY_RESULTS)/7_eco.spef \
 	  FLAT_SDC=constraints/fdb.func.sdc FLAT_CORNER=$$corner \
 	  FLAT_LIBS="$$libs $(FDB_SRAM_LIBS)" \
 	    sta -exit -no_init scripts/flat_timing.tcl > $(FDB_CHECKS)/flat_$$corner.log 2>&1 || status=1; \
