@@ -383,9 +383,11 @@ table.
 =====================================
 
 The outline 1.1 floorplan (die 906 by 451.5 um, partition 216.918 by
-170.64 um) was worked through case by case against the figures of release
-1.0 (layout run 24), and its faults F1 to F4 and the cases O1 to O5 are
-given in the following table.
+170.64 um as first generated) was worked through case by case against the
+figures of release 1.0 (layout run 24), and its faults F1 to F4 and the
+cases O1 to O5 are given in the following table. F1 and F2 rested on a
+reading of the grid generator that the grid of layout run 25 did not
+bear out.
 
 .. list-table::
    :header-rows: 1
@@ -415,7 +417,10 @@ given in the following table.
        pins.
      - Power grid of layout run 25, M6 straps of both rails at every pitch
        across the pin rows of both edge channels; sign-off's ir at the top
-     - Open: fix proposed
+     - Not a fault: the grid of layout run 25 holds 84 M6 strap pieces of
+       each rail in the east edge channel, none dropped. The generator
+       trims a VDD strap short of a pin (to x = 905.63 um) rather than
+       dropping it. The fix was not applied.
    * - F2
      - High
      - The register port pins ``rp_wdata[29]`` and ``rp_wdata[28]`` stand
@@ -435,7 +440,10 @@ given in the following table.
      - Power grid of layout run 25, M5 straps of both rails in every
        station channel; the flow's check for unconnected supplies;
        sign-off's ir at the top
-     - Open: fix proposed
+     - Not a fault: in the grid of layout run 25 both pairs of the middle
+       channel stand over its whole height (VSS at x = 449.04 and
+       454.44 um, VDD at 449.23 and 454.63 um, ending 0.85 um short of the
+       edge where a pin stands). The fix was not applied.
    * - F3
      - Medium
      - The feedthrough budget of 180 ps does not bound the top's input
@@ -455,7 +463,11 @@ given in the following table.
        derives the input segment's budget from the measured segment.
      - The partition's port timing in its sign-off at outline 1.1; flat
        timing, through-bus port to station 0 at SS, layout run 25
-     - Open: fix proposed
+     - Accepted as a weakness, not fixed: the budget stays 180 ps, and the
+       input segment is held by the top's sign-off and flat timing, which
+       time the partition's measured feedthrough (about 120 ps in layout
+       run 26), not its budget. A budget of 140 ps in sign-off alone would
+       part sign-off's constraints from the flow's.
    * - F4
      - Medium
      - At aspect 1.27 the partition's four logic channels are 13.068 um
@@ -464,16 +476,18 @@ given in the following table.
        the floor to 4.32 um above the stacks, so they take only repair and
        hold buffers and no register bank. The project's channel check runs on the top
        only and does not see them.
-     - The partition is generated at aspect 1.21, which gives logic
-       channels of 11.988 um, a journal channel of 8.964 um, a core of
-       207.414 by 170.64 um (79 row groups) and a die of 211.734 by
-       174.96 um (37,045 um2, 61.2% utilization, logic band 44.35 um). The
-       top becomes about 885.3 by 460.2 um (1.92 to 1) with the same
-       channels and spine. The channel check also runs on the partition's
-       placement.
-     - The project's channel check on the partition's placement of layout
-       run 25; sign-off's outline goal at the partition
-     - Open: fix proposed
+     - The partition's floorplan caps the logic channels at 11.88 um and
+       parts the four bank pairs by the rest of the width, in three gaps of
+       1.836 um that are too narrow for rows. The partition becomes 216.702
+       by 170.64 um (37,078 um2) and keeps the top at 906 by 451.5 um. The
+       alternative of aspect 1.21 (a top of about 885.3 by
+       460.2 um, 1.92 to 1) was not taken, because it leaves the outline
+       near the low end of its 1.9 to 2.1 range.
+     - The partition's floorplan figures of layout run 26 (logic channels
+       11.88 um, journal channel 8.856 um); sign-off's outline goal at the
+       partition. The project's channel check reads the top's placement
+       only.
+     - Fixed in layout run 26
    * - O1
      - High
      - With a west column (partition unchanged, a 76 um spine, and the
