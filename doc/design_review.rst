@@ -479,7 +479,7 @@ bear out.
      - The partition's floorplan caps the logic channels at 11.88 um and
        parts the four bank pairs by the rest of the width, in three gaps of
        1.836 um that are too narrow for rows. The partition becomes 216.702
-       by 170.64 um (37,078 um2) and keeps the top at 906 by 451.5 um. The
+       by 170.64 um (36,978 um2) and keeps the top at 906 by 451.5 um. The
        alternative of aspect 1.21 (a top of about 885.3 by
        460.2 um, 1.92 to 1) was not taken, because it leaves the outline
        near the low end of its 1.9 to 2.1 range.

@@ -32,30 +32,40 @@ datasheet. Where a figure below has not been measured, the text says so.
 2.1 Placement of the partitions
 -------------------------------
 
-The floorplan generator of the top derives every coordinate from the
-partition's LEF, whose outline is 200.502 by 185.760 um (run r04). The
-figures of run 16 are given in the following table.
+The block has outline 1.1, a die of 906 by 451.5 um. The floorplan
+generator of the top derives every coordinate from the partition's LEF,
+whose outline is 216.702 by 170.640 um (layout run 26). The figures of
+layout run 26 are given in the following table.
 
 ======================================  ===============================================
 Item                                    Value
 ======================================  ===============================================
-Die and core area                       (0, 0) to (840.0, 500.0) um
-Partition columns (lower-left x)        5.022, 212.490, 426.978, 634.500 um
+Die and core area                       (0, 0) to (906.0, 451.5) um
+Partition columns (lower-left x)        5.022, 229.014, 460.296, 684.288 um
 South row, ways 0 to 3                  y = 5.130 um, orientation R0
-North row, ways 4 to 7                  y = 309.150 um, orientation MX (FS in DEF)
-Spine between the rows                  y = 190.890 to 309.150 um (118.26 um)
-Station channels between the columns    6.998, 13.996 and 6.998 um wide
-Plain channels along the die edges      5 um (the specification's limit is 12 um)
+North row, ways 4 to 7                  y = 275.940 um, orientation MX (FS in DEF)
+Spine between the rows                  y = 175.770 to 275.940 um (100.17 um)
+Station channels between the columns    7.298, 14.596 and 7.298 um wide
+Plain channels along the die edges      4.92 to 5.13 um (the specification's limit
+                                        is 12 um)
 ======================================  ===============================================
+
+The columns are snapped to the 0.054 um site, so the station channels
+measure 7.290, 14.580 and 7.290 um between the placed partitions. The rows
+are snapped to the 0.27 um row, which leaves the north plain channel
+4.92 um and the south one 5.13 um.
 
 The north row is mirrored so that the ``cmd_`` and ``rsp_`` pins of all
 eight partitions face the spine. The west end of the spine (x = 5 to
-205 um) holds the front end, merge, engine and column 0's stages, and each
-other column's stages stand in the spine under that column. The middle
-station channel also holds the register port logic, in the 60 um below the
-north plain channel. Regions steer these groups in global placement only
-and are dropped before repair and the clock tree, and the stations are not
-fenced. The widest plain channel of run 16's placement is 5.184 um.
+221.4 um) holds the front end, merge, engine and column 0's stages, and
+each other column's stages stand in a 60 um region of the spine under that
+column (x = 296.8 to 356.8, 528.1 to 588.1 and 752.1 to 812.1 um). The
+middle station channel also holds the register port logic, from
+x = 446.2 to 459.8 um and y = 386.5 to 446.5 um, below the north plain
+channel. Regions steer these groups in global placement only and are
+dropped before repair and the clock tree, and the stations are not fenced.
+The widest plain channel of layout run 26's placement is 5.184 um by the
+project's channel check.
 
 2.2 Pin sides
 -------------
@@ -69,16 +79,16 @@ M4 and M5).
 =========================================  =====  =====  ============================================
 Port group                                 Edge   Layer  Span
 =========================================  =====  =====  ============================================
-``clk``, ``rst_n``, ``sa_``, ``da_``,      west   M4     y = 227.436 to 272.556 um, in the order
-``learn_`` (236 pins)                                    listed, in the middle of the spine
-``bm_wr_in[575:288]``                      west   M6     y = 11.280 to 82.832 um, across the south
-                                                         row
-``bm_wr_in[287:0]``                        west   M6     y = 417.168 to 488.720 um, across the north
-                                                         row
+``clk``, ``rst_n``, ``sa_``, ``da_``,      west   M4     y = 203.292 to 248.412 um, in the order
+``learn_`` (236 pins)                                    listed, centred on the spine
+``bm_wr_in[575:288]``                      west   M6     y = 11.280 to 82.768 um, across the south
+                                                         row (bit 575 at 82.768 um)
+``bm_wr_in[287:0]``                        west   M6     y = 368.912 to 440.400 um, across the north
+                                                         row (bit 0 at 440.400 um)
 ``bm_wr_out[575:0]``                       east   M6     the same heights as ``bm_wr_in``
-``reg_clk``, ``reg_rst_n``, ``rp_``        north  M5     x = 411.804 to 428.124 um, above the middle
-(86 pins)                                                channel
-``scan_en``, ``scan_in[8:0]``,             south  M5     x = 418.236 to 421.692 um, below the middle
+``reg_clk``, ``reg_rst_n``, ``rp_``        north  M5     x = 444.828 to 461.148 um, centred on the
+(86 pins)                                                middle channel
+``scan_en``, ``scan_in[8:0]``,             south  M5     x = 451.260 to 454.716 um, below the middle
 ``scan_out[8:0]`` (19 pins)                              channel
 =========================================  =====  =====  ============================================
 
@@ -89,51 +99,45 @@ the bus is not in bit order along the west and east edges. The neighbours
 of the block must take each bit at the height of its pin, because the bus
 runs straight across the block on M6.
 
-2.3 Deviation from the requested outline
-----------------------------------------
+2.3 Derivation of the outline
+-----------------------------
 
 The requirements ask for an outline about twice as wide as it is tall. The
-block is 840 by 500 um, 1.68 to 1, against the plan's 840 by 430 um (1.95
-to 1). All of the added 70 um goes to the spine between the partition
-rows, which is 118 um tall instead of the plan's 48 um, because the long
-east-west wires of the spine and the west block at its west end do not fit
-in 48 um. The figures are given in the following table.
+specification limits the die to 420,000 um\ :sup:`2` and the partition to
+37,300 um\ :sup:`2`. Outline 1.1 keeps the partition's area to within 1% and
+makes it wider and lower, and the die follows from the partition.
 
-================================  ========================  ========================  ==========================
-Figure                            Spine of 118 um           Spine of 48 um            Source
-================================  ========================  ========================  ==========================
-Die, width to height              840 by 500 um, 1.68 to 1  840 by 430 um, 1.95 to 1  floorplan
-M4 and M6 tracks along the        about 2,450 and 1,700     about 1,000 and 700       bus plan, section 3.2
-spine, after the supply straps
-Wires across the spine at         1,673 (634 on M4,         the same                  run 19, measured
-x = 260 um                        589 on M6, 450 on M2)
-Wires across the spine at         1,294 and 903             the same                  run 19, measured
-x = 420 and 600 um
-Share of the M4 and M6 tracks     40%                       98%                       run 19's wires
-taken at x = 260 um
-Global routing over the spine     2 congested edges, none   10,447 cells over         runs 19 and 4 (record
-                                  after detailed routing    capacity, up to 2.5       "Layout runs of the top
-                                                            times around column 2     level", sections 1, 2.2)
-West block (x = 5 to 205 um),     8,713 um\ :sup:`2` in     the same                  run 19, measured
-standard cells                    56,724 cells
-West block, density               36.8% of                  91% of                    run 19's cells
-                                  23,648 um\ :sup:`2`       9,600 um\ :sup:`2`
-================================  ========================  ========================  ==========================
+The partition's floorplan generator sizes the core from its SRAMs and its
+cells, grown for scan and repair, at 61% utilization, and shapes it at an
+aspect of 1.27. The core is 212.382 by 166.32 um, 77 groups of eight
+0.27 um rows, and the partition is 216.702 by 170.64 um
+(36,978 um\ :sup:`2`, against 37,245 um\ :sup:`2` in release 1.0). The core
+height comes in steps of 2.16 um. One more group gives a core of 168.48 um
+and a partition 172.8 um tall, which at the 216.9 um width of the first
+outline 1.1 partition (layout run 25) is 37,480 um\ :sup:`2`, over the
+limit. The four logic channels are capped at 11.88 um (13.07 um in layout
+run 25), because they hold no register bank and count as plain channels,
+whose limit is 12 um. The width beyond the cap parts the four bank pairs in
+three gaps of 1.836 um, too narrow for rows, and the journal channel is
+8.856 um. The logic band above the SRAM stacks is 40.0 um (55.2 um in
+release 1.0).
 
-The wires and cells were measured on the final DEF of run 19, whose spine
-lies between y = 190.944 and 309.184 um. A wire is counted where a routed
-segment on a horizontal layer crosses the vertical line at the given x
-within the spine. The cell area leaves out fill, tap and decap cells. On a
-48 um spine the wires of run 19 would take 98% of the M4 and M6 tracks,
-which leaves nothing for the local wiring of the column stages, and the
-west block's cells would fill 91% of its area, against a placement density
-of 0.55. Run 4, on the 430 um die, was not routed in detail, and raising the
-die to 500 um (run 6) took the spine's congested cells from 10,447 to about
-2,250.
+The die width holds the four columns of partitions and plain channels of
+5 um at the west and east edges, 2 x 5 + 4 x 216.702 = 876.808 um. The
+29.192 um left of the 906 um go to the station channels in release 1.0's
+ratio of 1 to 2 to 1 (7.298, 14.596 and 7.298 um, against 6.998, 13.996 and
+6.998 um in release 1.0). The die height holds the two rows, plain channels
+of 5 um at the south and north edges and the spine,
+2 x 5 + 2 x 170.64 + 100.22 = 451.5 um, of which the spine keeps 100.17 um
+once the rows are snapped. The spine is 18 um lower than in release 1.0.
+At global routing of layout run 26, where it is cut at a quarter, a half
+and three quarters of the die width, its nets take at most 34.8% of the M4
+tracks and 33.2% of the M6 tracks, and no gcell edge carries more wires
+than it has free tracks (Astrakhan-FDB bus plan, section 5.7). The die is
+906 by 451.5 um, 2.007 to 1, and 409,059 um\ :sup:`2`.
 
-The chip must plan for the 840 by 500 um outline. A lower block would need
-fewer wires along the spine or a west block spread further along it, and
-neither is in the frozen RTL and floorplan.
+Release 1.0 (commit ``bfc128e``) had a die of 840 by 500 um (1.68 to 1),
+and its outline is still built with ``FDB_OUTLINE=1.0``.
 
 3 Clocks
 ========
@@ -254,7 +258,10 @@ states.
 The through-bus takes three cycles from ``bm_wr_in`` to ``bm_wr_out``, and
 the outside's 250 ps at each end are part of the segment budgets of the
 Astrakhan-FDB bus plan (section 2.4), so a neighbour that takes longer
-breaks the end segments first.
+breaks the end segments first. At outline 1.1 the partition's feedthrough
+from ``ft_in`` to ``ft_out`` is budgeted 180 ps, with an input delay of
+250 ps and an output delay of 263 ps (200 ps and 243 ps in release 1.0),
+as the Astrakhan-FDB bus plan derives in section 5.6.
 
 5.2 Boundary conditions
 -----------------------
@@ -370,27 +377,37 @@ run onto the pins, and the channel's cells reached ground only at its ends
 The block is fed only at bumps over its area, which land on the M9 straps.
 The bump generator of the top reads the M8 and M9 straps from the grid
 script and the die from the floorplan's outline, and writes the bump list
-into the sign-off configuration. For the 840 by 500 um die the bumps are
-given in the following table.
+into the sign-off configuration of the outline. For the 906 by 451.5 um die
+of outline 1.1 the bumps are given in the following table.
 
-=======  =====  =====================================  ==========================================
-Net      Bumps  Centres                                Feed points
-=======  =====  =====================================  ==========================================
-``VSS``  170    (20 + 50i, 25 + 50j) um, i = 0 to 16,  five along each of the three M9 straps
-                j = 0 to 9                             under each 16 um pad (x -6, 0 and +6 um),
-                                                       at -8, -4, 0, +4 and +8 um in y
-``VDD``  160    (45 + 50i, 25 + 50j) um, i = 0 to 15,  the same
-                j = 0 to 9
-=======  =====  =====================================  ==========================================
+=======  =====  ======================================  ==========================================
+Net      Bumps  Centres                                 Feed points
+=======  =====  ======================================  ==========================================
+``VSS``  162    (20 + 50i, 25.75 + 50j) um, i = 0 to    five along each of the three M9 straps
+                17, j = 0 to 8                          under each 16 um pad (x -6, 0 and +6 um),
+                                                        at -8, -4, 0, +4 and +8 um in y
+``VDD``  162    (45 + 50i, 25.75 + 50j) um, i = 0 to    the same
+                17, j = 0 to 8
+=======  =====  ======================================  ==========================================
 
 The bump pattern is a 50 um grid of each net. Both nets share the rows and
-alternate by column, 25 um apart, so that each row of partitions has four
-bump rows of each net over it, and each net's bumps lie alike about the
-die's middle lines, so that both die edges see the same pattern (a ``VSS``
-column 20 um in from each edge, a ``VDD`` column 45 um in). The least
-distance between two bump centres is 25 um, between a ``VSS`` and a
-``VDD`` bump in one row. The chip's bump plan must place its bumps
-at these centres, or the drop figures of section 6.3 do not hold for it.
+alternate by column, 25 um apart. The generator sets the rows on the die's
+middle line or half a pitch off it, whichever fits more rows. On this die
+the middle line (y = 225.75 um) gives nine rows, 25.75 um in from the south
+and north edges, while half a pitch off would give eight rows and 144 bumps
+per net. Each row of partitions has three bump rows over it and a fourth on
+its spine edge (y = 175.75 and 275.75 um), and the middle row runs along
+the spine. The columns do not lie alike about the die's vertical middle
+line. The west edge has a ``VSS`` column 20 um in and a ``VDD`` column 45
+um in, and the east edge a ``VDD`` column 11 um in and a ``VSS`` column 36
+um in. The least distance between two bump centres is 25 um, between a
+``VSS`` and a ``VDD`` bump in one row. The list gives the feed points to
+0.1 um (17.8 um for the lowest point of the first row). The top's grid
+script is the same as in release 1.0, whose 840 by 500 um die had ten rows
+at y = 25 + 50j um, 160 ``VDD`` bumps and 170 ``VSS`` bumps.
+
+The chip's bump plan must place its bumps at these centres, because
+sign-off's drop analysis of the top feeds the grid at these points.
 
 6.3 Power and IR drop
 ---------------------

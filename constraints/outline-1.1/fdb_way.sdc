@@ -15,7 +15,7 @@
 # estimate reads the M6 feedthrough about 60 ps slower than its extraction
 # after routing, so the routed feedthrough comes to about 130 ps. A budget of
 # 160 ps gave 116 ps routed but doubled the partition's SLVT share to 31.5%
-# (bus plan, section 4).
+# (bus plan, section 5.6).
 set_input_delay  {*}$outside -max 250 [get_ports ft_in*]
 set_input_delay  {*}$outside -min 25  [get_ports ft_in*]
 set_output_delay {*}$outside -max 263 [get_ports ft_out*]

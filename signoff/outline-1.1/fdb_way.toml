@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 
 # The output end takes 263 ps of the cycle, which leaves the 216.9 um
-# feedthrough 714 - 21 - 250 - 263 = 180 ps (bus plan, section 4).
+# feedthrough 714 - 21 - 250 - 263 = 180 ps (bus plan, section 5.6).
 [[timing.port]]
 name      = "ft_in*"
 modes     = ["func", "shift"]
