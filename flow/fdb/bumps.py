@@ -14,6 +14,7 @@ The straps are read from the power grid script and the die from the
 floorplan's outline, so the list follows both."""
 
 import argparse
+import os
 import re
 import shlex
 import sys
@@ -49,13 +50,34 @@ def read_outline(path):
 
 
 def tcl_commands(path):
+    """Commands of a grid script, and of the scripts that it sources by
+    $::env(...) paths."""
     if not Path(path).is_file():
         fail(f"power grid script {path} is missing")
     text = Path(path).read_text().replace("\\\n", " ")
     for line in text.splitlines():
         line = line.strip()
-        if line and not line.startswith("#"):
-            yield shlex.split(line)
+        if not line or line.startswith("#"):
+            continue
+        words = shlex.split(line)
+        if words[0] == "source" and len(words) == 2:
+            yield from tcl_commands(expand(words[1], path))
+        else:
+            yield words
+
+
+def expand(name, where):
+    def value(match):
+        variable = match.group(1)
+        if variable == "FDB_ROOT":
+            return os.environ.get(variable, str(Path(__file__).resolve().parents[2]))
+        if variable not in os.environ:
+            fail(f"{where} sources a path with ${variable}, which is not set")
+        return os.environ[variable]
+    expanded = re.sub(r"\$::env\((\w+)\)", value, name)
+    if "$" in expanded or "[" in expanded:
+        fail(f"{where}: cannot read the path {name}")
+    return expanded
 
 
 def options(words):

@@ -95,7 +95,8 @@ $(FDB_RESULTS)/1_synth.odb: $(FDB_NETLIST) $(FDB_FLOW)/flow.sdc $(FDB_BUILD)/flo
 	$(call orfs,fdb,do-1_synth NUM_CORES=$(FDB_THREADS))
 
 $(FDB_RESULTS)/2_floorplan.odb: $(FDB_RESULTS)/1_synth.odb $(FDB_BUILD)/floorplan/outline.mk \
-    $(addprefix $(FDB_FLOW)/,config.mk pdn.tcl post_floorplan.tcl scan.tcl cones.tcl) flow/common/asap7.mk
+    $(addprefix $(FDB_FLOW)/,config.mk pdn.tcl post_floorplan.tcl scan.tcl cones.tcl) flow/common/asap7.mk \
+    $(FDB_FLOW)/outline-$(FDB_OUTLINE)/m9.tcl
 	$(call orfs,fdb,do-floorplan NUM_CORES=$(FDB_THREADS))
 
 $(FDB_RESULTS)/3_place.odb: $(FDB_RESULTS)/2_floorplan.odb $(FDB_FLOW)/scan.tcl $(FDB_FLOW)/post_global_place.tcl \

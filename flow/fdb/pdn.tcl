@@ -35,17 +35,14 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 3.6 -offset 1.0
 
 # Power-only layers. Three M9 straps of each rail run under each bump
-# column, 6 um apart under its 16 um pad, VSS centred at x = 20 + 50i and
-# VDD at x = 45 + 50i, so that both rails' columns lie alike about the die's
-# middle line and each edge has a VSS column 20 um in. The bump generator
-# reads the M8 and M9 lines. An offset places a strap's centre line, and a
-# pair starts with its ground strap unless -starts_with says otherwise.
-# Both layers take the rules' widest strap (2 um), and M8 runs at the least
-# pitch that the wide-metal spacing (1 um) allows, 6 um per pair.
+# column, 6 um apart under its 16 um pad, and the outline places the
+# columns (flow/fdb/outline-*/m9.tcl). The bump generator reads the M8 and
+# M9 lines. An offset places a strap's centre line, and a pair starts with
+# its ground strap unless -starts_with says otherwise. Both layers take the
+# rules' widest strap (2 um), and M8 runs at the least pitch that the
+# wide-metal spacing (1 um) allows, 6 um per pair.
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 4.2
-add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset 14.0 -starts_with GROUND
-add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset 20.0 -starts_with GROUND
-add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset 26.0 -starts_with GROUND
+source $::env(FDB_ROOT)/flow/fdb/outline-$::env(FDB_OUTLINE)/m9.tcl
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
