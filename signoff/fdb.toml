@@ -16,7 +16,7 @@ patience = 2
 # (1.0 or 1.1) picks the bump list; make passes its FDB_OUTLINE. An earlier
 # stage's DEF (-D stage=3_place) serves a check of the grid alone.
 [vars]
-outline         = "1.0"
+outline         = "1.1"
 stage           = "7_eco"
 way_lef         = "build/fdb_way/views/fdb_way.lef"
 way_gds         = "build/fdb_way/results/asap7/fdb_way/base/7_eco.gds"

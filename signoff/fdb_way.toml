@@ -8,7 +8,7 @@ design  = "designs/fdb_way.json"
 # The outline (1.0 or 1.1) picks the feedthrough's budget; make passes its
 # FDB_OUTLINE.
 [vars]
-outline = "1.0"
+outline = "1.1"
 results = "build/fdb_way/results/asap7/fdb_way/base"
 stage   = "7_eco"
 

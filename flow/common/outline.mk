@@ -2,13 +2,14 @@
 # outline.mk    The block's outline, chosen by FDB_OUTLINE
 # ------------------------------------------------------------------------------
 
-# 1.0   release 1.0: die 840 x 500 um, partition 200.5 x 185.8 um
 # 1.1   about twice as wide as tall: die 906 x 451.5 um, partition
-#       216.9 x 170.64 um (77 groups of eight rows in its core)
+#       216.7 x 170.64 um (77 groups of eight rows in its core)
+# 1.0   release 1.0 (commit bfc128e): die 840 x 500 um, partition
+#       200.5 x 185.8 um
 #
 # The floorplans, the bump list, the partition's feedthrough budget and the
 # sign-off configurations follow the choice. The netlists do not.
-FDB_OUTLINE ?= 1.0
+FDB_OUTLINE ?= 1.1
 export FDB_OUTLINE
 
 ifeq ($(FDB_OUTLINE),1.0)
