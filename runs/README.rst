@@ -96,3 +96,24 @@ buffers; its top run was stopped in drc before it wrote its figures, so
 its area was not kept (n.k.). Run 24 fixed both (section 2.9)
 and is the layout of the third closing run, in which both levels signed
 off. Its final layout is pictured in ``fdb_final.png``.
+
+3 Outline 1.1
+=============
+
+The runs of both levels on outline 1.1 (die of 906 by 451.5 um, partition
+216.7 by 170.64 um, ``make FDB_OUTLINE=1.1``) are listed in the following
+table, with the same columns as above. Their study, causes and fixes are in
+``outline.rst``. The top's figures are the ECO stage's on sign-off's
+parasitics where it ran, else the router's own extraction (marked r).
+
+=====  =========  =====  =======  =======  ========  =====  =====  ===========
+Run    Level      Stage  WNS ps   Hold ps  Overflow  DRC    Area   Commit
+=====  =========  =====  =======  =======  ========  =====  =====  ===========
+25     fdb_way    GDS    +17.7 r  +10.0 r  n.k.      0      61.2%  ``df0f682``
+25     fdb        route  +3.1 r   +9.8 r   2 edges   0      n.k.   ``df0f682``
+26     fdb_way    GDS    +22.2    +9.7     n.k.      0      61.5%  ``bce7322``
+26     fdb        GDS    +15.8    +8.3     0 edges   0      n.k.   ``bce7322``
+=====  =========  =====  =======  =======  ========  =====  =====  ===========
+
+Run 26's partition figures are sign-off's slack check on its ECO stage's
+layout. Its top's final layout is pictured in ``fdb_outline11.png``.

@@ -35,6 +35,7 @@ scan_flops      every scan flop on exactly one chain             the same
 scan_sync       no synchronizer first stage on or into a chain   the same
 layer_flow      MAX_ROUTING_LAYER at most M6                     at most M7
 layer_pins      signal pins up to M6                             signal pins up to M7
+outline         not judged (the outline's shape is the top's)     die width over height within 1.9 to 2.1
 layer_supply    supply pins on M6 only                           --
 layer_wires     signal wires up to M6 (routed DEF)               up to M7, so M8 and M9 carry supplies only
 ==============  ==============================================  ==============================================
@@ -89,7 +90,18 @@ Change                                                     Result (exit 1 in eve
                                                            scan_flops FAIL (1,319 of 3,260 on a chain)
 ``fdb_way``: DEF cut after 3 MB                            no NETS section, exit 1
 a DEF that does not exist                                  input missing, exit 1
+``fdb``: release 1.0's ``3_place.def`` (layout run 24)      outline FAIL, 840 x 500 um, 1.680 to 1
+``fdb``: run 26's placement with ``targets:fdb:outline``    outline FAIL, listed in the pending file but
+in the pending file                                        passes
+``fdb``: a pending row ``targets:fdb:nosuch``               FAIL, the row names no check
 =========================================================  ============================================
+
+The outline check passes on outline 1.1's placement of layout run 26
+(906 x 451.5 um, 2.007 to 1, 14 passed). A failing check whose key
+(``targets:LEVEL:CHECK``) stands in ``signoff/pending`` is printed OPEN with
+the row's reason and does not fail the run, and a listed check that passes
+fails it. With release 1.0's outline as the build's default, the row
+``targets:fdb:outline`` made its miss OPEN (commit ``a38b25a``).
 
 4 Not checked
 =============

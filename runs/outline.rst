@@ -123,8 +123,39 @@ Partition, routed (router's extraction)  setup +17.9 ps, hold +10.2 ps
 Partition feedthrough, worst bit         119.3 ps at SS (budget 180 ps)
 Partition SLVT share                     27.0% (limit 32%)
 Partition ECO stage                      no violation, no edit
+Partition, sign-off's slack              setup +22.2 ps (SS), hold +9.7 ps (FF)
+Partition, sign-off's ir                 VDD 0.33%, VSS 0.36% (limit 0.5%)
+Partition utilization                    61.5% (target 62%)
 Top, global routing                      0 edges over capacity, flat +5.7 ps
 Top, routed (router's extraction)        setup +11.6 ps, hold +7.9 ps, 0 violations
 Top ECO stage, sign-off's parasitics     setup +15.8 ps (SS), hold +8.3 ps (FF), no edit
 Widest plain channel (top)               5.184 um
+Flat timing, every segment (SS)          least +26.3 ps (through-bus port to
+                                         station 0), whole design +15.4 ps
+Flat timing, hold (FF)                   whole design +8.0 ps
+Clock-pin slew                           at most 77.6 ps at SS, 70.0 ps at TC
+                                         (limit 80 ps)
+Top insertion delay, SS                  677.5 to 703.5 ps (skew 26.0 ps)
+SLVT share                               top 14.4%, partition 27.0%
 =======================================  ==========================================
+
+The partition's figures are sign-off's runs of its size, placement,
+routing, power, ir, slack, constrained and exceptions checks on the ECO
+stage's layout, with ``--record``. The flat timing, clock and SLVT figures
+are the project's own checks on the same layouts. The segments of flat
+timing at SS are given in the following table beside release 1.0's closing
+layout (run 24).
+
+==================================  ==========  ==========
+Segment, setup at SS (ps)           Run 24      Run 26
+==================================  ==========  ==========
+Broadcast ``IN`` to BC0             140.7       135.5
+Broadcast ``IN`` to BC3             63.3        44.1
+Broadcast BC3 to ways 3 and 7       101.1       83.5
+Return ways 1 and 5 to RT1          87.0        54.6
+Return RT0 to ``MG0``               124.1       102.7
+Return RT3 to ``MG0``               71.1        89.7
+Through-bus port to station 0       4.4         26.3
+Through-bus station 2 to port       138.8       139.6
+Whole design                        0.0         15.4
+==================================  ==========  ==========
