@@ -353,8 +353,8 @@ M7       0.544 um wide, 3.6 um pitch per pair          over the whole die; lands
                                                        partitions' M6 supply pins
 M8       2 um wide, 6 um pitch per pair                power only
 M9       2 um wide, three straps of a rail 6 um        power only; under the bump columns,
-         apart, 50 um pitch per rail                   centred at x = 20 + 50i um (``VSS``)
-                                                       and x = 45 + 50i um (``VDD``)
+         apart, 50 um pitch per rail                   centred at x = 28 + 50i um (``VDD``)
+                                                       and x = 53 + 50i um (``VSS``)
 =======  ============================================  =======================================
 
 The partition's supply pins are its own M6 straps, 0.544 um wide (M6's
@@ -383,28 +383,34 @@ of outline 1.1 the bumps are given in the following table.
 =======  =====  ======================================  ==========================================
 Net      Bumps  Centres                                 Feed points
 =======  =====  ======================================  ==========================================
-``VSS``  162    (20 + 50i, 25.75 + 50j) um, i = 0 to    five along each of the three M9 straps
+``VDD``  162    (28 + 50i, 25.75 + 50j) um, i = 0 to    five along each of the three M9 straps
                 17, j = 0 to 8                          under each 16 um pad (x -6, 0 and +6 um),
                                                         at -8, -4, 0, +4 and +8 um in y
-``VDD``  162    (45 + 50i, 25.75 + 50j) um, i = 0 to    the same
-                17, j = 0 to 8
+``VSS``  153    (53 + 50i, 25.75 + 50j) um, i = 0 to    the same
+                16, j = 0 to 8
 =======  =====  ======================================  ==========================================
 
 The bump pattern is a 50 um grid of each net. Both nets share the rows and
 alternate by column, 25 um apart. The generator sets the rows on the die's
 middle line or half a pitch off it, whichever fits more rows. On this die
 the middle line (y = 225.75 um) gives nine rows, 25.75 um in from the south
-and north edges, while half a pitch off would give eight rows and 144 bumps
-per net. Each row of partitions has three bump rows over it and a fourth on
-its spine edge (y = 175.75 and 275.75 um), and the middle row runs along
-the spine. The columns do not lie alike about the die's vertical middle
-line. The west edge has a ``VSS`` column 20 um in and a ``VDD`` column 45
-um in, and the east edge a ``VDD`` column 11 um in and a ``VSS`` column 36
-um in. The least distance between two bump centres is 25 um, between a
-``VSS`` and a ``VDD`` bump in one row. The list gives the feed points to
-0.1 um (17.8 um for the lowest point of the first row). The top's grid
-script is the same as in release 1.0, whose 840 by 500 um die had ten rows
-at y = 25 + 50j um, 160 ``VDD`` bumps and 170 ``VSS`` bumps.
+and north edges, while half a pitch off would give eight rows. Each row of
+partitions has three bump rows over it and a fourth on its spine edge
+(y = 175.75 and 275.75 um), and the middle row runs along the spine.
+
+The columns are placed for the partitions. Sign-off's drop analysis takes
+each partition's current in at the middle of its M6 supply pins, so the
+drop at a partition grows with the distance from its centre line to the
+nearest column of the rail. With the columns above, every partition's
+centre (x = 113.4, 337.4, 568.6 and 792.6 um) lies within 14.6 um of a
+``VDD`` column and 15.6 um of a ``VSS`` column, and each die edge has a
+``VDD`` column 28 um in. Release 1.0's columns (``VSS`` at 20 + 50i,
+``VDD`` at 45 + 50i) stood up to 23.6 um from these centres and gave a
+``VDD`` drop of 2.59% (runs record of outline 1.1, section 4). The least
+distance between two bump centres is 25 um, between a ``VDD`` and a
+``VSS`` bump in one row. The list gives the feed points to 0.1 um. Release
+1.0's 840 by 500 um die had ten rows at y = 25 + 50j um, 160 ``VDD`` bumps
+and 170 ``VSS`` bumps.
 
 The chip's bump plan must place its bumps at these centres, because
 sign-off's drop analysis of the top feeds the grid at these points.

@@ -159,3 +159,39 @@ Through-bus port to station 0       4.4         26.3
 Through-bus station 2 to port       138.8       139.6
 Whole design                        0.0         15.4
 ==================================  ==========  ==========
+
+4 Static drop of run 26 and the bump columns
+============================================
+
+Sign-off's ``ir`` on run 26, run after the partition's whole sign-off so
+that each partition drew the 115.7 mW of its own run, failed on ``VDD``::
+
+    FAIL  ir           1 of 2 items passed, 1558 s
+          fail drop/VDD: 2.5894 % (at most 2.5), 18.1 mV at u_way2 (568.671, 89.497)
+    drop/VSS 2.424 % (at most 2.5), 17 mV at u_way5 (337.407, 362.951)
+
+The analysis takes each partition's current in at one node at the middle of
+its M6 supply pins, so the worst points are the partitions' nodes, and the
+drop at a node grows with the distance from the partition's centre line to
+the nearest M9 bump column of the rail. Release 1.0's columns (``VSS`` at
+x = 20 + 50i, ``VDD`` at 45 + 50i) stand up to 23.6 um from the new
+partitions' centres (x = 113.4, 337.4, 568.6 and 792.6 um), where release
+1.0's stood at most 17.8 um from its own. The nodes' drops on run 26 are
+given in the following table.
+
+=========  ==============  ========================  ========================
+Partition  Centre, x (um)  ``VDD``: column, drop     ``VSS``: column, drop
+=========  ==============  ========================  ========================
+0 and 4    113.4           18.4 um, 13.3 mV          6.6 um, 10.5 mV
+1 and 5    337.4           7.6 um, 9.7 mV            17.4 um, 16.9 mV
+2 and 6    568.6           23.6 um, 18.1 mV          1.4 um, 10.7 mV
+3 and 7    792.6           2.4 um, 10.8 mV           22.6 um, 15.5 mV
+=========  ==============  ========================  ========================
+
+The centres lie 13.4, 37.4, 18.6 and 42.6 um past a multiple of 50 um, an
+arc of 29.2 um, so a column of one rail can stand within 14.6 um of all four
+and the other rail's column, 25 um on, within 15.6 um. Outline 1.1 therefore
+places ``VDD`` at x = 28 + 50i and ``VSS`` at 53 + 50i (commit
+``b51de7e``): 162 ``VDD`` and 153 ``VSS`` bumps. The bump pitch of each
+rail stays 50 um, and M1 to M8 do not change, so the placement and the
+signal wiring do not change either.
