@@ -195,3 +195,16 @@ places ``VDD`` at x = 28 + 50i and ``VSS`` at 53 + 50i (commit
 ``b51de7e``): 162 ``VDD`` and 153 ``VSS`` bumps. The bump pitch of each
 rail stays 50 um, and M1 to M8 do not change, so the placement and the
 signal wiring do not change either.
+
+On the routed layout with these columns (run 26 built again at
+``7bfe3e0``, ``-D stage=5_route``, after the partition's whole run),
+sign-off's ``ir`` passed::
+
+    PASS  ir           2 of 2 items passed, 2056 s
+    drop/VDD 2.2646 % (at most 2.5), 15.9 mV at u_way3 (792.639, 89.497)
+    drop/VSS 2.3393 % (at most 2.5), 16.4 mV at u_way5 (337.407, 362.951)
+
+With the partition's own 0.33% and 0.36%, the drop sums are about 2.60%
+(``VDD``) and 2.70% (``VSS``) against 3%. The router's extraction of that
+layout read setup +11.7 ps and hold +7.9 ps (+11.6 ps and +7.9 ps with the
+old columns), so the M9 change moved the timing by less than a picosecond.
