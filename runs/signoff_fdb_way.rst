@@ -169,3 +169,37 @@ partition files were rebuilt, byte for byte, by the earlier clone of commit
 same figures. A release run (``--release``) of the
 partition on commit ``bfc128e``, in the same clone, passed with 29 checks,
 the record check among them (runs record of the release).
+
+8 Closing run of outline 1.1
+============================
+
+The closing ``make signoff`` of outline 1.1 (clean clone of commit
+``7bfe3e0``, ``SIGNOFF_FLAGS=--release``; runs/signoff_fdb.rst, section 8)
+built the partition at 216.702 by 170.64 um and judged it whole with the
+release bars::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS fdb_way: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+Its figures are given in the following table, beside release 1.0's.
+
+=============================  ======================  ======================
+Figure                         Commit ``d019ee3``      Commit ``7bfe3e0``
+=============================  ======================  ======================
+Die                            200.502 x 185.76 um     216.702 x 170.64 um
+Setup slack, SS                +28.9 ps                +22.2 ps
+Hold slack, FF                 +8.2 ps                 +9.7 ps
+Shift setup, SS                +2.29 ns                +2.28 ns
+Static drop, ``VDD``           0.40% (2.8 mV)          0.33% (2.3 mV)
+Static drop, ``VSS``           0.45% (3.1 mV)          0.36% (2.5 mV)
+Power, TT                      114.6 mW                115.7 mW
+Wire length                    533,215 um              553,349 um
+Lines, branches covered        98.8%, 97.3%            98.8%, 97.3%
+Mutants, all and control       90%, 90%                90%, 90%
+=============================  ======================  ======================
+
+The record check compared the run's main figures with ``runs/signoff.csv``
+of the same commit, recorded from layout run 26 (runs record of outline
+1.1), and found all 19 within 2%. The layout repeats exactly: every
+recorded figure equals run 26's.
