@@ -290,3 +290,71 @@ windows, as their notes say.
 A release run (``--release``) of the top on commit ``bfc128e``, in the same
 clone, passed with 30 checks, the record check among them (runs record of
 the release).
+
+8 Closing run of outline 1.1 (commit 7bfe3e0)
+=============================================
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from a clean clone of commit
+``7bfe3e0``, in which outline 1.1 (906 by 451.5 um) is the build's default,
+``signoff/pending`` is empty and ``runs/signoff.csv`` holds the figures
+recorded from layout run 26 (runs record of outline 1.1). Both levels were
+built from the RTL to GDS, through the ECO stage, and judged whole with the
+release bars. The partition passed with 29 checks
+(``runs/signoff_fdb_way.rst``, section 8). The top's ECO stage found
+nothing under its margins on sign-off's parasitics (setup +15.9 ps at SS,
+hold +8.3 ps at FF) and made no edit. The top's run took 52 minutes (drc
+3,113 s) with ``-j 14``, and the whole make 88 minutes, its own checks
+included. The top's run ended::
+
+    PASS  lock, design, size, bench, structure, placement, crossings,
+          coverage, equiv, grid, electrical, parasitics, corners, slack,
+          macros, gatesim, rtl, mutants, power, lvs, exceptions,
+          constrained, clocks, sdc, ir, routing, drc, levels, goals
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS fdb: 30 passed; not applicable: frozen, antenna,
+    rebuilt, faults
+
+Its figures are given in the following table, beside release 1.0's.
+
+=============================  ======================  ======================
+Figure                         Commit ``3638e98``      Commit ``7bfe3e0``
+=============================  ======================  ======================
+Die                            840 x 500 um            906 x 451.5 um
+Setup slack, SS                +1.4 ps                 +14.5 ps
+Hold slack, FF                 +9.1 ps                 +8.4 ps
+Shift setup slack, SS          +1.55 ns                +1.34 ns
+Static drop, ``VDD``           2.17% (15.2 mV)         2.26% (15.9 mV)
+Static drop, ``VSS``           1.91% (13.4 mV)         2.34% (16.4 mV)
+Power, TT                      977.6 mW                986.1 mW
+Register clock skew            22.7 ps                 22.5 ps
+Wire length                    1,618,179 um            1,621,789 um
+Synthesized cells              63,681                  63,485
+Lines, branches covered        99.2%, 98.6%            99.2%, 98.6%
+Mutants, all and control       90%, 100%               90%, 100%
+=============================  ======================  ======================
+
+The project's own checks passed on the same layouts, given in the
+following table.
+
+====================  ==============================================================  ======
+Check                 Figures                                                         Result
+====================  ==============================================================  ======
+ir_sum                ``VDD`` 2.265% + 0.334% = 2.599%, ``VSS`` 2.339% + 0.357% =      PASS
+                      2.696% (at most 3%); bump list equals the grid's
+flat_timing           every segment met; least segment setup +26.4 ps (SS, through-   PASS
+                      bus port to station 0), least segment hold +12.0 ps (FF);
+                      whole design +15.4 ps setup (SS), +8.0 ps hold (FF)
+clock_tree            top registers 677.4 to 703.4 ps at SS (skew 26.0 ps); slew at   PASS
+                      most 77.5 ps (SS), 69.9 ps (TT), 66.5 ps (FF), limit 80 ps
+scan_shift            nine chains (5,485 flops on chains 0 to 6, 5,480 on 7, 88 on    PASS
+                      8)
+reset_x               600 edges after reset, every control output known                PASS
+slvt_share            top 14.4%, partition 27.0% (limit 32%)                          PASS
+utilization           partition 61.5% (limit 62%)                                     PASS
+channel_widths        widest plain channel 5.184 um (limit 12 um)                      PASS
+====================  ==============================================================  ======
+
+The ``rtl`` check rests 3 of its compare points on random cycles, and drc
+ran on 838 of the die's 4,186 windows, as their notes say. Separate release
+runs of both levels in the same clone follow in the runs record of the
+release.
