@@ -502,7 +502,9 @@ bear out.
        west end (outline 1.1).
      - Placed setup of the broadcast and return segments at SS on the
        outline 1.1 floorplan; flat timing of every segment, layout run 25
-     - Open: not yet run
+     - Met: flat timing of layout run 26 at SS after routing, broadcast
+       ``IN`` to BC3 +44.1 ps and return RT3 to ``MG0`` +89.7 ps (+10.8 and
+       +19.1 ps at global routing); closing run of ``7bfe3e0``
    * - O2
      - High
      - With a west column, ``bm_wr_in`` stays on the west edge, so its wire
@@ -510,7 +512,9 @@ bear out.
        against the 4.4 ps that the input segment keeps in layout run 24.
      - As O1.
      - Flat timing, through-bus port to station 0 at SS, layout run 25
-     - Open: not yet run
+     - Met: flat timing of the input segment, +26.4 ps at SS in the
+       closing run of ``7bfe3e0`` (+23.9 ps at global routing, layout run
+       26)
    * - O3
      - High
      - At 216.9 um the feedthrough is about 16 um longer than at 200.5 um,
@@ -521,7 +525,10 @@ bear out.
      - The partition's port timing in its sign-off; flat timing of every
        through-bus segment at global routing and after routing, layout
        run 25
-     - Open: not yet run
+     - Met: the partition's sign-off passes its port budgets (routed
+       feedthrough 119.3 ps against 180 ps), and every through-bus segment
+       meets in flat timing at global routing and after routing (closing
+       run of ``7bfe3e0``)
    * - O4
      - Medium
      - The partition's core height comes in steps of 2.16 um. At a core of
@@ -532,7 +539,9 @@ bear out.
        451.5 um.
      - Sign-off's outline goal at the partition; the project's utilization
        check, layout run 25
-     - Open: not yet run
+     - Met: the partition is 216.702 by 170.64 um (36,978 um2) after
+       the channel cap of F4; sign-off's outline goal passes and the
+       utilization check reads 61.5% in the closing run of ``7bfe3e0``
    * - O5
      - Medium
      - On a die of about 451 um the bump generator of release 1.0 sets its
@@ -544,4 +553,8 @@ bear out.
        fits more rows (9 rows and 162 bumps per rail at outline 1.1), and
        the grid is judged by sign-off's ir alone before routing.
      - Sign-off's ir at both levels and the drop sum, layout run 25
-     - Open: not yet run
+     - Met: with nine rows, and the bump columns placed for the
+       partitions' supply nodes, sign-off's ir reads ``VDD`` 2.26% and
+       ``VSS`` 2.34%, sums 2.60% and 2.70%, in the closing run of
+       ``7bfe3e0``. With release 1.0's columns it read ``VDD`` 2.59%
+       (runs record of outline 1.1, section 4)
