@@ -9,19 +9,18 @@ Astrakhan-FDB integration datasheet
 1 Block
 =======
 
-``fdb`` is delivered as one hard block of 840 by 500 um on ASAP7. It holds
-eight copies of the hardened way partition ``fdb_way`` in two rows of four,
-with the front end, merge, engine and column stages in a horizontal spine
-between the rows, and the through-bus stations and register port in the
-vertical channels between the columns. Signals are routed on M1 to M7 and
-the supplies reach the block on M8 and M9 only.
+``fdb`` is delivered as one hard block of 906 by 451.5 um on ASAP7 (outline
+1.1, about twice as wide as it is tall). It holds eight copies of the
+hardened way partition ``fdb_way`` in two rows of four, with the front end,
+merge, engine and column stages in a horizontal spine between the rows, and
+the through-bus stations and register port in the vertical channels between
+the columns. Signals are routed on M1 to M7 and the supplies reach the block
+on M8 and M9 only.
 
-The plan's die of 840 by 430 um left a spine of 48 um, which lacks the
-tracks for the long broadcast and return buses (Astrakhan-FDB bus plan,
-section 3.2), so the die height was raised to 500 um. The reference layout
-is run 24 of the top, the layout of the closing sign-off run (record
-"Layout runs of the top level"), and each figure below names the run that
-made it.
+The reference layout is run 26 of the top, the layout of the closing
+sign-off run of outline 1.1 (runs record of outline 1.1), and each figure
+below names the run that made it. Release 1.0 (commit ``bfc128e``) had a die
+of 840 by 500 um, whose datasheet stands at that commit.
 
 What the block does at its ports is specified in the Astrakhan-FDB interface
 datasheet. Where a figure below has not been measured, the text says so.
@@ -174,24 +173,25 @@ reaches each partition's clock pin earlier than the top's registers by
 about the partition's own insertion delay, so the registers inside the
 partitions see the edge together with the top's. The arrivals in the
 following table come from the project's own clock check
-(``make fdb-check-clocks``) on the closing run's layout (layout run 24), one
+(``make fdb-check-clocks``) on the closing run's layout (layout run 26,
+outline 1.1), one
 corner a session, on the layout tool's extraction, in functional mode.
 
 ====================================  ==================  ==================  ==================
 Clock pins                            SS                  TT                  FF
 ====================================  ==================  ==================  ==================
-``clk``, top's registers (17,857)     699 to 728 ps       520 to 544 ps       416 to 441 ps
-``clk``, partitions' clock pins (8)   448 to 466 ps       339 to 359 ps       277 to 296 ps
-``reg_clk``, registers (98)           141 to 143 ps       100 to 101 ps       76 to 77 ps
+``clk``, top's registers (17,857)     677 to 703 ps       508 to 530 ps       409 to 430 ps
+``clk``, partitions' clock pins (8)   442 to 448 ps       337 to 342 ps       276 to 283 ps
+``reg_clk``, registers (98)           109 to 111 ps       77 to 78 ps         58 to 60 ps
 ====================================  ==================  ==================  ==================
 
-The skew at the top's registers is 29.0 ps at SS (24.5 ps TT, 24.7 ps FF),
+The skew at the top's registers is 26.0 ps at SS (22.0 ps TT, 21.5 ps FF),
 within sign-off's bound of 5% of the period (36 ps) for the port registers,
 and sign-off's clock check of the closing run passes. The worst clock-pin
-slew is 73.2 ps at SS, 67.5 ps at TT and 65.1 ps at FF, at the input of the
-tree's first buffer below its root, with none over the constraints' 80 ps.
-The figures of the earlier reference layout (run 16) were 657 to 693 ps at
-SS for the top's registers and a worst slew of 62.0 ps.
+slew is 77.5 ps at SS, 69.9 ps at TT and 66.5 ps at FF, at the input of the
+tree buffer ``clkbuf_12_96__f_clk``, with none over the constraints' 80 ps.
+Release 1.0's closing layout (run 24) had 699 to 728 ps at SS for the top's
+registers (skew 29.0 ps) and a worst slew of 73.2 ps.
 
 4 Resets
 ========
@@ -430,8 +430,9 @@ Sum          3%     bump to cell
 ===========  =====  ================================================
 
 The measured figures are given in the following table. The top's drop is
-sign-off's on the closing run (commit ``3638e98``), fed at the bump list's
-points with each partition drawing its own run's power (977.6 mW in all).
+sign-off's on the closing run (commit ``7bfe3e0``, outline 1.1), fed at
+the bump list's points with each partition drawing its own run's power
+(986.1 mW in all).
 Its worst points are the eight nodes at which the check takes in each
 partition's current, at the middle of the partition's M6 supply pins
 (section 6.1).
@@ -439,14 +440,14 @@ partition's current, at the middle of the partition's M6 supply pins
 ============================  ===============================  ==================================
 Figure                        Value                            Run
 ============================  ===============================  ==================================
-Partition's drop              ``VDD`` 0.40% (2.8 mV),          sign-off of the partition, closing
-                              ``VSS`` 0.45% (3.1 mV)           run
-Top's drop, ``VDD``           2.17% (15.2 mV)                  sign-off of the closing run
-Top's drop, ``VSS``           1.91% (13.4 mV)                  sign-off of the closing run
-Sum, ``VDD`` and ``VSS``      2.57% and 2.36%                  ``make fdb-check-ir``
-Partition's power (TT)        114.6 mW, of which 100.9 mW in   sign-off of the partition, closing
+Partition's drop              ``VDD`` 0.33% (2.3 mV),          sign-off of the partition, closing
+                              ``VSS`` 0.36% (2.5 mV)           run
+Top's drop, ``VDD``           2.26% (15.9 mV)                  sign-off of the closing run
+Top's drop, ``VSS``           2.34% (16.4 mV)                  sign-off of the closing run
+Sum, ``VDD`` and ``VSS``      2.60% and 2.70%                  ``make fdb-check-ir``
+Partition's power (TT)        115.7 mW, of which 100.9 mW in   sign-off of the partition, closing
                               the SRAMs                        run
-Design's power (TT)           977.6 mW, 916.6 mW of it in      sign-off of the closing run
+Design's power (TT)           986.1 mW, 925.9 mW of it in      sign-off of the closing run
                               the partitions
 ============================  ===============================  ==================================
 
@@ -599,17 +600,17 @@ each chain.
 Each ``scan_out`` pin is driven by a buffer of its own beside the pin,
 which the layout flow adds after stitching the chains.
 
-The chain lengths of the closing run's layout (layout run 24) are given in
-the following table. The shift bench (``make fdb-check-scan``) shifted a
-random pattern through all nine chains of runs 9, 11, 16, 19, 22 and 24,
-from the final netlists of both levels.
+The chain lengths of the closing run's layout (layout run 26, outline 1.1)
+are given in the following table. The shift bench (``make fdb-check-scan``)
+shifted a random pattern through all nine chains of runs 9, 11, 16, 19, 22,
+24 and 26, from the final netlists of both levels.
 
 =============  ============================  ==================================
 Chains         Flops per chain               Run
 =============  ============================  ==================================
-0 to 6         5,485                         top, run 24
-7              5,480                         top, run 24
-8              88                            top, run 24
+0 to 6         5,485                         top, run 26
+7              5,480                         top, run 26
+8              88                            top, run 26
 Partition's    3,262                         partition, closing run
 =============  ============================  ==================================
 
@@ -619,15 +620,19 @@ Partition's    3,262                         partition, closing run
 Both levels are signed off. The items that integration should know of are
 the following:
 
-* The top's setup slack is thin: +1.4 ps at SS in sign-off, and 0.0 ps
-  over the flat design at SS on the layout tool's extraction (section 7.2).
-  The ECO stage repaired the last setup ends of the closing layout
-  (runs record of the ECO stage, section 4).
+* The partition's feedthrough budget (180 ps) does not by itself bound the
+  top's segment from ``bm_wr_in`` to station 0. The top's sign-off and the
+  flat timing check hold that segment on the measured feedthrough (119 ps,
+  +26.4 ps in the segment), so a partition rebuilt near its budget must be
+  checked at the top again (bus plan, section 5.6).
+* The top's drop is 2.26% (``VDD``) and 2.34% (``VSS``) against its 2.5%.
+  It depends on the bump columns standing as in section 6.2, within about
+  15 um of each partition's centre line.
 * Equivalence of the final netlist with the RTL and with the synthesized
   netlist is proved with ``scan_en`` low only, and ``scan_out`` is not
   compared. Three compare points of the merge's error counters rest on
   20,000 random cycles rather than a proof.
-* Sign-off's drc check samples 857 of the top's 4,284 windows of 10 um.
+* Sign-off's drc check samples 838 of the top's 4,186 windows of 10 um.
 * Several of sign-off's surviving mutants have neither a test nor a proof
   (runs record of the mutants).
 * The power and drop figures that include the partitions rest on estimates
@@ -640,24 +645,24 @@ the following:
 9.1 Sign-off of the closing run
 -------------------------------
 
-The verdicts of sign-off's whole runs in the closing ``make signoff``
-(commit ``3638e98``) are given in the following table.
+The verdicts of sign-off's whole runs in the closing ``make signoff`` of
+outline 1.1 (commit ``7bfe3e0``, clean clone, release bars) and of release
+1.0 are given in the following table.
 
 =================================================  ===========  ======================================
 Checks                                             Verdict      Note
 =================================================  ===========  ======================================
-``fdb_way``: every check                           SIGNOFF      28 passed; frozen, antenna, rebuilt,
-                                                   PASS         levels, faults and record N/A
-``fdb``: every check                               SIGNOFF      29 passed; equivalence with
-                                                   PASS         ``scan_en`` low only, and LVS traced
-                                                                to the cells' pins (the kit has no
-                                                                LVS deck); rebuilt, frozen, antenna,
-                                                                faults and record N/A
-``fdb_way``: release run (``--release``), commit   SIGNOFF      29 passed, the record check included
-``bfc128e``                                        PASS
-``fdb``: release run (``--release``), commit       SIGNOFF      30 passed, the record check included
-``bfc128e``                                        PASS
+``fdb_way``: every check, release bars, commit     SIGNOFF      29 passed, the record check included;
+``7bfe3e0`` (outline 1.1)                          PASS         frozen, antenna, rebuilt, levels and
+                                                                faults N/A
+``fdb``: every check, release bars, commit         SIGNOFF      30 passed, the record check included;
+``7bfe3e0`` (outline 1.1)                          PASS         equivalence with ``scan_en`` low only,
+                                                                and LVS traced to the cells' pins (the
+                                                                kit has no LVS deck); rebuilt, frozen,
+                                                                antenna and faults N/A
+``fdb_way`` and ``fdb``: release runs, commit      SIGNOFF      29 and 30 passed (release 1.0)
+``bfc128e`` (outline 1.0)                          PASS
 =================================================  ===========  ======================================
 
-Release 1.0 is commit ``bfc128e`` (runs record of the release).
-
+Release 1.1 is commit ``7bfe3e0`` and release 1.0 commit ``bfc128e`` (runs
+record of the release).
