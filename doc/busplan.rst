@@ -530,6 +530,14 @@ and +9.6 ps in layout run 24). Layout run 25, the first layout of outline
 specification's 12 um for plain channels. Layout run 26 caps them at
 11.88 um.
 
+The routed layout of run 26, rebuilt in the closing run of commit
+``7bfe3e0``, meets every segment in flat timing on the extracted layouts of
+both levels. The least segment setup slack at SS is +26.4 ps (through-bus
+port to station 0, +4.4 ps in layout run 24), the broadcast ``IN`` to BC3
+has +44.1 ps (+63.3 ps) and the return RT3 to ``MG0`` +89.7 ps (+71.1 ps).
+Over the whole flat design the worst setup slack is +15.4 ps at SS and the
+worst hold slack +8.0 ps at FF (runs record of outline 1.1, section 3).
+
 5.8 Choice of the outline
 -------------------------
 
