@@ -308,29 +308,30 @@ together) gives a worst setup slack of 19.6 ps at SS and a worst hold slack
 of 8.3 ps at FF over the whole design (Astrakhan-FDB bus plan, section 4).
 
 
-On the closing run's layout (run 24), the hand-off timing reports (section
-7.2; the layout tool's extraction, the partitions from their Liberty views)
-give the worst slack of each port group in functional mode as in the
-following table, setup at the slow corner and hold at the fast corner, in
-ps. Sign-off's timing of the same layout meets every budget at every corner
-and mode, with +1.4 ps of setup and +9.1 ps of hold at its least.
+On the closing run's layout (layout run 26, outline 1.1), the hand-off
+timing reports (section 7.2; the layout tool's extraction, the partitions
+from their Liberty views) give the worst slack of each port group in
+functional mode as in the following table, setup at the slow corner and
+hold at the fast corner, in ps. Sign-off's timing of the same layout meets
+every budget at every corner and mode, with +14.5 ps of setup and +8.4 ps
+of hold at its least.
 
 ===========================  ===========  ===========
 Ports                        Setup, SS    Hold, FF
 ===========================  ===========  ===========
-``sa_`` inputs               +16.4        +24.2
-``da_`` inputs               +11.3        +21.1
-``learn_`` inputs            +15.9        +21.3
-``bm_wr_in``                 +15.1        +22.4
-``rp_`` inputs               +1,912.2     +9.6
-``sa_result``                +84.5        +35.2
-``da_result``                +76.8        +33.4
-``learn_ready``              +90.2        +59.5
-``bm_wr_out``                +84.1        +92.6
-``rp_`` outputs              +1,929.1     +78.3
-``scan_out``                 +176.8       +49.6
-``rst_n`` (recovery)         +165.3       --
-``reg_rst_n`` (recovery)     +694.7       --
+``sa_`` inputs               +32.4        +15.8
+``da_`` inputs               +36.8        +17.4
+``learn_`` inputs            +36.9        +17.5
+``bm_wr_in``                 +11.8        +30.2
+``rp_`` inputs               +2,057.3     +9.8
+``sa_result``                +136.2       +55.7
+``da_result``                +136.2       +57.1
+``learn_ready``              +95.8        +84.4
+``bm_wr_out``                +93.8        +83.2
+``rp_`` outputs              +1,954.0     +78.0
+``scan_out``                 +151.2       +24.7
+``rst_n`` (recovery)         +80.6        --
+``reg_rst_n`` (recovery)     +682.0       --
 ===========================  ===========  ===========
 
 6 Power
@@ -553,25 +554,24 @@ Level        Setup at SS, up to   Hold at FF, up to
 
 The timing reports are taken from the committed constraints, as sign-off
 reads them, on the hand-off SPEF and Liberty of each corner. On the closing
-run's layout (layout run 24, built from commit ``bfc128e``; runs record of
-the hand-off views, section 3) they read as given in the following table
-(worst slack in ps).
+run's layout of outline 1.1 (layout run 26, clean clone of commit
+``7bfe3e0``; runs record of the hand-off views, section 4) they read as
+given in the following table (worst slack in ps).
 
 ===========  =====  ==========  ========  ==========  ========  ==========  ========
 Level        Mode   Setup, SS   Hold, SS  Setup, TT   Hold, TT  Setup, FF   Hold, FF
 ===========  =====  ==========  ========  ==========  ========  ==========  ========
-``fdb_way``  func   +18.8       +2.6      +76.9       +16.9     +95.2       +9.7
-``fdb``      func   +11.3       +26.8     +128.5      +15.7     +184.9      +9.6
-``fdb``      shift  +1,484.9    +26.8     +1,800.3    +15.7     +1,980.2    +9.6
+``fdb_way``  func   +17.7       +16.9     +87.8       +15.2     +105.3      +10.3
+``fdb``      func   +11.8       +22.5     +135.3      +15.4     +181.4      +7.9
+``fdb``      shift  +1,265.7    +22.5     +1,658.2    +15.4     +1,866.5    +7.9
 ===========  =====  ==========  ========  ==========  ========  ==========  ========
 
-On the layout tool's extraction the top's setup reads +11.3 ps, against
-sign-off's +1.4 ps on its own extraction of the same layout, and the
-partition's hold at SS reads +2.6 ps (its ``cmd`` inputs), against at least
-+8.2 ps at every corner in sign-off. The flat timing of the same layout
-meets every bus segment at both corners (least segment setup 4.4 ps at SS,
-worst hold 9.7 ps at FF over the flat design) and reads 0.0 ps of setup at
-SS over the whole flat design (bus plan, section 4).
+On the layout tool's extraction the top's setup reads +11.8 ps (the
+``bm_wr_in`` ports, with the partition's feedthrough from its Liberty view)
+against sign-off's +14.5 ps, and its hold at FF +7.9 ps against sign-off's
++8.4 ps. The flat timing of the same layout meets every bus segment at both
+corners (least segment setup +26.4 ps at SS, worst hold +8.0 ps at FF over
+the flat design; bus plan, section 5.7).
 
 8 Scan
 ======

@@ -105,3 +105,47 @@ at least 8.2 ps of hold at every corner. The flat timing of the top in the
 same build passed every segment at both corners (worst setup 0.0 ps at WC
 and worst hold 9.7 ps at BC over the flat design).
 
+
+4 Rebuild on the outline 1.1 closing layouts
+============================================
+
+``make handoff`` was run in the clean clone of the outline 1.1 closing
+``make signoff`` (commit ``7bfe3e0``, layout run 26; runs/signoff_fdb.rst,
+section 8), on the ECO stage's databases of both levels, beside the two
+levels' release runs. It ran no layout stage and took 9 minutes 4 s. The
+views written are given in the following table, in bytes.
+
+==========================  ============  ============
+View                        ``fdb_way``   ``fdb``
+==========================  ============  ============
+GDS                         45,737,032    214,062,200
+LEF (abstract)              184,276       373,648
+Liberty WC, TC, BC          2,675,218,    3,853,226,
+                            2,644,653,    3,838,010,
+                            2,615,323     3,887,190
+SPEF, each corner           65,010,858    182,343,619
+Netlist, without and with   2,793,698,    11,303,288,
+supplies                    8,002,786     42,401,558
+SDC, func and shift         343,467,      450,005,
+                            343,473       451,152
+==========================  ============  ============
+
+The top's GDS holds 548 cells under one top cell and 403,756 fill and decap
+cells, the partition's 250 cells and 61,652 fill and decap cells. The
+partition's timing views are written from the functional constraints with
+outline 1.1's feedthrough budget (180 ps). The worst slack of each level's
+report, in ps, on the layout tool's own extraction, is given in the
+following table.
+
+===========  =====  ============  ===========  ============  ===========  ============  ===========
+Level        Mode   Setup WC      Hold WC      Setup TC      Hold TC      Setup BC      Hold BC
+===========  =====  ============  ===========  ============  ===========  ============  ===========
+``fdb_way``  func   17.7          16.9         87.8          15.2         105.3         10.3
+``fdb_way``  shift  2,278.0       16.9         2,342.9       15.2         2,374.4       10.3
+``fdb``      func   11.8          22.5         135.3         15.4         181.4         7.9
+``fdb``      shift  1,265.7       22.5         1,658.2       15.4         1,866.5       7.9
+===========  =====  ============  ===========  ============  ===========  ============  ===========
+
+The flat timing of the top in the same build passed every segment at both
+corners (worst setup +15.4 ps at WC and worst hold +8.0 ps at BC over the
+flat design).
