@@ -28,7 +28,7 @@ checks passed on the same layouts. `signoff/pending` is empty.**
 | Release | Commit | Outline | Build |
 |---|---|---|---|
 | 1.1 | `7bfe3e0` | 906 by 451.5 um, partition 216.7 by 170.64 um | `make signoff` (the default `FDB_OUTLINE=1.1`) |
-| 1.0 | `bfc128e` | 840 by 500 um, partition 200.5 by 185.8 um | that commit, or `FDB_OUTLINE=1.0` at later ones |
+| 1.0 | `bfc128e` | 840 by 500 um, partition 200.5 by 185.8 um | `make signoff` at that commit; `FDB_OUTLINE=1.0` at later commits builds the same floorplans, but their sign-off record (runs/signoff.csv) holds 1.1's figures |
 
 Runs and what went unchecked are in runs/release.rst.
 
@@ -112,8 +112,10 @@ Other targets: `make model` (the Murphi models, outside CI), `make
 LEVEL-synth`, `LEVEL-place`, `LEVEL-route`, `LEVEL-final`, `LEVEL-eco`,
 `LEVEL-views` and `LEVEL-units` for `fdb_way` and `fdb`, `make signoff` for
 the whole sign-off of both levels with the ECO stage and the project's own
-checks, and `make handoff` for the hand-off views of both levels
-(doc/integration.rst, section 7).
+checks, `make handoff` for the hand-off views of both levels
+(doc/integration.rst, section 7), and `make fdb-study` for the top's spine,
+west block and flat timing at global routing. Every target builds the
+outline that `FDB_OUTLINE` names: 1.1 by default, 1.0 for release 1.0's.
 
 The project needs the machine's `signoff` command (sign-off is only its
 SIGNOFF PASS), synthesis, place-and-route, simulation and equivalence tools
