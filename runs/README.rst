@@ -113,7 +113,14 @@ Run    Level      Stage  WNS ps   Hold ps  Overflow  DRC    Area   Commit
 25     fdb        route  +3.1 r   +9.8 r   2 edges   0      n.k.   ``df0f682``
 26     fdb_way    GDS    +22.2    +9.7     n.k.      0      61.5%  ``bce7322``
 26     fdb        GDS    +15.8    +8.3     0 edges   0      n.k.   ``bce7322``
+26     fdb_way    GDS    +22.2    +9.7     n.k.      0      61.5%  ``7bfe3e0``
+26     fdb        GDS    +14.5    +8.4     n.k.      0      n.k.   ``7bfe3e0``
 =====  =========  =====  =======  =======  ========  =====  =====  ===========
 
 Run 26's partition figures are sign-off's slack check on its ECO stage's
-layout. Its top's final layout is pictured in ``fdb_outline11.png``.
+layout. The rows of commit ``7bfe3e0`` are the closing run of outline 1.1
+(release bars), which built run 26 again with the top's M9 bump columns of
+``b51de7e``; the partition and the top's cells and signal wiring are those
+of run 26 (the router's extraction moved by 0.14 ps), and the top's
+figures are sign-off's. Its top's final layout is pictured in
+``fdb_outline11.png``.
