@@ -120,7 +120,8 @@ Run    Level      Stage  WNS ps   Hold ps  Overflow  DRC    Area   Commit
 Run 26's partition figures are sign-off's slack check on its ECO stage's
 layout. The rows of commit ``7bfe3e0`` are the closing run of outline 1.1
 (release bars), which built run 26 again with the top's M9 bump columns of
-``b51de7e``; the partition and the top's cells and signal wiring are those
-of run 26 (the router's extraction moved by 0.14 ps), and the top's
-figures are sign-off's. Its top's final layout is pictured in
+``b51de7e``. Its partition is run 26's, every recorded figure equal. The
+top was placed and routed again by the same flow; the router's extraction
+read 0.14 ps more setup slack than run 26's, and the top's figures are
+sign-off's. Its top's final layout is pictured in
 ``fdb_outline11.png``.

@@ -193,8 +193,7 @@ arc of 29.2 um, so a column of one rail can stand within 14.6 um of all four
 and the other rail's column, 25 um on, within 15.6 um. Outline 1.1 therefore
 places ``VDD`` at x = 28 + 50i and ``VSS`` at 53 + 50i (commit
 ``b51de7e``): 162 ``VDD`` and 153 ``VSS`` bumps. The bump pitch of each
-rail stays 50 um, and M1 to M8 do not change, so the placement and the
-signal wiring do not change either.
+rail stays 50 um, and M1 to M8 do not change.
 
 On the routed layout with these columns (run 26 built again at
 ``7bfe3e0``, ``-D stage=5_route``, after the partition's whole run),
