@@ -1,10 +1,14 @@
 .. ----------------------------------------------------------------------------
-.. release.rst    Release 1.0 runs of both levels
+.. release.rst    Release runs of both levels
 .. ----------------------------------------------------------------------------
 
 ==========================
-Release 1.0 of both levels
+Releases of both levels
 ==========================
+
+Release 1.1 (commit ``7bfe3e0``, outline 1.1, 906 by 451.5 um) is given in
+section 6, release 1.0 (commit ``bfc128e``, 840 by 500 um) in sections 1
+to 5.
 
 1 Runs
 ======
@@ -82,3 +86,53 @@ top's 4,284 windows, the rtl check rests 3 of its 59,814 compare points on
 random cycles, and equivalence is proved with ``scan_en`` low only, as their
 notes say. The surviving mutants listed in the runs record of the mutants
 have neither a test nor a proof.
+
+6 Release 1.1
+=============
+
+The release commit is ``7bfe3e0``. In it outline 1.1 is the build's
+default, ``signoff/pending`` is empty, and ``runs/signoff.csv`` holds the
+figures that sign-off recorded from layout run 26 (runs record of outline
+1.1). A clean clone of ``7bfe3e0`` ran::
+
+    make signoff SIGNOFF_FLAGS=--release
+
+which built both levels from the RTL to GDS with the ECO stage, judged both
+whole with the release bars, and ran every one of the project's own checks
+(88 minutes; runs/signoff_fdb.rst and runs/signoff_fdb_way.rst, section 8).
+In the same clone, with its layouts and reports in place, both levels were
+then run again with the release bars, each into a folder of its own::
+
+    signoff run signoff/fdb_way.toml --release -j 3 --out build/signoff/fdb_way_release
+    signoff run signoff/fdb.toml --release -j 11 --out build/signoff/fdb_release
+
+The two runs went side by side, with the hand-off build (runs record of the
+hand-off views, section 4) and a CI run beside them. The results are given
+in the following table.
+
+=======================  =========  ==============================================  ============================
+Run                      Time       Verdict                                         Figures
+=======================  =========  ==============================================  ============================
+``fdb_way``, make        21 min     SIGNOFF PASS, 29 passed, record 19 of 19        setup +22.2 ps, hold +9.7 ps
+``fdb``, make            52 min     SIGNOFF PASS, 30 passed, record 19 of 19        setup +14.5 ps, hold +8.4 ps
+``fdb_way``, release     23.5 min   SIGNOFF PASS, 29 passed, record 19 of 19        the same
+``fdb``, release         61 min     SIGNOFF PASS, 30 passed, record 19 of 19        the same
+=======================  =========  ==============================================  ============================
+
+The top's release run ended::
+
+    PASS  drc          3 of 3 items passed, 3659 s
+          note: the deck ran on 838 of the die's 4186 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS fdb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both release runs' figures equal those of the make's runs (the top's drop
+2.26% and 2.34%, 986.1 mW; the partition's 0.33% and 0.36%, 115.7 mW). The
+targets and their figures are given in the README. Not checked: sign-off's
+drc sampled 838 of the top's 4,186 windows and 80 of the partition's 396;
+the release runs judged the make's layouts and did not build them again;
+the ``rtl`` check of the top rests 3 of its 59,814 compare points on
+random cycles; equivalence holds with ``scan_en`` low only.

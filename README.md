@@ -30,7 +30,10 @@ checks passed on the same layouts. `signoff/pending` is empty.**
 | 1.1 | `7bfe3e0` | 906 by 451.5 um, partition 216.7 by 170.64 um | `make signoff` (the default `FDB_OUTLINE=1.1`) |
 | 1.0 | `bfc128e` | 840 by 500 um, partition 200.5 by 185.8 um | `make signoff` at that commit; `FDB_OUTLINE=1.0` at later commits builds the same floorplans, but their sign-off record (runs/signoff.csv) holds 1.1's figures |
 
-Runs and what went unchecked are in runs/release.rst.
+Release 1.1 is the closing run's commit. After its `make signoff`, release
+runs (`--release`) of both levels in the same clone passed again (SIGNOFF
+PASS, 29 and 30 checks, the record check included). Runs and what went
+unchecked are in runs/release.rst.
 
 **RTL freeze: commit `b0bd1bd`.** From there on an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
