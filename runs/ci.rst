@@ -174,3 +174,32 @@ The ECO stage's second extraction and sign-off's parasitics after the edit
 took the top's layout step from 36 to 49 minutes. Later commits change only
 records and documents.
 
+
+6 Run on outline 1.1
+====================
+
+``.ci/run`` with ``CI_THREADS=4`` ran from a clean clone of commit
+``d0a2fad`` (release 1.1's commit ``7bfe3e0`` with its records), with
+outline 1.1 as the build's default, beside the release runs of that
+release. Every step passed, as given in the following table.
+
+=============  ===========
+Step           Result
+=============  ===========
+signoff-way    PASS 0:41
+signoff-top    PASS 9:37
+model          PASS 0:01
+layout-way     PASS 5:25
+layout-top     PASS 37:46
+early-way      PASS 1:15
+early-top      PASS 3:45
+targets-way    PASS 0:02
+targets-top    PASS 0:07
+equiv-way      PASS 0:21
+equiv-top      PASS 0:39
+Total          59 min 39 s
+=============  ===========
+
+The top's ECO stage made no edit at outline 1.1, so its layout step took 38
+minutes. The targets step of the top now holds the outline's ratio
+(2.007 to 1). Later commits change only records and documents.
