@@ -163,9 +163,9 @@ the host may raise the next request only after it has seen ``rp_ack`` low.
 ``rp_rdata`` and ``rp_err`` are valid while ``rp_ack`` is 1. A read of an
 unused address returns 0 with ``rp_err`` = 0; a write to a read-only or unused
 address is ignored. A register of the top takes about 6 ``reg_clk`` cycles
-from request to the fall of ``rp_ack``. A register of a way (seeds, journal),
-a seed commit and a host command take longer, because the acknowledge waits
-for the core.
+from request to the fall of ``rp_ack``. A register of a way (seeds, journal,
+counts), a seed commit and a host command take longer, because the
+acknowledge waits for the core.
 
 3.5 Scan
 --------
@@ -420,6 +420,8 @@ Address    Name                 Type  Description
 0x0082+4w  JRN_DROPS[w]         RO    Records dropped because the journal was
                                       full
 0x0083+4w  JRN_FLAG[w]          RW1C  [0] overflow, sticky
+0x00A0+w   WAY_COUNT[w]         RO    [11:0] valid slots in way w's table,
+                                      0 to 2,048 (7.5)
 0x8000     JRN_WINDOW           RO    0x8000 + 1024w + 4i + j: word j of
                                       record slot i of way w's journal
 =========  ===================  ====  ==========================================
@@ -482,6 +484,44 @@ An INSERT or UPDATE that finds its key, in the table or the stash, with the
 same data and static flag returns NO_CHANGE and writes no record. A DELETE
 record carries the removed entry's key and data as they were stored, which
 for a parked key are the stash copy's, whatever CMD_DATA holds.
+
+7.5 Way counts
+--------------
+
+Each way keeps the count of its table slots that hold an entry, and
+WAY_COUNT[w] reads that of way *w*, from 0 for an empty way to 2,048 for a
+full one. The way counts its own table writes: a write that stores an entry
+in a slot whose valid bit was 0 adds one, and a write that clears a slot
+whose valid bit was 1 subtracts one. The valid bit is that of the
+source-replica copy as the writing job read it, without correction. Updates,
+and the entry that a displacement writes over its victim, leave the count
+unchanged, and a move adds one to the way that receives the entry. ``rst_n``
+clears every count to 0, and ``reg_rst_n`` leaves them.
+
+With no slot uncorrectable, the counts agree with ENTRY_COUNT. When
+STATUS.ENGINE_IDLE reads 1, the victim register is empty and every table
+write has been counted, so the eight WAY_COUNT values and STASH_COUNT add up
+to ENTRY_COUNT, provided that no learn event or host command starts until
+the last of these registers has been read. While the engine is busy the sum
+can differ from ENTRY_COUNT: an entry held in the victim register is counted
+in ENTRY_COUNT and in no way, and a way's count follows its table write two
+cycles later.
+
+An uncorrectable slot counts as occupied, as it does in ENTRY_COUNT, and
+stays counted until a scrub rewrites its bucket (6.4). The scrub's rewrite
+leaves WAY_COUNT unchanged, also for a slot that it clears because both
+replicas are uncorrectable, whereas ENTRY_COUNT then falls by one if the
+source copy's valid bit was set. A correctable error in a valid bit can
+likewise keep a write from being counted. After either, the sum can differ
+from ENTRY_COUNT by one for each such slot until ``rst_n``.
+
+A read of WAY_COUNT[w] returns way *w*'s count at one clock edge between the
+start of the access and its acknowledge. A table write that changes the same way's
+count (an insert, a move or unpark into the way, or a delete) and takes
+effect during the access may or may not be included: the read returns the count
+from before or after that write, and which one is free. A read never returns
+any other value. A write to WAY_COUNT is acknowledged with ``rp_err`` = 0
+and changes nothing.
 
 8 Change journal
 ================
