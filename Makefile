@@ -34,6 +34,7 @@ include flow/common/outline.mk
 include flow/common/orfs.mk
 include $(wildcard flow/*/level.mk)
 include flow/common/handoff.mk
+include eco/eco.mk
 -include model/murphi/model.mk
 include ci.mk
 include signoff.mk
