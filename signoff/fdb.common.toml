@@ -18,10 +18,11 @@ output_ns = [0.0, 0.320]
 # ------------------------------------------------------------------------------
 
 [[macro]]
-name = "fdb_way"
-lef  = "$way_lef"
-gds  = "$way_gds"
-lib  = { slow = "$way_lib_slow", typical = "$way_lib_typical", fast = "$way_lib_fast" }
+name   = "fdb_way"
+lef    = "$way_lef"
+gds    = "$way_gds"
+lib    = { slow = "$way_lib_slow", typical = "$way_lib_typical", fast = "$way_lib_fast" }
+report = "$way_report"
 
 # The partition's SRAMs, with the project's models (a write replaces the word).
 [[macro]]

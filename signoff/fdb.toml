@@ -23,6 +23,7 @@ way_gds         = "build/fdb_way/results/asap7/fdb_way/base/7_eco.gds"
 way_lib_slow    = "build/fdb_way/views/fdb_way_WC.lib"
 way_lib_typical = "build/fdb_way/views/fdb_way_TC.lib"
 way_lib_fast    = "build/fdb_way/views/fdb_way_BC.lib"
+way_report      = "build/signoff/fdb_way/report.json"
 
 [files]
 synth = "build/fdb/synth/fdb.v"
