@@ -194,11 +194,18 @@ $(FDB_RESULTS)/7_eco.spef: $(FDB_RESULTS)/7_eco.odb
 $(FDB_WAY_RESULTS)/7_eco.spef: $(FDB_WAY_RESULTS)/7_eco.odb
 	if [ -f $(@D)/7_eco.session.spef ]; then cp $(@D)/7_eco.session.spef $@; else cp $(@D)/6_final.spef $@; fi
 
+# The stage, partition views and sign-off reports that the checks read:
+# release 1.1's by default, ECO 1's from eco/eco.mk.
+FDB_CHECK_STAGE  ?= 7_eco
+FDB_CHECK_VIEWS  ?= $(FDB_WAY_VIEWS)
+FDB_CHECK_SO_TOP ?= $(SIGNOFF_OUT)/fdb
+FDB_CHECK_SO_WAY ?= $(SIGNOFF_OUT)/fdb_way
+
 fdb-checks: fdb-check-utilization fdb-check-channels fdb-check-slvt fdb-check-clocks \
             fdb-check-flat fdb-check-scan fdb-check-reset fdb-check-ir
 
 fdb-check-utilization:
-	python3 scripts/utilization.py --def $(FDB_WAY_RESULTS)/7_eco.def --limit 62 \
+	python3 scripts/utilization.py --def $(FDB_WAY_RESULTS)/$(FDB_CHECK_STAGE).def --limit 62 \
 	  $(addprefix --lef ,$(FDB_CELL_LEFS) $(FDB_SRAM_LEFS))
 
 fdb-check-channels: $(FDB_RESULTS)/3_place.def
@@ -206,17 +213,17 @@ fdb-check-channels: $(FDB_RESULTS)/3_place.def
 	  --lef $(FDB_WAY_VIEWS)/fdb_way.lef
 
 fdb-check-slvt:
-	python3 scripts/slvt_share.py --netlist $(FDB_RESULTS)/7_eco.v --limit 32
-	python3 scripts/slvt_share.py --netlist $(FDB_WAY_RESULTS)/7_eco.v --limit 32
+	python3 scripts/slvt_share.py --netlist $(FDB_RESULTS)/$(FDB_CHECK_STAGE).v --limit 32
+	python3 scripts/slvt_share.py --netlist $(FDB_WAY_RESULTS)/$(FDB_CHECK_STAGE).v --limit 32
 
 # Each corner and mode in a session of its own.
-fdb-check-clocks: $(FDB_RESULTS)/7_eco.spef
+fdb-check-clocks: $(FDB_RESULTS)/$(FDB_CHECK_STAGE).spef
 	@mkdir -p $(FDB_CHECKS)
 	@status=0; for corner in WC TC BC; do for mode in func shift; do \
 	  case $$corner in WC) libs="$(call fdb_corner_libs,SS)";; TC) libs="$(call fdb_corner_libs,TT)";; \
 	    BC) libs="$(call fdb_corner_libs,FF)";; esac; \
-	  way=$(FDB_WAY_VIEWS)/fdb_way_$$corner.lib; [ -f $$way ] || way=$(FDB_WAY_VIEWS)/fdb_way_WC.lib; \
-	  CLOCK_NETLIST=$(FDB_RESULTS)/7_eco.v CLOCK_TOP=fdb CLOCK_SPEF=$(FDB_RESULTS)/7_eco.spef \
+	  way=$(FDB_CHECK_VIEWS)/fdb_way_$$corner.lib; [ -f $$way ] || way=$(FDB_CHECK_VIEWS)/fdb_way_WC.lib; \
+	  CLOCK_NETLIST=$(FDB_RESULTS)/$(FDB_CHECK_STAGE).v CLOCK_TOP=fdb CLOCK_SPEF=$(FDB_RESULTS)/$(FDB_CHECK_STAGE).spef \
 	  CLOCK_SDC=constraints/fdb.$$mode.sdc CLOCK_LABEL=$$corner/$$mode \
 	  CLOCK_LIBS="$$libs $$way" \
 	    sta -exit -no_init scripts/clock_tree.tcl > $(FDB_CHECKS)/clocks_$${corner}_$$mode.log 2>&1 || status=1; \
@@ -225,16 +232,16 @@ fdb-check-clocks: $(FDB_RESULTS)/7_eco.spef
 
 # The top's netlist and extraction, less their extension; the study at
 # global routing gives its own, with parasitics per corner (NAME_WC.spef).
-FDB_FLAT_TOP   ?= $(FDB_RESULTS)/7_eco
+FDB_FLAT_TOP   ?= $(FDB_RESULTS)/$(FDB_CHECK_STAGE)
 FDB_FLAT_SPEFS ?= $(FDB_FLAT_TOP).spef
 
-fdb-check-flat: $(FDB_FLAT_SPEFS) $(FDB_WAY_RESULTS)/7_eco.spef
+fdb-check-flat: $(FDB_FLAT_SPEFS) $(FDB_WAY_RESULTS)/$(FDB_CHECK_STAGE).spef
 	@mkdir -p $(FDB_CHECKS)
 	@status=0; for corner in WC BC; do \
 	  case $$corner in WC) libs="$(call fdb_corner_libs,SS)";; BC) libs="$(call fdb_corner_libs,FF)";; esac; \
 	  top_spef=$(FDB_FLAT_TOP).spef; [ -f $(FDB_FLAT_TOP)_$$corner.spef ] && top_spef=$(FDB_FLAT_TOP)_$$corner.spef; \
-	  FLAT_TOP_NETLIST=$(FDB_FLAT_TOP).v FLAT_WAY_NETLIST=$(FDB_WAY_RESULTS)/7_eco.v \
-	  FLAT_TOP_SPEF=$$top_spef FLAT_WAY_SPEF=$(FDB_WAY_RESULTS)/7_eco.spef \
+	  FLAT_TOP_NETLIST=$(FDB_FLAT_TOP).v FLAT_WAY_NETLIST=$(FDB_WAY_RESULTS)/$(FDB_CHECK_STAGE).v \
+	  FLAT_TOP_SPEF=$$top_spef FLAT_WAY_SPEF=$(FDB_WAY_RESULTS)/$(FDB_CHECK_STAGE).spef \
 	  FLAT_SDC=constraints/fdb.func.sdc FLAT_CORNER=$$corner \
 	  FLAT_LIBS="$$libs $(FDB_SRAM_LIBS)" \
 	    sta -exit -no_init scripts/flat_timing.tcl > $(FDB_CHECKS)/flat_$$corner.log 2>&1 || status=1; \
@@ -256,14 +263,14 @@ $(FDB_SIM)/cells.f: $(FDB_CELL_MODELS)
 	ls $(abspath $(@D))/cells_*.v $(abspath $(@D))/empty_*.v $(abspath tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v) > $@
 
 fdb-check-scan: $(FDB_SIM)/cells.f
-	python3 scripts/scan_chains.py --top $(FDB_RESULTS)/7_eco.v --way $(FDB_WAY_RESULTS)/7_eco.v \
+	python3 scripts/scan_chains.py --top $(FDB_RESULTS)/$(FDB_CHECK_STAGE).v --way $(FDB_WAY_RESULTS)/$(FDB_CHECK_STAGE).v \
 	  > $(FDB_SIM)/lengths.txt
-	(cat $(FDB_SIM)/cells.f; echo $(abspath $(FDB_WAY_RESULTS)/7_eco.v $(FDB_RESULTS)/7_eco.v scripts/sim/scan_shift_tb.sv)) \
+	(cat $(FDB_SIM)/cells.f; echo $(abspath $(FDB_WAY_RESULTS)/$(FDB_CHECK_STAGE).v $(FDB_RESULTS)/$(FDB_CHECK_STAGE).v scripts/sim/scan_shift_tb.sv)) \
 	  | tr ' ' '\n' > $(FDB_SIM)/scan.f
 	$(call fdb_sim,$(FDB_SIM)/scan.f,scan_shift_tb,$$(cat $(FDB_SIM)/lengths.txt),$(FDB_SIM)/scan.log)
 
 fdb-check-reset: $(FDB_SIM)/cells.f
-	(cat $(FDB_SIM)/cells.f; echo $(abspath $(FDB_WAY_RESULTS)/7_eco.v $(FDB_RESULTS)/7_eco.v scripts/sim/reset_x_tb.sv)) \
+	(cat $(FDB_SIM)/cells.f; echo $(abspath $(FDB_WAY_RESULTS)/$(FDB_CHECK_STAGE).v $(FDB_RESULTS)/$(FDB_CHECK_STAGE).v scripts/sim/reset_x_tb.sv)) \
 	  | tr ' ' '\n' > $(FDB_SIM)/reset.f
 	$(call fdb_sim,$(FDB_SIM)/reset.f,reset_x_tb,,$(FDB_SIM)/reset.log)
 
@@ -271,5 +278,5 @@ fdb-check-reset: $(FDB_SIM)/cells.f
 # reports of their whole runs in make signoff.
 fdb-check-ir:
 	python3 $(FDB_FLOW)/bumps.py --outline $(FDB_BUILD)/floorplan/outline.mk --check signoff/outline-$(FDB_OUTLINE)/fdb.bumps.toml
-	python3 scripts/ir_sum.py --top $(SIGNOFF_OUT)/fdb/report.json \
-	  --partition $(SIGNOFF_OUT)/fdb_way/report.json --limit 3
+	python3 scripts/ir_sum.py --top $(FDB_CHECK_SO_TOP)/report.json \
+	  --partition $(FDB_CHECK_SO_WAY)/report.json --limit 3
