@@ -96,3 +96,29 @@ fdb_way-eqcheck-mutant-%:
 	  --libs $(WAY_LIBS) --box-libs $(EQ_SRAM_LIBS) \
 	  --clock clk $(EQ_SCAN) --wall $(EQ_WALL) --threads $(EQ_THREADS) \
 	  $(if $(EQ_UNSET),--unset $(EQ_UNSET))
+
+# ==============================================================================
+# ECO 1
+# ==============================================================================
+
+# The ECO stage's netlists and the patched synthesis, each proved against
+# the patched RTL (eco/eco.mk).
+.PHONY: fdb_way-eco1-eqcheck fdb-eco1-eqcheck
+
+fdb_way-eco1-eqcheck: eco-src
+	@$(EQ_PROVE) --top fdb_way --work $(EQ_BUILD)/fdb_way_eco1 \
+	  --netlist synth=$(ECO_WAY_NETLIST) --netlist eco1=$(WAY_RESULTS)/8_eco1.v \
+	  --rtl $(ECO_WAY_RTL) --sdc $(WAY_SDC) \
+	  --synth-libs $(WAY_LIBS) --lefs $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(WAY_LEFS) \
+	  --dont-use '$(DONT_USE)' --effort $(SYNTH_EFFORT) \
+	  --libs $(WAY_LIBS) --box-libs $(EQ_SRAM_LIBS) \
+	  --clock clk $(EQ_SCAN) --wall $(EQ_WALL) --threads $(EQ_THREADS)
+
+fdb-eco1-eqcheck: eco-src
+	@$(EQ_PROVE) --top fdb --work $(EQ_BUILD)/fdb_eco1 \
+	  --netlist synth=$(ECO_FDB_NETLIST) --netlist eco1=$(FDB_RESULTS)/8_eco1.v \
+	  --rtl $(ECO_FDB_RTL) --sdc $(FDB_SDC) \
+	  --synth-libs $(FDB_LIBS) \
+	  --dont-use '$(DONT_USE)' --effort $(SYNTH_EFFORT) \
+	  --libs $(FDB_LIBS) --box-libs $(ECO_WAY_VIEWS)/fdb_way_WC.lib \
+	  --clock clk reg_clk $(EQ_SCAN) --wall $(EQ_WALL) --threads $(EQ_THREADS)
