@@ -48,3 +48,33 @@ except = ["_098034_", "_098457_", "_098458_", "_098490_", "_106100_", "_106202_"
           "rebuffer14224", "rebuffer16381", "rebuffer17344", "rebuffer17345",
           "rebuffer17346", "rebuffer18348", "rebuffer22641"]
 reason = "cells of the register file's old way-access decode that lost every load to the patched cones"
+
+# ------------------------------------------------------------------------------
+# Goals of the ECO (runs record, ECO 1)
+# ------------------------------------------------------------------------------
+
+# Added: the copied cones' 101 cells and a buffer for each of the 20 frozen
+# nets that feed more than one new input.
+[[goal]]
+figure = "cells_added"
+max    = 121
+
+# Removed: at most the 168 cells of the old input cones of the 21 changed
+# registers.
+[[goal]]
+figure = "cells_removed"
+max    = 168
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# Rerouted: three times the 135 nets that the cones connect to, since the
+# stage has up to three routing passes (the first and two repair rounds).
+[[goal]]
+figure = "nets_rerouted"
+max    = 405

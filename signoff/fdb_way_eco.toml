@@ -55,7 +55,8 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# Rerouted: twice the 117 nets that the cones connect to.
+# Rerouted: three times the 117 nets that the cones connect to, since the
+# stage has up to three routing passes (the first and two repair rounds).
 [[goal]]
 figure = "nets_rerouted"
-max    = 234
+max    = 351

@@ -55,12 +55,26 @@ proc eco_net {name} {
   touch $net
 }
 
+# A leaf taps its signal after the first buffer that the frozen design
+# already has on it, where there is one, so that the register or macro pin
+# itself gains no load.
+proc buffered {net} {
+  foreach iterm [$net getITerms] {
+    set cell [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^BUFx} [[$cell getMaster] getName]]} {
+      return [[$cell findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
 proc eco_pin {name inst pin} {
   global nets
   set net [[[base_inst $inst] findITerm $pin] getNet]
   if {$net eq "NULL"} {
     error "eco1: $inst/$pin has no net"
   }
+  set net [buffered $net]
   dict set nets $name $net
   touch $net
 }
@@ -68,14 +82,7 @@ proc eco_pin {name inst pin} {
 # An input port's logic hangs on its input buffer where it has one.
 proc eco_port {name port} {
   global block nets
-  set net [[$block findBTerm $port] getNet]
-  set loads [$net getITerms]
-  if {[llength $loads] == 1} {
-    set buffer [[lindex $loads 0] getInst]
-    if {[string match "BUF*" [[$buffer getMaster] getName]]} {
-      set net [[$buffer findITerm Y] getNet]
-    }
-  }
+  set net [buffered [[$block findBTerm $port] getNet]]
   dict set nets $name $net
   touch $net
 }
@@ -181,6 +188,10 @@ proc eco_sink {inst pin net} {
 }
 
 remove_fillers
+set start_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set start_insts [$inst getName] 1
+}
 if {[info exists ::env(FASTROUTE_TCL)]} {
   source $::env(FASTROUTE_TCL)
 }
@@ -193,8 +204,8 @@ source $::env(ECO1_EDITS)
 # ==============================================================================
 
 # A net of the frozen design that feeds more than one new input feeds them
-# through a buffer of its own, so that its own paths see one load more, not
-# many.
+# through a buffer of its own beside its driver, so that its own paths see
+# one load more, not many, and no longer wire.
 set is_new [dict create]
 foreach inst $new_insts {
   dict set is_new [$inst getName] 1
@@ -221,6 +232,12 @@ dict for {name net} $leaf_nets {
   set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_SL] eco1_leaf_buf$buffers]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $buffer_net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] isPlaced]} {
+      $buffer setLocation {*}[[$iterm getInst] getLocation]
+      $buffer setPlacementStatus PLACED
+    }
+  }
   foreach iterm $inputs {
     $iterm disconnect
     $iterm connect $buffer_net
@@ -318,7 +335,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A cell that drives a register of the frozen design starts at it.
+# A cell that drives a register of the frozen design starts at it, and a
+# leaf buffer or new register where it was put.
 set roots [dict create]
 foreach inst $new_insts {
   if {[$inst isPlaced]} {
@@ -374,7 +392,6 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-global_connect
 
 set moved 0
 foreach inst $new_insts {
@@ -383,36 +400,156 @@ foreach inst $new_insts {
   set moved [expr {max($moved, abs($nx - $x) + abs($ny - $y))}]
 }
 puts "eco1: legalization moved new cells by at most [expr {$moved / 1000.0}] um"
+global_connect
 
 # ==============================================================================
 # Routing
 # ==============================================================================
 
-foreach inst $new_insts {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      touch $net
+proc route_touched {} {
+  global new_insts touched
+  foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        touch $net
+      }
     }
   }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
-}
-puts "eco1: [dict size $touched] nets routed again"
+  puts "eco1: [dict size $touched] nets routed again"
 
-global_route -end_incremental
-file mkdir $::env(REPORTS_DIR)
-detailed_route -output_drc $::env(REPORTS_DIR)/8_eco1_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas
+  global_route -end_incremental
+  file mkdir $::env(REPORTS_DIR)
   detailed_route -output_drc $::env(REPORTS_DIR)/8_eco1_drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/8_eco1_drc.rpt \
+      -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  }
+}
+
+route_touched
+
+# ==============================================================================
+# Repair of the new logic
+# ==============================================================================
+
+# Timing on the session's extraction of the routed database, with the flow's
+# constraints.
+source $::env(FDB_ROOT)/flow/common/cuts.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FDB_SDC)
+set_propagated_clock [all_clocks]
+
+proc extract {} {
+  global out
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $out/8_eco1.spef
+  read_spef $out/8_eco1.spef
+}
+
+proc worst {} {
+  set setup 1e9
+  set hold 1e9
+  foreach corner $::env(CORNERS) {
+    set setup [expr {min($setup, [sta::worst_slack -max -scene $corner])}]
+    set hold [expr {min($hold, [sta::worst_slack -min -scene $corner])}]
+  }
+  return [list $setup $hold]
+}
+
+# Each round sizes and buffers the new cones where a path misses, then
+# legalizes and routes the new cells again. Every cell of the frozen design,
+# and every net that one drives or a port carries, is held untouched, so
+# that only new cells change or move.
+for {set round 1} {$round <= 2} {incr round} {
+  extract
+  lassign [worst] setup hold
+  puts [format "eco1: round %d: worst setup %.1f ps, hold %.1f ps" $round $setup $hold]
+  if {$setup >= 0 && $hold >= 0} {
+    break
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  set touched [dict create]
+
+  set held_insts {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $is_new [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_insts $inst
+    }
+  }
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set held [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && ![dict exists $is_new [[$iterm getInst] getName]]} {
+        set held 1
+      }
+    }
+    if {$held} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+
+  set repair_design 0
+  set repair_setup  [expr {$setup < 0}]
+  set repair_hold   [expr {$hold < 0}]
+  set setup_margin  0
+  set hold_margin   0
+  if {[info exists ::env(ECO_REPAIR_TCL)]} {
+    source $::env(ECO_REPAIR_TCL)
+  } else {
+    if {$repair_setup} {
+      repair_timing -setup -setup_margin $setup_margin
+    }
+    if {$repair_hold} {
+      repair_timing -hold -hold_margin $hold_margin
+    }
+  }
+
+  foreach inst $held_insts {
+    $inst setDoNotTouch 0
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+
+  # Repair's cells are new cells too, and only new cells are legalized.
+  set new_insts {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $start_insts [$inst getName]]} {
+      lappend new_insts $inst
+      dict set is_new [$inst getName] 1
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $is_new [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  puts "eco1: round $round: [llength $new_insts] new cells after repair"
+  route_touched
 }
 
 filler_placement $::env(FILL_CELLS)
@@ -428,9 +565,9 @@ write_verilog $out/8_eco1.v
 file copy -force $::env(RESULTS_DIR)/$::env(ECO1_IN).sdc $out/8_eco1.sdc
 
 # The session's own extraction serves the project's checks.
-source $::env(FDB_ROOT)/flow/common/cuts.tcl
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/8_eco1.spef
+extract
+lassign [worst] setup hold
+puts [format "eco1: final: worst setup %.1f ps, hold %.1f ps" $setup $hold]
 
 set list [open $out/8_eco1.cells w]
 foreach inst $new_insts {
