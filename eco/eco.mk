@@ -7,7 +7,7 @@
 # their dates, so that nothing downstream is redone for a new copy alone.
 ECO_SRC     := build/eco/src
 ECO_PATCHES := $(wildcard eco/*.patch)
-ECO_ORIGINS := $(wildcard rtl/*.sv rtl/way/*.sv tb/*.sv tb/models/*.v model/*.py)
+ECO_ORIGINS := $(wildcard rtl/*.sv rtl/way/*.sv tb/*.sv tb/models/*.v model/*.py tests/cases/*)
 
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/.applied
@@ -16,6 +16,8 @@ $(ECO_SRC)/.applied: $(ECO_PATCHES) $(ECO_ORIGINS) eco/eco.mk
 	rm -rf build/eco/staging
 	mkdir -p build/eco/staging $(ECO_SRC)
 	cp -r rtl tb model build/eco/staging/
+	mkdir -p build/eco/staging/tests
+	cp -r tests/cases build/eco/staging/tests/
 	for patch in $(ECO_PATCHES); do \
 	  patch -p1 --no-backup-if-mismatch -s -d build/eco/staging < $$patch || exit 1; \
 	done
