@@ -558,3 +558,79 @@ bear out.
        ``VSS`` 2.34%, sums 2.60% and 2.70%, in the closing run of
        ``7bfe3e0``. With release 1.0's columns it read ``VDD`` 2.59%
        (runs record of outline 1.1, section 4)
+
+8 Review of ECO 1
+=================
+
+ECO 1 (way counts at WAY_COUNT, interface datasheet section 7.5) was worked
+through against the frozen RTL and the specification before its patch was
+written. The cases are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 15 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - High
+     - A way holds 1,024 buckets of two slots. Its count is 11 bits wide, so
+       with all 2,048 slots valid it wraps to 0, and a way that fills reads
+       as empty. The count of release 1.1 is read nowhere, so nothing shows
+       it.
+     - The count is 12 bits wide (0 to 2,048), and WAY_COUNT[w] reads it.
+     - Bench: way 0 filled to 2,048 slots, reading 2,048 and 2,047 after one
+       DELETE (run ``test=core_reset``)
+     - @@E1@@
+   * - E2
+     - Medium
+     - The eight counts and STASH_COUNT do not add up to ENTRY_COUNT while
+       the engine is busy. An entry displaced into the victim register is
+       counted in ENTRY_COUNT (its ``insert`` record has been issued) and in
+       no way until its ``move`` or ``park``, and a way's count follows its
+       table write by two cycles.
+     - None in the RTL. The specification states the sum only with
+       STATUS.ENGINE_IDLE = 1 and no new learn event or command until the
+       reads end (section 7.5).
+     - Bench: census of the eight counts, STASH_COUNT and ENTRY_COUNT with
+       the engine idle after the random workload (run ``test=workload``)
+     - @@E2@@
+   * - E3
+     - Medium
+     - A read of WAY_COUNT that meets a table write of the same way can
+       return the count from before or after the write, since the way samples
+       its count at one edge of the access, which the host cannot place.
+     - None in the RTL. The specification makes the order free and allows
+       no other value.
+     - Bench: reads of WAY_COUNT[0] in traffic while a learn fills and a
+       DELETE empties its last slot, each checked against both values (run
+       ``test=core_reset``)
+     - @@E3@@
+   * - E4
+     - Medium
+     - A scrub rewrites a row with a command that the way does not count, so
+       clearing a slot that is uncorrectable in both replicas leaves
+       WAY_COUNT unchanged, while ENTRY_COUNT falls if the source copy's
+       valid bit was set. The sum is then off by one for each such slot
+       until ``rst_n``.
+     - None in ECO 1: counting the scrub's clear needs the source copy's raw
+       valid bit in the way's job store, eight more registers in each way.
+       The specification states the behaviour (section 7.5).
+     - Bench: a valid bit flipped correctably in a stored entry and in a
+       cleared slot, which changes no count (run ``test=ecc``); the clear of
+       a slot uncorrectable in both replicas is not reached by any test
+       (mutants record, section 3.3)
+     - Open, stated
+   * - E5
+     - Low
+     - The decrement of the way's count had two surviving mutants in release
+       1.1 (the top's 13 and the partition's 21), because no port showed the
+       count.
+     - The counts are read at WAY_COUNT, and the benches compare them with
+       the testbench's own count of each way.
+     - Mutants of the ECO configurations
+     - @@E5@@

@@ -493,7 +493,7 @@ WAY_COUNT[w] reads that of way *w*, from 0 for an empty way to 2,048 for a
 full one. The way counts its own table writes: a write that stores an entry
 in a slot whose valid bit was 0 adds one, and a write that clears a slot
 whose valid bit was 1 subtracts one. The valid bit is that of the
-source-replica copy as the writing job read it, without correction. Updates,
+source-replica copy as the writing job read it, after correction. Updates,
 and the entry that a displacement writes over its victim, leave the count
 unchanged, and a move adds one to the way that receives the entry. ``rst_n``
 clears every count to 0, and ``reg_rst_n`` leaves them.
@@ -507,13 +507,13 @@ can differ from ENTRY_COUNT: an entry held in the victim register is counted
 in ENTRY_COUNT and in no way, and a way's count follows its table write two
 cycles later.
 
-An uncorrectable slot counts as occupied, as it does in ENTRY_COUNT, and
-stays counted until a scrub rewrites its bucket (6.4). The scrub's rewrite
-leaves WAY_COUNT unchanged, also for a slot that it clears because both
-replicas are uncorrectable, whereas ENTRY_COUNT then falls by one if the
-source copy's valid bit was set. A correctable error in a valid bit can
-likewise keep a write from being counted. After either, the sum can differ
-from ENTRY_COUNT by one for each such slot until ``rst_n``.
+A corrected slot counts by its corrected valid bit, so a correctable error
+changes no count. An uncorrectable slot counts as occupied, as it does in
+ENTRY_COUNT, and stays counted until a scrub rewrites its bucket (6.4). The
+scrub's rewrite leaves WAY_COUNT unchanged, also for a slot that it clears
+because both replicas are uncorrectable, whereas ENTRY_COUNT then falls by
+one if the source copy's valid bit was set. After such a clear the sum can
+differ from ENTRY_COUNT by one for each such slot until ``rst_n``.
 
 A read of WAY_COUNT[w] returns way *w*'s count at one clock edge between the
 start of the access and its acknowledge. A table write that changes the same way's
