@@ -33,14 +33,14 @@ signoff:
 	$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory fdb-checks
 else ifeq ($(FDB_RELEASE),1.2)
-# Release 1.1's databases first, the top's on release 1.1's partition views;
-# the partition's ECO and its views go beside the top's layout. The
-# partition's ECO sign-off then runs beside the top's ECO, and the top's run
-# comes last. The own checks read the ECO stage of both levels.
+# Release 1.1's databases first, the top's on release 1.1's partition views.
+# The partition's ECO, its views and its sign-off go beside the top's
+# layout, then the top's ECO and its sign-off, which reads the partition's
+# run. The own checks read the ECO stage of both levels.
 signoff:
 	$(MAKE) --no-print-directory fdb_way-eco fdb_way-views
-	$(MAKE) --no-print-directory -j2 fdb-eco fdb_way-eco1-views
-	$(MAKE) --no-print-directory -j2 signoff-way-eco1 fdb-eco1
+	$(MAKE) --no-print-directory -j2 fdb-eco signoff-way-eco1
+	$(MAKE) --no-print-directory fdb-eco1
 	$(MAKE) --no-print-directory signoff-top-eco1
 	$(MAKE) --no-print-directory fdb-checks FDB_CHECK_STAGE=8_eco1 FDB_CHECK_VIEWS=$(ECO_WAY_VIEWS) \
 	  FDB_CHECK_SO_TOP=$(SIGNOFF_OUT)/fdb_eco FDB_CHECK_SO_WAY=$(SIGNOFF_OUT)/fdb_way_eco
