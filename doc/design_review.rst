@@ -585,7 +585,8 @@ written. The cases are given in the following table.
      - The count is 12 bits wide (0 to 2,048), and WAY_COUNT[w] reads it.
      - Bench: way 0 filled to 2,048 slots, reading 2,048 and 2,047 after one
        DELETE (run ``test=core_reset``)
-     - @@E1@@
+     - Met: way 0 reads 2,048, and 2,047 after one DELETE, in both
+       ECO configurations' benches (ECO 1 record)
    * - E2
      - Medium
      - The eight counts and STASH_COUNT do not add up to ENTRY_COUNT while
@@ -598,7 +599,9 @@ written. The cases are given in the following table.
        reads end (section 7.5).
      - Bench: census of the eight counts, STASH_COUNT and ENTRY_COUNT with
        the engine idle after the random workload (run ``test=workload``)
-     - @@E2@@
+     - Met as specified: the census holds after the workload and replay
+       runs, where the replay run also matches each count to its journal
+       shadow (ECO 1 record)
    * - E3
      - Medium
      - A read of WAY_COUNT that meets a table write of the same way can
@@ -609,7 +612,8 @@ written. The cases are given in the following table.
      - Bench: reads of WAY_COUNT[0] in traffic while a learn fills and a
        DELETE empties its last slot, each checked against both values (run
        ``test=core_reset``)
-     - @@E3@@
+     - Met as specified: each of the 12 reads in traffic returned an
+       allowed value (3 writes before the read, 3 after, 6 during)
    * - E4
      - Medium
      - A scrub rewrites a row with a command that the way does not count, so
@@ -633,4 +637,6 @@ written. The cases are given in the following table.
      - The counts are read at WAY_COUNT, and the benches compare them with
        the testbench's own count of each way.
      - Mutants of the ECO configurations
-     - @@E5@@
+     - Met at the partition: its mutant 21 and the count's subtraction
+       (107) are caught by the replay run. The top's ECO draw does not hold
+       release 1.1's mutant 13 (mutants record, section 4)
