@@ -125,3 +125,34 @@ top was placed and routed again by the same flow; the router's extraction
 read 0.14 ps more setup slack than run 26's, and the top's figures are
 sign-off's. Its top's final layout is pictured in
 ``fdb_outline11.png``.
+
+4 ECO 1
+=======
+
+The runs of the ECO 1 stage (``8_eco1``) on release 1.1's databases (layout
+run 26 after its timing ECO) are listed in the following table. WNS and hold
+are sign-off's slack check on the stage's layout (SS and FF, functional
+mode), DRC the router's count after the stage, and the cell columns the
+cells that the stage added and removed. Runs e1 to e4 used working copies of
+the stage's script, whose changes are described in ``eco1.rst``, section 3;
+run e5 is the script of commit ``a2821b2``.
+
+=====  =========  =======  =======  =====  =====  =======  ===========
+Run    Level      WNS ps   Hold ps  DRC    Added  Removed  Commit
+=====  =========  =======  =======  =====  =====  =======  ===========
+e1     fdb_way    -27.0    +9.9     0      79     6        work
+e2     fdb_way    +22.2    +9.7     0      93     6        work
+e2     fdb        -20.4    +7.7     0      121    72       work
+e3     fdb        -107.9   +8.1     0      121    72       work
+e4     fdb        +7.8     +8.2     0      121    72       work
+e5     fdb_way    +22.2    +9.7     0      93     6        ``a2821b2``
+e5     fdb        +14.7    +8.0     0      121    72       ``a2821b2``
+=====  =========  =======  =======  =====  =====  =======  ===========
+
+Run e2 of the top was also timed against partition views written from run
+e1, which gave its clock pins a minimum period of 748 ps (-34 ps). From
+run e3 on, the views were written from the same run's partition stage and
+give 696 ps, as release 1.1's. The partition's stage ran again with each change of the
+script, and its slack stayed at +22.2 ps from run e2 on. A clean
+clone of commit ``c167fa8`` built the partition's stage again, and its DEF
+and netlist were the same but for the DEF's date line.
