@@ -176,6 +176,6 @@ handoff-fdb: $(HANDOFF_OUT)/fdb/reports/flat_BC.log
 
 $(HANDOFF_OUT)/fdb/reports/flat_BC.log: $(HANDOFF_DB_fdb) $(HANDOFF_DB_fdb_way) scripts/flat_timing.tcl
 	@mkdir -p $(@D)
-	$(MAKE) --no-print-directory fdb-check-flat FDB_CHECKS=$(@D) \
+	$(MAKE) --no-print-directory fdb-check-flat FDB_CHECKS=$(@D) FDB_CHECK_STAGE=$(HANDOFF_STAGE) \
 	  FDB_RESULTS=$(call handoff_results,fdb) FDB_WAY_RESULTS=$(call handoff_results,fdb_way) || \
 	  (rm -f $@; exit 1)
