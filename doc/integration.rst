@@ -17,10 +17,13 @@ the through-bus stations and register port in the vertical channels between
 the columns. Signals are routed on M1 to M7 and the supplies reach the block
 on M8 and M9 only.
 
-The reference layout is run 26 of the top, the layout of the closing
-sign-off run of outline 1.1 (runs record of outline 1.1), and each figure
-below names the run that made it. Release 1.0 (commit ``bfc128e``) had a die
-of 840 by 500 um, whose datasheet stands at that commit.
+The reference layout is release 1.2: layout run 26 of both levels, the
+layout of the closing sign-off run of outline 1.1 (runs record of outline
+1.1), with ECO 1 applied by its stage ``8_eco1`` (run e5, runs record of
+ECO 1). ECO 1 adds the per-way entry counts (WAY_COUNT) and changes no port,
+pin or placed cell of release 1.1. Each figure below names the run that made
+it. Release 1.0 (commit ``bfc128e``) had a die of 840 by 500 um, whose
+datasheet stands at that commit.
 
 What the block does at its ports is specified in the Astrakhan-FDB interface
 datasheet. Where a figure below has not been measured, the text says so.
@@ -463,9 +466,10 @@ so every figure that includes the partitions is an estimate.
 ``make handoff`` writes the views of both levels that the chip needs, from
 the routed databases that the layout flow leaves in
 ``build/LEVEL/results/asap7/LEVEL/base`` once ``make signoff`` has built both
-levels. These are the ECO stage's ``7_eco.odb`` and ``7_eco.gds``, which
-sign-off judges and which equal ``6_final.*`` where the ECO stage finds
-nothing to repair. It runs no layout stage. The steps are in
+levels. For release 1.2 these are ECO 1's ``8_eco1.odb`` and
+``8_eco1.gds``, which sign-off judges; for release 1.1 (``FDB_RELEASE=1.1``)
+the timing ECO stage's ``7_eco.*``, which equal ``6_final.*`` where that
+stage finds nothing to repair. It runs no layout stage. The steps are in
 ``flow/common/handoff.mk``, and each timing view and report is written in a
 session of its own with one corner loaded and four threads (``HANDOFF_THREADS``).
 ``HANDOFF_BUILD`` names another build folder, ``HANDOFF_OUT`` another output
@@ -600,18 +604,19 @@ each chain.
 Each ``scan_out`` pin is driven by a buffer of its own beside the pin,
 which the layout flow adds after stitching the chains.
 
-The chain lengths of the closing run's layout (layout run 26, outline 1.1)
-are given in the following table. The shift bench (``make fdb-check-scan``)
-shifted a random pattern through all nine chains of runs 9, 11, 16, 19, 22,
-24 and 26, from the final netlists of both levels.
+The chain lengths of release 1.2's layout (layout run 26 with ECO 1, whose
+new count flop joins each way's chain) are given in the following table.
+The shift bench (``make fdb-check-scan``) shifted a random pattern through
+all nine chains of runs 9, 11, 16, 19, 22, 24 and 26 and of release 1.2,
+from the final netlists of both levels.
 
 =============  ============================  ==================================
 Chains         Flops per chain               Run
 =============  ============================  ==================================
-0 to 6         5,485                         top, run 26
-7              5,480                         top, run 26
-8              88                            top, run 26
-Partition's    3,262                         partition, closing run
+0 to 6         5,486 (5,485 in 1.1)          top, release 1.2
+7              5,481 (5,480 in 1.1)          top, release 1.2
+8              88                            top, release 1.2
+Partition's    3,263 (3,262 in 1.1)          partition, release 1.2
 =============  ============================  ==================================
 
 9 Known limitations
@@ -635,6 +640,10 @@ the following:
 * Sign-off's drc check samples 838 of the top's 4,186 windows of 10 um.
 * Several of sign-off's surviving mutants have neither a test nor a proof
   (runs record of the mutants).
+* After a scrub clears a slot that is uncorrectable in both replicas, the
+  eight WAY_COUNT values and STASH_COUNT can differ from ENTRY_COUNT by one
+  for each such slot until ``rst_n`` (interface datasheet, section 7.5).
+  No test reaches that case.
 * The power and drop figures that include the partitions rest on estimates
   of the SRAM power (section 6.3), and the SRAMs have no layout in the kit,
   so the hand-off GDS holds them as empty cells (section 7).

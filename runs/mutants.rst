@@ -238,3 +238,38 @@ has been overwritten. ERR_INJECT flips at most two bits of one written
 codeword, which SEC-DED reports as uncorrectable and never corrects into
 another key, and the next write of the row rewrites both slots. So the
 testbench cannot place one key twice in a bucket. It stays open.
+
+4 ECO 1 configurations
+======================
+
+The ECO configurations (``signoff/fdb_way_eco.toml``, ``fdb_eco.toml``)
+draw their mutants from the patched RTL in ``build/eco/src``, with the
+patched testbench. The partition's draw holds the same mutants as release
+1.1's at the same numbers, the count's subtraction (107) among them. The
+top's draw differs from release 1.1's (its mutants 13 and 21 are now in
+``fdb_way_write`` and ``fdb_sram_256x64``), so release 1.1's top mutant 13,
+the decrement of way 7's count, is not drawn. The figures of the make
+signoff of release 1.2 (ECO 1 record, section 4) are given in the following
+table.
+
+===============  ==========================  ==========================
+Configuration    All                         Control
+===============  ==========================  ==========================
+``fdb_way_eco``  28 of 30 (93.3%), 1 set     18 of 20 (90%)
+                 aside
+``fdb_eco``      28 of 30 (93.3%), 2 others  20 of 20 (100%), 2 others
+                 proved equivalent           proved equivalent
+===============  ==========================  ==========================
+
+The partition's mutant 21 (a constant bit inverted in the count's decrement
+enable) and mutant 107 (bit 1 of the count inverted in the subtraction) are
+caught by the replay run, which compares each way's count with the shadow
+that the journals build. The survivors are those of release 1.1 less
+mutant 21: the partition's 0, 14, 90 and 106, and the top's 14 and 31,
+each open for the reason given in section 3.3. No drawn mutant lies in the
+register file's new decode. Six faults planted by hand in a copy of the
+patch (the decode widened to 16 words, a wrong way select bit, updates
+counted, the count cut to 11 bits, the count's reset removed, and a write to
+WAY_COUNT passed on to the way) were run through the bench. The first five
+fail it; the sixth does what the datasheet requires, since the way's count
+ignores writes.

@@ -203,3 +203,50 @@ The record check compared the run's main figures with ``runs/signoff.csv``
 of the same commit, recorded from layout run 26 (runs record of outline
 1.1), and found all 19 within 2%. The layout repeats exactly: every
 recorded figure equals run 26's.
+
+9 ECO 1 (release 1.2)
+=====================
+
+The partition's ECO configuration (``signoff/fdb_way_eco.toml``) judges the
+ECO 1 stage's layout (``8_eco1``) against the patched RTL and testbench, with
+release 1.1's database as its frozen start. Its first whole run, in the
+clone that built the stage (layout run e5), recorded its figures
+(``--record``) and ended with SIGNOFF PASS, 29 checks and the record N/A.
+The ``make signoff`` of release 1.2 (clean clone of commit ``6f7dba8``,
+``SIGNOFF_FLAGS=--release``; runs/signoff_fdb.rst, section 9) built release
+1.1's database again, applied the ECO and judged the result whole with the
+release bars beside the top's layout (-j 6)::
+
+    PASS  frozen       7 of 7 items passed, 92 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS fdb_way_eco: 30 passed; not applicable: antenna, rebuilt,
+    levels, faults
+
+Its figures are given in the following table, beside release 1.1's.
+
+=============================  ======================  ======================
+Figure                         Release 1.1             Release 1.2
+=============================  ======================  ======================
+Setup slack, SS                +22.2 ps                +22.2 ps
+Hold slack, FF                 +9.7 ps                 +9.7 ps
+Shift setup, SS                +2.28 ns                +2.28 ns
+Static drop, ``VDD``           0.33% (2.3 mV)          0.33% (2.3 mV)
+Static drop, ``VSS``           0.36% (2.5 mV)          0.36% (2.5 mV)
+Power, TT                      115.7 mW                115.8 mW
+Cells placed                   24,360                  24,447
+Wire length                    553,349 um              554,236 um
+Lines, branches covered        98.8%, 97.3%            99.2%, 98.0%
+Mutants, all and control       90%, 90%                93.3%, 90%
+Cells added, removed           --                      93, 6
+Cells moved, resized           --                      0, 0
+Nets rerouted                  --                      157
+=============================  ======================  ======================
+
+The frozen check found the ports, pins, pin order, outline, placement and
+clock tree of release 1.1's ``7_eco.def`` unchanged but for the six removed
+cells and the new flop's clock pin, which ``[frozen] except`` lists. The
+worst setup path is release 1.1's, from ``u_write.w1_op[1]`` into a macro of
+the source replica. The ECO's own goals hold: 93 cells added against at most
+93, 6 removed against at most 59, none moved or resized, and 157 nets
+rerouted against at most 351.
