@@ -43,7 +43,8 @@ signoff:
 	$(MAKE) --no-print-directory fdb-eco1
 	$(MAKE) --no-print-directory signoff-top-eco1
 	$(MAKE) --no-print-directory fdb-checks FDB_CHECK_STAGE=8_eco1 FDB_CHECK_VIEWS=$(ECO_WAY_VIEWS) \
-	  FDB_CHECK_SO_TOP=$(SIGNOFF_OUT)/fdb_eco FDB_CHECK_SO_WAY=$(SIGNOFF_OUT)/fdb_way_eco
+	  FDB_CHECK_SO_TOP=$(SIGNOFF_OUT)/fdb_eco FDB_CHECK_SO_WAY=$(SIGNOFF_OUT)/fdb_way_eco \
+	  FDB_CHECK_CONFIG_TOP=fdb_eco FDB_CHECK_CONFIG_WAY=fdb_way_eco
 else
 $(error FDB_RELEASE is '$(FDB_RELEASE)'; the releases built here are 1.1 and 1.2)
 endif

@@ -200,6 +200,8 @@ FDB_CHECK_STAGE  ?= 7_eco
 FDB_CHECK_VIEWS  ?= $(FDB_WAY_VIEWS)
 FDB_CHECK_SO_TOP ?= $(SIGNOFF_OUT)/fdb
 FDB_CHECK_SO_WAY ?= $(SIGNOFF_OUT)/fdb_way
+FDB_CHECK_CONFIG_TOP ?= fdb
+FDB_CHECK_CONFIG_WAY ?= fdb_way
 
 fdb-checks: fdb-check-utilization fdb-check-channels fdb-check-slvt fdb-check-clocks \
             fdb-check-flat fdb-check-scan fdb-check-reset fdb-check-ir
@@ -279,4 +281,5 @@ fdb-check-reset: $(FDB_SIM)/cells.f
 fdb-check-ir:
 	python3 $(FDB_FLOW)/bumps.py --outline $(FDB_BUILD)/floorplan/outline.mk --check signoff/outline-$(FDB_OUTLINE)/fdb.bumps.toml
 	python3 scripts/ir_sum.py --top $(FDB_CHECK_SO_TOP)/report.json \
-	  --partition $(FDB_CHECK_SO_WAY)/report.json --limit 3
+	  --partition $(FDB_CHECK_SO_WAY)/report.json --limit 3 \
+	  --top-name $(FDB_CHECK_CONFIG_TOP) --partition-name $(FDB_CHECK_CONFIG_WAY)
