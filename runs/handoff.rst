@@ -149,3 +149,50 @@ Level        Mode   Setup WC      Hold WC      Setup TC      Hold TC      Setup 
 The flat timing of the top in the same build passed every segment at both
 corners (worst setup +15.4 ps at WC and worst hold +8.0 ps at BC over the
 flat design).
+
+5 Rebuild on the release 1.2 layouts
+====================================
+
+``make handoff`` was run in the clone of the first ``make signoff`` of
+release 1.2 (commit ``6f7dba8``, pulled to ``ba98b03`` for the hand-off
+step's flat timing stage), whose layouts equal those of release 1.2's
+closing run (runs record of the release, section 7). ``HANDOFF_STAGE`` is
+``8_eco1`` for release 1.2, so the views come from ECO 1's databases of both
+levels. It ran no layout stage and took 12 minutes 23 s. The views written
+are given in the following table, in bytes.
+
+==========================  ============  ============
+View                        ``fdb_way``   ``fdb``
+==========================  ============  ============
+GDS                         45,847,856    214,361,416
+LEF (abstract)              184,276       373,648
+Liberty WC, TC, BC          2,675,229,    3,852,838,
+                            2,644,894,    3,837,813,
+                            2,614,777     3,887,072
+SPEF, WC                    65,168,667    182,724,824
+Netlist, without and with   2,802,561,    11,308,119,
+supplies                    8,013,436     42,407,508
+SDC, func and shift         343,467,      450,005,
+                            343,473       451,152
+==========================  ============  ============
+
+The LEFs are those of release 1.1 byte for byte, since ECO 1 keeps every
+pin. The worst slack of each level's report, in ps, on the layout tool's
+own extraction, is given in the following table.
+
+===========  =====  ============  ===========  ============  ===========  ============  ===========
+Level        Mode   Setup WC      Hold WC      Setup TC      Hold TC      Setup BC      Hold BC
+===========  =====  ============  ===========  ============  ===========  ============  ===========
+``fdb_way``  func   17.6          16.9         87.8          15.2         104.0         10.3
+``fdb_way``  shift  2,278.0       16.9         2,342.8       15.2         2,370.3       10.3
+``fdb``      func   3.1           22.5         135.3         15.5         181.4         7.7
+``fdb``      shift  1,269.5       22.5         1,660.4       15.5         1,868.1       7.7
+===========  =====  ============  ===========  ============  ===========  ============  ===========
+
+The top's worst setup at WC is ECO 1's new cone into
+``u_regfile.csr_addr[0]``, which the stage's repair closed on this same
+extraction; sign-off's extraction gives the top +14.7 ps. Every port group
+keeps release 1.1's slack in every mode and corner but the recovery of
+``rst_n`` at WC (+80.6 to +80.3 ps), whose tree the new cones load. The flat timing of the top in the same
+build passed every segment at both corners (worst setup +3.2 ps at WC and
+worst hold +7.8 ps at BC over the flat design).
