@@ -136,3 +136,58 @@ drc sampled 838 of the top's 4,186 windows and 80 of the partition's 396;
 the release runs judged the make's layouts and did not build them again;
 the ``rtl`` check of the top rests 3 of its 59,814 compare points on
 random cycles; equivalence holds with ``scan_en`` low only.
+
+7 Release 1.2
+=============
+
+Release 1.2 is release 1.1's layouts with ECO 1 (WAY_COUNT; runs record of
+ECO 1). The release commit is ``ba98b03``. In it ``make signoff`` builds
+release 1.2 by default (``FDB_RELEASE=1.2``), ``signoff/pending`` is empty,
+and ``runs/signoff.csv`` holds the ECO configurations' figures, recorded
+(``--record``) from the ECO stage's layouts in the clone that built them
+(commit ``6f7dba8``). Release 1.1 stays buildable: at its commit
+``7bfe3e0`` by ``make signoff``, and at later commits by ``make signoff
+FDB_RELEASE=1.1``, which stops at the timing ECO stage and signs off release
+1.1's configurations.
+
+Two clean clones ran::
+
+    make signoff SIGNOFF_FLAGS=--release
+
+which builds release 1.1's databases of both levels from the RTL, applies
+the ECO 1 stage at both levels, judges both ECO configurations whole with
+the release bars, and runs every one of the project's own checks on the ECO
+layouts. The runs are given in the following table; the layouts of both
+clones are the same (the partition's ECO DEF and netlist were compared, and
+every recorded figure agrees).
+
+===========================================  =========  ==============================================
+Run                                          Time       Verdict
+===========================================  =========  ==============================================
+``6f7dba8``, ``fdb_way_eco`` in the make     17 min     SIGNOFF PASS, 30 passed, record 19 of 19
+``6f7dba8``, ``fdb_eco`` in the make         70 min     SIGNOFF PASS, 31 passed, record 19 of 19
+``6f7dba8``, own checks                      10 min     all passed but the drop sum (see below)
+``ba98b03``, ``fdb_way_eco`` in the make     19 min     SIGNOFF PASS, 30 passed, record 19 of 19
+``ba98b03``, ``fdb_eco`` in the make         --         killed: the machine ran out of memory
+``ba98b03``, ``fdb_way_eco`` release run     29 min     SIGNOFF PASS, 30 passed, record 19 of 19
+``ba98b03``, ``make signoff`` again          --         running
+===========================================  =========  ==============================================
+
+The make of ``6f7dba8`` took 1 hour 49 minutes. Its last own check, the drop
+sum, failed because its script refused the ECO configurations' reports, as
+not named ``fdb`` and ``fdb_way``. Commit ``ba98b03`` passes the names, and
+the same script then read 2.599% (``VDD``) and 2.697% (``VSS``) on that
+make's reports, within 3%. The make of ``ba98b03`` was killed in the top's
+run, after 12 minutes of it, when the partition's separate release run and
+a run of CI's ECO steps went beside it and the machine's 48 GB ran out
+(the kernel killed sign-off's 22 GB process). ``make signoff`` was then
+started again in the same clone with the machine otherwise idle; every
+layout stage was up to date, so it runs the two sign-offs and the own
+checks only.
+
+Not checked: sign-off's drc sampled 838 of the top's 4,186 windows and 80 of
+the partition's 396; the release runs judge the make's layouts and do not
+build them again; the ``rtl`` check rests 3 of the top's 59,814 compare
+points and 321 of the partition's 12,154 on random cycles; equivalence
+holds with ``scan_en`` low only; ``make signoff FDB_RELEASE=1.1`` was not
+run at ``ba98b03``.

@@ -358,3 +358,74 @@ The ``rtl`` check rests 3 of its compare points on random cycles, and drc
 ran on 838 of the die's 4,186 windows, as their notes say. Separate release
 runs of both levels in the same clone follow in the runs record of the
 release.
+
+9 Release 1.2: ECO 1 (commits 6f7dba8 and ba98b03)
+==================================================
+
+The top's ECO configuration (``signoff/fdb_eco.toml``) judges the ECO 1
+stage's layout (``8_eco1``) against the patched RTL and testbench, with the
+partition's views and GDS from its own ECO stage, its report from the
+partition's ECO run, and release 1.1's top database as its frozen start
+(runs record of ECO 1). ``make signoff SIGNOFF_FLAGS=--release`` ran from a
+clean clone of commit ``ba98b03``, in which release 1.2 is the build's
+default. It built release 1.1's databases of both levels from the RTL,
+applied ECO 1 at both levels, judged both ECO configurations whole with the
+release bars, and ran every one of the project's own checks on the ECO
+layouts. The partition passed with 30 checks (``runs/signoff_fdb_way.rst``,
+section 9). The top's run was killed when the machine ran out of memory,
+and the make is being run again in the same clone (runs record of the
+release, section 7). The make of commit ``6f7dba8``, from another clean
+clone, built the same layouts; its top run took 70 minutes with ``-j 14``
+and ended::
+
+    PASS  drc          3 of 3 items passed, 4189 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS fdb_eco: 31 passed; not applicable: antenna, rebuilt,
+    faults
+
+Every own check of that make passed but the drop sum, whose script refused
+the ECO configurations' reports by name (ECO 1 record, section 5); with
+``ba98b03``'s script it passes on the same reports.
+
+Its figures are given in the following table, beside release 1.1's.
+
+=============================  ======================  ======================
+Figure                         Commit ``7bfe3e0``      Commit ``6f7dba8``
+=============================  ======================  ======================
+Setup slack, SS                +14.5 ps                +14.7 ps
+Hold slack, FF                 +8.4 ps                 +8.0 ps
+Shift setup slack, SS          +1.34 ns                +1.34 ns
+Static drop, ``VDD``           2.26% (15.9 mV)         2.27% (15.9 mV)
+Static drop, ``VSS``           2.34% (16.4 mV)         2.34% (16.4 mV)
+Power, TT                      986.1 mW                986.5 mW
+Register clock skew            22.5 ps                 23.0 ps
+Wire length                    1,621,789 um            1,624,249 um
+Synthesized cells              63,485                  63,286 (patched RTL)
+Cells added, removed           --                      121, 72
+Lines, branches covered        99.2%, 98.6%            99.3%, 98.7%
+Mutants, all and control       90%, 100%               93.3%, 100%
+=============================  ======================  ======================
+
+The project's own checks passed on the same layouts, given in the
+following table.
+
+====================  ==============================================================  ======
+Check                 Figures                                                         Result
+====================  ==============================================================  ======
+ir_sum                ``VDD`` 2.265% + 0.334% = 2.599%, ``VSS`` 2.340% + 0.357% =      PASS
+                      2.697% (at most 3%); bump list equals the grid's
+flat_timing           every segment met; least segment setup +26.4 ps (SS, through-   PASS
+                      bus port to station 0), least segment hold +12.0 ps (FF);
+                      whole design +3.2 ps setup (SS, ECO 1's cone into
+                      ``u_regfile.csr_addr[0]``), +7.8 ps hold (FF)
+clock_tree            top registers 677.4 to 703.9 ps at SS (skew 26.5 ps); slew at   PASS
+                      most 77.6 ps (SS), 70.0 ps (TT), 66.6 ps (FF), limit 80 ps
+scan_shift            nine chains (5,486 flops on chains 0 to 6, 5,481 on 7, 88 on    PASS
+                      8)
+reset_x               600 edges after reset, every control output known                PASS
+slvt_share            top 14.5%, partition 27.3% (limit 32%)                          PASS
+utilization           partition 61.5% (limit 62%)                                     PASS
+channel_widths        widest plain channel 5.184 um (limit 12 um)                      PASS
+====================  ==============================================================  ======
