@@ -203,3 +203,34 @@ Total          59 min 39 s
 The top's ECO stage made no edit at outline 1.1, so its layout step took 38
 minutes. The targets step of the top now holds the outline's ratio
 (2.007 to 1). Later commits change only records and documents.
+
+7 ECO 1 steps
+=============
+
+CI gains five steps for ECO 1: the benches of both ECO configurations
+(``signoff run ... --only lock,design,bench``), the patched model's tests,
+the ECO stage at both levels on the databases that the layout steps routed
+with sign-off's frozen and layout checks of both ECO configurations, and
+the own equivalence of the ECO netlists with the patched RTL. They were run
+one after another in the clone of the make signoff of ``6f7dba8``, whose
+layout steps had run, pulled to ``ba98b03``, with ``CI_THREADS=2`` and with
+that commit's make signoff beside them. The results are given in the
+following table.
+
+=============  ===========
+Step           Result
+=============  ===========
+signoff-way-   PASS 1:15
+eco1
+signoff-top-   PASS 1:36
+eco1
+model-eco1     PASS 0:07
+layout-eco1    PASS 65:08
+equiv-eco1     PASS 0:39
+=============  ===========
+
+The layout step found the ECO stage of both levels up to date and spent its
+time in the top's layout checks at two threads on a loaded machine. CI's
+layout step of the top, which builds the top and runs the same checks at
+four threads, took 38 minutes in run 8 (section 6). A whole CI run of
+``ba98b03`` from a clean clone was not run.
