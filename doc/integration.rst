@@ -455,6 +455,11 @@ Design's power (TT)           986.1 mW, 925.9 mW of it in      sign-off of the c
                               the partitions
 ============================  ===============================  ==================================
 
+Release 1.2 (ECO 1) reads the same drop to 0.01 points: the top 2.27%
+(``VDD``) and 2.34% (``VSS``), the partition 0.33% and 0.36%, sums 2.60%
+and 2.70%, with 986.5 mW for the design and 115.8 mW for each partition
+(make signoff of commit ``6f7dba8``, runs record of ECO 1).
+
 The power is taken at the bench's workload at 714 ps. The SRAM power rests
 on the sign-off limits' estimates (2.5 mW for each ``fakeram_256x128`` and
 1.5 mW for each ``fakeram_256x64``) and the kit's typical-only SRAM views,
@@ -673,5 +678,8 @@ Checks                                             Verdict      Note
 ``bfc128e`` (outline 1.0)                          PASS
 =================================================  ===========  ======================================
 
-Release 1.1 is commit ``7bfe3e0`` and release 1.0 commit ``bfc128e`` (runs
-record of the release).
+Release 1.2 (release 1.1 with ECO 1) is commit ``ba98b03``, whose ECO
+configurations ``fdb_way_eco`` and ``fdb_eco`` passed whole with the release
+bars in the make signoff of commit ``6f7dba8`` (30 and 31 checks, frozen,
+levels, goals and record included), release 1.1 is commit ``7bfe3e0`` and
+release 1.0 commit ``bfc128e`` (runs record of the release).
