@@ -680,6 +680,6 @@ Checks                                             Verdict      Note
 
 Release 1.2 (release 1.1 with ECO 1) is commit ``ba98b03``, whose ECO
 configurations ``fdb_way_eco`` and ``fdb_eco`` passed whole with the release
-bars in the make signoff of commit ``6f7dba8`` (30 and 31 checks, frozen,
-levels, goals and record included), release 1.1 is commit ``7bfe3e0`` and
+bars in its make signoff from a clean clone (30 and 31 checks, frozen,
+levels, goals and record included). Release 1.1 is commit ``7bfe3e0`` and
 release 1.0 commit ``bfc128e`` (runs record of the release).

@@ -156,11 +156,13 @@ database (59 and 168), no cell moved or resized, and nets rerouted at most
 three times the nets that the cones connect to (351 and 405), since the
 stage has up to three routing passes.
 
-The ``make signoff`` of release 1.2 (clean clone of commit ``6f7dba8``,
-``SIGNOFF_FLAGS=--release``) built release 1.1's databases again, applied
+The ``make signoff`` of commit ``6f7dba8`` from a clean clone
+(``SIGNOFF_FLAGS=--release``) built release 1.1's databases again, applied
 the stage, and ended both ECO configurations' whole runs with SIGNOFF PASS:
 ``fdb_way_eco`` 30 checks and ``fdb_eco`` 31, frozen, goals, levels and
-record included. The top's run ended::
+record included. The closing run of release 1.2, commit ``ba98b03``, gave
+the same verdicts and every figure equal (runs record of the release,
+section 7). The top's run of ``6f7dba8`` ended::
 
     PASS  drc          3 of 3 items passed, 4189 s
           note: the deck ran on 838 of the die's 4186 windows; --seed draws others
@@ -231,7 +233,9 @@ partitions as their views, puts them above the top's worst path of +14.7 ps
   drop sum, whose script refused the ECO configurations' reports as not
   named ``fdb`` and ``fdb_way``. Commit ``ba98b03`` passes the names, and
   its make signoff, from a clean clone, is release 1.2's closing run
-  (runs/release.rst, section 7).
+  (runs/release.rst, section 7). That make's first run was killed in the
+  top's sign-off when the machine ran out of memory, with other runs beside
+  it; run again in the same clone, it built nothing and passed whole.
 * The first run of the ecc check failed on the patched RTL: the datasheet
   then said that a way counts by the raw valid bit, and the RTL counts the
   corrected one, as its job store holds the slot. The datasheet was

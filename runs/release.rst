@@ -161,29 +161,50 @@ layouts. The runs are given in the following table; the layouts of both
 clones are the same (the partition's ECO DEF and netlist were compared, and
 every recorded figure agrees).
 
-===========================================  =========  ==============================================
-Run                                          Time       Verdict
-===========================================  =========  ==============================================
-``6f7dba8``, ``fdb_way_eco`` in the make     17 min     SIGNOFF PASS, 30 passed, record 19 of 19
-``6f7dba8``, ``fdb_eco`` in the make         70 min     SIGNOFF PASS, 31 passed, record 19 of 19
-``6f7dba8``, own checks                      10 min     all passed but the drop sum (see below)
-``ba98b03``, ``fdb_way_eco`` in the make     19 min     SIGNOFF PASS, 30 passed, record 19 of 19
-``ba98b03``, ``fdb_eco`` in the make         --         killed: the machine ran out of memory
-``ba98b03``, ``fdb_way_eco`` release run     29 min     SIGNOFF PASS, 30 passed, record 19 of 19
-``ba98b03``, ``make signoff`` again          --         running
-===========================================  =========  ==============================================
+========================================  =========  ==============================================
+Run                                       Time       Verdict
+========================================  =========  ==============================================
+``6f7dba8`` make: ``fdb_way_eco``         17 min     SIGNOFF PASS, 30 passed, record 19 of 19
+``6f7dba8`` make: ``fdb_eco``             70 min     SIGNOFF PASS, 31 passed, record 19 of 19
+``6f7dba8`` make: own checks              10 min     all passed but the drop sum (see below)
+``ba98b03`` make: ``fdb_way_eco``         19 min     SIGNOFF PASS, 30 passed, record 19 of 19
+``ba98b03`` make: ``fdb_eco``             --         killed: the machine ran out of memory
+``ba98b03`` release run: ``fdb_way_eco``  29 min     SIGNOFF PASS, 30 passed, record 19 of 19
+``ba98b03`` make again: ``fdb_way_eco``   7 min      SIGNOFF PASS, 30 passed, record 19 of 19
+``ba98b03`` make again: ``fdb_eco``       54 min     SIGNOFF PASS, 31 passed, record 19 of 19
+``ba98b03`` make again: own checks        6 min      all passed
+``ba98b03`` release run: ``fdb_eco``      --         started after the make; not finished when this
+                                                     record was written
+========================================  =========  ==============================================
 
 The make of ``6f7dba8`` took 1 hour 49 minutes. Its last own check, the drop
 sum, failed because its script refused the ECO configurations' reports, as
 not named ``fdb`` and ``fdb_way``. Commit ``ba98b03`` passes the names, and
 the same script then read 2.599% (``VDD``) and 2.697% (``VSS``) on that
-make's reports, within 3%. The make of ``ba98b03`` was killed in the top's
-run, after 12 minutes of it, when the partition's separate release run and
-a run of CI's ECO steps went beside it and the machine's 48 GB ran out
-(the kernel killed sign-off's 22 GB process). ``make signoff`` was then
-started again in the same clone with the machine otherwise idle; every
-layout stage was up to date, so it runs the two sign-offs and the own
-checks only.
+make's reports, within 3%. The first make of ``ba98b03`` was killed in the
+top's run, after 12 minutes of it, when the partition's separate release
+run and a run of CI's ECO steps went beside it and the machine's 48 GB ran
+out (the kernel killed sign-off's 22 GB process). ``make signoff
+SIGNOFF_FLAGS=--release`` was then run again in the same clone with the
+machine otherwise idle and ``SIGNOFF_WAY_JOBS=14``. Every layout stage was
+up to date, so it built nothing and ran both sign-offs and every own check,
+all passing, in 68 minutes. Its top run ended::
+
+    PASS  drc          3 of 3 items passed, 2898 s
+          note: the deck ran on 838 of the die's 4186 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS fdb_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+and the own checks with::
+
+    ir_sum: VDD: top 2.265% + partition 0.334% = 2.599% (at most 3%) PASS
+    ir_sum: VSS: top 2.340% + partition 0.357% = 2.697% (at most 3%) PASS
+    ir_sum: PASS
+
+Every figure of both runs, all 105 of the top's, equals that of the make of
+``6f7dba8``. The targets and their figures are given in the README.
 
 Not checked: sign-off's drc sampled 838 of the top's 4,186 windows and 80 of
 the partition's 396; the release runs judge the make's layouts and do not

@@ -372,11 +372,12 @@ default. It built release 1.1's databases of both levels from the RTL,
 applied ECO 1 at both levels, judged both ECO configurations whole with the
 release bars, and ran every one of the project's own checks on the ECO
 layouts. The partition passed with 30 checks (``runs/signoff_fdb_way.rst``,
-section 9). The top's run was killed when the machine ran out of memory,
-and the make is being run again in the same clone (runs record of the
-release, section 7). The make of commit ``6f7dba8``, from another clean
-clone, built the same layouts; its top run took 70 minutes with ``-j 14``
-and ended::
+section 9). The top's run was killed when the machine ran out of memory.
+The make, run again in the same clone, built nothing and passed whole: the
+top with 31 checks in 54 minutes (drc 2,898 s) and every own check (runs
+record of the release, section 7). The make of commit ``6f7dba8``, from
+another clean clone, built the same layouts, every figure equal; its top
+run took 70 minutes with ``-j 14`` and ended::
 
     PASS  drc          3 of 3 items passed, 4189 s
     PASS  levels       1 of 1 items passed, 0 s

@@ -15,21 +15,19 @@ three cycles. It is built on ASAP7 at 1.40 GHz (714 ps) as a top level `fdb`
 holding eight copies of the hardened way partition `fdb_way` (17 SRAM
 macros each, 136 in all).
 
-**Status: release 1.2 is release 1.1's layouts at outline 1.1 (a die of
-906 by 451.5 um, 2.007 to 1) with ECO 1, which adds the per-way entry
-counts WAY_COUNT[0..7] at 0x00A0 (interface datasheet, section 7.5) as a
-functional ECO on the routed databases. A `make signoff` with the release
-bars (`SIGNOFF_FLAGS=--release`) from a clean clone of commit `6f7dba8`
-built release 1.1's databases, applied the ECO stage and ended both ECO
-configurations' whole runs with SIGNOFF PASS (`fdb_way_eco` 30 and
-`fdb_eco` 31 checks, frozen, goals, levels and record included), and every
-own check passed but the drop sum, whose script refused the ECO
-configurations' report names; commit `ba98b03` fixes that, and the drop
-sum then passes on the same reports (2.60% and 2.70%). The closing run of
-`ba98b03` from a clean clone signed off the partition (30 checks, and 30
-again in a separate release run); its top run was killed when the machine
-ran out of memory, and `make signoff` is being run again in that clone
-(runs/release.rst, section 7). `signoff/pending` is empty.**
+**Status: release 1.2 is signed off: release 1.1's layouts at outline 1.1
+(a die of 906 by 451.5 um, 2.007 to 1) with ECO 1, which adds the per-way
+entry counts WAY_COUNT[0..7] at 0x00A0 (interface datasheet, section 7.5) as
+a functional ECO on the routed databases. In a clean clone of commit
+`ba98b03`, `make signoff SIGNOFF_FLAGS=--release` built release 1.1's
+databases, applied the ECO stage and ended both ECO configurations' whole
+runs with SIGNOFF PASS (`fdb_way_eco` 30 and `fdb_eco` 31 checks, frozen,
+goals, levels and record included), and every one of the project's own
+checks passed on the same layouts. Its first make was killed in the top's
+run when the machine ran out of memory; the make run again in the same
+clone built nothing and passed whole (runs/release.rst, section 7). A
+separate release run of `fdb_way_eco` in that clone passed again (30
+checks). `signoff/pending` is empty.**
 
 **Releases.**
 
@@ -50,16 +48,17 @@ reason from a report, a review or a failing test, written in its commit.
 ![fdb final layout](runs/fdb_8_eco1.png)
 
 *The top level's final layout of release 1.2 (layout run 26 with the ECO 1
-stage, from the closing `make signoff` of release 1.2, 906 by 451.5 um):
+stage, from the make signoff of commit `6f7dba8`, whose layout the closing
+run of `ba98b03` builds again, 906 by 451.5 um):
 eight way partitions in two rows, the spine between them with the front
 end, merge and engine at its west end, and the station channels between
 the columns. ECO 1's 121 cells at the top lie in the west block.*
 
 ## Targets and measured results
 
-The figures come from the closing `make signoff` of release 1.2 (layout run
-26 with ECO 1): sign-off's whole runs of both ECO configurations with the
-release bars (runs/eco1.rst, section 4; runs/signoff_fdb.rst and
+The figures come from the closing `make signoff` of release 1.2 (commit
+`ba98b03`, layout run 26 with ECO 1): sign-off's whole runs of both ECO
+configurations with the release bars (runs/eco1.rst, section 4; runs/signoff_fdb.rst and
 runs/signoff_fdb_way.rst, section 9) and the project's own checks on the
 same layouts.
 
