@@ -173,8 +173,7 @@ Run                                       Time       Verdict
 ``ba98b03`` make again: ``fdb_way_eco``   7 min      SIGNOFF PASS, 30 passed, record 19 of 19
 ``ba98b03`` make again: ``fdb_eco``       54 min     SIGNOFF PASS, 31 passed, record 19 of 19
 ``ba98b03`` make again: own checks        6 min      all passed
-``ba98b03`` release run: ``fdb_eco``      --         started after the make; not finished when this
-                                                     record was written
+``ba98b03`` release run: ``fdb_eco``      53 min     SIGNOFF PASS, 31 passed, record 19 of 19
 ========================================  =========  ==============================================
 
 The make of ``6f7dba8`` took 1 hour 49 minutes. Its last own check, the drop
@@ -204,7 +203,11 @@ and the own checks with::
     ir_sum: PASS
 
 Every figure of both runs, all 105 of the top's, equals that of the make of
-``6f7dba8``. The targets and their figures are given in the README.
+``6f7dba8``. The separate release runs of both configurations in the same
+clone (``signoff run signoff/fdb_way_eco.toml --release -j 3`` beside the
+first make, ``signoff run signoff/fdb_eco.toml --release -j 12`` after the
+second) passed with the same figures. The targets and their figures are
+given in the README.
 
 Not checked: sign-off's drc sampled 838 of the top's 4,186 windows and 80 of
 the partition's 396; the release runs judge the make's layouts and do not

@@ -25,9 +25,9 @@ runs with SIGNOFF PASS (`fdb_way_eco` 30 and `fdb_eco` 31 checks, frozen,
 goals, levels and record included), and every one of the project's own
 checks passed on the same layouts. Its first make was killed in the top's
 run when the machine ran out of memory; the make run again in the same
-clone built nothing and passed whole (runs/release.rst, section 7). A
-separate release run of `fdb_way_eco` in that clone passed again (30
-checks). `signoff/pending` is empty.**
+clone built nothing and passed whole (runs/release.rst, section 7).
+Separate release runs of both ECO configurations in that clone passed
+again (30 and 31 checks). `signoff/pending` is empty.**
 
 **Releases.**
 
