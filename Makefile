@@ -18,7 +18,7 @@
 #
 #   ci-way            fdb_way through detailed routing, then sign-off's
 #                     constraint, macro, grid, routing and slack checks;
-#                     fails on anything that signoff/pending does not list
+#                     fails on anything that tb/pending does not list
 #
 # Tool versions and which tool runs each step: tools/README.rst.
 
@@ -34,7 +34,6 @@ include flow/common/outline.mk
 include flow/common/orfs.mk
 include $(wildcard flow/*/level.mk)
 include flow/common/handoff.mk
-include eco/eco.mk
 -include model/murphi/model.mk
 include ci.mk
 include signoff.mk

@@ -15,11 +15,11 @@ CI_SIGNOFF = signoff run $(SIGNOFF_VARS) -j $(CI_THREADS)
 CI_TOP_TARGET := $(firstword $(filter ci-top ci-fdb,$(shell sed -n 's/^\(ci-[a-z_]*\):.*/\1/p' flow/fdb/level.mk)))
 CI_TOP_CHECKS := sdc$(comma)constrained$(comma)exceptions$(comma)placement$(comma)macros$(comma)grid$(comma)routing$(comma)slack
 # The top goes as far as it can. A flow that stops short of a routed layout
-# passes only while signoff/pending lists the top's routing as open.
+# passes only while tb/pending lists the top's routing as open.
 CI_TOP_LAYOUT  = $(CI_MAKE) fdb-eco && \
                    $(CI_SIGNOFF) signoff/fdb.toml --only $(CI_TOP_CHECKS) --out $(CI_BUILD)/so_fdb_layout
 CI_TOP_OPEN    = { echo "ci: the top's flow stopped short of a routed layout"; \
-                   grep '^fdb:routing ' signoff/pending; }
+                   grep '^fdb:routing ' tb/pending; }
 CI_TOP_FLOW    = $(if $(CI_TOP_TARGET),$(CI_MAKE) $(CI_TOP_TARGET),$(CI_MAKE) fdb_way-views && \
                    { $(CI_TOP_LAYOUT) || { [ ! -f $(FDB_RESULTS)/5_route.odb ] && $(CI_TOP_OPEN); }; })
 
@@ -27,8 +27,7 @@ CI_CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_2
 CI_SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
 CI_STEPS := ci-signoff-way ci-signoff-top ci-model ci-layout-way ci-layout-top \
-            ci-early-way ci-early-top ci-targets-way ci-targets-top ci-equiv-way ci-equiv-top \
-            ci-signoff-way-eco1 ci-signoff-top-eco1 ci-model-eco1 ci-layout-eco1 ci-equiv-eco1
+            ci-early-way ci-early-top ci-targets-way ci-targets-top ci-equiv-way ci-equiv-top
 
 .PHONY: ci $(CI_STEPS)
 
@@ -115,33 +114,3 @@ ci-equiv-way:
 
 ci-equiv-top:
 	$(call ci_step,equiv-top,$(CI_MAKE) fdb-eqcheck)
-
-# ==============================================================================
-# ECO 1
-# ==============================================================================
-
-# The ECO configurations' sources and benches, the patched model, the ECO
-# stage on the databases that the layout steps above routed, with sign-off's
-# frozen and layout checks, and the equivalence of its netlists with the
-# patched RTL.
-CI_ECO_CHECKS := frozen$(comma)$(CI_TOP_CHECKS)
-
-ci-signoff-way-eco1:
-	$(call ci_step,signoff-way-eco1,$(CI_MAKE) eco-src && \
-	  $(CI_SIGNOFF) signoff/fdb_way_eco.toml --only lock$(comma)design$(comma)bench --out $(CI_BUILD)/so_fdb_way_eco)
-
-ci-signoff-top-eco1:
-	$(call ci_step,signoff-top-eco1,$(CI_MAKE) eco-src && \
-	  $(CI_SIGNOFF) signoff/fdb_eco.toml --only lock$(comma)design$(comma)bench --out $(CI_BUILD)/so_fdb_eco)
-
-ci-model-eco1:
-	$(call ci_step,model-eco1,$(CI_MAKE) eco-src && python3 $(ECO_SRC)/model/test_model.py)
-
-ci-layout-eco1:
-	$(call ci_step,layout-eco1,$(CI_MAKE) fdb_way-eco1 fdb_way-eco1-views && \
-	  $(CI_SIGNOFF) signoff/fdb_way_eco.toml --only $(CI_ECO_CHECKS) --out $(CI_BUILD)/so_fdb_way_eco_layout && \
-	  $(CI_MAKE) fdb-eco1 && \
-	  $(CI_SIGNOFF) signoff/fdb_eco.toml --only $(CI_ECO_CHECKS) --out $(CI_BUILD)/so_fdb_eco_layout)
-
-ci-equiv-eco1:
-	$(call ci_step,equiv-eco1,$(CI_MAKE) fdb_way-eco1-eqcheck && $(CI_MAKE) fdb-eco1-eqcheck)

@@ -299,6 +299,7 @@ class FdbModel:
         self.counters = dict.fromkeys(COUNTERS, 0)
         self.sequence = 0
         self.entry_count = 0
+        self.way_counts = [0] * WAYS
         self.learn_enable = 1
         self.inject = 0
         self.pointer = 0
@@ -366,7 +367,12 @@ class FdbModel:
             self.ram[r][way][bucket] = codes
 
     def write_slot(self, way, bucket, slot, entry):
+        # The way counts a slot that changes between empty and held, judged
+        # by the valid bit of the job's stored copy (corrected where it was
+        # correctable); a scrub's rewrite is not counted.
         row = self.stored_row(way, bucket)
+        was = (row[slot] >> DATA_POSITIONS[76]) & 1
+        self.way_counts[way] += int(entry is not None) - was
         row[slot] = encode(pack_entry(entry))
         self.write_row(way, bucket, row, slot)
 
@@ -717,6 +723,8 @@ class FdbModel:
             journal = self.journals[(address - 0x80) >> 2]
             return [journal.head, journal.tail, journal.drops,
                     journal.flag][address & 3]
+        if 0x00A0 <= address < 0x00A0 + WAYS:
+            return self.way_counts[address - 0x00A0]
         if 0x8000 <= address < 0x8000 + WAYS * 1024:
             offset = address - 0x8000
             way, rest = divmod(offset, 1024)

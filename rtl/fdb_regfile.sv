@@ -91,10 +91,12 @@ module fdb_regfile (
   localparam logic [15:0] A_RESULT_LO   = 16'h0056;
   localparam logic [15:0] A_RESULT_HI   = 16'h0057;
   localparam logic [15:0] A_RESULT_DATA = 16'h0058;
+  localparam logic [15:0] A_WAY_COUNT   = 16'h00A0;
 
   localparam logic [31:0] ID_VALUE      = 32'h4644_4201;
   localparam logic [63:0] GOLDEN        = 64'h9E37_79B9_7F4A_7C15;
   localparam logic [11:0] CSR_JRN_FLAG  = 12'h005;
+  localparam logic [11:0] CSR_COUNT     = 12'h006;
   localparam logic [2:0]  BAD_OPERATION = 3'd7;
 
   // ==========================================================================
@@ -105,6 +107,7 @@ module fdb_regfile (
   logic       is_seed_stage;
   logic       is_seed_active;
   logic       is_jrn;
+  logic       is_count;
   logic       is_window;
   logic       is_commit;
   logic       is_go;
@@ -116,6 +119,7 @@ module fdb_regfile (
   assign is_seed_stage  = acc_addr[15:4] == 12'h002;
   assign is_seed_active = (acc_addr[15:4] == 12'h003) && !acc_we;
   assign is_jrn         = acc_addr[15:5] == 11'h004;
+  assign is_count       = (acc_addr[15:3] == A_WAY_COUNT[15:3]) && !acc_we;
   assign is_window      = (acc_addr[15:13] == 3'b100) && !acc_we;
   assign is_commit      = (acc_addr == A_SEED_COMMIT) && acc_we;
   assign is_go          = (acc_addr == A_CMD_GO) && acc_we;
@@ -129,6 +133,8 @@ module fdb_regfile (
       target_way = acc_addr[3:1];
     else if (is_jrn)
       target_way = acc_addr[4:2];
+    else if (is_count)
+      target_way = acc_addr[2:0];
     else
       target_way = acc_addr[12:10];
   end
@@ -197,7 +203,7 @@ module fdb_regfile (
 
   always_ff @(posedge clk) begin
     start_status <= is_status;
-    start_csr    <= is_seed_active || is_window || (is_jrn && (!acc_we || jrn_writable));
+    start_csr    <= is_seed_active || is_window || is_count || (is_jrn && (!acc_we || jrn_writable));
     start_commit <= is_commit;
     start_go     <= is_go && go_valid;
     start_target <= 8'(1) << target_way;
@@ -286,6 +292,8 @@ module fdb_regfile (
         csr_addr <= {11'd0, acc_addr[0]};
       else if (is_jrn)
         csr_addr <= 12'h002 + {10'd0, acc_addr[1:0]};
+      else if (is_count)
+        csr_addr <= CSR_COUNT;
       else
         csr_addr <= {2'b01, acc_addr[9:0]};
     end

@@ -7,7 +7,7 @@ settings, to the floorplan and scan targets: core utilization, the top's
 outline, macro halos, pin sides, macro orientation, scan chains and routing
 layers. Prints one line per check and a summary; exits 1 on any failure or
 on an input that cannot be read. A failure whose key (targets:LEVEL:CHECK)
-stands in signoff/pending is printed as OPEN with its row's reason and does
+stands in tb/pending is printed as OPEN with its row's reason and does
 not fail the run, and a listed check that passes fails it."""
 
 import argparse
@@ -75,7 +75,7 @@ class Report:
     def line(self, check, ok, text):
         reason = self.pending.pop(f"targets:{self.level}:{check}", None)
         if reason is not None and ok:
-            verdict, text = "FAIL", f"{text}; listed in signoff/pending but passes"
+            verdict, text = "FAIL", f"{text}; listed in tb/pending but passes"
             ok = False
         elif reason is not None:
             verdict, text = "OPEN", f"{text}; pending: {reason}"
@@ -250,7 +250,7 @@ def check_outline(report, target, die):
 
 
 def read_pending(path, level):
-    """Rows of signoff/pending that name this level's targets, key -> reason."""
+    """Rows of tb/pending that name this level's targets, key -> reason."""
     rows = {}
     if not path.is_file():
         return rows
@@ -544,7 +544,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEFs")
     parser.add_argument("--config", help="the level's config.mk (default flow/LEVEL/config.mk)")
     parser.add_argument("--floorplan", help="the level's floorplan script (default flow/LEVEL/floorplan.py)")
-    parser.add_argument("--pending", default=str(ROOT / "signoff/pending"), help="the open items")
+    parser.add_argument("--pending", default=str(ROOT / "tb/pending"), help="the open items")
     args = parser.parse_args()
 
     target = TARGETS[args.level]
@@ -588,7 +588,7 @@ def main():
     check_layers(report, target, settings, pins, nets)
 
     for key in sorted(report.pending):
-        print(f"{TOOL}: {args.level} {key.split(':', 2)[2]:12s} FAIL  {key} in signoff/pending names no check")
+        print(f"{TOOL}: {args.level} {key.split(':', 2)[2]:12s} FAIL  {key} in tb/pending names no check")
         report.failed += 1
     verdict = "PASS" if not report.failed else "FAIL"
     print(f"{TOOL}: {args.level} {args.def_file}: {report.passed} passed, {report.open} open, "

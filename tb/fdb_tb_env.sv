@@ -117,6 +117,13 @@ class fdb_tb_env;
   bit          focus_on    = 1'b0;
   logic [59:0] focus_key   = '0;
 
+  // Edges that bracket the insert of a watched key on lane sa: the last read
+  // that missed it and the first that hit it
+  bit          watch_on    = 1'b0;
+  logic [59:0] watch_key   = '0;
+  longint      watch_old   = -1;
+  longint      watch_new   = -1;
+
   // Result pairs of two keys looked up in one cycle (sa: p_key, da: z_key)
   bit          pair_on     = 1'b0;
   logic [59:0] pair_p_key  = '0;
@@ -535,6 +542,10 @@ class fdb_tb_env;
         ok = 1'b0;
         why = $sformatf("%s lookup of %015h read at edge %0d: malformed result %05h", lname, key, t, r);
       end else if (km.exists(key)) begin
+        if (watch_on && lane == 0 && key == watch_key) begin
+          if (!r[16]) watch_old = t;
+          else if (watch_new < 0) watch_new = t;
+        end
         if (!km[key].check(r, t, lane[0])) begin
           ok = 1'b0;
           why = $sformatf("%s lookup of %015h read at edge %0d: %s, allowed:%s", lname, key, t, result_text(r),

@@ -42,6 +42,7 @@ package fdb_tb_pkg;
   localparam logic [15:0] R_JRN_TAIL        = 16'h0081;
   localparam logic [15:0] R_JRN_DROPS       = 16'h0082;
   localparam logic [15:0] R_JRN_FLAG        = 16'h0083;
+  localparam logic [15:0] R_WAY_COUNT       = 16'h00A0;
   localparam logic [15:0] R_JRN_WINDOW      = 16'h8000;
 
   localparam logic [31:0] ID_VALUE          = 32'h4644_4201;

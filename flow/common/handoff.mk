@@ -14,9 +14,8 @@ HANDOFF_OUT     ?= build/handoff
 HANDOFF_THREADS ?= 4
 
 # Sign-off judges the ECO stage's copy of the final layout, so it is the one
-# handed on: ECO 1's stage for release 1.2, the timing ECO's for release 1.1
-# (FDB_RELEASE, signoff.mk).
-HANDOFF_STAGE ?= $(if $(filter 1.1,$(FDB_RELEASE)),7_eco,8_eco1)
+# handed on.
+HANDOFF_STAGE ?= 7_eco
 
 HANDOFF_CORNERS := WC TC BC
 HANDOFF_MODES   := func shift

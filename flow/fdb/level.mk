@@ -194,8 +194,7 @@ $(FDB_RESULTS)/7_eco.spef: $(FDB_RESULTS)/7_eco.odb
 $(FDB_WAY_RESULTS)/7_eco.spef: $(FDB_WAY_RESULTS)/7_eco.odb
 	if [ -f $(@D)/7_eco.session.spef ]; then cp $(@D)/7_eco.session.spef $@; else cp $(@D)/6_final.spef $@; fi
 
-# The stage, partition views and sign-off reports that the checks read:
-# release 1.1's by default, ECO 1's from eco/eco.mk.
+# The stage, partition views and sign-off reports that the checks read.
 FDB_CHECK_STAGE  ?= 7_eco
 FDB_CHECK_VIEWS  ?= $(FDB_WAY_VIEWS)
 FDB_CHECK_SO_TOP ?= $(SIGNOFF_OUT)/fdb

@@ -147,7 +147,7 @@ fdb_way-report:
 # The flow through detailed routing, then sign-off's checks of what layout
 # owns: a name that matches nothing, an unconstrained end, an illegal macro,
 # a supply pin off the grid, an open, a short or a router violation, and
-# negative slack. Only failures that signoff/pending lists pass.
+# negative slack. Only failures that tb/pending lists pass.
 ci-way: $(WAY_RESULTS)/5_route.def
 	signoff run signoff/fdb_way.toml $(SIGNOFF_VARS) -D stage=5_route \
 	  --only sdc,constrained,exceptions,placement,macros,grid,routing,slack

@@ -119,7 +119,7 @@ module fdb_way (
   logic [15:0] jrn_tail;
   logic [31:0] jrn_drops;
   logic        jrn_flag;
-  logic [10:0] count;
+  logic [11:0] count;
   logic        tail_we;
   logic [15:0] tail_wdata;
   logic        flag_clr;

@@ -20,7 +20,7 @@ module fdb_way_csr (
   input  logic [15:0]  jrn_tail,
   input  logic [31:0]  jrn_drops,
   input  logic         jrn_flag,
-  input  logic [10:0]  count,
+  input  logic [11:0]  count,
   output logic         tail_we,
   output logic [15:0]  tail_wdata,
   output logic         flag_clr,
@@ -150,7 +150,7 @@ module fdb_way_csr (
         A_JRN_TAIL:  read_value = {16'd0, jrn_tail};
         A_JRN_DROPS: read_value = jrn_drops;
         A_JRN_FLAG:  read_value = {31'd0, jrn_flag};
-        A_COUNT:     read_value = {21'd0, count};
+        A_COUNT:     read_value = {20'd0, count};
         default:     read_value = 32'd0;
       endcase
     end

@@ -51,7 +51,7 @@ module fdb_way_write (
   output logic         rec_valid,
   output logic [127:0] rec,
 
-  output logic [10:0]  count,
+  output logic [11:0]  count,
 
   output logic [1:0]   w0_jid,
   output logic [1:0]   w1_jid
@@ -211,14 +211,14 @@ module fdb_way_write (
     if (!rst_n) begin
       count_up   <= 1'b0;
       count_down <= 1'b0;
-      count      <= 11'd0;
+      count      <= 12'd0;
     end else begin
       count_up   <= tbl_we && (op == OP_ENTRY) && !was_valid;
       count_down <= tbl_we && (op == OP_CLEAR) && was_valid;
       if (count_up)
-        count <= count + 11'd1;
+        count <= count + 12'd1;
       else if (count_down)
-        count <= count - 11'd1;
+        count <= count - 12'd1;
     end
   end
 
