@@ -1,6 +1,7 @@
 {
   "top": "fdb_way",
   "files": [
+    "rtl/way/fdb_clock_gate.sv",
     "rtl/way/fdb_reset_sync.sv",
     "rtl/way/fdb_sram_256x128.sv",
     "rtl/way/fdb_sram_256x64.sv",

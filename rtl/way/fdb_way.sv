@@ -88,12 +88,13 @@ module fdb_way (
 
   assign ft_out = ft_in;
 
-  // Scan cells are stitched by the flow.
+  // Scan cells are stitched by the flow. The shift enable also opens the
+  // SRAM clock gates.
   assign scan_out = 1'b0;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_scan;
-  assign unused_scan = scan_en ^ scan_in;
+  assign unused_scan = scan_in;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // ==========================================================================
@@ -414,6 +415,7 @@ module fdb_way (
   fdb_way_journal u_journal (
     .clk        (clk),
     .rst_n      (rst_local_n),
+    .scan_en    (scan_en),
     .clear      (clear),
     .clear_row  (clear_row),
     .rec_valid  (rec_valid),
@@ -438,6 +440,7 @@ module fdb_way (
   fdb_way_replica u_replica_s (
     .clk       (clk),
     .rst_n     (rst_local_n),
+    .scan_en   (scan_en),
     .rd_en     (s_rd_en),
     .rd_direct (s_rd_direct),
     .rd_hash   (s_rd_hash),
@@ -453,6 +456,7 @@ module fdb_way (
   fdb_way_replica u_replica_d (
     .clk       (clk),
     .rst_n     (rst_local_n),
+    .scan_en   (scan_en),
     .rd_en     (d_rd_en),
     .rd_direct (d_rd_direct),
     .rd_hash   (d_rd_hash),

@@ -5,6 +5,7 @@
 module fdb_way_journal (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         clear,
   input  logic [7:0]   clear_row,
@@ -89,8 +90,18 @@ module fdb_way_journal (
   assign addr  = clear ? clear_row : (push ? head[7:0] : rd_index);
   assign wdata = clear ? 128'd0 : rec;
 
+  // the macro is clocked only for a record, a clear or a register read
+  logic clk_sram;
+
+  fdb_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (scan_en),
+    .gated_clk   (clk_sram)
+  );
+
   fdb_sram_256x128 u_sram (
-    .clk   (clk),
+    .clk   (clk_sram),
     .ce    (ce),
     .we    (we),
     .addr  (addr),

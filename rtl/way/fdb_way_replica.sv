@@ -5,6 +5,7 @@
 module fdb_way_replica (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         rd_en,
   input  logic         rd_direct,
@@ -51,8 +52,26 @@ module fdb_way_replica (
              || (sel_where && (rd_where[9:8] == 2'(b)))
              || (sel_hash && (rd_hash[9:8] == 2'(b)));
 
+    // each macro is clocked only in the cycles that access its bank
+    logic clk_low;
+    logic clk_high;
+
+    fdb_clock_gate u_gate_low (
+      .clk         (clk),
+      .enable      (ce),
+      .test_enable (scan_en),
+      .gated_clk   (clk_low)
+    );
+
+    fdb_clock_gate u_gate_high (
+      .clk         (clk),
+      .enable      (ce),
+      .test_enable (scan_en),
+      .gated_clk   (clk_high)
+    );
+
     fdb_sram_256x128 u_low (
-      .clk   (clk),
+      .clk   (clk_low),
       .ce    (ce),
       .we    (we),
       .addr  (addr),
@@ -61,7 +80,7 @@ module fdb_way_replica (
     );
 
     fdb_sram_256x64 u_high (
-      .clk   (clk),
+      .clk   (clk_high),
       .ce    (ce),
       .we    (we),
       .addr  (addr),
