@@ -5,13 +5,13 @@
 set block [ord::get_db_block]
 
 # ==============================================================================
-# SRAM clock pins onto the register tree
+# SRAM clock gates onto the register tree
 # ==============================================================================
 
-# Each SRAM gets a buffer of its own beside its clock pin, fed in parallel
-# with the nearest leaf buffer of the register tree, so the SRAM is clocked
-# as a leaf: hanging the pins on a leaf net itself put 25 fF a pin and the
-# wire into the stack on one leaf (370 ps of slew, 160 ps late).
+# Each SRAM's clock gate stands beside its clock pin, fed in parallel with
+# the nearest leaf buffer of the register tree, so the SRAM is clocked as a
+# leaf: hanging the pins on a leaf net itself put 25 fF a pin and the wire
+# into the stack on one leaf (370 ps of slew, 160 ps late).
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -37,13 +37,10 @@ foreach net [$block getNets] {
 }
 if {![llength $leaves]} { error "post_cts: no leaf of the clock tree found" }
 
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set dbu [$block getDbUnitsPerMicron]
-set index 0
-foreach entry $::sram_clock_pins {
-  lassign $entry iterm
-  set macro [$iterm getInst]
-  lassign [pin_centre $iterm] px py
+foreach entry $::sram_gates {
+  lassign $entry gate pin
+  set macro [$pin getInst]
+  lassign [pin_centre $pin] px py
   set best ""
   foreach leaf $leaves {
     lassign $leaf feed lx ly
@@ -55,18 +52,13 @@ foreach entry $::sram_clock_pins {
   }
 
   # The pin edge faces the logic channel: west for R0, east for MY.
-  set step [expr {int(1.5 * $dbu)}]
-  set bx [expr {[$macro getOrient] eq "MY" ? $px + $step : $px - $step - [$buffer_master getWidth]}]
-  set buffer [odb::dbInst_create $block $buffer_master sram_clkbuf_$index]
-  $buffer setLocation $bx $py
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block sram_clk_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  puts "post_cts: [$macro getName]/clk by sram_clkbuf_$index from [$best getName]"
-  incr index
+  set step [expr {int(1.5 * [$block getDbUnitsPerMicron])}]
+  set width [[$gate getMaster] getWidth]
+  set gx [expr {[$macro getOrient] eq "MY" ? $px + $step : $px - $step - $width}]
+  $gate setLocation $gx $py
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] connect $best
+  puts "post_cts: [$macro getName]/clk by [$gate getName] from [$best getName]"
 }
 global_connect
 detailed_placement
