@@ -16,6 +16,10 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 21 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# The top's clock slew limit holds inside the partition too, the SRAM clock
+# gates' outputs included.
+set_max_transition -clock_path 80 [get_clocks clk]
+
 # ==============================================================================
 # Derates
 # ==============================================================================

@@ -29,3 +29,13 @@ way_report      = "build/signoff/fdb_way/report.json"
 synth = "build/fdb/synth/fdb.v"
 def   = "build/fdb/results/asap7/fdb/base/$stage.def"
 gds   = "build/fdb/results/asap7/fdb/base/7_eco.gds"
+
+# ------------------------------------------------------------------------------
+# Power of release 1.3
+# ------------------------------------------------------------------------------
+
+# The whole workload run at TT, as for release 1.2's 986.5 mW: eight
+# partitions at their own run's power and the top's own cells.
+[[goal]]
+figure = "power_mw"
+max    = 650

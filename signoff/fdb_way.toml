@@ -16,3 +16,13 @@ stage   = "7_eco"
 synth = "build/fdb_way/synth/fdb_way.v"
 def   = "$results/$stage.def"
 gds   = "$results/7_eco.gds"
+
+# ------------------------------------------------------------------------------
+# Power of release 1.3
+# ------------------------------------------------------------------------------
+
+# The whole workload run at TT, as for release 1.2's 115.8 mW; the SRAM
+# clock gates bring it down (power record, section 2).
+[[goal]]
+figure = "power_mw"
+max    = 75

@@ -183,7 +183,7 @@ FDB_KIT_CORNER_WC := SS
 FDB_KIT_CORNER_TC := TT
 FDB_KIT_CORNER_BC := FF
 
-.PHONY: fdb-check-utilization fdb-check-channels fdb-check-slvt fdb-check-clocks \
+.PHONY: fdb-check-utilization fdb-check-channels fdb-check-slvt fdb-check-clocks fdb-check-clocks-way \
         fdb-check-flat fdb-check-scan fdb-check-reset fdb-check-ir
 
 # The own checks read the layouts that sign-off reads: the ECO stage's, with
@@ -202,7 +202,7 @@ FDB_CHECK_SO_WAY ?= $(SIGNOFF_OUT)/fdb_way
 FDB_CHECK_CONFIG_TOP ?= fdb
 FDB_CHECK_CONFIG_WAY ?= fdb_way
 
-fdb-checks: fdb-check-utilization fdb-check-channels fdb-check-slvt fdb-check-clocks \
+fdb-checks: fdb-check-utilization fdb-check-channels fdb-check-slvt fdb-check-clocks fdb-check-clocks-way \
             fdb-check-flat fdb-check-scan fdb-check-reset fdb-check-ir
 
 fdb-check-utilization:
@@ -229,6 +229,21 @@ fdb-check-clocks: $(FDB_RESULTS)/$(FDB_CHECK_STAGE).spef
 	  CLOCK_LIBS="$$libs $$way" \
 	    sta -exit -no_init scripts/clock_tree.tcl > $(FDB_CHECKS)/clocks_$${corner}_$$mode.log 2>&1 || status=1; \
 	  grep "^clock_tree:" $(FDB_CHECKS)/clocks_$${corner}_$$mode.log | tail -4; \
+	done; done; exit $$status
+
+# The partition's own tree, its SRAM clock gates included, on its final
+# netlist and extraction.
+fdb-check-clocks-way: $(FDB_WAY_RESULTS)/$(FDB_CHECK_STAGE).spef
+	@mkdir -p $(FDB_CHECKS)
+	@status=0; for corner in WC TC BC; do for mode in func shift; do \
+	  case $$corner in WC) libs="$(call fdb_corner_libs,SS)";; TC) libs="$(call fdb_corner_libs,TT)";; \
+	    BC) libs="$(call fdb_corner_libs,FF)";; esac; \
+	  CLOCK_NETLIST=$(FDB_WAY_RESULTS)/$(FDB_CHECK_STAGE).v CLOCK_TOP=fdb_way \
+	  CLOCK_SPEF=$(FDB_WAY_RESULTS)/$(FDB_CHECK_STAGE).spef \
+	  CLOCK_SDC=constraints/fdb_way.$$mode.sdc CLOCK_LABEL=way/$$corner/$$mode \
+	  CLOCK_LIBS="$$libs $(FDB_SRAM_LIBS)" \
+	    sta -exit -no_init scripts/clock_tree.tcl > $(FDB_CHECKS)/clocks_way_$${corner}_$$mode.log 2>&1 || status=1; \
+	  grep "^clock_tree:" $(FDB_CHECKS)/clocks_way_$${corner}_$$mode.log | tail -4; \
 	done; done; exit $$status
 
 # The top's netlist and extraction, less their extension; the study at

@@ -8,10 +8,10 @@ set block [ord::get_db_block]
 # SRAM clock gates onto the register tree
 # ==============================================================================
 
-# Each SRAM's clock gate stands beside its clock pin, fed in parallel with
-# the nearest leaf buffer of the register tree, so the SRAM is clocked as a
-# leaf: hanging the pins on a leaf net itself put 25 fF a pin and the wire
-# into the stack on one leaf (370 ps of slew, 160 ps late).
+# Each SRAM's clock gate stands beside its clock pin behind a buffer of its
+# own, fed in parallel with the nearest leaf buffer of the register tree, so
+# the gate is clocked as a leaf. The gates' clock pins (2.1 fF each) hung
+# straight on the leaves' feed nets slewed up to 171 ps at the slow corner.
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -37,6 +37,8 @@ foreach net [$block getNets] {
 }
 if {![llength $leaves]} { error "post_cts: no leaf of the clock tree found" }
 
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set index 0
 foreach entry $::sram_gates {
   lassign $entry gate pin
   set macro [$pin getInst]
@@ -53,12 +55,28 @@ foreach entry $::sram_gates {
 
   # The pin edge faces the logic channel: west for R0, east for MY.
   set step [expr {int(1.5 * [$block getDbUnitsPerMicron])}]
-  set width [[$gate getMaster] getWidth]
-  set gx [expr {[$macro getOrient] eq "MY" ? $px + $step : $px - $step - $width}]
+  set gate_width [[$gate getMaster] getWidth]
+  set buffer_width [$buffer_master getWidth]
+  if {[$macro getOrient] eq "MY"} {
+    set gx [expr {$px + $step}]
+    set bx [expr {$gx + $gate_width}]
+  } else {
+    set gx [expr {$px - $step - $gate_width}]
+    set bx [expr {$gx - $buffer_width}]
+  }
   $gate setLocation $gx $py
   $gate setPlacementStatus PLACED
-  [$gate findITerm CLK] connect $best
-  puts "post_cts: [$macro getName]/clk by [$gate getName] from [$best getName]"
+
+  set buffer [odb::dbInst_create $block $buffer_master sram_clkbuf_$index]
+  $buffer setLocation $bx $py
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block sram_clk_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  [$gate findITerm CLK] connect $net
+  puts "post_cts: [$macro getName]/clk by [$gate getName] and sram_clkbuf_$index from [$best getName]"
+  incr index
 }
 global_connect
 detailed_placement
