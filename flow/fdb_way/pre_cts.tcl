@@ -1,16 +1,19 @@
 # ------------------------------------------------------------------------------
-# pre_cts.tcl    Take the SRAM clock gates off the tree builder
+# pre_cts.tcl    SRAM clock gates beside their macros
 # ------------------------------------------------------------------------------
 
-# The tree builder puts macros, and the gates in front of them, on a tree of
-# their own, clocked well before the flops. Each SRAM's clock gate is cut
-# from the clock net here and hung on the register tree's leaves after it
-# is built (post_cts.tcl).
+# Each SRAM's clock gate is placed beside its macro's clock pin, so that the
+# gated net is a stub and the tree builder takes the gate's clock pin as a
+# sink of the register tree. Hung on the leaves' feed nets after the tree
+# instead, the gates and their buffers slewed up to 158 ps at the slow
+# corner.
 
 source $::env(FDB_ROOT)/flow/common/reread_sdc.tcl
 
-set ::sram_gates {}
-foreach inst [[ord::get_db_block] getInsts] {
+set block [ord::get_db_block]
+set step [expr {int(1.5 * [$block getDbUnitsPerMicron])}]
+set gates 0
+foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm clk]
   set net [$pin getNet]
@@ -27,9 +30,16 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[llength [$net getITerms]] != 2} {
     error "pre_cts: [$net getName] drives more than [$inst getName]"
   }
-  $net setSigType CLOCK
-  set gate_clock [$gate findITerm CLK]
-  lappend ::sram_gates [list $gate $pin [[$gate_clock getNet] getName]]
-  $gate_clock disconnect
+
+  # The pin edge faces the logic channel: west for R0, east for MY.
+  set box [$pin getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set width [[$gate getMaster] getWidth]
+  set gx [expr {[$inst getOrient] eq "MY" ? $px + $step : $px - $step - $width}]
+  $gate setLocation $gx $py
+  $gate setPlacementStatus PLACED
+  incr gates
 }
-puts "pre_cts: [llength $::sram_gates] SRAM clock gates taken off the clock net"
+detailed_placement
+puts "pre_cts: $gates SRAM clock gates placed beside their macros"
