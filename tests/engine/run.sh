@@ -32,7 +32,7 @@ if [ "${FILL:-0}" = 1 ]; then
   verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
     -Mdir "$OUT"/fill --top-module tb_fdb_engine_fill \
     "$ROOT"/rtl/fdb_top_pkg.sv "$ROOT"/rtl/way/*.sv $(ls "$ROOT"/rtl/fdb*.sv | grep -v _pkg) \
-    "$ROOT"/tb/models/fakeram_256x128.v "$ROOT"/tb/models/fakeram_256x64.v \
+    "$ROOT"/tb/models/fakeram_256x128.v "$ROOT"/tb/models/fakeram_256x64.v "$ROOT"/tests/models/icg_cell.sv \
     "$ROOT"/tests/engine/tb_fdb_engine_fill.sv > "$OUT"/build_fill.log
   "$OUT"/fill/Vtb_fdb_engine_fill +verilator+seed+"$SEED" | tee "$OUT"/run_fill.log
   grep -q "^PASS tb_fdb_engine_fill" "$OUT"/run_fill.log

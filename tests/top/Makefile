@@ -11,18 +11,20 @@ WAY_RTL := $(wildcard $(ROOT)/rtl/way/*.sv)
 TOP_RTL := $(addprefix $(ROOT)/rtl/, \
              fdb_frontend.sv fdb_bcast.sv fdb_csr_stage.sv fdb_return.sv fdb_merge.sv fdb_station.sv \
              fdb_regport.sv fdb_regfile.sv fdb.sv)
-MODELS  := $(ROOT)/tb/models/fakeram_256x128.v $(ROOT)/tb/models/fakeram_256x64.v
+MODELS  := $(ROOT)/tb/models/fakeram_256x128.v $(ROOT)/tb/models/fakeram_256x64.v $(ROOT)/tests/models/icg_cell.sv
 
 run: $(BUILD)/Vfdb_top_tb $(BUILD)/regfile/Vfdb_regfile_tb
 	cd $(ROOT) && $(BUILD)/Vfdb_top_tb
 	cd $(ROOT) && $(BUILD)/regfile/Vfdb_regfile_tb
 
 $(BUILD)/Vfdb_top_tb: fdb_top_tb.sv $(ROOT)/rtl/fdb_top_pkg.sv $(WAY_RTL) $(TOP_RTL) $(ENGINE) $(MODELS)
+	@mkdir -p $(BUILD)
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module fdb_top_tb --Mdir $(BUILD) -o Vfdb_top_tb \
 	  $(ROOT)/rtl/fdb_top_pkg.sv $(WAY_RTL) $(ENGINE) $(TOP_RTL) $(MODELS) fdb_top_tb.sv
 
 $(BUILD)/regfile/Vfdb_regfile_tb: fdb_regfile_tb.sv $(ROOT)/rtl/fdb_regfile.sv
+	@mkdir -p $(BUILD)/regfile
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module fdb_regfile_tb --Mdir $(BUILD)/regfile -o Vfdb_regfile_tb \
 	  $(ROOT)/rtl/fdb_regfile.sv fdb_regfile_tb.sv
