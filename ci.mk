@@ -26,7 +26,7 @@ CI_TOP_FLOW    = $(if $(CI_TOP_TARGET),$(CI_MAKE) $(CI_TOP_TARGET),$(CI_MAKE) fd
 CI_CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CI_SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
-CI_STEPS := ci-signoff-way ci-signoff-top ci-model ci-layout-way ci-layout-top \
+CI_STEPS := ci-signoff-way ci-signoff-top ci-model ci-units-gating ci-layout-way ci-layout-top \
             ci-early-way ci-early-top ci-targets-way ci-targets-top ci-equiv-way ci-equiv-top
 
 .PHONY: ci $(CI_STEPS)
@@ -69,6 +69,12 @@ ci-signoff-top:
 
 ci-model:
 	$(call ci_step,model,python3 model/test_model.py)
+
+# The clock gates' own benches, and the same benches on copies of the RTL
+# with broken gates, every one of which they must catch.
+ci-units-gating:
+	$(call ci_step,units-gating,OUT=$(CI_BUILD)/gating tests/gating/run.sh && \
+	  OUT=$(CI_BUILD)/gating MUTANT=all tests/gating/run.sh --expect-fail)
 
 # ==============================================================================
 # Layout
