@@ -182,6 +182,7 @@ module fdb
   fdb_engine u_engine (
     .clk              (clk),
     .rst_n            (engine_rst_n),
+    .scan_en          (scan_en),
     .rd0_valid        (rd0_valid),
     .rd0_op           (rd0_op),
     .rd0_dual         (rd0_dual),
@@ -1044,6 +1045,7 @@ module fdb
   fdb_regfile u_regfile (
     .clk              (clk),
     .rst_n            (regfile_rst_n),
+    .scan_en          (scan_en),
     .acc_req          (acc_req),
     .acc_we           (acc_we),
     .acc_addr         (acc_addr),

@@ -123,7 +123,8 @@ module fdb_engine (
   output logic [1:0]         ev_overflow,
 
   input  logic               clk,
-  input  logic               rst_n
+  input  logic               rst_n,
+  input  logic               scan_en
 );
 
   localparam int JOBS = 4;
@@ -300,6 +301,7 @@ module fdb_engine (
   fdb_engine_side u_side (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .place             (sd_place),
     .place_index       (victim_next),
     .place_key         (sd_place_key),
@@ -362,6 +364,7 @@ module fdb_engine (
   fdb_engine_hist u_hist (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .take         (take_hist),
     .offer_table  (hist_table),
     .ev_hot       (ev_hot),
@@ -1043,7 +1046,25 @@ module fdb_engine (
   logic [7:0][9:0] sum_d_bucket;
   logic [77:0]     sum_d_entry;
 
-  always_ff @(posedge clk) begin
+  // summary gates
+  logic sum_s_clk;
+  logic sum_d_clk;
+
+  fdb_clock_gate u_gate_sum_s (
+    .clk         (clk),
+    .enable      (tag_s_valid[RSP_DELAY-2]),
+    .test_enable (scan_en),
+    .gated_clk   (sum_s_clk)
+  );
+
+  fdb_clock_gate u_gate_sum_d (
+    .clk         (clk),
+    .enable      (tag_d_valid[RSP_DELAY-2]),
+    .test_enable (scan_en),
+    .gated_clk   (sum_d_clk)
+  );
+
+  always_ff @(posedge sum_s_clk) begin
     if (tag_s_valid[RSP_DELAY-2]) begin
       sum_s_hit    <= s_hit;
       sum_s_slot   <= rsp_s_slot;
@@ -1053,6 +1074,9 @@ module fdb_engine (
       sum_s_bucket <= rsp_s_bucket;
       sum_s_entry  <= s_entry;
     end
+  end
+
+  always_ff @(posedge sum_d_clk) begin
     if (tag_d_valid[RSP_DELAY-2]) begin
       sum_d_hit    <= d_hit;
       sum_d_slot   <= rsp_d_slot;
@@ -1494,7 +1518,25 @@ module fdb_engine (
   assign w0_rec_next = w0_found && w0_rec_word[4];
   assign w1_seq_next = w0_rec_next ? seq_after : seq_next;
 
-  always_ff @(posedge clk) begin
+  // offer gates
+  logic w0_clk;
+  logic w1_clk;
+
+  fdb_clock_gate u_gate_w0 (
+    .clk         (clk),
+    .enable      (w0_load),
+    .test_enable (scan_en),
+    .gated_clk   (w0_clk)
+  );
+
+  fdb_clock_gate u_gate_w1 (
+    .clk         (clk),
+    .enable      (w1_load),
+    .test_enable (scan_en),
+    .gated_clk   (w1_clk)
+  );
+
+  always_ff @(posedge w0_clk) begin
     if (w0_load) begin
       w0_jid      <= w0_pick;
       w0_way      <= w0_way_next;
@@ -1518,6 +1560,9 @@ module fdb_engine (
       w0_host     <= w0_flags_next[0];
       w0_status   <= w0_status_next;
     end
+  end
+
+  always_ff @(posedge w1_clk) begin
     if (w1_load) begin
       w1_jid      <= w1_pick;
       w1_way      <= w1_way_next;
@@ -1724,11 +1769,33 @@ module fdb_engine (
     endcase
   end
 
+  // Every gate of a bank with a reset value is also open while the engine's
+  // reset is asserted, so that the reset value is loaded.
+  logic seq_clk;
+
+  fdb_clock_gate u_gate_seq (
+    .clk         (clk),
+    .enable      ((rec_total != 2'd0) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (seq_clk)
+  );
+
+  always_ff @(posedge seq_clk) begin
+    if (!rst_n) begin
+      seq_next  <= 32'd0;
+      seq_after <= 32'd1;
+    end else if (rec_total == 2'd1) begin
+      seq_next  <= seq_after;
+      seq_after <= seq_plus1;
+    end else if (rec_total == 2'd2) begin
+      seq_next  <= seq_plus1;
+      seq_after <= seq_plus2;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       victim_next <= 1'b0;
-      seq_next    <= 32'd0;
-      seq_after   <= 32'd1;
       entry_count <= 15'd0;
       count_base  <= 15'd0;
       inj_taken   <= 1'b0;
@@ -1742,13 +1809,6 @@ module fdb_engine (
     end else begin
       if (sd_place != 2'b00)
         victim_next <= !victim_next;
-      if (rec_total == 2'd1) begin
-        seq_next  <= seq_after;
-        seq_after <= seq_plus1;
-      end else if (rec_total == 2'd2) begin
-        seq_next  <= seq_plus1;
-        seq_after <= seq_plus2;
-      end
       case (tk)
         2'b01: begin
           entry_count <= count_w0;
@@ -1784,6 +1844,7 @@ module fdb_engine (
     fdb_engine_job u_job (
       .clk             (clk),
       .rst_n           (rst_n),
+      .scan_en         (scan_en),
       .alloc           (j_alloc[c]),
       .alloc_kind      (stg_kind),
       .alloc_op        (stg_op),
@@ -1943,17 +2004,36 @@ module fdb_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hc_result <= 100'd0;
-    end else begin
-      for (int b = 0; b < 83; b++)
-        if (stash_pend[b / RES_SLICE] && init_done)
-          hc_result[b] <= stash_word[b];
-        else if (res_done[b / RES_SLICE])
-          hc_result[b] <= fin_job_res[b];
+  // one result gate per slice
+  logic [3:0] result_clk;
+
+  for (genvar k = 0; k < 4; k++) begin : g_result
+    localparam int LOW  = k * RES_SLICE;
+    localparam int HIGH = (k == 3) ? 82 : LOW + RES_SLICE - 1;
+
+    logic [HIGH-LOW:0] slice_q;
+
+    fdb_clock_gate u_gate_result (
+      .clk         (clk),
+      .enable      ((stash_pend[k] && init_done) || res_done[k] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (result_clk[k])
+    );
+
+    always_ff @(posedge result_clk[k]) begin
+      if (!rst_n)
+        slice_q <= '0;
+      else if (stash_pend[k] && init_done)
+        slice_q <= stash_word[HIGH:LOW];
+      else if (res_done[k])
+        slice_q <= fin_job_res[HIGH:LOW];
     end
+
+    assign hc_result[HIGH:LOW] = slice_q;
   end
+
+  // Above the result word the bits only ever held their reset value.
+  assign hc_result[99:83] = '0;
 
   // ==========================================================================
   // Idle

@@ -5,6 +5,7 @@
 module fdb_engine_hist (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic [5:0]             take,
   input  logic [5:0][1:0]        offer_table,
@@ -56,7 +57,18 @@ module fdb_engine_hist (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The pointer gate is also open during reset, so that the reset value is
+  // loaded. The take flags are equal copies, so take[0] stands for all.
+  logic ptr_clk;
+
+  fdb_clock_gate u_gate_ptr (
+    .clk         (clk),
+    .enable      (take[0] || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (ptr_clk)
+  );
+
+  always_ff @(posedge ptr_clk) begin
     if (!rst_n)
       ptr <= {COPIES{8'd1}};
     else
@@ -78,13 +90,31 @@ module fdb_engine_hist (
         hist_valid[j] <= 1'b1;
     end
 
-    always_ff @(posedge clk) begin
+    logic slot_clk;
+
+    fdb_clock_gate u_gate_slot (
+      .clk         (clk),
+      .enable      (take[0] && (put_w0[0][j] || put_w1[0][j])),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    logic [3:0][7:0] hot_q;
+    logic [9:0]      bucket_q;
+
+    always_ff @(posedge slot_clk) begin
       for (int r = 0; r < 4; r++)
         if (take[r] && (put_w0[r][j] || put_w1[r][j]))
-          hist_hot[r][j] <= put_w0[r][j] ? ev_hot[r][0] : ev_hot[r][1];
+          hot_q[r] <= put_w0[r][j] ? ev_hot[r][0] : ev_hot[r][1];
       if (take[4] && (put_w0[4][j] || put_w1[4][j]))
-        hist_bucket[j] <= put_w0[4][j] ? ev_bucket[0] : ev_bucket[1];
+        bucket_q <= put_w0[4][j] ? ev_bucket[0] : ev_bucket[1];
     end
+
+    for (genvar r = 0; r < 4; r++) begin : g_copy
+      assign hist_hot[r][j] = hot_q[r];
+    end
+
+    assign hist_bucket[j] = bucket_q;
   end
 
 endmodule

@@ -5,6 +5,7 @@
 module fdb_engine_job (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // allocation
   input  logic             alloc,
@@ -1131,8 +1132,28 @@ module fdb_engine_job (
   assign probe_copy = at_probe && probe_done[1] && !probe_victim && probe_stash
                    && k_host && hop_delete;
 
+  // key and data gate
+  logic fields_clk;
+  logic where_clk;
+
+  // The copies of the free flag are equal, so copy 0 stands for all of
+  // them, and entry_copy likewise.
+  fdb_clock_gate u_gate_fields (
+    .clk         (clk),
+    .enable      (free_copy[0] || entry_copy[0] || probe_copy),
+    .test_enable (scan_en),
+    .gated_clk   (fields_clk)
+  );
+
+  fdb_clock_gate u_gate_where (
+    .clk         (clk),
+    .enable      (free_copy[7]),
+    .test_enable (scan_en),
+    .gated_clk   (where_clk)
+  );
+
   for (genvar r = 0; r < 6; r++) begin : g_key
-    always_ff @(posedge clk) begin
+    always_ff @(posedge fields_clk) begin
       if (free_copy[r])
         key[r*10 +: 10] <= alloc_key[r*10 +: 10];
       else if (entry_copy[r])
@@ -1140,13 +1161,13 @@ module fdb_engine_job (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge where_clk) begin
     if (free_copy[7])
       where <= alloc_where;
   end
 
   // the data in two halves, from their own copies of the free state
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fields_clk) begin
     if (free_copy[6])
       data[8:0] <= alloc_data[8:0];
     else if (entry_copy[6])
@@ -1188,7 +1209,16 @@ module fdb_engine_job (
       scrub_note <= nx_st[I_D2] && !nx_rk[0];
   end
 
-  always_ff @(posedge clk) begin
+  logic scrub_clk;
+
+  fdb_clock_gate u_gate_scrub (
+    .clk         (clk),
+    .enable      (scrub_note),
+    .test_enable (scan_en),
+    .gated_clk   (scrub_clk)
+  );
+
+  always_ff @(posedge scrub_clk) begin
     if (scrub_note) begin
       scrub_way    <= c_unc_way;
       scrub_seen   <= c_unc[c_unc_way][0];
@@ -1239,10 +1269,18 @@ module fdb_engine_job (
   // slot, and the entry read against the job's data, which holds from before
   // the read until the decision.
   logic [16:0] cap_data;
+  logic        capture_clk;
 
   assign cap_data = {cap_entry[77], cap_entry[75:60]};
 
-  always_ff @(posedge clk) begin
+  fdb_clock_gate u_gate_capture (
+    .clk         (clk),
+    .enable      (cap && st[I_RD_WAIT]),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     if (cap && st[I_RD_WAIT]) begin
       c_hit_any   <= n_hit_any;
       c_hit_way   <= n_hit_way;

@@ -5,6 +5,7 @@
 module fdb_engine_side (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // changes made by the writes of one take
   input  logic [1:0]        place,
@@ -190,6 +191,8 @@ module fdb_engine_side (
 
   // the arriving updates again, in copies for the loads below
   logic [1:0][3:0] do_update_load;
+  logic [1:0]      update_clk;
+  logic [1:0]      below_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -213,15 +216,37 @@ module fdb_engine_side (
       end
     end
 
+    fdb_clock_gate u_gate_update (
+      .clk         (clk),
+      .enable      (do_update_load[n][0]),
+      .test_enable (scan_en),
+      .gated_clk   (update_clk[n])
+    );
+
+    fdb_clock_gate u_gate_below (
+      .clk         (clk),
+      .enable      (do_update_load[n][2]),
+      .test_enable (scan_en),
+      .gated_clk   (below_clk[n])
+    );
+
+    logic [15:0] hot_q;
+    logic [7:0]  due_q;
+    logic [16:0] data_q;
+
     // registered one cycle ahead, so the due stamp is kept one less
-    always_ff @(posedge clk) begin
+    always_ff @(posedge update_clk[n]) begin
       if (do_update_load[n][0]) begin
-        upd_hot[n]  <= do_update_hot[n];
-        upd_due[n]  <= due_stamp;
+        hot_q <= do_update_hot[n];
+        due_q <= due_stamp;
       end
       if (do_update_load[n][1])
-        upd_data[n] <= new_data[n];
+        data_q <= new_data[n];
     end
+
+    assign upd_hot[n]  = hot_q;
+    assign upd_due[n]  = due_q;
+    assign upd_data[n] = data_q;
   end
 
   // No update pending or arriving, registered from the next values and a
@@ -276,11 +301,16 @@ module fdb_engine_side (
   end
 
   // the entries below each pending update, for the probe's lowest match
-  always_ff @(posedge clk) begin
-    for (int n = 0; n < 2; n++)
+  for (genvar n = 0; n < 2; n++) begin : g_below
+    logic [15:0] below_q;
+
+    always_ff @(posedge below_clk[n]) begin
       if (do_update_load[n][2])
         for (int i = 0; i < 16; i++)
-          upd_below[n][i] <= (do_update_hot[n] >> (i + 1)) != 16'd0;
+          below_q[i] <= (do_update_hot[n] >> (i + 1)) != 16'd0;
+    end
+
+    assign upd_below[n] = below_q;
   end
 
   // Stash data with a pending update already applied, read through a
@@ -364,15 +394,45 @@ module fdb_engine_side (
       end
     end
 
-    always_ff @(posedge clk) begin
+    logic place_clk;
+    logic until_clk;
+
+    fdb_clock_gate u_gate_place (
+      .clk         (clk),
+      .enable      (do_place[v]),
+      .test_enable (scan_en),
+      .gated_clk   (place_clk)
+    );
+
+    fdb_clock_gate u_gate_until (
+      .clk         (clk),
+      .enable      (do_unvictim[v]),
+      .test_enable (scan_en),
+      .gated_clk   (until_clk)
+    );
+
+    logic [59:0] key_q;
+    logic [16:0] data_q;
+    logic [7:0]  from_q;
+    logic [7:0]  until_q;
+
+    always_ff @(posedge place_clk) begin
       if (do_place[v]) begin
-        side_key[v]  <= place_key[do_place_port];
-        side_data[v] <= place_data[do_place_port];
-        side_from[v] <= take_stamp[0];
+        key_q  <= place_key[do_place_port];
+        data_q <= place_data[do_place_port];
+        from_q <= take_stamp[0];
       end
-      if (do_unvictim[v])
-        side_until[v] <= take_stamp[0];
     end
+
+    always_ff @(posedge until_clk) begin
+      if (do_unvictim[v])
+        until_q <= take_stamp[0];
+    end
+
+    assign side_key[v]   = key_q;
+    assign side_data[v]  = data_q;
+    assign side_from[v]  = from_q;
+    assign side_until[v] = until_q;
   end
 
   // stash entries 2 to 17
@@ -406,29 +466,74 @@ module fdb_engine_side (
       end
     end
 
-    always_ff @(posedge clk) begin
+    logic park_clk;
+    logic data_clk;
+    logic until_clk;
+
+    // The copies of each load flag are equal, so copy 0 opens the gate for
+    // every field that the copies load.
+    fdb_clock_gate u_gate_park (
+      .clk         (clk),
+      .enable      (do_park_copy[i][0]),
+      .test_enable (scan_en),
+      .gated_clk   (park_clk)
+    );
+
+    fdb_clock_gate u_gate_data (
+      .clk         (clk),
+      .enable      (put_park[i][0] || put_upd0[i][0] || put_upd1[i][0]),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    fdb_clock_gate u_gate_until (
+      .clk         (clk),
+      .enable      (do_unstash[i]),
+      .test_enable (scan_en),
+      .gated_clk   (until_clk)
+    );
+
+    logic [59:0] key_q;
+    logic [7:0]  from_q;
+    logic [2:0]  way_q;
+    logic [16:0] data_q;
+    logic [7:0]  until_q;
+
+    always_ff @(posedge park_clk) begin
       for (int r = 0; r < 2; r++)
         if (do_park_copy[i][r])
-          side_key[E][r*30 +: 30] <= park_key[r*30 +: 30];
+          key_q[r*30 +: 30] <= park_key[r*30 +: 30];
       if (do_park_copy[i][2]) begin
-        side_from[E]  <= park_from;
-        stash_way[i]  <= way[do_park_port];
+        from_q <= park_from;
+        way_q  <= way[do_park_port];
       end
-      if (put_park[i][0])
-        side_data[E][8:0] <= park_data[8:0];
-      else if (put_upd0[i][0])
-        side_data[E][8:0] <= upd_data[0][8:0];
-      else if (put_upd1[i][0])
-        side_data[E][8:0] <= upd_data[1][8:0];
-      if (put_park[i][1])
-        side_data[E][16:9] <= park_data[16:9];
-      else if (put_upd0[i][1])
-        side_data[E][16:9] <= upd_data[0][16:9];
-      else if (put_upd1[i][1])
-        side_data[E][16:9] <= upd_data[1][16:9];
-      if (do_unstash[i])
-        side_until[E] <= take_stamp[E / 9];
     end
+
+    always_ff @(posedge data_clk) begin
+      if (put_park[i][0])
+        data_q[8:0] <= park_data[8:0];
+      else if (put_upd0[i][0])
+        data_q[8:0] <= upd_data[0][8:0];
+      else if (put_upd1[i][0])
+        data_q[8:0] <= upd_data[1][8:0];
+      if (put_park[i][1])
+        data_q[16:9] <= park_data[16:9];
+      else if (put_upd0[i][1])
+        data_q[16:9] <= upd_data[0][16:9];
+      else if (put_upd1[i][1])
+        data_q[16:9] <= upd_data[1][16:9];
+    end
+
+    always_ff @(posedge until_clk) begin
+      if (do_unstash[i])
+        until_q <= take_stamp[E / 9];
+    end
+
+    assign side_key[E]   = key_q;
+    assign side_from[E]  = from_q;
+    assign stash_way[i]  = way_q;
+    assign side_data[E]  = data_q;
+    assign side_until[E] = until_q;
   end
 
   // ==========================================================================

@@ -5,6 +5,7 @@
 module fdb_regfile (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             acc_req,
   input  logic             acc_we,
@@ -282,6 +283,18 @@ module fdb_regfile (
       csr_word  <= csr_word | acked_word;
       way_flags <= way_flags | acked_flags;
     end
+  end
+
+  logic csr_clk;
+
+  fdb_clock_gate u_gate_csr (
+    .clk         (clk),
+    .enable      (((state == R_IDLE) && acc_req) || (state == R_COMMIT)),
+    .test_enable (scan_en),
+    .gated_clk   (csr_clk)
+  );
+
+  always_ff @(posedge csr_clk) begin
     if ((state == R_IDLE) && acc_req) begin
       status_read <= is_status;
       csr_we      <= acc_we;
@@ -313,7 +326,16 @@ module fdb_regfile (
       commit_index <= commit_index + 4'd1;
   end
 
-  always_ff @(posedge clk) begin
+  logic rdata_clk;
+
+  fdb_clock_gate u_gate_rdata (
+    .clk         (clk),
+    .enable      (((state == R_IDLE) && acc_req) || (state == R_DONE)),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
     if ((state == R_IDLE) && acc_req)
       acc_rdata <= local_rdata;
     else if (state == R_DONE)
@@ -355,24 +377,59 @@ module fdb_regfile (
   // Carry-select counters: an increment is below 32, so it is added to the
   // five low bits alone, and bits [15:5] and [31:16] take their own +1, which
   // is worked out from the register, when the carries reach them.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cnt <= '0;
-    end else begin
-      for (int c = 0; c < COUNTERS; c++) begin
-        logic [5:0] low_sum;
-        logic       mid_carry;
-        logic       high_carry;
-        low_sum    = 6'(cnt[c][4:0]) + 6'(cnt_inc[c]);
-        mid_carry  = low_sum[5];
-        high_carry = mid_carry && (&cnt[c][15:5]);
-        cnt[c][4:0] <= low_sum[4:0];
-        if (mid_carry)
-          cnt[c][15:5] <= cnt[c][15:5] + 11'd1;
-        if (high_carry)
-          cnt[c][31:16] <= cnt[c][31:16] + 16'd1;
-      end
+  // The bits above the low five have their own gates, open at a carry or
+  // during reset.
+  for (genvar c = 0; c < COUNTERS; c++) begin : g_count
+    logic [5:0] low_sum;
+    logic       mid_carry;
+    logic       high_carry;
+    logic       mid_clk;
+    logic       high_clk;
+
+    assign low_sum    = 6'(cnt[c][4:0]) + 6'(cnt_inc[c]);
+    assign mid_carry  = low_sum[5];
+    assign high_carry = mid_carry && (&cnt[c][15:5]);
+
+    fdb_clock_gate u_gate_mid (
+      .clk         (clk),
+      .enable      (mid_carry || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (mid_clk)
+    );
+
+    fdb_clock_gate u_gate_high (
+      .clk         (clk),
+      .enable      (high_carry || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (high_clk)
+    );
+
+    logic [4:0]  low_q;
+    logic [10:0] mid_q;
+    logic [15:0] high_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        low_q <= '0;
+      else
+        low_q <= low_sum[4:0];
     end
+
+    always_ff @(posedge mid_clk) begin
+      if (!rst_n)
+        mid_q <= '0;
+      else if (mid_carry)
+        mid_q <= mid_q + 11'd1;
+    end
+
+    always_ff @(posedge high_clk) begin
+      if (!rst_n)
+        high_q <= '0;
+      else if (high_carry)
+        high_q <= high_q + 16'd1;
+    end
+
+    assign cnt[c] = {high_q, mid_q, low_q};
   end
 
   // ==========================================================================
@@ -406,52 +463,112 @@ module fdb_regfile (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       learn_enable <= 1'b1;
-      for (int w = 0; w < 8; w++) begin
-        stage_seed[2 * w]     <= 32'(GOLDEN * 64'(w + 1));
-        stage_seed[2 * w + 1] <= 32'((GOLDEN * 64'(w + 1)) >> 32);
-      end
       inj_count   <= '0;
       inj_replica <= 1'b0;
       inj_p0      <= '0;
       inj_p1      <= '0;
-      cmd_key_lo  <= '0;
-      cmd_key_hi  <= '0;
-      cmd_data    <= '0;
-      cmd_where   <= '0;
       cmd_status  <= '0;
-      cmd_result  <= '0;
     end else begin
       if (inj_taken)
         inj_count <= 2'd0;
       if (local_write) begin
         if (wr_control)
           learn_enable <= acc_wdata[0];
-        for (int i = 0; i < 16; i++) begin
-          if (wr_seed[i])
-            stage_seed[i] <= acc_wdata;
-        end
         if (wr_inject) begin
           inj_count   <= acc_wdata[1:0];
           inj_replica <= acc_wdata[2];
           inj_p0      <= acc_wdata[14:8];
           inj_p1      <= acc_wdata[22:16];
         end
-        if (wr_key_lo)
-          cmd_key_lo <= acc_wdata;
-        if (wr_key_hi)
-          cmd_key_hi <= acc_wdata[27:0];
-        if (wr_data)
-          cmd_data <= acc_wdata[16:0];
-        if (wr_where)
-          cmd_where <= acc_wdata[13:0];
         if (wr_bad_go)
           cmd_status <= BAD_OPERATION;
       end
-      if ((state == R_COMMAND) && hc_done) begin
+      if ((state == R_COMMAND) && hc_done)
         cmd_status <= hc_status;
-        cmd_result <= hc_result[82:0];
-      end
     end
+  end
+
+  // Gated host registers. Each gate is also open during reset, so that the
+  // reset value is loaded.
+  for (genvar i = 0; i < 16; i++) begin : g_seed
+    localparam logic [63:0] PAIR = 64'(GOLDEN * 64'(i / 2 + 1));
+
+    logic        seed_clk;
+    logic [31:0] seed_q;
+
+    fdb_clock_gate u_gate_seed (
+      .clk         (clk),
+      .enable      ((local_write && wr_seed[i]) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (seed_clk)
+    );
+
+    always_ff @(posedge seed_clk) begin
+      if (!rst_n)
+        seed_q <= (i % 2 == 0) ? PAIR[31:0] : PAIR[63:32];
+      else if (local_write && wr_seed[i])
+        seed_q <= acc_wdata;
+    end
+
+    assign stage_seed[i] = seed_q;
+  end
+
+  logic [3:0] field_write;
+  logic [3:0] field_clk;
+
+  assign field_write = {wr_where, wr_data, wr_key_hi, wr_key_lo};
+
+  for (genvar f = 0; f < 4; f++) begin : g_field
+    fdb_clock_gate u_gate_field (
+      .clk         (clk),
+      .enable      ((local_write && field_write[f]) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (field_clk[f])
+    );
+  end
+
+  always_ff @(posedge field_clk[0]) begin
+    if (!rst_n)
+      cmd_key_lo <= '0;
+    else if (local_write && wr_key_lo)
+      cmd_key_lo <= acc_wdata;
+  end
+
+  always_ff @(posedge field_clk[1]) begin
+    if (!rst_n)
+      cmd_key_hi <= '0;
+    else if (local_write && wr_key_hi)
+      cmd_key_hi <= acc_wdata[27:0];
+  end
+
+  always_ff @(posedge field_clk[2]) begin
+    if (!rst_n)
+      cmd_data <= '0;
+    else if (local_write && wr_data)
+      cmd_data <= acc_wdata[16:0];
+  end
+
+  always_ff @(posedge field_clk[3]) begin
+    if (!rst_n)
+      cmd_where <= '0;
+    else if (local_write && wr_where)
+      cmd_where <= acc_wdata[13:0];
+  end
+
+  logic result_clk;
+
+  fdb_clock_gate u_gate_result (
+    .clk         (clk),
+    .enable      (((state == R_COMMAND) && hc_done) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (!rst_n)
+      cmd_result <= '0;
+    else if ((state == R_COMMAND) && hc_done)
+      cmd_result <= hc_result[82:0];
   end
 
   always_ff @(posedge clk) begin

@@ -11,7 +11,8 @@ mkdir -p "$OUT"
 verilator --binary --timing -j 2 -Wall -Wno-DECLFILENAME \
   --x-initial unique --x-assign unique \
   -Mdir "$OUT" --top-module tb_fdb_engine \
-  "$ROOT"/tests/engine/tb_fdb_engine.sv "$ROOT"/rtl/fdb_engine*.sv > "$OUT"/build.log
+  "$ROOT"/tests/engine/tb_fdb_engine.sv "$ROOT"/rtl/fdb_engine*.sv \
+  "$ROOT"/rtl/way/fdb_clock_gate.sv "$ROOT"/tests/models/icg_cell.sv > "$OUT"/build.log
 
 verilator --binary --timing -j 2 -Wall -Wno-DECLFILENAME \
   -Mdir "$OUT"/decide --top-module tb_fdb_engine_decide \

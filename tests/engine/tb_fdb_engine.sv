@@ -17,6 +17,7 @@ module tb_fdb_engine;
 
   logic               clk;
   logic               rst_n;
+  logic               scan_en = 1'b0;
 
   logic               rd0_valid, rd1_valid, rd0_dual;
   logic [1:0]         rd0_op, rd1_op, rd0_jid, rd1_jid;

@@ -23,10 +23,10 @@ $(BUILD)/Vfdb_top_tb: fdb_top_tb.sv $(ROOT)/rtl/fdb_top_pkg.sv $(WAY_RTL) $(TOP_
 	  --top-module fdb_top_tb --Mdir $(BUILD) -o Vfdb_top_tb \
 	  $(ROOT)/rtl/fdb_top_pkg.sv $(WAY_RTL) $(ENGINE) $(TOP_RTL) $(MODELS) fdb_top_tb.sv
 
-$(BUILD)/regfile/Vfdb_regfile_tb: fdb_regfile_tb.sv $(ROOT)/rtl/fdb_regfile.sv
+$(BUILD)/regfile/Vfdb_regfile_tb: fdb_regfile_tb.sv $(ROOT)/rtl/fdb_regfile.sv $(ROOT)/rtl/way/fdb_clock_gate.sv
 	@mkdir -p $(BUILD)/regfile
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module fdb_regfile_tb --Mdir $(BUILD)/regfile -o Vfdb_regfile_tb \
-	  $(ROOT)/rtl/fdb_regfile.sv fdb_regfile_tb.sv
+	  $(ROOT)/rtl/fdb_regfile.sv $(ROOT)/rtl/way/fdb_clock_gate.sv $(ROOT)/tests/models/icg_cell.sv fdb_regfile_tb.sv
 
 .PHONY: run

@@ -30,6 +30,7 @@ module fdb_regfile_tb;
   fdb_regfile dut (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (1'b0),
     .acc_req          (acc_req),
     .acc_we           (acc_we),
     .acc_addr         (acc_addr),
