@@ -9,7 +9,8 @@
 # over the limit, or on a missing input.
 #
 # Inputs (environment): CLOCK_NETLIST, CLOCK_TOP, CLOCK_SPEF, CLOCK_SDC,
-# CLOCK_LIBS, CLOCK_LABEL (corner and mode, for the report).
+# CLOCK_LIBS, CLOCK_LABEL (corner and mode, for the report); optional
+# CLOCK_FREE_PORTS.
 
 proc fail {message} {
   puts "clock_tree: FAIL: $message"
@@ -47,6 +48,15 @@ proc set_max_transition {args} {
 
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
+
+# A clock gate whose test enable is held at 1 passes no edge in this timer,
+# so the shift runs leave scan_en free (CLOCK_FREE_PORTS): every gate is then
+# timed as the open gate that shift makes of it.
+if {[info exists ::env(CLOCK_FREE_PORTS)]} {
+  foreach port $::env(CLOCK_FREE_PORTS) {
+    unset_case_analysis [get_ports $port]
+  }
+}
 set_propagated_clock [all_clocks]
 read_spef $::env(CLOCK_SPEF)
 
@@ -78,7 +88,9 @@ foreach clock [all_clocks] {
     set arrivals {}
     foreach pin $sinks($kind) {
       set arrival [get_property $pin arrival_max_rise]
-      if {$arrival eq ""} { fail "$label: no clock arrival at [get_full_name $pin]" }
+      if {$arrival eq "" || ![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        fail "$label: no clock arrival at [get_full_name $pin]"
+      }
       lappend arrivals $arrival
     }
     if {![llength $arrivals]} {

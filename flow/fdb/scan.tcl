@@ -59,7 +59,7 @@ proc scan_swap {} {
 # Stitch
 # ==============================================================================
 
-# The port behind a net, through buffers and inverters.
+# The port behind a net, through buffers, inverters and clock gates.
 proc scan_port_behind {net} {
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     set ports [$net getBTerms]
@@ -69,7 +69,8 @@ proc scan_port_behind {net} {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
     if {$driver eq ""} break
-    set net [[$driver findITerm A] getNet]
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$driver findITerm $input] getNet]
   }
   return ""
 }
