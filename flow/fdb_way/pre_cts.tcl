@@ -2,11 +2,11 @@
 # pre_cts.tcl    SRAM clock gates beside their macros
 # ------------------------------------------------------------------------------
 
-# Each SRAM's clock gate is placed beside its macro's clock pin, so that the
-# gated net is a stub and the tree builder takes the gate's clock pin as a
-# sink of the register tree. Hung on the leaves' feed nets after the tree
-# instead, the gates and their buffers slewed up to 158 ps at the slow
-# corner.
+# Each SRAM's clock gate is placed beside its macro's clock pin, and the
+# tree builder takes the gate's clock pin as a sink of the register tree
+# (with a buffer of its own behind the gate). Hung on the leaves' feed nets
+# after the tree instead, the gates and their buffers slewed up to 158 ps
+# at the slow corner.
 
 source $::env(FDB_ROOT)/flow/common/reread_sdc.tcl
 
