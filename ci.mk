@@ -71,10 +71,13 @@ ci-model:
 	$(call ci_step,model,python3 model/test_model.py)
 
 # The clock gates' own benches, and the same benches on copies of the RTL
-# with broken gates, every one of which they must catch.
+# with broken gates, every one of which they must catch; then every gate's
+# edge count over the workload against its reference, and a top gate stuck
+# open, which that comparison must catch.
 ci-units-gating:
 	$(call ci_step,units-gating,OUT=$(CI_BUILD)/gating tests/gating/run.sh && \
-	  OUT=$(CI_BUILD)/gating MUTANT=all tests/gating/run.sh --expect-fail)
+	  OUT=$(CI_BUILD)/gating MUTANT=all tests/gating/run.sh --expect-fail && \
+	  tests/power/run.sh --check && MUTANT=top_stuck_enable tests/power/run.sh --expect-fail)
 
 # ==============================================================================
 # Layout

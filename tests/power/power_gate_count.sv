@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// power_gate_count.sv    Enabled cycles of every SRAM clock gate
+// power_gate_count.sv    Clock edge counts of every clock gate
 // ----------------------------------------------------------------------------
 
 module power_gate_count (
@@ -12,6 +12,7 @@ module power_gate_count (
   longint unsigned cycles  = 0;
   longint unsigned enabled = 0;
   longint unsigned tested  = 0;
+  longint unsigned opened  = 0;
   longint unsigned edges   = 0;
 
   // enable as the gate's latch holds it at the rising edge
@@ -21,14 +22,20 @@ module power_gate_count (
       enabled <= enabled + 1;
     if (test_enable === 1'b1)
       tested <= tested + 1;
+    if (enable === 1'b1 || test_enable === 1'b1)
+      opened <= opened + 1;
   end
 
   always @(posedge gated_clk)
     edges <= edges + 1;
 
-  final
+  // The open count goes on a line of its own, so the gate line keeps the
+  // format that the power projection parses.
+  final begin
     $display("POWER gate %m cycles %0d enabled %0d test %0d gated_edges %0d",
              cycles, enabled, tested, edges);
+    $display("POWER open %m opened %0d", opened);
+  end
 
 endmodule
 
