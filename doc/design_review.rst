@@ -640,3 +640,173 @@ written. The cases are given in the following table.
      - Met at the partition: its mutant 21 and the count's subtraction
        (107) are caught by the replay run. The top's ECO draw does not hold
        release 1.1's mutant 13 (mutants record, section 4)
+
+9 Review of the clock gating
+============================
+
+The clock gating of release 1.3 (specification, section 6.1) was worked
+through by a reviewer who had no part in its plan, with the requirements,
+the clocking section, the partition's RTL and layout scripts, the plan of
+the top's gated banks and the routed partition of layout run 29. The
+findings are given in the following table. The status column gives the
+result of the runs named in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 15 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - Low
+     - The gate's enable against its own setup and the macro's setup and
+       hold. The tree builder puts a buffer behind each gate, so the gate
+       is reached about 60 ps before its macro, and the enable is due about
+       53 ps before that. The specification quoted the enable's slack from
+       synthesis (158 ps) and called the gated net a stub.
+     - None in the design: the enable is the bank decode of the hash and
+       drives two gates. The specification gives the layout's figures.
+     - Sign-off's slack check; the flow's SRAM hold report
+     - Met in run 29: enable +56.7 ps, SRAM input hold +123.5 ps at SS
+       and +37.6 ps at FF, SRAM read +101.7 ps
+   * - G2
+     - None
+     - A read in the cycle after a long gated-off run. The read enables its
+       own bank in its own cycle, so the macro takes its edge, and the bank
+       select register loads at that edge.
+     - None needed
+     - Own bench ``tb_fdb_way_replica`` (reads after long idle runs)
+     - Met
+   * - G3
+     - None
+     - The init sweep and a scrub. The clear enables every bank and the
+       journal for 256 cycles, and a scrub's direct read enables the bank
+       that it reads on both lanes.
+     - None needed
+     - Own benches; bench runs ``ecc`` and ``core_reset``
+     - Met
+   * - G4
+     - None
+     - A host read of the journal that meets a record. The record takes the
+       port and the read waits for a cycle without one, so the macro is
+       clocked once, for the write.
+     - None needed
+     - Own bench ``tb_fdb_way_journal``; bench runs ``host`` and ``replay``
+     - Met
+   * - G5
+     - High
+     - ``shift`` holds ``scan_en`` at 1, and the timer passes no edge
+       through a gate whose test enable is held at 1. The project's clock
+       check found no arrival at the macros and stopped with an error, so
+       the slew of the shift tree was not checked.
+     - The clock check fails on a missing or infinite arrival and runs
+       ``shift`` with ``scan_en`` free, which times every gate open as
+       ``shift`` makes it. Sign-off times the gated clocks in ``shift``
+       itself.
+     - ``fdb-check-clocks``, ``fdb-check-clocks-way``
+     - Fixed; the check was seen to fail on the top's WC/shift run without
+       the change (no clock arrival at a job register)
+   * - G6
+     - Low
+     - ``shift`` and the capture cycle. The gates are open in ``shift``, so
+       the macros' contents are lost, and a capture clocks a macro only if
+       the loaded state enables it. The path from ``scan_en`` to the gates'
+       test enables is held constant in both modes and not timed, as the
+       flops' scan enables are not.
+     - None: a missed shift edge at a macro is harmless. The untimed
+       ``scan_en`` stands as a limit of the scan constraints.
+     - Own benches (shift, then capture); ``fdb-check-scan``
+     - Open, stated
+   * - G7
+     - Low
+     - ``rst_n``: an enable from the cycle before the local reset can clock
+       a macro at the first edge of the reset. In four states the gate's
+       latch is unknown until its enable is known.
+     - The specification says so. The init sweep clears every row.
+     - Bench runs ``core_reset`` and ``both_resets``; ``fdb-check-reset``
+     - Met
+   * - G8
+     - Low
+     - The clocking section gave the top's tree 55 ps of slew, while both
+       SDCs limit the clock network to 80 ps.
+     - The specification names 55 ps as the tree builder's bound and 80 ps
+       as the limit at every pin.
+     - ``fdb-check-clocks``, ``fdb-check-clocks-way``
+     - Met: worst 61.0 ps in the partition (run 29), 62.6 ps at the top
+       (run 30), slow corner
+   * - G9
+     - Low
+     - The macros are clocked up to 31 ps after the partition's registers,
+       which adds to the macros' 50 ps input hold.
+     - None needed; hold repair covers it.
+     - Flow's SRAM hold report; sign-off's slack check
+     - Met in run 29
+   * - G10
+     - Medium
+     - The top's gated banks: a gate and its subtree put its flops later than
+       the ungated ones, against the top's 40 ps skew bound, and short
+       copies into gated banks lose hold.
+     - The gates are sinks of the register tree, which balances through
+       them; timing repair after the tree.
+     - ``fdb-check-clocks``; flat timing; sign-off's slack and clock checks
+     - Met in run 30: registers 651 to 688 ps (36.8 ps of skew) at SS,
+       hold +9.4 ps at FF in the flow
+   * - G11
+     - Medium
+     - The plan took the gate's enable setup as 30 ps; the kit gives 46 to
+       52 ps at the slow corner, and the gate leads its flops. The counters'
+       carries in the register file are the deepest enables.
+     - None in the design; the enables are timed after the tree.
+     - Sign-off's slack check
+     - Met in run 30: setup +15.8 ps at SS in the flow
+   * - G12
+     - Medium
+     - Scan at the top: the gated banks' shift timing and the hold between
+       ungated and gated flops on a chain are not seen by the project's
+       clock check with ``scan_en`` held, and ``scan_en`` reaches 135 new
+       test enables untimed.
+     - The clock check runs ``shift`` with ``scan_en`` free (G5). Sign-off
+       times ``shift`` setup and hold. The untimed ``scan_en`` stands as in
+       G6.
+     - Sign-off's slack check in ``shift``; ``fdb-check-scan``
+     - Open for ``scan_en``, stated
+   * - G13
+     - Medium
+     - A gate's enable stuck at 1 changes no function, only power, so the
+       top bench cannot catch it. Equivalence proves each netlist against
+       the gated RTL, not the gated RTL against release 1.2's.
+     - The partition's gates have an own edge-count bench with five
+       mutants (``tests/gating``). The top's gates have none.
+     - ``ci-units-gating``
+     - Met at the partition; open at the top, stated
+   * - G14
+     - Low
+     - A bank with a synchronous reset opens its gate while the unit's reset
+       is asserted, and that reset asserts without a clock, so the enable
+       can change late in a cycle at the reset's start. Bits [99:83] of the
+       host command result, constant 0 in release 1.2's netlist, are tied to
+       0 and read 0 before the first reset.
+     - None: the gate stays open for the whole reset, which reloads the
+       bank.
+     - Bench runs ``core_reset`` and ``both_resets``
+     - Met
+   * - G15
+     - None
+     - An enable that glitches, and the gate's minimum pulse width. The
+       enable settles in the low phase, while the gate's output is low.
+     - None needed
+     - Own bench ``tb_fdb_clock_gate``; sign-off's pulse width report
+     - Met
+   * - G16
+     - Low
+     - A table write or record that reaches a partition during the init
+       sweep is ignored. Only the top's ``learn_ready`` keeps learn events
+       away then.
+     - None: the top accepts no learn event and starts no command until
+       initialization ends (interface datasheet, section 2.1).
+     - Bench runs ``core_reset`` and ``both_resets``
+     - Met
