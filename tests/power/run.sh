@@ -43,6 +43,10 @@ if [ -n "$MUTANT" ]; then
       FILE=fdb_engine.sv
       GATE=u_engine.u_gate_sum_d
       EDIT="/u_gate_sum_d (/,/gated_clk/s/\.enable  *(tag_d_valid\[RSP_DELAY-2\])/.enable      (1'b1)/" ;;
+    way_test_enable)
+      FILE=way/fdb_way_replica.sv
+      GATE="u_way0.u_replica_d.g_bank[0].u_gate_high"
+      EDIT="/u_gate_high (/,/gated_clk/s/\.test_enable (scan_en)/.test_enable (1'b1)/" ;;
     cell_stuck_open)
       FILE=way/fdb_clock_gate.sv
       GATE=u_engine.u_gate_sum_d
