@@ -668,11 +668,12 @@ result of the runs named in it.
        is reached about 60 ps before its macro, and the enable is due about
        53 ps before that. The specification quoted the enable's slack from
        synthesis (158 ps) and called the gated net a stub.
-     - None in the design: the enable is the bank decode of the hash and
-       drives two gates. The specification gives the layout's figures.
+     - Two buffers in front of each gate after the tree (the enable had
+       been met in run 29 only by taking the partition to 36.4% SLVT). The
+       specification gives the layout's figures.
      - Sign-off's slack check; the flow's SRAM hold report
-     - Met in run 29: enable +56.7 ps, SRAM input hold +123.5 ps at SS
-       and +37.6 ps at FF, SRAM read +101.7 ps
+     - Met in run 35: enables +80.8 ps at SS, sign-off setup +36.6 ps and
+       hold +9.8 ps, 28.1% SLVT
    * - G2
      - None
      - A read in the cycle after a long gated-off run. The read enables its
@@ -736,8 +737,8 @@ result of the runs named in it.
      - The specification names 55 ps as the tree builder's bound and 80 ps
        as the limit at every pin.
      - ``fdb-check-clocks``, ``fdb-check-clocks-way``
-     - Met: worst 61.0 ps in the partition (run 29), 62.6 ps at the top
-       (run 30), slow corner
+     - Met: worst 58.7 ps in the partition, 74.3 ps at the top (run 35,
+       slow corner)
    * - G9
      - Low
      - The macros are clocked up to 31 ps after the partition's registers,
@@ -753,8 +754,10 @@ result of the runs named in it.
      - The gates are sinks of the register tree, which balances through
        them; timing repair after the tree.
      - ``fdb-check-clocks``; flat timing; sign-off's slack and clock checks
-     - Met in run 30: registers 651 to 688 ps (36.8 ps of skew) at SS,
-       hold +9.4 ps at FF in the flow
+     - Timing met; skew open, stated: in run 35 the registers spread over
+       703 to 754 ps at SS (51.1 ps, the gated banks latest) against the
+       builder's 40 ps, with hold +9.8 ps at FF in the flow. Moving every
+       gate one level up (run 36) missed setup by 34 ps
    * - G11
      - Medium
      - The plan took the gate's enable setup as 30 ps; the kit gives 46 to
@@ -762,7 +765,7 @@ result of the runs named in it.
        carries in the register file are the deepest enables.
      - None in the design; the enables are timed after the tree.
      - Sign-off's slack check
-     - Met in run 30: setup +15.8 ps at SS in the flow
+     - Met in run 35: setup +7.7 ps at SS in the flow
    * - G12
      - Medium
      - Scan at the top: the gated banks' shift timing and the hold between
@@ -780,9 +783,13 @@ result of the runs named in it.
        top bench cannot catch it. Equivalence proves each netlist against
        the gated RTL, not the gated RTL against release 1.2's.
      - The partition's gates have an own edge-count bench with five
-       mutants (``tests/gating``). The top's gates have none.
+       mutants (``tests/gating``), and every gate's enabled cycles and
+       edges over the workload are compared with a generated reference
+       (``tests/power``).
      - ``ci-units-gating``
-     - Met at the partition; open at the top, stated
+     - Met: the edge-count reference catches a top gate stuck open
+       (``tests/power``), for gates that the workload opens; 55 top gates
+       never open in the workload, so one stuck closed is not seen there
    * - G14
      - Low
      - A bank with a synchronous reset opens its gate while the unit's reset

@@ -156,3 +156,30 @@ give 696 ps, as release 1.1's. The partition's stage ran again with each change 
 script, and its slack stayed at +22.2 ps from run e2 on. A clean
 clone of commit ``c167fa8`` built the partition's stage again, and its DEF
 and netlist were the same but for the DEF's date line.
+
+5 Release 1.3: clock gating
+===========================
+
+The runs of release 1.3 rebuild both levels from the gated RTL at outline
+1.1 and are listed in the following table. WNS and hold are the flow's own
+figures after its ECO stage (SS and FF, functional mode) unless marked s
+(sign-off's slack check), SLVT is the project's count over the level's
+final netlist, and the clock column the project's clock check of the
+partition (worst slew over every pin of the tree, and the pins over the
+80 ps limit, slow corner). Runs 31 to 34 were working copies of the
+partition's clock tree hook, each built from a clean tree; the record of
+each is in ``power.rst``, section 5.
+
+=====  =======  =======  =======  ======  =================  ======  ===========
+Run    Level    WNS ps   Hold ps  SLVT    Clock              Area    Commit
+=====  =======  =======  =======  ======  =================  ======  ===========
+27     fdb_way  +21.9    +8.4     n.k.    170.9 ps, 74 over  61.6%   ``37b3017``
+28     fdb_way  +24.9    +10.1    24.2%   158.0 ps, 49 over  61.6%   ``6728caa``
+28     fdb      +11.3    +9.7     n.k.    n.k.               n.k.    ``6728caa``
+29     fdb_way  +30.3 s  +6.8 s   36.4%   61.0 ps, 0 over    61.3%   ``01398c7``
+30     fdb      +15.8    +9.4     13.4%   62.6 ps, 0 over    n.k.    ``a65ab4b``
+31     fdb_way  +22.9    +7.0     35.4%   n.k.               61.3%   work
+32     fdb_way  +16.9    +7.9     33.9%   n.k.               61.3%   work
+33     fdb_way  +25.2    +10.0    30.0%   n.k.               n.k.    work
+34     fdb_way  +27.3    +9.8     28.1%   58.7 ps, 0 over    61.5%   ``8018e5c``
+=====  =======  =======  =======  ======  =================  ======  ===========

@@ -360,3 +360,71 @@ and all of them meet timing in the layout (section 4). The write offers,
 summaries and job fields load more often under a heavier learn rate, and
 the side entries and register file stay near zero without parks or host
 accesses, so the saving holds for this workload only.
+
+4 Measured power of release 1.3
+===============================
+
+The figures in this section are sign-off's power checks on layout run 35
+(commit ``8018e5c``), the layout that the closing ``make signoff`` of
+release 1.3 builds again: the partition's whole run and the top's run of
+its figure checks, each at TT over the whole workload run with no window,
+summed by ``scripts/power_banks.py``. The partition's classes before and
+after the gates are given in the following table (mW).
+
+==============  =============  =============  ======
+Class           Release 1.2    Release 1.3    Change
+==============  =============  =============  ======
+SRAM macros     66.36          4.63           -61.73
+Flip-flops      5.92           6.04           +0.12
+Clock tree      2.80 (115)     2.24 (153)     -0.56
+Combinational   6.20           5.81           -0.39
+Instances       81.28          18.72          -62.56
+Fixed SRAM      34.50          34.50
+estimates
+``power_mw``    115.8          53.2           -62.6
+==============  =============  =============  ======
+
+The clock tree of release 1.3 counts the 17 gates and the buffers in front
+of and behind them. The SRAM banks now take 0.71 to 0.72 mW each in the
+source replica, 0.40 to 0.42 mW in the destination replica and 0.15 mW in
+the journal, 2.19 mW of it leakage. The top's own cells are given in the
+following table (mW).
+
+==============  =============  =============  ======
+Class           Release 1.2    Release 1.3    Change
+==============  =============  =============  ======
+Flip-flops      34.64          26.13          -8.51
+Clock tree      12.34 (998)    10.96 (1,217)  -1.38
+Combinational   13.31          13.34          +0.03
+Own cells       60.29          50.43          -9.86
+``power_mw``    986.5          476.2          -510.3
+==============  =============  =============  ======
+
+By register group the gated units fell as follows: the engine's side from
+4.63 to 1.52 mW, its job store from 3.91 to 2.07 mW, its history from 0.90
+to 0.31 mW, its core from 4.46 to 3.23 mW, and the register file from 2.17
+to 0.38 mW. The merge (5.68 mW) and the other groups are unchanged. The
+measured figures against the projection and the goals are given in the
+following table.
+
+=========  ===========  =========  ========  ======  ======
+Level      Release 1.2  Projected  Measured  Goal    Result
+=========  ===========  =========  ========  ======  ======
+fdb_way    115.8 mW     54.1 mW    53.2 mW   75 mW   met
+fdb        986.5 mW     492.7 mW   476.2 mW  650 mW  met
+=========  ===========  =========  ========  ======  ======
+
+The partition came 0.8 mW under its projection, mostly because its tree no
+longer drives the macros' clock pins (0.56 mW less tree, against the 0.27
+mW that section 2.4 estimated) and its combinational power fell by
+0.39 mW. The top's projection kept release 1.2's own cells; their measured
+saving of 9.86 mW is 1.2 mW under the 11.05 mW that section 3 expected,
+since the tree added 219 cells (135 gates and their buffers) where the
+estimate took one buffer a gate.
+
+The kit's SRAM model charges its internal power on every clock edge,
+whatever the chip enable, while a compiled SRAM draws most of its power per
+access. The saving of 61.7 mW a partition is the model's, and the saving on
+silicon would be smaller. The fixed SRAM estimates (34.5 mW a partition, 65%
+of its figure) are the specification's, and the SRAM views are typical
+only, so every figure that includes the partitions is an estimate.
