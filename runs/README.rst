@@ -182,4 +182,30 @@ Run    Level    WNS ps   Hold ps  SLVT    Clock              Area    Commit
 32     fdb_way  +16.9    +7.9     33.9%   n.k.               61.3%   work
 33     fdb_way  +25.2    +10.0    30.0%   n.k.               n.k.    work
 34     fdb_way  +27.3    +9.8     28.1%   58.7 ps, 0 over    61.5%   ``8018e5c``
+35     fdb_way  +36.6 s  +9.8 s   28.1%   58.7 ps, 0 over    61.5%   ``8018e5c``
+35     fdb      +7.7 s   +9.9 s   14.0%   74.3 ps, 0 over    n.k.    ``8018e5c``
+36     fdb      -34.2    +8.7     n.k.    n.k.               n.k.    work
 =====  =======  =======  =======  ======  =================  ======  ===========
+
+The partitions of runs 27 and 28 clocked each SRAM gate from the feed net
+of the nearest leaf buffer after the tree, as release 1.2 had clocked its
+macros: the long feed nets slewed up to 171 ps (run 27) and, with a buffer
+in front of each gate, 158 ps (run 28), against the 80 ps limit that the
+partition's SDC now carries (release 1.2's own partition, measured the same
+way, reached 138 ps, where no check read it). Run 29 made the gates sinks of
+the register tree and met the slew (61.0 ps), but the tree balanced each
+macro against the registers and so left its gate a gate and a buffer early,
+and repair met the gates' enables with 36.4% SLVT. Runs 31 to 34 tried
+four cures (power recovery after repair, the bank bits hashed a cycle
+earlier, one and two delay buffers in front of each gate), described in
+``power.rst`` section 5. Run 30 was the first top with its own gated banks,
+on run 29's partition views. Run 35 is release 1.3: run 34's partition
+built again in the working tree, and the top on its views. Run 36 moved
+every top gate one level up its tree to narrow the registers' 51 ps spread
+and missed setup by 34 ps after the ECO stage, so the gated banks' late
+clock is the tree builder's useful skew and stays.
+
+The top's run 35 holds the figures of release 1.3: setup +7.7 ps and hold
++9.9 ps in sign-off's slack check, flat timing of the whole design +1.7 ps
+at SS (the broadcast from IN to BC3) and +10.0 ps at FF, registers 703 to
+754 ps into the tree at SS, 14.0% SLVT. Its picture is ``fdb_7_eco.png``.

@@ -428,3 +428,50 @@ access. The saving of 61.7 mW a partition is the model's, and the saving on
 silicon would be smaller. The fixed SRAM estimates (34.5 mW a partition, 65%
 of its figure) are the specification's, and the SRAM views are typical
 only, so every figure that includes the partitions is an estimate.
+
+5 Runs of the gated layout
+==========================
+
+The layout runs of release 1.3 are listed in the runs record (section 5).
+The partition's runs decided where its gates stand in the clock tree; their
+causes and fixes are given in the following table. Each partition run took
+about five minutes to its ECO stage.
+
+=====  ===================================  ==================================  ================================
+Run    Gates                                Result                              Cause and next step
+=====  ===================================  ==================================  ================================
+27     Cut from the tree, hung on the       setup +21.9 ps, 53.8 mW; clock      A gate's clock pin is four times
+       nearest leaf's feed net              pins up to 171 ps (74 over 80 ps)   a buffer's, on long feed nets
+28     As 27, each behind a buffer of its   24.2% SLVT; clock pins up to        The feed nets themselves are
+       own                                  158 ps (49 over)                    long (release 1.2's too)
+29     Sinks of the register tree, placed   slew 61.0 ps, whole sign-off        Gate reached a gate and a buffer
+       beside their macros                  passed; 36.4% SLVT                  early; repair sped up the hash
+31     As 29, power recovery after repair   35.4% SLVT                          Recovery gives back little
+32     As 29, bank bits hashed a cycle      33.9% SLVT, setup +16.9 ps          The port-side hash takes the
+       earlier (registered)                                                     SLVT instead
+33     As 29, one buffer in front of each   30.0% SLVT, setup +25.2 ps          Met; little margin
+       gate
+34     As 29, two buffers in front of each  28.1% SLVT, setup +27.3 ps,         Kept (commit ``8018e5c``)
+       gate                                 slew 58.7 ps
+=====  ===================================  ==================================  ================================
+
+At the top, run 30 laid out the gated banks on run 29's partition views
+(setup +15.8 ps, hold +9.4 ps, registers within 36.8 ps at SS), and run 35
+on run 34's (setup +7.7 ps, hold +9.9 ps in sign-off, registers within
+51.1 ps). Run 36 moved each top gate one level up its tree to bring the
+gated banks forward, and missed setup by 34 ps, so the spread stays.
+
+6 Not checked
+=============
+
+* The workload is one bench run. The duties of the write offers, summaries
+  and job fields grow with the learn rate, and the journal's gate opens
+  more often under a host that drains the journal.
+* 55 of the top's gates never open in the workload (the stash and update
+  banks and one summary bank opens 199 times), so the edge-count reference
+  (``tests/power``) catches a stuck-open enable on them but not a
+  stuck-closed one; the bench's stash run covers the stash banks' loads.
+* The merge's key pipeline was not made a gated bank (about 4 mW), since
+  that changes what its registers hold in idle cycles.
+* No power is measured on a compiled SRAM or in silicon; section 4 says
+  why the model's saving is larger than a compiled SRAM's would be.
