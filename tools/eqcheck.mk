@@ -18,6 +18,8 @@ EQ_TOP_ROUTED = $(FDB_RESULTS)/6_final.v
 
 EQ_SRAM_LIBS  = $(filter %/fakeram_256x128.lib %/fakeram_256x64.lib,$(WAY_LIBS))
 EQ_WAY_VIEW   = $(FDB_WAY_VIEWS)/fdb_way_WC.lib
+# The clock gates' cell, instantiated in the RTL, is a box on both sides.
+EQ_GATE_LIB   = $(filter %/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib,$(WAY_LIBS))
 
 # Scan is checked in functional mode: scan_en held low, scan_out compared in
 # neither design, since the RTL ties it and layout stitches it.
@@ -55,7 +57,7 @@ fdb_way-eqcheck:
 	  --rtl $(WAY_RTL) --sdc $(WAY_SDC) \
 	  --synth-libs $(WAY_LIBS) --lefs $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(WAY_LEFS) \
 	  --dont-use '$(DONT_USE)' --effort $(SYNTH_EFFORT) \
-	  --libs $(WAY_LIBS) --box-libs $(EQ_SRAM_LIBS) \
+	  --libs $(WAY_LIBS) --box-libs $(EQ_SRAM_LIBS) $(EQ_GATE_LIB) \
 	  --clock clk $(EQ_SCAN) --wall $(EQ_WALL) --threads $(EQ_THREADS)
 
 # ==============================================================================
@@ -71,7 +73,7 @@ fdb-eqcheck:
 	  --rtl $(FDB_RTL) --sdc $(FDB_SDC) \
 	  --synth-libs $(FDB_LIBS) \
 	  --dont-use '$(DONT_USE)' --effort $(SYNTH_EFFORT) \
-	  --libs $(FDB_LIBS) --box-libs $(EQ_WAY_VIEW) \
+	  --libs $(FDB_LIBS) --box-libs $(EQ_WAY_VIEW) $(EQ_GATE_LIB) \
 	  --clock clk reg_clk $(EQ_SCAN) --wall $(EQ_WALL) --threads $(EQ_THREADS)
 
 # ==============================================================================
@@ -93,6 +95,6 @@ fdb_way-eqcheck-mutant-%:
 	  --rtl $(WAY_RTL) --sdc $(WAY_SDC) \
 	  --synth-libs $(WAY_LIBS) --lefs $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(WAY_LEFS) \
 	  --dont-use '$(DONT_USE)' --effort $(SYNTH_EFFORT) \
-	  --libs $(WAY_LIBS) --box-libs $(EQ_SRAM_LIBS) \
+	  --libs $(WAY_LIBS) --box-libs $(EQ_SRAM_LIBS) $(EQ_GATE_LIB) \
 	  --clock clk $(EQ_SCAN) --wall $(EQ_WALL) --threads $(EQ_THREADS) \
 	  $(if $(EQ_UNSET),--unset $(EQ_UNSET))
