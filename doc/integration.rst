@@ -17,13 +17,17 @@ the through-bus stations and register port in the vertical channels between
 the columns. Signals are routed on M1 to M7 and the supplies reach the block
 on M8 and M9 only.
 
-The reference layout is release 1.2: layout run 26 of both levels, the
-layout of the closing sign-off run of outline 1.1 (runs record of outline
-1.1), with ECO 1 applied by its stage ``8_eco1`` (run e5, runs record of
-ECO 1). ECO 1 adds the per-way entry counts (WAY_COUNT) and changes no port,
-pin or placed cell of release 1.1. Each figure below names the run that made
-it. Release 1.0 (commit ``bfc128e``) had a die of 840 by 500 um, whose
-datasheet stands at that commit.
+The reference layout is release 1.3: layout run 35 of both levels, built
+with the flow of commit ``8018e5c`` from the gated RTL at outline 1.1 (runs
+record, section 5). Release 1.3 is a new implementation, not an ECO of
+release 1.2. It holds release 1.2's function, WAY_COUNT included, and adds
+clock gates. Every SRAM macro of the partition is clocked through a gate of
+its own, and 25 register banks of the top's engine and register file are
+clocked through 135 gates (Astrakhan-FDB specification, section 6.1). The
+die, the partition's outline and every port and pin are those of release
+1.2 (section 2.2). Each figure below names the run that made it. Release
+1.2 was layout run 26 with ECO 1, and release 1.0 (commit ``bfc128e``) had a
+die of 840 by 500 um, whose datasheet stands at that commit.
 
 What the block does at its ports is specified in the Astrakhan-FDB interface
 datasheet. Where a figure below has not been measured, the text says so.
@@ -36,8 +40,9 @@ datasheet. Where a figure below has not been measured, the text says so.
 
 The block has outline 1.1, a die of 906 by 451.5 um. The floorplan
 generator of the top derives every coordinate from the partition's LEF,
-whose outline is 216.702 by 170.640 um (layout run 26). The figures of
-layout run 26 are given in the following table.
+whose outline is 216.702 by 170.640 um (layout run 35, as in run 26). The
+figures of layout run 35, which equal those of run 26, are given in the
+following table.
 
 ======================================  ===============================================
 Item                                    Value
@@ -66,8 +71,8 @@ middle station channel also holds the register port logic, from
 x = 446.2 to 459.8 um and y = 386.5 to 446.5 um, below the north plain
 channel. Regions steer these groups in global placement only and are
 dropped before repair and the clock tree, and the stations are not fenced.
-The widest plain channel of layout run 26's placement is 5.184 um by the
-project's channel check.
+The widest plain channel of layout run 35's placement is 5.184 um by the
+project's channel check, and every channel measures as in run 26.
 
 2.2 Pin sides
 -------------
@@ -100,6 +105,11 @@ half stands at the mirrored height of the partition's feedthrough pin, so
 the bus is not in bit order along the west and east edges. The neighbours
 of the block must take each bit at the height of its pin, because the bus
 runs straight across the block on M6.
+
+Release 1.3 keeps every pin of release 1.2. The partition's hand-off LEF of
+layout run 35 is release 1.2's byte for byte, and the top's holds the same
+1,493 signal pins at the places given above, with the same file size as
+release 1.2's (373,648 bytes).
 
 2.3 Derivation of the outline
 -----------------------------
@@ -162,7 +172,8 @@ Clock        Functional  Shift       Uncertainty             Reaches
 
 ``clk`` enters at the west edge in the middle of the spine and is
 distributed by one tree that reaches the top's registers and the clock pin
-of each partition. Each partition has its own tree behind its pin.
+of each partition. Each partition has its own tree behind its pin, which
+also clocks the partition's SRAM macros through their gates (section 3.3).
 ``reg_clk`` enters on the north edge above the register port. The two
 clocks are asynchronous, and the block crosses between them only through
 two-flop synchronizers, so the chip needs no phase relation between them.
@@ -176,25 +187,53 @@ reaches each partition's clock pin earlier than the top's registers by
 about the partition's own insertion delay, so the registers inside the
 partitions see the edge together with the top's. The arrivals in the
 following table come from the project's own clock check
-(``make fdb-check-clocks``) on the closing run's layout (layout run 26,
-outline 1.1), one
-corner a session, on the layout tool's extraction, in functional mode.
+(``make fdb-check-clocks``) on the layout of release 1.3 (layout run 35),
+one corner a session, on the layout tool's extraction, in functional mode.
+The partition's rows are measured from its own clock pin.
 
-====================================  ==================  ==================  ==================
-Clock pins                            SS                  TT                  FF
-====================================  ==================  ==================  ==================
-``clk``, top's registers (17,857)     677 to 703 ps       508 to 530 ps       409 to 430 ps
-``clk``, partitions' clock pins (8)   442 to 448 ps       337 to 342 ps       276 to 283 ps
-``reg_clk``, registers (98)           109 to 111 ps       77 to 78 ps         58 to 60 ps
-====================================  ==================  ==================  ==================
+======================================  ==================  ==================  ==================
+Clock pins                              SS                  TT                  FF
+======================================  ==================  ==================  ==================
+``clk``, top's registers (17,857)       703 to 754 ps       535 to 576 ps       432 to 474 ps
+``clk``, partitions' clock pins (8)     436 to 448 ps       338 to 346 ps       281 to 286 ps
+``reg_clk``, registers (98)             107 to 108 ps       75 to 76 ps         57 to 59 ps
+Partition, registers (3,263)            218 to 234 ps       161 to 171 ps       126 to 136 ps
+Partition, SRAM clock pins (17)         287 to 296 ps       209 to 222 ps       164 to 178 ps
+======================================  ==================  ==================  ==================
 
-The skew at the top's registers is 26.0 ps at SS (22.0 ps TT, 21.5 ps FF),
-within sign-off's bound of 5% of the period (36 ps) for the port registers,
-and sign-off's clock check of the closing run passes. The worst clock-pin
-slew is 77.5 ps at SS, 69.9 ps at TT and 66.5 ps at FF, at the input of the
-tree buffer ``clkbuf_12_96__f_clk``, with none over the constraints' 80 ps.
-Release 1.0's closing layout (run 24) had 699 to 728 ps at SS for the top's
-registers (skew 29.0 ps) and a worst slew of 73.2 ps.
+The top's registers spread over 51.1 ps at SS (41.2 ps TT, 42.1 ps FF),
+more than the tree builder's bound of 40 ps, which holds only for the
+builder's own estimate. The latest of them are the gated banks
+(section 3.3), which the builder left late for timing. The worst clock-pin
+slew of the top is 74.3 ps at SS, 68.5 ps at TT and 66.2 ps at FF, at the
+input of the tree buffer ``clkbuf_10_0_0_clk``, over 20,397 clock pins.
+The partition's is 58.7 ps at SS (``u_jobstore.bucket[1][5]``), 42.0 ps at
+TT and 35.3 ps at FF, over 3,586 clock pins. None is over the constraints'
+80 ps at any corner. The partition's sign-off of run 35 finds 6.3 ps of
+skew at its port registers at SS against its bound of 5% of the period
+(36 ps). Layout run 26, of releases 1.1 and 1.2, had 677 to 703 ps at SS
+for the top's registers (26.0 ps), 442 to 448 ps for the partitions' clock
+pins and a worst slew of 77.5 ps.
+
+3.3 Clock gates
+---------------
+
+The gates are inside the block, and the chip drives only ``clk`` and
+``reg_clk`` as before. Each partition's clock pin feeds its registers and
+17 clock gates of the kit (``ICGx2``), one in front of each SRAM macro's
+clock pin, so a macro is clocked only in the cycles that access it. At the
+top, 135 such gates clock 25 register banks of the engine and register
+file (5,609 flip-flops), each enabled by its bank's load condition. The
+gates are sinks of the register trees and belong to the trees measured in
+section 3.2, and the 80 ps limit holds at every pin of both trees, the
+gates' outputs included.
+
+In shift mode ``scan_en`` drives the test enable of every gate and holds
+it open, so that the gated flip-flops shift with their chains and every
+macro sees every shift edge. The macros' chip enable, write enable and
+address then come from flops that are shifting, so the SRAM contents are
+not kept across a shift, as in release 1.2. In functional mode ``scan_en``
+is held low, and the chip has no other control over the gates.
 
 4 Resets
 ========
@@ -277,65 +316,51 @@ wire to each pin belongs to the outside's budget.
 5.3 Measured port timing
 ------------------------
 
-Sign-off's timing of run 16 meets every port budget of section 5.1 at all
-three corners in both modes. The worst slack of each port group in
-functional mode is given in the following table, setup at the slow corner
-(SS) and hold at the fast corner (FF), where each is least. The partitions
-are timed by their Liberty views of run r04.
+Sign-off's timing of layout run 35 meets every port budget of section 5.1
+at all three corners in both modes, with +7.7 ps of setup and +9.9 ps of
+hold at its least (sign-off's slack check in the top's figure run, the
+partitions taken from their Liberty views of the same run). There the
+least output setup is +44.0 ps (``da_result``) and the recovery of
+``rst_n`` +55.1 ps, both at SS. The hand-off timing reports (section 7.2,
+on the layout tool's extraction, the partitions from their Liberty views)
+give the worst slack of each port group in functional mode as in the
+following table, setup at the slow corner and hold at the fast corner, in
+ps (layout run 35).
 
-=================================  ===========  ===========  ==============================
-Ports                              Setup, SS    Hold, FF     Worst path
-=================================  ===========  ===========  ==============================
-``sa_`` inputs                     +33.7 ps     +14.9 ps     ``sa_key`` to the front end
-``da_`` inputs                     +27.0 ps     +21.3 ps     ``da_valid`` to the front end
-``learn_`` inputs                  +36.1 ps     +5.7 ps      ``learn_key`` hold into the
-                                                             learn queue
-``bm_wr_in``                       +23.8 ps     +26.3 ps     through column 0 to station 0
-``rp_`` inputs                     +1,947 ps    +9.9 ps      ``rp_wdata`` hold
-``sa_result``                      +138.7 ps    +69.3 ps     merge output register
-``da_result``                      +134.1 ps    +70.8 ps     merge output register
-``learn_ready``                    +107.5 ps    +115.7 ps    front end
-``bm_wr_out``                      +130.1 ps    +105.9 ps    station 2 through column 3
-``rp_`` outputs                    +1,985 ps    +84.6 ps     register port
-``scan_out`` (functional)          +98.0 ps     +100.7 ps    station 1
-``rst_n`` (recovery, 714 ps)       +149.7 ps    --           way 7's reset synchronizer
-``reg_rst_n`` (recovery)           +684.8 ps    --           register port
-=================================  ===========  ===========  ==============================
+===========================  ===========  ===========  =====================================
+Ports                        Setup, SS    Hold, FF     Worst setup path
+===========================  ===========  ===========  =====================================
+``sa_`` inputs               +3.8         +28.1        ``sa_valid`` to the front end
+``da_`` inputs               +9.9         +30.2        ``da_valid`` to the front end
+``learn_`` inputs            +13.3        +29.9        ``learn_key`` into the learn queue
+``bm_wr_in``                 +69.4        +38.7        ``bm_wr_in`` to station 0
+``rp_`` inputs               +1,977.4     +10.5        ``rp_req`` to the register port
+``sa_result``                +8.0         +48.6        merge output register
+``da_result``                +4.7         +57.2        result gate's reset synchronizer
+``learn_ready``              +103.0       +46.8        its reset synchronizer
+``bm_wr_out``                +114.2       +51.0        station 2 through column 3
+``rp_`` outputs              +2,017.5     +83.8        host side's reset synchronizer
+``scan_out``                 +33.1        +54.6        station 1
+``rst_n`` (recovery)         +51.2        --           register file's reset synchronizer
+``reg_rst_n`` (recovery)     +681.7       --           register port's synchronizer
+===========================  ===========  ===========  =====================================
 
-In this timing, which takes the partitions from their Liberty views, the
-input segment of the through-bus is the block's worst setup path
-(23.8 ps). In shift mode every port meets with at least 1.50 ns of
-setup slack and the same hold slack as above (``scan_in`` at least
-98.4 ps). The flat timing of run 16 (both levels' netlists and parasitics
-together) gives a worst setup slack of 19.6 ps at SS and a worst hold slack
-of 8.3 ps at FF over the whole design (Astrakhan-FDB bus plan, section 4).
+The input and result ports keep less setup slack than in release 1.2
+(layout run 26 with ECO 1), which gave +32.4 ps for the ``sa_`` inputs,
++136.2 ps for both results and +80.3 ps for the recovery of ``rst_n`` in
+the same reports. Every budget is the specification's, so a chip that
+keeps to section 5.1 is unaffected. The results read tighter here than in
+sign-off's slack check (``da_result`` +4.7 ps against +44.0 ps). In these
+reports the output budgets are counted from the clock pin of
+``u_regfile.csr_wdata[23]``, the reference register of the constraints,
+which stands behind one of the top's gates.
 
-
-On the closing run's layout (layout run 26, outline 1.1), the hand-off
-timing reports (section 7.2; the layout tool's extraction, the partitions
-from their Liberty views) give the worst slack of each port group in
-functional mode as in the following table, setup at the slow corner and
-hold at the fast corner, in ps. Sign-off's timing of the same layout meets
-every budget at every corner and mode, with +14.5 ps of setup and +8.4 ps
-of hold at its least.
-
-===========================  ===========  ===========
-Ports                        Setup, SS    Hold, FF
-===========================  ===========  ===========
-``sa_`` inputs               +32.4        +15.8
-``da_`` inputs               +36.8        +17.4
-``learn_`` inputs            +36.9        +17.5
-``bm_wr_in``                 +11.8        +30.2
-``rp_`` inputs               +2,057.3     +9.8
-``sa_result``                +136.2       +55.7
-``da_result``                +136.2       +57.1
-``learn_ready``              +95.8        +84.4
-``bm_wr_out``                +93.8        +83.2
-``rp_`` outputs              +1,954.0     +78.0
-``scan_out``                 +151.2       +24.7
-``rst_n`` (recovery)         +80.6        --
-``reg_rst_n`` (recovery)     +682.0       --
-===========================  ===========  ===========
+In shift mode every port meets with at least 1,367 ps of setup slack
+(``scan_in``) and the same hold slack as above. The flat timing of run 35
+(both levels' netlists and parasitics together) gives a worst setup slack
+of 1.7 ps at SS, on the broadcast segment from the input stage to
+column 3, and a worst hold slack of 10.0 ps at FF over the whole design
+(Astrakhan-FDB bus plan, section 4).
 
 6 Power
 =======
@@ -433,53 +458,82 @@ Level        Share  Where it is measured
 Sum          3%     bump to cell
 ===========  =====  ================================================
 
-The measured figures are given in the following table. The top's drop is
-sign-off's on the closing run (commit ``7bfe3e0``, outline 1.1), fed at
-the bump list's points with each partition drawing its own run's power
-(986.1 mW in all).
-Its worst points are the eight nodes at which the check takes in each
-partition's current, at the middle of the partition's M6 supply pins
-(section 6.1).
+The measured figures are given in the following table. The partition's
+drop and both power figures are release 1.3's (layout run 35). The top's
+drop and the sums are release 1.2's (make signoff of commit ``6f7dba8``,
+runs record of ECO 1), fed at the bump list's points with each partition
+drawing its own run's power (986.5 mW in all), because the figure run of
+release 1.3's top measures no drop. Release 1.3's top drop and sums come
+from its closing sign-off. The worst points of the top's drop are the
+eight nodes at which the check takes in each partition's current, at the
+middle of the partition's M6 supply pins (section 6.1).
 
 ============================  ===============================  ==================================
 Figure                        Value                            Run
 ============================  ===============================  ==================================
-Partition's drop              ``VDD`` 0.33% (2.3 mV),          sign-off of the partition, closing
-                              ``VSS`` 0.36% (2.5 mV)           run
-Top's drop, ``VDD``           2.26% (15.9 mV)                  sign-off of the closing run
-Top's drop, ``VSS``           2.34% (16.4 mV)                  sign-off of the closing run
-Sum, ``VDD`` and ``VSS``      2.60% and 2.70%                  ``make fdb-check-ir``
-Partition's power (TT)        115.7 mW, of which 100.9 mW in   sign-off of the partition, closing
-                              the SRAMs                        run
-Design's power (TT)           986.1 mW, 925.9 mW of it in      sign-off of the closing run
+Partition's drop              ``VDD`` 0.33% (2.33 mV),         sign-off of the partition, run 35
+                              ``VSS`` 0.34% (2.35 mV)
+Top's drop, ``VDD``           2.27% (15.9 mV)                  release 1.2; 1.3's from its
+                                                               closing sign-off
+Top's drop, ``VSS``           2.34% (16.4 mV)                  release 1.2; 1.3's from its
+                                                               closing sign-off
+Sum, ``VDD`` and ``VSS``      2.60% and 2.70%                  ``make fdb-check-ir``, release
+                                                               1.2; 1.3's from its closing
+                                                               sign-off
+Partition's power (TT)        53.22 mW, of which 39.13 mW in   sign-off of the partition, run 35
+                              the SRAMs
+Design's power (TT)           476.19 mW, 425.76 mW of it in    sign-off of the top, run 35
                               the partitions
 ============================  ===============================  ==================================
 
-Release 1.2 (ECO 1) reads the same drop to 0.01 points: the top 2.27%
-(``VDD``) and 2.34% (``VSS``), the partition 0.33% and 0.36%, sums 2.60%
-and 2.70%, with 986.5 mW for the design and 115.8 mW for each partition
-(make signoff of commit ``6f7dba8``, runs record of ECO 1).
+The power is taken at the bench's workload at 714 ps. Release 1.2 drew
+115.8 mW in each partition and 986.5 mW in all. The partition's figures by
+cell class are given in the following table (mW, sign-off's per-instance
+power of run 35 and of release 1.2, summed by the project's power script;
+power record, sections 1.1 and 4).
 
-The power is taken at the bench's workload at 714 ps. The SRAM power rests
-on the sign-off limits' estimates (2.5 mW for each ``fakeram_256x128`` and
-1.5 mW for each ``fakeram_256x64``) and the kit's typical-only SRAM views,
-so every figure that includes the partitions is an estimate.
+======================  ===========  ===========
+Class                   Release 1.2  Release 1.3
+======================  ===========  ===========
+SRAM macros (Liberty)   66.36        4.63
+SRAM fixed estimates    34.50        34.50
+Flip-flops              5.92         6.04
+Clock tree and gates    2.80         2.24
+Combinational           6.20         5.81
+Sum                     115.78       53.22
+======================  ===========  ===========
+
+The top's own cells draw 50.43 mW in run 35 against 60.29 mW in release
+1.2, of which the flip-flops 26.13 mW (34.64 mW) and the clock tree with
+its 135 gates 10.96 mW (12.34 mW).
+
+Nearly all of the saving is the SRAM clock. The kit's SRAM model charges
+its internal power on every clock edge whatever the chip enable, so a
+macro that is clocked only when accessed saves almost all of it in the
+model. A compiled SRAM draws most of its power per access, and an idle
+edge costs it little, so the saving on silicon would be smaller than the
+model's. The SRAM power also rests on the specification's fixed estimates
+(34.5 mW a partition, 2.5 mW for each ``fakeram_256x128`` and 1.5 mW for
+each ``fakeram_256x64``) and on the kit's typical-only SRAM views, so every
+figure that includes the SRAMs is an estimate.
 
 7 Hand-off views
 ================
 
 ``make handoff`` writes the views of both levels that the chip needs, from
 the routed databases that the layout flow leaves in
-``build/LEVEL/results/asap7/LEVEL/base`` once ``make signoff`` has built both
-levels. For release 1.2 these are ECO 1's ``8_eco1.odb`` and
-``8_eco1.gds``, which sign-off judges; for release 1.1 (``FDB_RELEASE=1.1``)
-the timing ECO stage's ``7_eco.*``, which equal ``6_final.*`` where that
-stage finds nothing to repair. It runs no layout stage. The steps are in
+``build/LEVEL/results/asap7/LEVEL/base`` once ``make signoff`` has built
+both levels. These are the timing ECO stage's ``7_eco.odb`` and
+``7_eco.gds``, which sign-off judges and which equal ``6_final.*`` where
+that stage finds nothing to repair. Release 1.2's views came from ECO 1's
+stage (``8_eco1``), which no longer exists, because ECO 1 is part of the
+sources from release 1.3 on, and earlier releases are built at their
+commits. The step runs no layout stage. The steps are in
 ``flow/common/handoff.mk``, and each timing view and report is written in a
-session of its own with one corner loaded and four threads (``HANDOFF_THREADS``).
-``HANDOFF_BUILD`` names another build folder, ``HANDOFF_OUT`` another output
-folder and ``HANDOFF_STAGE`` another stage (``6_final`` for a layout from
-before the ECO stage, such as run 19).
+session of its own with one corner loaded and four threads
+(``HANDOFF_THREADS``). ``HANDOFF_BUILD`` names another build folder,
+``HANDOFF_OUT`` another output folder and ``HANDOFF_STAGE`` another stage
+(``6_final`` for a layout from before the ECO stage, such as run 19).
 
 The views are given in the following table, where ``LEVEL`` is ``fdb_way`` or
 ``fdb`` and paths are under ``build/handoff/LEVEL``, which is not committed.
@@ -519,13 +573,14 @@ Flat timing of the top  ``reports/flat_WC.log``,                      ``make fdb
 -----------------------
 
 The flow's GDS of the top is already merged. In run 19 its ``fdb_way`` cell
-holds the same number of shapes (319,627) as the partition's own GDS, and the
-hand-off step writes the partition's hand-off GDS over it all the same. The
-kit has no layout of the SRAMs (``fakeram_256x128``, ``fakeram_256x64``), so
-they stay empty cells of their LEF's name, and the step fails on any other
-empty cell. The chip must put in the SRAMs' layout. The layout holds fill and
-decap cells in every row (434,865 at the top in run 19). The kit gives no
-metal fill rules and its deck has no density rule, so no metal fill is drawn.
+holds the same number of shapes (319,627) as the partition's own GDS, and
+the hand-off step writes the partition's hand-off GDS over it all the same.
+The kit has no layout of the SRAMs (``fakeram_256x128``,
+``fakeram_256x64``), so they stay empty cells of their LEF's name, and the
+step fails on any other empty cell. The chip must put in the SRAMs' layout.
+The layout holds fill and decap cells in every row (407,590 at the top and
+60,777 in the partition in run 35). The kit gives no metal fill rules and
+its deck has no density rule, so no metal fill is drawn.
 
 The top takes its supplies at the bumps on its M9 straps (section 6.2), so
 its LEF carries those straps as the ``VDD`` and ``VSS`` pins, besides the
@@ -562,25 +617,28 @@ Level        Setup at SS, up to   Hold at FF, up to
 ===========  ===================  ==================
 
 The timing reports are taken from the committed constraints, as sign-off
-reads them, on the hand-off SPEF and Liberty of each corner. On the closing
-run's layout of outline 1.1 (layout run 26, clean clone of commit
-``7bfe3e0``; runs record of the hand-off views, section 4) they read as
+reads them, on the hand-off SPEF and Liberty of each corner. On the layout
+of release 1.3 (layout run 35; hand-off record, section 6) they read as
 given in the following table (worst slack in ps).
 
 ===========  =====  ==========  ========  ==========  ========  ==========  ========
 Level        Mode   Setup, SS   Hold, SS  Setup, TT   Hold, TT  Setup, FF   Hold, FF
 ===========  =====  ==========  ========  ==========  ========  ==========  ========
-``fdb_way``  func   +17.7       +16.9     +87.8       +15.2     +105.3      +10.3
-``fdb``      func   +11.8       +22.5     +135.3      +15.4     +181.4      +7.9
-``fdb``      shift  +1,265.7    +22.5     +1,658.2    +15.4     +1,866.5    +7.9
+``fdb_way``  func   +27.1       +16.3     +91.7       +14.7     +111.1      +9.9
+``fdb``      func   +1.2        +31.9     +114.5      +16.5     +162.2      +10.5
+``fdb``      shift  +1,367.1    +31.9     +1,728.1    +16.5     +1,895.6    +10.5
 ===========  =====  ==========  ========  ==========  ========  ==========  ========
 
-On the layout tool's extraction the top's setup reads +11.8 ps (the
-``bm_wr_in`` ports, with the partition's feedthrough from its Liberty view)
-against sign-off's +14.5 ps, and its hold at FF +7.9 ps against sign-off's
-+8.4 ps. The flat timing of the same layout meets every bus segment at both
-corners (least segment setup +26.4 ps at SS, worst hold +8.0 ps at FF over
-the flat design; bus plan, section 5.7).
+On the layout tool's extraction the top's least setup, +1.2 ps, is inside
+the block, on the engine's staging registers (``u_engine.stg_clash``) and
+on the broadcast stage of column 3, against sign-off's +7.7 ps (column 3's
+return into the merge). Its hold at FF reads +10.5 ps against sign-off's
++9.9 ps, both on ``rp_addr``. The flat timing of the same layout meets
+every bus segment at both corners (least segment setup +1.7 ps at SS, from
+the input stage to column 3's broadcast stage, and worst hold +10.0 ps at
+FF over the flat design; bus plan, section 5.7). Release 1.2's layout (run
+26 with ECO 1) read +3.1 ps of setup and +7.7 ps of hold at the top in the
+same reports.
 
 8 Scan
 ======
@@ -609,77 +667,95 @@ each chain.
 Each ``scan_out`` pin is driven by a buffer of its own beside the pin,
 which the layout flow adds after stitching the chains.
 
-The chain lengths of release 1.2's layout (layout run 26 with ECO 1, whose
-new count flop joins each way's chain) are given in the following table.
-The shift bench (``make fdb-check-scan``) shifted a random pattern through
-all nine chains of runs 9, 11, 16, 19, 22, 24 and 26 and of release 1.2,
-from the final netlists of both levels.
+The gated flip-flops of both levels are on the chains, because ``scan_en``
+holds every clock gate open in shift mode (section 3.3).
+
+The chain lengths of release 1.3's layout (layout run 35) are given in the
+following table. They equal release 1.2's. The shift bench
+(``make fdb-check-scan``) shifted a random pattern through all nine chains
+of runs 9, 11, 16, 19, 22, 24 and 26, of release 1.2 and of run 35, from
+the final netlists of both levels.
 
 =============  ============================  ==================================
 Chains         Flops per chain               Run
 =============  ============================  ==================================
-0 to 6         5,486 (5,485 in 1.1)          top, release 1.2
-7              5,481 (5,480 in 1.1)          top, release 1.2
-8              88                            top, release 1.2
-Partition's    3,263 (3,262 in 1.1)          partition, release 1.2
+0 to 6         5,486 (5,485 in 1.1)          top, run 35
+7              5,481 (5,480 in 1.1)          top, run 35
+8              88                            top, run 35
+Partition's    3,263 (3,262 in 1.1)          partition, run 35
 =============  ============================  ==================================
 
 9 Known limitations
 ===================
 
-Both levels are signed off. The items that integration should know of are
-the following:
+The partition of release 1.3 is signed off whole (layout run 35), and every
+check of the top's figure run of the same layout passes (section 9.1). The
+top's closing sign-off gives the remaining figures of release 1.3. The
+items that integration should know of are the following:
 
 * The partition's feedthrough budget (180 ps) does not by itself bound the
   top's segment from ``bm_wr_in`` to station 0. The top's sign-off and the
-  flat timing check hold that segment on the measured feedthrough (119 ps,
-  +26.4 ps in the segment), so a partition rebuilt near its budget must be
-  checked at the top again (bus plan, section 5.6).
-* The top's drop is 2.26% (``VDD``) and 2.34% (``VSS``) against its 2.5%.
-  It depends on the bump columns standing as in section 6.2, within about
-  15 um of each partition's centre line.
+  flat timing check hold that segment on the measured feedthrough
+  (+76.6 ps in the segment at SS in run 35, +26.4 ps in release 1.2), so a
+  partition rebuilt near its budget must be checked at the top again (bus
+  plan, section 5.6).
+* The top's drop was 2.27% (``VDD``) and 2.34% (``VSS``) against its 2.5%
+  in release 1.2. Release 1.3's comes from its closing sign-off. It depends
+  on the bump columns standing as in section 6.2, within about 15 um of
+  each partition's centre line.
+* The top's registers spread over 51 ps at SS in run 35, more than the
+  tree builder's 40 ps, with the gated banks latest (section 3.2). Every
+  port budget and bus segment is met with this spread.
 * Equivalence of the final netlist with the RTL and with the synthesized
   netlist is proved with ``scan_en`` low only, and ``scan_out`` is not
-  compared. Three compare points of the merge's error counters rest on
-  20,000 random cycles rather than a proof.
-* Sign-off's drc check samples 838 of the top's 4,186 windows of 10 um.
+  compared. In the partition's sign-off of run 35, 320 of 12,171 compare
+  points (the job store's entries) rest on 64 random runs of 20,000 cycles
+  rather than a proof. The top's figure of release 1.3 comes from its
+  closing sign-off. In release 1.2, three compare points of the merge's
+  error counters rested on random cycles.
+* Sign-off's drc check samples windows of 10 um: 80 of the partition's 396
+  in run 35, and 838 of the top's 4,186 in release 1.2.
 * Several of sign-off's surviving mutants have neither a test nor a proof
-  (runs record of the mutants).
+  (runs record of the mutants). Of the partition's four survivors in
+  run 35, the one that ties a replica gate's test enable to 1 is invisible
+  to the benches, because the gate then only clocks more often, and is
+  caught by the project's edge counts of every gate.
 * After a scrub clears a slot that is uncorrectable in both replicas, the
   eight WAY_COUNT values and STASH_COUNT can differ from ENTRY_COUNT by one
   for each such slot until ``rst_n`` (interface datasheet, section 7.5).
   No test reaches that case.
 * The power and drop figures that include the partitions rest on estimates
-  of the SRAM power (section 6.3), and the SRAMs have no layout in the kit,
-  so the hand-off GDS holds them as empty cells (section 7).
+  of the SRAM power, and the saving of the SRAM clock gates rests on the
+  kit's SRAM model (section 6.3). The SRAMs have no layout in the kit, so
+  the hand-off GDS holds them as empty cells (section 7).
 * Sign-off's drop analysis takes each partition's current in at the middle
   of its M6 supply pins. The top's drop figure is that model's, and the
   partitions' pins are at M6's widest width for it (section 6.1).
 
-9.1 Sign-off of the closing run
--------------------------------
+9.1 Sign-off
+------------
 
-The verdicts of sign-off's whole runs in the closing ``make signoff`` of
-outline 1.1 (commit ``7bfe3e0``, clean clone, release bars) and of release
-1.0 are given in the following table.
+The verdicts of sign-off's runs on the layout of release 1.3 (layout
+run 35, flow of commit ``8018e5c``) are given in the following table.
+Neither run used the release bars. The top's run is a figure run of the
+checks listed, and release 1.3's closing sign-off of both levels is still
+to come.
 
 =================================================  ===========  ======================================
 Checks                                             Verdict      Note
 =================================================  ===========  ======================================
-``fdb_way``: every check, release bars, commit     SIGNOFF      29 passed, the record check included;
-``7bfe3e0`` (outline 1.1)                          PASS         frozen, antenna, rebuilt, levels and
-                                                                faults N/A
-``fdb``: every check, release bars, commit         SIGNOFF      30 passed, the record check included;
-``7bfe3e0`` (outline 1.1)                          PASS         equivalence with ``scan_en`` low only,
-                                                                and LVS traced to the cells' pins (the
-                                                                kit has no LVS deck); rebuilt, frozen,
-                                                                antenna and faults N/A
-``fdb_way`` and ``fdb``: release runs, commit      SIGNOFF      29 and 30 passed (release 1.0)
-``bfc128e`` (outline 1.0)                          PASS
+``fdb_way``: every check, run 35                   SIGNOFF      28 passed; frozen, antenna, rebuilt,
+                                                   PASS         levels, faults and record N/A
+``fdb``: bench, size, placement, routing, power,   SIGNOFF      8 passed; a figure run, so not
+slack, constrained and exceptions, run 35          PARTIAL      signed off; record N/A
 =================================================  ===========  ======================================
 
-Release 1.2 (release 1.1 with ECO 1) is commit ``ba98b03``, whose ECO
-configurations ``fdb_way_eco`` and ``fdb_eco`` passed whole with the release
-bars in its make signoff from a clean clone (30 and 31 checks, frozen,
-levels, goals and record included). Release 1.1 is commit ``7bfe3e0`` and
-release 1.0 commit ``bfc128e`` (runs record of the release).
+The closing ``make signoff`` of outline 1.1 (commit ``7bfe3e0``, clean
+clone, release bars) passed both levels whole, with 29 and 30 checks, the
+record check included, and release 1.0's release runs (commit ``bfc128e``)
+passed with 29 and 30. Release 1.2 (release 1.1 with ECO 1) is commit
+``ba98b03``, whose ECO configurations ``fdb_way_eco`` and ``fdb_eco`` passed
+whole with the release bars in its make signoff from a clean clone (30 and
+31 checks, frozen, levels, goals and record included). Release 1.1 is
+commit ``7bfe3e0`` and release 1.0 commit ``bfc128e`` (runs record of the
+release).

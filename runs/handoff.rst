@@ -196,3 +196,80 @@ keeps release 1.1's slack in every mode and corner but the recovery of
 ``rst_n`` at WC (+80.6 to +80.3 ps), whose tree the new cones load. The flat timing of the top in the same
 build passed every segment at both corners (worst setup +3.2 ps at WC and
 worst hold +7.8 ps at BC over the flat design).
+
+6 Release 1.3
+=============
+
+``make handoff`` was run on the timing ECO stage's databases (``7_eco``) of
+layout run 35 of both levels, the layout of release 1.3 (flow of commit
+``8018e5c``; runs record, section 5). ``HANDOFF_STAGE`` is ``7_eco`` by
+default again, because ECO 1 is part of the sources and its stage no
+longer exists. The step ran no layout stage and used four threads a
+session. Its duration was not recorded. The views written are given in
+the following table, in bytes.
+
+==========================  ============  ============
+View                        ``fdb_way``   ``fdb``
+==========================  ============  ============
+GDS                         48,216,612    225,691,518
+LEF (abstract)              184,276       373,648
+Liberty WC, TC, BC          2,784,533,    3,891,832,
+                            2,737,572,    3,868,659,
+                            2,717,497     3,953,353
+SPEF, WC                    66,717,037    190,319,934
+Netlist, without and with   2,881,563,    11,986,752,
+supplies                    8,050,980     43,572,662
+SDC, func and shift         343,525,      450,780,
+                            343,531       451,927
+==========================  ============  ============
+
+The partition's LEF is release 1.2's byte for byte, so no pin of the
+partition moved. Release 1.2's LEF of the top is not kept. The new one has
+the same size as release 1.2's, and its 1,493 signal pins stand on the
+edges, layers and spans of the integration datasheet, section 2.2, so the
+gates changed no pin at either level. The top's GDS holds 560 cells under
+one top cell and 407,590 fill and decap cells, the partition's 256 cells
+and 60,777 fill and decap cells. The SRAMs stay empty cells, and the clock
+gates are kit cells with their layout::
+
+    black box fakeram_256x128: no layout in the kit, 9 placements
+    black box fakeram_256x64: no layout in the kit, 8 placements
+    wrote build/handoff/fdb/fdb.gds: 1 top cell, 560 cells
+
+The hand-off SDC holds 2,352 port delays in each mode of the partition, and
+2,958 (functional) and 2,976 (shift) at the top. The worst slack of each
+level's report, in ps, on the layout tool's own extraction, is given in the
+following table.
+
+===========  =====  ============  ===========  ============  ===========  ============  ===========
+Level        Mode   Setup WC      Hold WC      Setup TC      Hold TC      Setup BC      Hold BC
+===========  =====  ============  ===========  ============  ===========  ============  ===========
+``fdb_way``  func   27.1          16.3         91.7          14.7         111.1         9.9
+``fdb_way``  shift  2,266.6       16.3         2,326.0       14.7         2,352.4       9.9
+``fdb``      func   1.2           31.9         114.5         16.5         162.2         10.5
+``fdb``      shift  1,367.1       31.9         1,728.1       16.5         1,895.6       10.5
+===========  =====  ============  ===========  ============  ===========  ============  ===========
+
+The partition's worst setup at WC is 9.5 ps better than release 1.2's, on
+the source lane's compare (``u_lane_s.co_key[57]`` to
+``u_lane_s.rsp_entry[41]``), and its feedthrough keeps +54.8 ps. The
+top's worst setup at WC, +1.2 ps, is on two internal paths, from
+``u_engine.stg_key[51]`` to ``u_engine.stg_clash`` and from
+``u_frontend.s_key_w0[0]`` to ``u_bcast3.bc_cmd[277]``. Its port groups
+at WC read as follows (setup, ps)::
+
+    sa inputs        3.8     sa outputs       8.0
+    da inputs        9.9     da outputs       4.7
+    learn inputs    13.3     learn outputs  103.0
+    bm inputs       69.4     bm outputs     114.2
+    rst inputs      51.2     scan outputs    33.1
+
+The inputs and results keep less setup than in release 1.2 (``sa`` inputs
++32.4 ps, both results +136.2 ps, ``rst_n`` recovery +80.3 ps). The flat
+timing of the top in the same build passed every segment at both corners
+(worst setup +1.7 ps at WC, on the broadcast from the input stage to
+column 3, and worst hold +10.0 ps at BC over the flat design). Sign-off's
+figure run of the top on the same layout, whose eight checks all passed,
+gives +7.7 ps of setup at SS and +9.9 ps of hold at FF. The Liberty
+views, the timing reports and the flat timing rest on the kit's
+typical-only SRAM views, so every path through an SRAM is an estimate.

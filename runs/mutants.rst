@@ -273,3 +273,47 @@ counted, the count cut to 11 bits, the count's reset removed, and a write to
 WAY_COUNT passed on to the way) were run through the bench. The first five
 fail it; the sixth does what the datasheet requires, since the way's count
 ignores writes.
+
+5 Release 1.3
+=============
+
+Release 1.3's draws come from the gated RTL, so they differ from release
+1.2's. The partition's whole sign-off of layout run 35 and the top's whole
+sign-off of layout run 30 (the same RTL, the run stopped after its mutants
+check) gave the figures in the following table; the closing ``make signoff``
+of release 1.3 draws the same mutants.
+
+===========  ==========================  ==========================
+Level        All                         Control
+===========  ==========================  ==========================
+``fdb_way``  28 of 30 (93.3%), 2 set     18 of 20 (90%)
+             aside
+``fdb``      28 of 30 (93.3%), 2         19 of 20, 2 set aside, 3
+             proved equivalent           proved equivalent
+===========  ==========================  ==========================
+
+The survivors and their status are as follows.
+
+* Partition 0 (``u_lane_s.match[0]`` stuck at 0 in the hit slot) and 90
+  (``u_csr.rst_n`` stuck at 1 in the CSR unit's busy flag) and 106 (the
+  lookup-or-job term of ``u_lane_d.in_active`` stuck at 1) stay open for the
+  reasons of section 3.3, which they share with release 1.2's 0, 90 and
+  106.
+* Partition 5, the test enable of ``u_replica_d.g_bank[0].u_gate_high``
+  stuck at 1, opens that gate in every cycle and changes no function. The
+  gate edge counts of ``tests/power`` catch it: a copy of the RTL with that
+  test enable tied to 1 (``MUTANT=way_test_enable tests/power/run.sh
+  --expect-fail``) differs from the reference at 64 of the 271 gates,
+  that one among them. Sign-off's bench cannot see it, and it stays a
+  survivor of sign-off's draw.
+* Top 14 (``bank_q[0]`` of way 7's destination replica stuck at 1) is
+  release 1.2's top 14 at a new number, open for the same reason.
+* Top 22 (``u_hist.put_w1[8]`` stuck at 0) drops the history entry of the
+  second write slot; no bench run checks the history's contents after a
+  write from that slot, and the learn rate is unchanged by it. Open.
+* Top 100 inverts the carry term of counter 9's upper gate enable
+  (``high_carry || !rst_n``), so the gate is open in every cycle but the
+  carry's. No workload reaches a carry into bit 16 of that counter. The
+  gate edge counts see the gate open in every cycle (97,669 edges against
+  0 in the reference), so ``tests/power --check`` fails on it, but that
+  run was not made on this mutant.
