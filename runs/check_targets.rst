@@ -98,7 +98,8 @@ in the pending file                                        passes
 
 The outline check passes on outline 1.1's placement of layout run 26
 (906 x 451.5 um, 2.007 to 1, 14 passed). A failing check whose key
-(``targets:LEVEL:CHECK``) stands in ``signoff/pending`` is printed OPEN with
+(``targets:LEVEL:CHECK``) stands in the open-items list (``signoff/pending``
+until release 1.2, ``tb/pending`` from release 1.3) is printed OPEN with
 the row's reason and does not fail the run, and a listed check that passes
 fails it. With release 1.0's outline as the build's default, the row
 ``targets:fdb:outline`` made its miss OPEN (commit ``a38b25a``).
