@@ -114,3 +114,31 @@ the line of the first such cell:
 - Glitches, pulses and clock crossings at the top (two clocks).
 - The flow's current netlists against the RTL of the moment they are read:
   CI proves them after it has built them from its own checkout.
+
+5 Release 1.3
+=============
+
+The RTL of release 1.3 instantiates the kit's clock gate cell behind
+``fdb_clock_gate``, and the reference step stopped on it (``there is no
+module ... 'ICGx2_ASAP7_75t_L'``), since it knew only the SRAMs' and the
+partition's views as boxes. From commit ``d955c72`` on, the cell's
+library is given as a box library too, so the gate is a box in the
+reference and in each netlist, compared at its pins. The proofs of layout
+run 35's netlists (working tree at commit ``d955c72``) are given in
+the following table.
+
+=====================================================  =======================  ===========
+Netlist                                                Verdict                  Time
+=====================================================  =======================  ===========
+``fdb_way`` synthesized                                PASS                     0.1 min
+``fdb_way`` routed (``6_final.v``)                     PASS                     0.1 min
+``fdb`` synthesized                                    PASS                     0.1 min
+``fdb`` routed (``6_final.v``)                         PASS                     0.2 min
+``fdb_way`` routed, one SRAM gate's enable tied to 1   NOT-EQUIVALENT (exit 1)  as above
+=====================================================  =======================  ===========
+
+The last row is a copy of the partition's routed netlist in which the
+enable of ``u_replica_s.g_bank[1].u_gate_low`` was tied to 1, which changes
+no function of the partition; the proof fails on it because the gate's
+enable pin differs from the reference's. The gated RTL was not proved
+against release 1.2's ungated RTL.
