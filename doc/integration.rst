@@ -318,8 +318,9 @@ wire to each pin belongs to the outside's budget.
 
 Sign-off's timing of layout run 35 meets every port budget of section 5.1
 at all three corners in both modes, with +7.7 ps of setup and +9.9 ps of
-hold at its least (sign-off's slack check in the top's figure run, the
-partitions taken from their Liberty views of the same run). There the
+hold at its least (sign-off's slack check, the same in the figure run of
+the working tree and in release 1.3's closing sign-off, the partitions
+taken from their Liberty views). There the
 least output setup is +44.0 ps (``da_result``) and the recovery of
 ``rst_n`` +55.1 ps, both at SS. The hand-off timing reports (section 7.2,
 on the layout tool's extraction, the partitions from their Liberty views)
@@ -458,13 +459,10 @@ Level        Share  Where it is measured
 Sum          3%     bump to cell
 ===========  =====  ================================================
 
-The measured figures are given in the following table. The partition's
-drop and both power figures are release 1.3's (layout run 35). The top's
-drop and the sums are release 1.2's (make signoff of commit ``6f7dba8``,
-runs record of ECO 1), fed at the bump list's points with each partition
-drawing its own run's power (986.5 mW in all), because the figure run of
-release 1.3's top measures no drop. Release 1.3's top drop and sums come
-from its closing sign-off. The worst points of the top's drop are the
+The measured figures are given in the following table, from the closing
+``make signoff`` of release 1.3 (commit ``fe959d0``, layout run 35), whose
+top is fed at the bump list's points with each partition drawing its own
+run's power (476.2 mW in all). The worst points of the top's drop are the
 eight nodes at which the check takes in each partition's current, at the
 middle of the partition's M6 supply pins (section 6.1).
 
@@ -473,13 +471,10 @@ Figure                        Value                            Run
 ============================  ===============================  ==================================
 Partition's drop              ``VDD`` 0.33% (2.33 mV),         sign-off of the partition, run 35
                               ``VSS`` 0.34% (2.35 mV)
-Top's drop, ``VDD``           2.27% (15.9 mV)                  release 1.2; 1.3's from its
-                                                               closing sign-off
-Top's drop, ``VSS``           2.34% (16.4 mV)                  release 1.2; 1.3's from its
-                                                               closing sign-off
-Sum, ``VDD`` and ``VSS``      2.60% and 2.70%                  ``make fdb-check-ir``, release
-                                                               1.2; 1.3's from its closing
-                                                               sign-off
+Top's drop, ``VDD``           1.04% (7.3 mV)                   sign-off of the top, release 1.3
+Top's drop, ``VSS``           1.08% (7.5 mV)                   sign-off of the top, release 1.3
+Sum, ``VDD`` and ``VSS``      1.37% and 1.41%                  ``make fdb-check-ir``, release
+                                                               1.3 (2.60% and 2.70% in 1.2)
 Partition's power (TT)        53.22 mW, of which 39.13 mW in   sign-off of the partition, run 35
                               the SRAMs
 Design's power (TT)           476.19 mW, 425.76 mW of it in    sign-off of the top, run 35
@@ -688,10 +683,9 @@ Partition's    3,263 (3,262 in 1.1)          partition, run 35
 9 Known limitations
 ===================
 
-The partition of release 1.3 is signed off whole (layout run 35), and every
-check of the top's figure run of the same layout passes (section 9.1). The
-top's closing sign-off gives the remaining figures of release 1.3. The
-items that integration should know of are the following:
+Both levels of release 1.3 are signed off whole with the release bars
+(section 9.1). The items that integration should know of are the
+following:
 
 * The partition's feedthrough budget (180 ps) does not by itself bound the
   top's segment from ``bm_wr_in`` to station 0. The top's sign-off and the
@@ -699,8 +693,8 @@ items that integration should know of are the following:
   (+76.6 ps in the segment at SS in run 35, +26.4 ps in release 1.2), so a
   partition rebuilt near its budget must be checked at the top again (bus
   plan, section 5.6).
-* The top's drop was 2.27% (``VDD``) and 2.34% (``VSS``) against its 2.5%
-  in release 1.2. Release 1.3's comes from its closing sign-off. It depends
+* The top's drop is 1.04% (``VDD``) and 1.08% (``VSS``) against its 2.5%
+  in release 1.3 (2.27% and 2.34% in release 1.2, at twice the power). It depends
   on the bump columns standing as in section 6.2, within about 15 um of
   each partition's centre line.
 * The top's registers spread over 51 ps at SS in run 35, more than the
@@ -710,11 +704,10 @@ items that integration should know of are the following:
   netlist is proved with ``scan_en`` low only, and ``scan_out`` is not
   compared. In the partition's sign-off of run 35, 320 of 12,171 compare
   points (the job store's entries) rest on 64 random runs of 20,000 cycles
-  rather than a proof. The top's figure of release 1.3 comes from its
-  closing sign-off. In release 1.2, three compare points of the merge's
+  rather than a proof. In release 1.2, three compare points of the merge's
   error counters rested on random cycles.
 * Sign-off's drc check samples windows of 10 um: 80 of the partition's 396
-  in run 35, and 838 of the top's 4,186 in release 1.2.
+  in run 35, and 838 of the top's 4,186 in release 1.3.
 * Several of sign-off's surviving mutants have neither a test nor a proof
   (runs record of the mutants). Of the partition's four survivors in
   run 35, the one that ties a replica gate's test enable to 1 is invisible
@@ -735,19 +728,17 @@ items that integration should know of are the following:
 9.1 Sign-off
 ------------
 
-The verdicts of sign-off's runs on the layout of release 1.3 (layout
-run 35, flow of commit ``8018e5c``) are given in the following table.
-Neither run used the release bars. The top's run is a figure run of the
-checks listed, and release 1.3's closing sign-off of both levels is still
-to come.
+The verdicts of release 1.3's closing ``make signoff`` (clean clone of
+commit ``fe959d0``, release bars, layout run 35 built again) are given in
+the following table.
 
 =================================================  ===========  ======================================
-Checks                                             Verdict      Note
+Configuration                                      Verdict      Note
 =================================================  ===========  ======================================
-``fdb_way``: every check, run 35                   SIGNOFF      28 passed; frozen, antenna, rebuilt,
-                                                   PASS         levels, faults and record N/A
-``fdb``: bench, size, placement, routing, power,   SIGNOFF      8 passed; a figure run, so not
-slack, constrained and exceptions, run 35          PARTIAL      signed off; record N/A
+``fdb_way``                                        SIGNOFF      29 passed; goals (power 53.22 mW) and
+                                                   PASS         record included
+``fdb``                                            SIGNOFF      30 passed; levels, goals (power
+                                                   PASS         476.19 mW) and record included
 =================================================  ===========  ======================================
 
 The closing ``make signoff`` of outline 1.1 (commit ``7bfe3e0``, clean

@@ -234,3 +234,34 @@ time in the top's layout checks at two threads on a loaded machine. CI's
 layout step of the top, which builds the top and runs the same checks at
 four threads, took 38 minutes in run 8 (section 6). A whole CI run of
 ``ba98b03`` from a clean clone was not run.
+
+8 Release 1.3
+=============
+
+Release 1.3 removes ECO 1's five steps with ECO 1's stage and adds one,
+``units-gating``: the clock gates' own benches, their five gate mutants,
+and every gate's edge counts over the workload against the reference with
+a top gate stuck open. In the working tree it passed in 2 minutes 37
+seconds before the edge counts joined it (about 1.5 minutes more).
+
+A clean clone of commit ``6b92b8e`` (release 1.3's design with its records
+so far) ran ``.ci/run`` beside nothing else. Its first three steps passed,
+as given in the following table, and the run was then stopped so that the
+release runs of section 8 of the release record had the machine's memory.
+
+=============  =======  ======
+Step           Verdict  Time
+=============  =======  ======
+signoff-way    PASS     1:28
+signoff-top    PASS     7:52
+model          PASS     0:02
+=============  =======  ======
+
+The other steps were not run from a clean clone on release 1.3. In the
+working tree, ``units-gating`` and both equivalence steps' proofs passed on
+run 35's netlists, and the layouts that the flow steps build are those
+that the release's clean clone built and signed off. Release 1.1's whole
+CI took 60 minutes (section 6), 38 of them in the top's layout step;
+release 1.3's flow reached the ECO stage in about 5 minutes for the
+partition and 15 for the top, so the whole CI is expected to stay well
+inside its 180 minutes, but that was not measured.

@@ -215,3 +215,72 @@ build them again; the ``rtl`` check rests 3 of the top's 59,814 compare
 points and 321 of the partition's 12,154 on random cycles; equivalence
 holds with ``scan_en`` low only; ``make signoff FDB_RELEASE=1.1`` was not
 run at ``ba98b03``.
+
+8 Release 1.3
+=============
+
+Release 1.3 is a new implementation from RTL at outline 1.1 with clock
+gating (specification, section 6.1; power record). The release commit is
+``fe959d0``. In it ECO 1 is folded into ``rtl/``, ``tb/`` and ``model/``,
+``make signoff`` builds release 1.3 only, ``tb/pending`` is empty, and
+``runs/signoff.csv`` holds both levels' figures, recorded (``--record``)
+from layout run 35 in the working tree. Releases 1.0 to 1.2 are built at
+their own commits.
+
+A clean clone of ``fe959d0`` ran::
+
+    make signoff SIGNOFF_FLAGS=--release
+
+which built both levels from the RTL, judged both configurations whole
+with the release bars, and ran every one of the project's own checks on the
+same layouts. It took 1 hour 33 minutes on the otherwise idle machine. Its
+layouts are layout run 35's: the partition's final netlist equals the
+working tree's byte for byte, and every recorded figure agrees. The runs
+are given in the following table.
+
+=======================================  =========  ==============================================
+Run                                      Time       Verdict
+=======================================  =========  ==============================================
+make: ``fdb_way``                        17 min     SIGNOFF PASS, 29 passed, record 19 of 19
+make: ``fdb``                            56 min     SIGNOFF PASS, 30 passed, record 19 of 19
+make: own checks                         9 min      all passed
+=======================================  =========  ==============================================
+
+The partition's run ended::
+
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... power_mw=53.22 period_ns=0.714 setup_slack_ns=0.036569 hold_slack_ns=0.009771 ...
+    SIGNOFF PASS fdb_way: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and the top's::
+
+    PASS  drc          3 of 3 items passed, 3280 s
+          note: the deck ran on 838 of the die's 4186 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... power_mw=476.19 period_ns=0.714 setup_slack_ns=0.007681 hold_slack_ns=0.009948 ...
+    SIGNOFF PASS fdb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The own checks gave utilization 61.5% (limit 62%), the widest plain channel
+5.184 um, SLVT 14.0% at the top and 28.1% in the partition, every clock pin
+of both trees within 80 ps (74.3 ps at the top, 58.7 ps in the partition,
+gates included, slow corner), flat timing with every bus segment met and
+the whole design at +1.7 ps setup (SS) and +10.0 ps hold (FF), scan shift
+through all nine chains, the four-state reset simulation, and the drop
+sum::
+
+    ir_sum: VDD: top 1.041% + partition 0.333% = 1.374% (at most 3%) PASS
+    ir_sum: VSS: top 1.076% + partition 0.336% = 1.412% (at most 3%) PASS
+
+The power goals of release 1.3 (``fdb_way`` at most 75 mW, ``fdb`` at most
+650 mW) are in the configurations' ``[[goal]]`` tables and passed with
+53.22 and 476.19 mW, against release 1.2's 115.8 and 986.5 mW. The top's
+coverage is 99.3% of lines and 95.0% of branches, its mutants 28 of 30 and
+19 of 20 (runs record of the mutants, section 5).
+
+Commits after ``fe959d0`` change records and documents, and the own
+equivalence check (``d955c72``, the gate cell as a box), which ``make
+signoff`` does not run; its proofs of run 35's netlists are in the
+equivalence record, section 5.

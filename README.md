@@ -15,73 +15,76 @@ three cycles. It is built on ASAP7 at 1.40 GHz (714 ps) as a top level `fdb`
 holding eight copies of the hardened way partition `fdb_way` (17 SRAM
 macros each, 136 in all).
 
-**Status: release 1.2 is signed off: release 1.1's layouts at outline 1.1
-(a die of 906 by 451.5 um, 2.007 to 1) with ECO 1, which adds the per-way
-entry counts WAY_COUNT[0..7] at 0x00A0 (interface datasheet, section 7.5) as
-a functional ECO on the routed databases. In a clean clone of commit
-`ba98b03`, `make signoff SIGNOFF_FLAGS=--release` built release 1.1's
-databases, applied the ECO stage and ended both ECO configurations' whole
-runs with SIGNOFF PASS (`fdb_way_eco` 30 and `fdb_eco` 31 checks, frozen,
-goals, levels and record included), and every one of the project's own
-checks passed on the same layouts. Its first make was killed in the top's
-run when the machine ran out of memory; the make run again in the same
-clone built nothing and passed whole (runs/release.rst, section 7).
-Separate release runs of both ECO configurations in that clone passed
-again (30 and 31 checks). `signoff/pending` is empty.**
+**Status: release 1.3 is signed off: a new implementation from RTL at
+outline 1.1 (a die of 906 by 451.5 um, 2.007 to 1) with clock gating, which
+brings the design's power at the workload from 986.5 mW (release 1.2) to
+476.2 mW. Every SRAM macro of the partition is clocked only in the cycles
+that access it, and 25 register banks of the top's engine and register file
+are clocked only when they load (specification, section 6.1; power record,
+runs/power.rst). The function, ports, register map, latencies and bench
+figures are release 1.2's. In a clean clone of commit `fe959d0`, `make
+signoff SIGNOFF_FLAGS=--release` built both levels from the RTL and ended
+both configurations' whole runs with SIGNOFF PASS (power goals, levels,
+record and lock included), and every one of the project's own checks passed
+on the same layouts (runs/release.rst, section 8). `tb/pending` is
+empty.**
 
 **Releases.**
 
 | Release | Commit | What | Build |
 |---|---|---|---|
-| 1.2 | `ba98b03` | release 1.1 with ECO 1 (WAY_COUNT, 12-bit way counts) | `make signoff` (the default `FDB_RELEASE=1.2`) |
-| 1.1 | `7bfe3e0` | outline 1.1: 906 by 451.5 um, partition 216.7 by 170.64 um | `make signoff` at that commit, or `FDB_RELEASE=1.1` at later ones |
-| 1.0 | `bfc128e` | 840 by 500 um, partition 200.5 by 185.8 um | `make signoff` at that commit; `FDB_OUTLINE=1.0 FDB_RELEASE=1.1` at later commits builds the same floorplans, but their sign-off record (runs/signoff.csv) holds 1.1's figures |
+| 1.3 | `fe959d0` | clock gating of the SRAMs and the top's register banks, ECO 1 folded into the sources | `make signoff` |
+| 1.2 | `ba98b03` | release 1.1 with ECO 1 (WAY_COUNT, 12-bit way counts) | `make signoff` at that commit |
+| 1.1 | `7bfe3e0` | outline 1.1: 906 by 451.5 um, partition 216.7 by 170.64 um | `make signoff` at that commit |
+| 1.0 | `bfc128e` | 840 by 500 um, partition 200.5 by 185.8 um | `make signoff` at that commit |
 
-Release 1.1's databases are rebuilt unchanged at later commits: its RTL is
-locked, ECO 1's RTL, testbench and model changes are patches in eco/
-applied to a copy, and the ECO is a stage of its own (`8_eco1`). Runs and
-what went unchecked are in runs/release.rst and runs/eco1.rst.
+Each release is built by `make signoff` in a clone of its own commit. The
+sources no longer carry ECO 1's patches and stage, so the variable that
+chose release 1.1 or 1.2 at later commits is gone; `FDB_OUTLINE=1.0` still
+builds release 1.0's floorplans from the current sources. Runs and what
+went unchecked are in runs/release.rst and runs/power.rst.
 
 **RTL freeze: commit `b0bd1bd`.** From there on an RTL change needs a
-reason from a report, a review or a failing test, written in its commit.
+reason from a report, a review or a failing test, written in its commit;
+release 1.3's gating cites release 1.2's sign-off power report.
 
-![fdb final layout](runs/fdb_8_eco1.png)
+![fdb final layout](runs/fdb_7_eco.png)
 
-*The top level's final layout of release 1.2 (layout run 26 with the ECO 1
-stage, from the make signoff of commit `6f7dba8`, whose layout the closing
-run of `ba98b03` builds again, 906 by 451.5 um):
-eight way partitions in two rows, the spine between them with the front
-end, merge and engine at its west end, and the station channels between
-the columns. ECO 1's 121 cells at the top lie in the west block.*
+*The top level's final layout of release 1.3 (layout run 35, which the
+closing run of `fe959d0` builds again, 906 by 451.5 um): eight way
+partitions in two rows, the spine between them with the front end, merge
+and engine at its west end, and the station channels between the
+columns.*
 
 ## Targets and measured results
 
-The figures come from the closing `make signoff` of release 1.2 (commit
-`ba98b03`, layout run 26 with ECO 1): sign-off's whole runs of both ECO
-configurations with the release bars (runs/eco1.rst, section 4; runs/signoff_fdb.rst and
-runs/signoff_fdb_way.rst, section 9) and the project's own checks on the
-same layouts.
+The figures come from layout run 35, which the closing `make signoff` of
+release 1.3 (commit `fe959d0`) builds again: sign-off's whole runs of both
+levels with the release bars and the project's own checks on the same
+layouts (runs/release.rst, section 8). Release 1.2's figures stand beside
+those that the gating moved.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 1.3 | Release 1.2 |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 714 ps, 21 ps uncertainty | `fdb_way` +22.2 ps; `fdb` +14.7 ps (sign-off); flat, every bus segment at least +26.4 ps, whole design +3.2 ps (ECO 1's new register-file cones) | release 1.2 |
-| Hold at FF | 8 ps uncertainty | `fdb_way` +9.7 ps; `fdb` +8.0 ps, flat +7.8 ps | release 1.2 |
-| Register port clock, scan shift at 200 MHz | 5 ns | `fdb_way` shift setup +2.28 ns; `fdb` +1.34 ns | release 1.2 |
-| Learn rate at 90% occupancy, lanes busy 7 of 8 | at most 16 cycles per insert | 12.27 cycles (bench), 11.41 (model) | bench test=workload; throughput.rst |
-| Lookups delayed | 0 | 0 | bench test=workload |
-| Lookup latency, every way | 13 cycles | 13 on both lanes from all eight ways, RTL and both ECO netlists | bench and gatesim test=latency |
-| Through-bus latency | 3 cycles | 3; its four segments meet at SS and FF in flat timing | test=latency; busplan.rst |
-| Way counts (ECO 1) | 0 to 2,048 per way at WAY_COUNT | a full way reads 2,048, and 2,047 after a DELETE; the census equals ENTRY_COUNT with the engine idle | bench test=core_reset, workload, replay |
-| Outline | about twice as wide as tall; at most 37,300 / 420,000 um2 | 906 by 451.5 um, 2.007 to 1, 409,059 um2; `fdb_way` 216.702 by 170.64 um, 36,978 um2 | release 1.2 |
-| Partition utilization | 62% | 61.5% | release 1.2 |
-| Plain channels | at most 12 um | 5.18 um widest at the top; the partition's logic channels 11.88 um | release 1.2 |
-| Routing layers | M6 partition, M7 top, M8 and M9 power | as specified, router clean at both levels | release 1.2 |
-| SLVT share per level | at most 32% | `fdb_way` 27.3%, `fdb` 14.5% | release 1.2 |
-| Clock tree | slew 80 ps (SDC), 60 ps at TT (sign-off) | top registers 677 to 704 ps at SS (skew 26.5 ps), clock-pin slew at most 77.6 ps SS, 70.0 ps TT at the tree's root; sign-off's clock check passes | release 1.2 |
-| Static IR drop | 0.5% partition, 2.5% top, 3% sum | `fdb_way` VDD 0.33%, VSS 0.36%; `fdb` VDD 2.27%, VSS 2.34%; sum VDD 2.60%, VSS 2.70% | release 1.2 |
-| Cells | 58,000 / 70,000 ceilings; planned 18,054 / 63,369, estimated 29,000 / 35,000 | ECO 1 added 93 and removed 6 cells in `fdb_way` (24,447 placed), added 121 and removed 72 in `fdb` (90,640 placed); the patched synthesis has 18,023 / 63,286 | release 1.2; specification, 1.1 |
-| Coverage | 90% lines and branches | `fdb_way` 99.2% / 98.0%; `fdb` 99.3% / 98.7% | release 1.2 |
-| Mutants | 85% all, 70% control | partition 93.3% / 90%; top 93.3% / 100% | release 1.2; runs/mutants.rst |
+| Power at the workload, TT | `fdb_way` at most 75 mW, `fdb` at most 650 mW (release 1.3 goals) | `fdb_way` 53.2 mW; `fdb` 476.2 mW (projected 54.1 and 492.7) | 115.8 mW; 986.5 mW |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 714 ps, 21 ps uncertainty | `fdb_way` +36.6 ps; `fdb` +7.7 ps (sign-off); flat, whole design +1.7 ps (broadcast IN to BC3) | +22.2 ps; +14.7 ps; flat +3.2 ps |
+| Hold at FF | 8 ps uncertainty | `fdb_way` +9.8 ps; `fdb` +9.9 ps; flat +10.0 ps | +9.7 ps; +8.0 ps; flat +7.8 ps |
+| Register port clock, scan shift at 200 MHz | 5 ns | `fdb_way` shift setup +2.28 ns; `fdb` +1.43 ns | +2.28 ns; +1.34 ns |
+| Learn rate at 90% occupancy, lanes busy 7 of 8 | at most 16 cycles per insert | 12.27 cycles (bench), 11.41 (model) | the same |
+| Lookups delayed | 0 | 0 | 0 |
+| Lookup latency, every way | 13 cycles | 13 on both lanes from all eight ways, RTL and both netlists | the same |
+| Through-bus latency | 3 cycles | 3; its four segments meet at SS and FF in flat timing | the same |
+| Way counts | 0 to 2,048 per way at WAY_COUNT | a full way reads 2,048, and 2,047 after a DELETE | the same |
+| Outline | about twice as wide as tall; at most 37,300 / 420,000 um2 | 906 by 451.5 um, 2.007 to 1, 409,059 um2; `fdb_way` 216.702 by 170.64 um, 36,978 um2 | the same |
+| Partition utilization | 62% | 61.5% | 61.5% |
+| Plain channels | at most 12 um | 5.18 um widest at the top; the partition's logic channels 11.88 um | the same |
+| Routing layers | M6 partition, M7 top, M8 and M9 power | as specified, router clean at both levels | the same |
+| SLVT share per level | at most 32% | `fdb_way` 28.1%, `fdb` 14.0% | 27.3%, 14.5% |
+| Clock tree | slew 80 ps at every pin (SDC, both levels), 60 ps at TT (sign-off) | top registers 703 to 754 ps at SS (51.1 ps, the gated banks latest), partition registers 218 to 234 ps and SRAM clocks 287 to 296 ps; clock-pin slew at most 74.3 ps (top) and 58.7 ps (partition, gates included) at SS | top 677 to 704 ps (26.5 ps), 77.6 ps |
+| Static IR drop | 0.5% partition, 2.5% top, 3% sum | `fdb_way` VDD 0.33%, VSS 0.34%; `fdb` VDD 1.04%, VSS 1.08%; sum VDD 1.37%, VSS 1.42% | 0.36%; 2.34%; 2.70% (VSS) |
+| Cells | 58,000 / 70,000 ceilings | synthesis 18,050 / 63,606; placed 24,908 / 98,481 | 18,023 / 63,286 |
+| Coverage | 90% lines and branches | `fdb_way` 99.2% / 98.0%; `fdb` 99.3% / 95.0% | 99.2% / 98.0%; 99.3% / 98.7% |
+| Mutants | 85% all, 70% control | partition 93.3% / 90%; top 93.3% / 95% | 93.3% / 90%; 93.3% / 100% |
 
 SRAM timing and power are estimates, since the kit's SRAM views are
 typical only.
@@ -90,56 +93,68 @@ typical only.
 
 Closed: the specification and interface datasheet (doc/), the Python
 reference and throughput models, both Murphi models (`make model`), the RTL
-of every unit at full size and its freeze, all twelve bench runs, coverage
-and mutants at both levels, both levels signed off whole at outline 1.1
-(release 1.1) and with ECO 1 (release 1.2) in one `make signoff` each from a
-clean clone with the release bars (SIGNOFF PASS, drc, lvs, ir, levels,
-frozen, goals and record included), the outline of about 2 to 1
-(runs/outline.rst), ECO 1: WAY_COUNT specified, patched in eco/ (RTL,
-testbench, model), applied as a stage on release 1.1's routed databases
-with its frozen and goal checks, and proved equivalent to the patched RTL
-(runs/eco1.rst), flat timing of every bus segment, equivalence and
-gate-level simulation of both levels' netlists, scan shift through all nine
-chains and the four-state reset simulation on the final netlists, the drop
-sum of both levels, the hand-off views (`make handoff`, from the ECO 1
-databases in runs/handoff.rst), the cells per unit (`make fdb-units`,
-`make fdb_way-units`), the final bus plan, and CI.
+of every unit at full size, all twelve bench runs, coverage and mutants at
+both levels, releases 1.1 and 1.2 signed off at their commits, and release
+1.3: ECO 1 folded into rtl/, tb/ (the locked testbench) and model/; the
+clock gates specified (specification, section 6.1) and reviewed (design
+review, section 9); the SRAM gates and 25 register banks of the top gated;
+the power record with the projection, the banks weighed and the measured
+figures (runs/power.rst); both levels signed off whole in one `make
+signoff` from a clean clone with the release bars; the clock gates' own
+benches with five gate mutants, and the edge counts of all 271 gates
+against a reference, which catch a gate stuck open; flat timing of every
+bus segment; equivalence of both levels' netlists with the gated RTL;
+scan shift through all nine chains and the four-state reset simulation on
+the final netlists; the clock-pin slew of both levels' trees, gates
+included; the hand-off views (`make handoff`, runs/handoff.rst, section 6)
+and the integration datasheet of release 1.3; and CI.
 
-Open: several surviving mutants have neither a test nor a proof
-(runs/mutants.rst): in the ECO configurations' draws the top's 14 and 31
-and the partition's 0, 14, 90 and 106; the partition's mutant 13 is set
-aside by sign-off's rule. Release 1.1's top mutant 13 is not in the ECO
-draw. After a scrub clears a slot that is uncorrectable in both replicas,
-the way counts and STASH_COUNT can differ from ENTRY_COUNT by one, and no
-test reaches that case (design review, section 8, E4). ECO 1's new
-register-file cones meet flat timing by 3.2 ps only. Equivalence is proved
-with `scan_en` low only. The SRAM views are typical only, so every figure
-that includes the SRAMs is an estimate. The partition's feedthrough budget
-(180 ps) does not by itself bound the top's segment from `bm_wr_in` to
-station 0, which the top's sign-off and the flat timing check hold on the
-measured feedthrough (119 ps; bus plan, section 5.6). The top's drop is
-2.27% and 2.34% against 2.5%, within the sum of 3% by 0.40 and 0.30
-points. Sign-off's drc judged 838 of the top's 4,186 windows.
+Open: several surviving mutants of sign-off's draws have neither a test
+nor a proof (runs/mutants.rst, section 5): the partition's 0, 90 and 106
+and the top's 14 and 22. The partition's 5 and the top's 100 change only
+when a gate opens, and the gate edge counts catch the first (the second
+was not run). 55 of the top's 135 gates never open in the workload, so a
+gate stuck closed there is seen only by the bench runs that load those
+banks. The top's registers spread over 51 ps of the clock tree at SS, the
+gated banks latest, against the tree builder's 40 ps (a run that moved the
+gates up missed setup; specification, section 6). The whole design meets
+flat timing by 1.7 ps only, on the broadcast to column 3. After a scrub
+clears a slot that is uncorrectable in both replicas, the way counts and
+STASH_COUNT can differ from ENTRY_COUNT by one, and no test reaches that
+case (design review, section 8, E4). Equivalence is proved with `scan_en`
+low only, and `scan_en` reaches the flops' and gates' test enables
+untimed. The SRAM views are typical only, and the kit's SRAM model charges
+power on every clock edge whatever the chip enable, so every figure that
+includes the SRAMs is an estimate and the gates' saving on silicon would be
+smaller than the model's. The partition's feedthrough budget (180 ps) does
+not by itself bound the top's segment from `bm_wr_in` to station 0, which
+the top's sign-off and the flat timing check hold (bus plan, section 5.6).
+No whole CI run of the final commit was made: in a clean clone, its
+sign-off bench steps of both levels (the top's with mutants) and the
+model's passed before that run was stopped to leave the machine's memory
+to the release runs, and the gating, equivalence and own-check steps passed
+in the working tree, but its flow, early and target steps were not run on
+release 1.3 (runs/ci.rst, section 8).
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs sign-off's
-design and bench checks at both levels, the model's tests, both levels' flow
-at full size through detailed routing, sign-off's early checks, the
-floorplan and scan target check, and the equivalence checks, then ECO 1's
-benches, patched model, stage (with sign-off's frozen and layout checks)
-and equivalence, and prints one line per step.
+design and bench checks at both levels, the model's tests, the clock gates'
+own benches with their gate mutants and every gate's edge counts over the
+workload, both levels' flow at full size through detailed routing,
+sign-off's early checks, the floorplan and scan target check, and the
+equivalence checks, and prints one line per step.
 
 Other targets: `make model` (the Murphi models, outside CI), `make
 LEVEL-synth`, `LEVEL-place`, `LEVEL-route`, `LEVEL-final`, `LEVEL-eco`,
-`LEVEL-views` and `LEVEL-units` for `fdb_way` and `fdb`, `make eco-src`,
-`eco-synth`, `fdb_way-eco1`, `fdb-eco1` and `LEVEL-eco1-eqcheck` for ECO 1,
-`make signoff` for the whole sign-off of both levels with the ECO stages and
-the project's own checks (release 1.2; `FDB_RELEASE=1.1` signs off release
-1.1's stage instead), `make handoff` for the hand-off views of both levels
-(doc/integration.rst, section 7), and `make fdb-study` for the top's spine,
-west block and flat timing at global routing. Every target builds the
-outline that `FDB_OUTLINE` names: 1.1 by default, 1.0 for release 1.0's.
+`LEVEL-views` and `LEVEL-units` for `fdb_way` and `fdb`, `make signoff` for
+the whole sign-off of both levels and the project's own checks, `make
+handoff` for the hand-off views of both levels (doc/integration.rst,
+section 7), and `make fdb-study` for the top's spine, west block and flat
+timing at global routing. Every target builds the outline that
+`FDB_OUTLINE` names: 1.1 by default, 1.0 for release 1.0's. The clock
+gates' benches are `tests/gating/run.sh` (with `MUTANT=all ... --expect-fail`
+for the gate mutants) and `tests/power/run.sh --check`.
 
 The project needs the machine's `signoff` command (sign-off is only its
 SIGNOFF PASS), synthesis, place-and-route, simulation and equivalence tools
@@ -152,14 +167,13 @@ Python 3 and rumur (for `make model` only).
 | Folder | What it holds |
 |---|---|
 | doc/ | specification, interface datasheet, design review, bus plan, model checking record |
-| eco/ | ECO 1's patches to the RTL, testbench and model, and the registers whose cones it copies |
 | rtl/ | SystemVerilog of the top; rtl/way/ the partition |
-| tb/ | the self-checking top-level testbench and the SRAM simulation models |
+| tb/ | the self-checking top-level testbench (locked), the SRAM simulation models and the open-items list (tb/pending) |
 | model/ | Python reference and throughput models, Murphi models |
 | constraints/ | SDC by level and mode |
-| flow/ | floorplan generators, power grid, scan and layout hooks by level; flow/eco/ the ECO 1 stage |
-| scripts/ | the project's own checks (utilization, channels, SLVT, clocks, flat timing, scan, reset, IR sum) |
-| signoff/ | sign-off configurations, locked limits and the pending list |
+| flow/ | floorplan generators, power grid, scan, clock-gate and layout hooks by level |
+| scripts/ | the project's own checks (utilization, channels, SLVT, clocks, flat timing, scan, reset, IR sum) and the power breakdown and projection |
+| signoff/ | sign-off configurations and locked limits |
 | runs/ | run table, run records, layout pictures and report excerpts |
-| tests/ | unit benches, test cases the project writes (cases/) and outside files (fixtures/) |
+| tests/ | unit benches, the clock gates' benches (gating/) and edge counts (power/), test cases the project writes (cases/) |
 | tools/ | everything specific to the synthesis, layout, simulation and equivalence tools |
