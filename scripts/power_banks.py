@@ -147,6 +147,27 @@ def clock_tree(cells, ports):
     return tree
 
 
+def gate_of_flops(cells, tree):
+    """Each flip-flop behind a clock gate -> the gate's instance, less its cell."""
+    drivers = {}
+    for name in tree:
+        cell, pins = cells[name]
+        drivers[pins.get("Y") or pins.get("GCLK")] = name
+    gates = {}
+    for name, (cell, pins) in cells.items():
+        if not FLOP.match(cell):
+            continue
+        net = pins.get("CLK")
+        while net in drivers:
+            driver = drivers[net]
+            driver_cell, driver_pins = cells[driver]
+            if CLOCK_GATE.match(driver_cell):
+                gates[name] = driver.removesuffix(".u_cell")
+                break
+            net = driver_pins.get("A")
+    return gates
+
+
 # ==============================================================================
 # Breakdown
 # ==============================================================================
@@ -289,6 +310,26 @@ def main():
                   milliwatts(internal + switching + leakage)])
     table(f"{arguments.level}: flip-flops by register group (mW)",
           ["Group", "Flops"] + header[2:], lines)
+
+    # flip-flops behind clock gates, by gate, with replicated gates together
+    gates = gate_of_flops(cells, tree)
+    if gates:
+        behind = defaultdict(lambda: [0.0, 0.0, 0.0, 0, set()])
+        for name, cell, internal, switching, leakage in rows:
+            if name in gates:
+                entry = behind[re.sub(r"\[\d+\]", "[*]", gates[name])]
+                entry[0] += internal
+                entry[1] += switching
+                entry[2] += leakage
+                entry[3] += 1
+                entry[4].add(gates[name])
+        lines = []
+        for label in sorted(behind):
+            internal, switching, leakage, count, instances = behind[label]
+            lines.append([label, len(instances), count, milliwatts(internal), milliwatts(switching),
+                          milliwatts(leakage), milliwatts(internal + switching + leakage)])
+        table(f"{arguments.level}: flip-flops behind clock gates (mW)",
+              ["Gates", "Count", "Flops"] + header[2:], lines)
 
     clock_cells = defaultdict(int)
     for name, cell, *_ in rows:
