@@ -414,6 +414,45 @@ fdb_way    115.8 mW     54.1 mW    53.2 mW   75 mW   met
 fdb        986.5 mW     492.7 mW   476.2 mW  650 mW  met
 =========  ===========  =========  ========  ======  ======
 
+The flip-flops behind each group of the top's gates, after gating, are
+given below as ``scripts/power_banks.py`` prints them (mW). Each gate group
+is one bank of section 3 (the write offers are ``u_gate_w0`` and
+``u_gate_w1``, the host command results ``g_result``), whose power before
+is in that table; the flip-flops of every gated bank fell from 9.41 mW to
+0.86 mW, of which the write offers keep 0.49 mW. The layout has 5,610
+flip-flops behind gates, one more than section 3 counts, because the CSR
+request's gate also clocks the status-read flag loaded with it.
+
+::
+
+      Gates                                     Count  Flops  Internal  Switching   Leakage     Total
+      u_engine.g_job[*].u_job.u_gate_capture        4    836      0.08       0.02      0.00      0.10
+      u_engine.g_job[*].u_job.u_gate_fields         4    308      0.08       0.01      0.00      0.09
+      u_engine.g_job[*].u_job.u_gate_scrub          4     56      0.01       0.00      0.00      0.01
+      u_engine.g_job[*].u_job.u_gate_where          4     56      0.01       0.00      0.00      0.01
+      u_engine.g_result[*].u_gate_result            4     83      0.00       0.00      0.00      0.00
+      u_engine.u_gate_seq                           1     64      0.02       0.00      0.00      0.02
+      u_engine.u_gate_sum_d                         1    214      0.00       0.00      0.00      0.00
+      u_engine.u_gate_sum_s                         1    214      0.08       0.02      0.00      0.10
+      u_engine.u_gate_w0                            1    249      0.25       0.02      0.00      0.27
+      u_engine.u_gate_w1                            1    249      0.22       0.00      0.00      0.22
+      u_engine.u_hist.g_slot[*].u_gate_slot         8    336      0.01       0.00      0.00      0.02
+      u_engine.u_hist.u_gate_ptr                    1     48      0.02       0.00      0.00      0.02
+      u_engine.u_side.g_stash[*].u_gate_data       16    272      0.00       0.00      0.00      0.00
+      u_engine.u_side.g_stash[*].u_gate_park       16   1136      0.00       0.00      0.00      0.00
+      u_engine.u_side.g_stash[*].u_gate_until      16    128      0.00       0.00      0.00      0.00
+      u_engine.u_side.g_upd[*].u_gate_below         2     32      0.00       0.00      0.00      0.00
+      u_engine.u_side.g_upd[*].u_gate_update        2     82      0.00       0.00      0.00      0.00
+      u_engine.u_side.g_victim[*].u_gate_place      2    170      0.00       0.00      0.00      0.00
+      u_engine.u_side.g_victim[*].u_gate_until      2     16      0.00       0.00      0.00      0.00
+      u_regfile.g_count[*].u_gate_high             11    176      0.00       0.00      0.00      0.00
+      u_regfile.g_count[*].u_gate_mid              11    121      0.00       0.00      0.00      0.00
+      u_regfile.g_field[*].u_gate_field             4     91      0.00       0.00      0.00      0.00
+      u_regfile.g_seed[*].u_gate_seed              16    512      0.00       0.00      0.00      0.00
+      u_regfile.u_gate_csr                          1     46      0.00       0.00      0.00      0.00
+      u_regfile.u_gate_rdata                        1     32      0.00       0.00      0.00      0.00
+      u_regfile.u_gate_result                       1     83      0.00       0.00      0.00      0.00
+
 The partition came 0.8 mW under its projection, mostly because its tree no
 longer drives the macros' clock pins (0.56 mW less tree, against the 0.27
 mW that section 2.4 estimated) and its combinational power fell by
