@@ -284,3 +284,9 @@ Commits after ``fe959d0`` change records and documents, and the own
 equivalence check (``d955c72``, the gate cell as a box), which ``make
 signoff`` does not run; its proofs of run 35's netlists are in the
 equivalence record, section 5.
+
+After the make, each configuration was run again on its own in the same
+clone with the release bars (``signoff run signoff/fdb_way.toml --release
+-j 3`` and ``signoff run signoff/fdb.toml --release -j 12``, side by side).
+The partition's run passed with the make's figures (SIGNOFF PASS, 29
+checks, record 19 of 19, 42 minutes beside the top's run).
