@@ -289,4 +289,12 @@ After the make, each configuration was run again on its own in the same
 clone with the release bars (``signoff run signoff/fdb_way.toml --release
 -j 3`` and ``signoff run signoff/fdb.toml --release -j 12``, side by side).
 The partition's run passed with the make's figures (SIGNOFF PASS, 29
-checks, record 19 of 19, 42 minutes beside the top's run).
+checks, record 19 of 19, 42 minutes beside the top's run), and so did the
+top's (SIGNOFF PASS, 30 checks, levels, goals and record 19 of 19, power
+476.19 mW, setup +7.7 ps, hold +9.9 ps, 67 minutes).
+
+Not checked: sign-off's drc sampled 838 of the top's 4,186 windows and 80 of
+the partition's 396; the release runs judge the make's layouts and do not
+build them again; equivalence holds with ``scan_en`` low only; no whole CI
+run was made of the release commit or the final one (CI record, section
+8).

@@ -26,8 +26,9 @@ figures are release 1.2's. In a clean clone of commit `fe959d0`, `make
 signoff SIGNOFF_FLAGS=--release` built both levels from the RTL and ended
 both configurations' whole runs with SIGNOFF PASS (power goals, levels,
 record and lock included), and every one of the project's own checks passed
-on the same layouts (runs/release.rst, section 8). `tb/pending` is
-empty.**
+on the same layouts (runs/release.rst, section 8). Separate release runs
+of both levels in that clone passed again (29 and 30 checks). `tb/pending`
+is empty.**
 
 **Releases.**
 
