@@ -258,9 +258,23 @@ model          PASS     0:02
 =============  =======  ======
 
 The other steps were not run from a clean clone on release 1.3. In the
-working tree, ``units-gating`` and both equivalence steps' proofs passed on
-run 35's netlists, and the layouts that the flow steps build are those
-that the release's clean clone built and signed off. Release 1.1's whole
+working tree, after the release runs, the partition's steps and both
+equivalence steps passed on run 35's databases, as given in the following
+table; the top's layout, early and target steps were not run there.
+
+=============  =======  ======
+Step           Verdict  Time
+=============  =======  ======
+layout-way     PASS     6:51
+early-way      PASS     1:02
+targets-way    PASS     0:03
+equiv-way      PASS     0:19
+equiv-top      PASS     0:36
+units-gating   PASS     2:37
+=============  =======  ======
+
+The layouts that the flow steps build are those that the release's clean
+clone built and signed off. Release 1.1's whole
 CI took 60 minutes (section 6), 38 of them in the top's layout step;
 release 1.3's flow reached the ECO stage in about 5 minutes for the
 partition and 15 for the top, so the whole CI is expected to stay well

@@ -133,9 +133,10 @@ the top's sign-off and the flat timing check hold (bus plan, section 5.6).
 No whole CI run of the final commit was made: in a clean clone, its
 sign-off bench steps of both levels (the top's with mutants) and the
 model's passed before that run was stopped to leave the machine's memory
-to the release runs, and the gating, equivalence and own-check steps passed
-in the working tree, but its flow, early and target steps were not run on
-release 1.3 (runs/ci.rst, section 8).
+to the release runs, and the partition's flow, early and target steps, the
+gating step and both equivalence steps passed in the working tree, but the
+top's flow, early and target steps were not run as CI steps on release 1.3
+(runs/ci.rst, section 8).
 
 ## Building and testing
 
