@@ -124,7 +124,7 @@ module fdb
   logic [WAYS-1:0]        rsp_s_slot;
   logic [WAYS-1:0][1:0]   rsp_s_free;
   logic [WAYS-1:0][1:0]   rsp_s_unc;
-  logic [WAYS-1:0]        rsp_s_cor;
+  logic [WAYS-1:0][1:0]   rsp_s_cor;
   logic [WAYS-1:0][9:0]   rsp_s_bucket;
   logic [77:0]            rsp_s_hit_entry;
   logic [77:0]            rsp_s_other_entry;
@@ -133,7 +133,7 @@ module fdb
   logic [WAYS-1:0]        rsp_d_slot;
   logic [WAYS-1:0][1:0]   rsp_d_free;
   logic [WAYS-1:0][1:0]   rsp_d_unc;
-  logic [WAYS-1:0]        rsp_d_cor;
+  logic [WAYS-1:0][1:0]   rsp_d_cor;
   logic [WAYS-1:0][9:0]   rsp_d_bucket;
   logic [77:0]            rsp_d_hit_entry;
   logic [77:0]            rsp_d_other_entry;

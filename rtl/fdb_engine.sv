@@ -60,7 +60,7 @@ module fdb_engine (
   input  logic [7:0]         rsp_s_slot,
   input  logic [7:0][1:0]    rsp_s_free,
   input  logic [7:0][1:0]    rsp_s_unc,
-  input  logic [7:0]         rsp_s_cor,
+  input  logic [7:0][1:0]    rsp_s_cor,
   input  logic [7:0][9:0]    rsp_s_bucket,
   input  logic [77:0]        rsp_s_hit_entry,
   input  logic [77:0]        rsp_s_other_entry,
@@ -70,7 +70,7 @@ module fdb_engine (
   input  logic [7:0]         rsp_d_slot,
   input  logic [7:0][1:0]    rsp_d_free,
   input  logic [7:0][1:0]    rsp_d_unc,
-  input  logic [7:0]         rsp_d_cor,
+  input  logic [7:0][1:0]    rsp_d_cor,
   input  logic [7:0][9:0]    rsp_d_bucket,
   input  logic [77:0]        rsp_d_hit_entry,
   input  logic [77:0]        rsp_d_other_entry,
@@ -181,7 +181,7 @@ module fdb_engine (
 
   logic [JOBS-1:0]        j_cap;
   logic [JOBS-1:0]        j_cap_lane;
-  logic [JOBS-1:0][213:0] j_cap_word;
+  logic [JOBS-1:0][221:0] j_cap_word;
 
   logic [JOBS-1:0]        j_chain_req;
   logic [JOBS-1:0]        j_chain_grant;
@@ -1007,12 +1007,12 @@ module fdb_engine (
   logic [7:0]      s_hit;
   logic [7:0][1:0] s_free;
   logic [7:0][1:0] s_unc;
-  logic [7:0]      s_cor;
+  logic [7:0][1:0] s_cor;
   logic [77:0]     s_entry;
   logic [7:0]      d_hit;
   logic [7:0][1:0] d_free;
   logic [7:0][1:0] d_unc;
-  logic [7:0]      d_cor;
+  logic [7:0][1:0] d_cor;
   logic [77:0]     d_entry;
 
   for (genvar w = 0; w < 8; w++) begin : g_sum
@@ -1022,8 +1022,8 @@ module fdb_engine (
     assign d_free[w] = rsp_d_valid[w] ? rsp_d_free[w] : 2'b00;
     assign s_unc[w]  = rsp_s_valid[w] ? rsp_s_unc[w] : 2'b00;
     assign d_unc[w]  = rsp_d_valid[w] ? rsp_d_unc[w] : 2'b00;
-    assign s_cor[w]  = rsp_s_valid[w] && rsp_s_cor[w];
-    assign d_cor[w]  = rsp_d_valid[w] && rsp_d_cor[w];
+    assign s_cor[w]  = rsp_s_valid[w] ? rsp_s_cor[w] : 2'b00;
+    assign d_cor[w]  = rsp_d_valid[w] ? rsp_d_cor[w] : 2'b00;
   end
 
   // the hit entry when a way hit, else the candidate's or the addressed slot
@@ -1035,14 +1035,14 @@ module fdb_engine (
   logic [7:0]      sum_s_slot;
   logic [7:0][1:0] sum_s_free;
   logic [7:0][1:0] sum_s_unc;
-  logic [7:0]      sum_s_cor;
+  logic [7:0][1:0] sum_s_cor;
   logic [7:0][9:0] sum_s_bucket;
   logic [77:0]     sum_s_entry;
   logic [7:0]      sum_d_hit;
   logic [7:0]      sum_d_slot;
   logic [7:0][1:0] sum_d_free;
   logic [7:0][1:0] sum_d_unc;
-  logic [7:0]      sum_d_cor;
+  logic [7:0][1:0] sum_d_cor;
   logic [7:0][9:0] sum_d_bucket;
   logic [77:0]     sum_d_entry;
 
@@ -1088,9 +1088,9 @@ module fdb_engine (
     end
   end
 
-  localparam int CAP_BITS   = 214;
+  localparam int CAP_BITS   = 222;
   localparam int CAP_WIDE   = 158;
-  localparam int CAP_COPIES = 17;
+  localparam int CAP_COPIES = 18;
 
   logic [CAP_BITS-1:0] cap_word_s;
   logic [CAP_BITS-1:0] cap_word_d;
@@ -1875,11 +1875,11 @@ module fdb_engine (
       .rd_cand         (j_rd_cand[c]),
       .cap             (j_cap[c]),
       .cap_lane        (j_cap_lane[c]),
-      .cap_hit         (j_cap_word[c][213:206]),
-      .cap_slot        (j_cap_word[c][205:198]),
-      .cap_free        (j_cap_word[c][197:182]),
-      .cap_unc         (j_cap_word[c][181:166]),
-      .cap_cor         (j_cap_word[c][165:158]),
+      .cap_hit         (j_cap_word[c][221:214]),
+      .cap_slot        (j_cap_word[c][213:206]),
+      .cap_free        (j_cap_word[c][205:190]),
+      .cap_unc         (j_cap_word[c][189:174]),
+      .cap_cor         (j_cap_word[c][173:158]),
       .cap_bucket      (j_cap_word[c][157:78]),
       .cap_entry       (j_cap_word[c][77:0]),
       .hist_valid      (hist_valid),

@@ -49,7 +49,7 @@ module fdb_engine_job (
   input  logic [7:0]       cap_slot,
   input  logic [7:0][1:0]  cap_free,
   input  logic [7:0][1:0]  cap_unc,
-  input  logic [7:0]       cap_cor,
+  input  logic [7:0][1:0]  cap_cor,
   input  logic [7:0][9:0]  cap_bucket,
   input  logic [77:0]      cap_entry,
 
@@ -208,7 +208,7 @@ module fdb_engine_job (
   logic             c_same_attr;
   logic             c_same_all;
   logic [7:0][1:0]  c_unc;
-  logic [7:0]       c_cor;
+  logic [7:0][1:0]  c_cor;
   logic [7:0][9:0]  c_bucket;
   logic [77:0]      c_entry;
   logic [7:0]       c_rows;
@@ -983,7 +983,7 @@ module fdb_engine_job (
 
   always_ff @(posedge clk) begin
     res_unc <= c_unc[where[13:11]][where[10]];
-    res_cor <= c_cor[where[13:11]];
+    res_cor <= c_cor[where[13:11]][where[10]];
   end
 
   // slot read result, valid with hc_fin of a slot read and picked by its copies

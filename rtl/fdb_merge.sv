@@ -82,11 +82,11 @@ module fdb_merge
         mg0_sum[w].s.valid <= 1'b0;
         mg0_sum[w].s.hit   <= 1'b0;
         mg0_sum[w].s.unc   <= 2'd0;
-        mg0_sum[w].s.cor   <= 1'b0;
+        mg0_sum[w].s.cor   <= 2'b00;
         mg0_sum[w].d.valid <= 1'b0;
         mg0_sum[w].d.hit   <= 1'b0;
         mg0_sum[w].d.unc   <= 2'd0;
-        mg0_sum[w].d.cor   <= 1'b0;
+        mg0_sum[w].d.cor   <= 2'b00;
       end
     end
   end
@@ -198,7 +198,7 @@ module fdb_merge
     cor_sum = '0;
     unc_sum = '0;
     for (int w = 0; w < WAYS; w++) begin
-      cor_sum = cor_sum + 5'(mg0_sum[w].s.cor) + 5'(mg0_sum[w].d.cor);
+      cor_sum = cor_sum + 5'(|mg0_sum[w].s.cor) + 5'(|mg0_sum[w].d.cor);
       unc_sum = unc_sum + 5'(|mg0_sum[w].s.unc) + 5'(|mg0_sum[w].d.unc);
     end
   end

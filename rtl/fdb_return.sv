@@ -40,19 +40,19 @@ module fdb_return
       south_rt.s.valid <= 1'b0;
       south_rt.s.hit   <= 1'b0;
       south_rt.s.unc   <= 2'd0;
-      south_rt.s.cor   <= 1'b0;
+      south_rt.s.cor   <= 2'b00;
       south_rt.d.valid <= 1'b0;
       south_rt.d.hit   <= 1'b0;
       south_rt.d.unc   <= 2'd0;
-      south_rt.d.cor   <= 1'b0;
+      south_rt.d.cor   <= 2'b00;
       north_rt.s.valid <= 1'b0;
       north_rt.s.hit   <= 1'b0;
       north_rt.s.unc   <= 2'd0;
-      north_rt.s.cor   <= 1'b0;
+      north_rt.s.cor   <= 2'b00;
       north_rt.d.valid <= 1'b0;
       north_rt.d.hit   <= 1'b0;
       north_rt.d.unc   <= 2'd0;
-      north_rt.d.cor   <= 1'b0;
+      north_rt.d.cor   <= 2'b00;
     end
   end
 

@@ -69,7 +69,7 @@ package fdb_top_pkg;
     logic        slot;
     logic [1:0]  free;
     logic [1:0]  unc;
-    logic        cor;
+    logic [1:0]  cor;
     logic [9:0]  bucket;
     logic [77:0] entry;
   } lane_rsp_t;
@@ -86,7 +86,7 @@ package fdb_top_pkg;
     logic        slot;
     logic [1:0]  free;
     logic [1:0]  unc;
-    logic        cor;
+    logic [1:0]  cor;
     logic [9:0]  bucket;
   } lane_sum_t;
 

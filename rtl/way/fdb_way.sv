@@ -44,7 +44,7 @@ module fdb_way (
   output logic         rsp_s_slot,
   output logic [1:0]   rsp_s_free,
   output logic [1:0]   rsp_s_unc,
-  output logic         rsp_s_cor,
+  output logic [1:0]   rsp_s_cor,
   output logic [9:0]   rsp_s_bucket,
   output logic [77:0]  rsp_s_entry,
 
@@ -53,7 +53,7 @@ module fdb_way (
   output logic         rsp_d_slot,
   output logic [1:0]   rsp_d_free,
   output logic [1:0]   rsp_d_unc,
-  output logic         rsp_d_cor,
+  output logic [1:0]   rsp_d_cor,
   output logic [9:0]   rsp_d_bucket,
   output logic [77:0]  rsp_d_entry,
 

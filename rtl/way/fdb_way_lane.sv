@@ -45,7 +45,7 @@ module fdb_way_lane (
   output logic         rsp_slot,
   output logic [1:0]   rsp_free,
   output logic [1:0]   rsp_unc,
-  output logic         rsp_cor,
+  output logic [1:0]   rsp_cor,
   output logic [9:0]   rsp_bucket,
   output logic [77:0]  rsp_entry
 );
@@ -294,7 +294,7 @@ module fdb_way_lane (
     rsp_slot   <= co_active && hit_slot;
     rsp_free   <= co_active ? ~(({entry1[76], entry0[76]}) | co_unc) : 2'b00;
     rsp_unc    <= co_active ? (co_scrub ? (co_unc & unc_other) : co_unc) : 2'b00;
-    rsp_cor    <= co_active && (co_cor != 2'b00);
+    rsp_cor    <= co_active ? co_cor : 2'b00;
     rsp_bucket <= co_active ? co_bucket : 10'd0;
     rsp_entry  <= (co_active && show) ? (pick ? entry1 : entry0) : 78'd0;
   end

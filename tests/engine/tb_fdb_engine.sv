@@ -39,11 +39,13 @@ module tb_fdb_engine;
 
   logic               take_wr, take_rd0, take_rd0_lane, take_rd1;
 
-  logic [7:0]         rsp_s_valid, rsp_s_hit, rsp_s_slot, rsp_s_cor;
+  logic [7:0]         rsp_s_valid, rsp_s_hit, rsp_s_slot;
+  logic [7:0][1:0]    rsp_s_cor;
   logic [7:0][1:0]    rsp_s_free, rsp_s_unc;
   logic [7:0][9:0]    rsp_s_bucket;
   logic [7:0][77:0]   rsp_s_entry;
-  logic [7:0]         rsp_d_valid, rsp_d_hit, rsp_d_slot, rsp_d_cor;
+  logic [7:0]         rsp_d_valid, rsp_d_hit, rsp_d_slot;
+  logic [7:0][1:0]    rsp_d_cor;
   logic [7:0][1:0]    rsp_d_free, rsp_d_unc;
   logic [7:0][9:0]    rsp_d_bucket;
   logic [7:0][77:0]   rsp_d_entry;
@@ -192,7 +194,7 @@ module tb_fdb_engine;
       rsp_s_slot[w]   = pr_slot  [P-1][0][w];
       rsp_s_free[w]   = pr_free  [P-1][0][w];
       rsp_s_unc[w]    = pr_unc   [P-1][0][w];
-      rsp_s_cor[w]    = 1'b0;
+      rsp_s_cor[w]    = 2'b00;
       rsp_s_bucket[w] = pr_bucket[P-1][0][w];
       rsp_s_entry[w]  = pr_entry [P-1][0][w];
       rsp_d_valid[w]  = pr_valid [P-1][1][w];
@@ -200,7 +202,7 @@ module tb_fdb_engine;
       rsp_d_slot[w]   = pr_slot  [P-1][1][w];
       rsp_d_free[w]   = pr_free  [P-1][1][w];
       rsp_d_unc[w]    = pr_unc   [P-1][1][w];
-      rsp_d_cor[w]    = 1'b0;
+      rsp_d_cor[w]    = 2'b00;
       rsp_d_bucket[w] = pr_bucket[P-1][1][w];
       rsp_d_entry[w]  = pr_entry [P-1][1][w];
     end

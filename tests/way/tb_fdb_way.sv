@@ -47,7 +47,7 @@ module tb_fdb_way;
   logic         rsp_s_slot, rsp_d_slot;
   logic [1:0]   rsp_s_free, rsp_d_free;
   logic [1:0]   rsp_s_unc, rsp_d_unc;
-  logic         rsp_s_cor, rsp_d_cor;
+  logic [1:0]   rsp_s_cor, rsp_d_cor;
   logic [9:0]   rsp_s_bucket, rsp_d_bucket;
   logic [77:0]  rsp_s_entry, rsp_d_entry;
 
@@ -337,8 +337,8 @@ module tb_fdb_way;
     // cleared rows read empty and clean
     for (int unsigned b = 0; b < 1024; b += 341) begin
       lane_op(1, 1, 2'd3, 60'd0, 2'd0, 17'd0, 4'd0, {WAY, 10'(b)});
-      expect_eq("cleared s", {rsp_s_valid, rsp_s_free, rsp_s_unc, rsp_s_cor, rsp_s_entry}, {1'b1, 2'b11, 2'b00, 1'b0, 78'd0});
-      expect_eq("cleared d", {rsp_d_valid, rsp_d_free, rsp_d_unc, rsp_d_cor, rsp_d_entry}, {1'b1, 2'b11, 2'b00, 1'b0, 78'd0});
+      expect_eq("cleared s", {rsp_s_valid, rsp_s_free, rsp_s_unc, rsp_s_cor, rsp_s_entry}, {1'b1, 2'b11, 2'b00, 2'b00, 78'd0});
+      expect_eq("cleared d", {rsp_d_valid, rsp_d_free, rsp_d_unc, rsp_d_cor, rsp_d_entry}, {1'b1, 2'b11, 2'b00, 2'b00, 78'd0});
       expect_eq("direct bucket", rsp_s_bucket, 10'(b));
     end
 
@@ -365,7 +365,7 @@ module tb_fdb_way;
 
     lane_op(1, 1, 2'd1, KEY_A, 2'd0, 17'd0, 4'd0, 13'd0);
     expect_eq("hit s", {rsp_s_valid, rsp_s_hit, rsp_s_slot, rsp_s_free, rsp_s_unc, rsp_s_cor, rsp_s_entry},
-              {1'b0, 1'b1, 1'b0, 2'b10, 2'b00, 1'b0, ENTRY_A});
+              {1'b0, 1'b1, 1'b0, 2'b10, 2'b00, 2'b00, ENTRY_A});
     expect_eq("hit d", {rsp_d_hit, rsp_d_slot, rsp_d_entry}, {1'b1, 1'b0, ENTRY_A});
     lane_op(1, 0, 2'd1, KEY_B, 2'd0, 17'd0, 4'd0, 13'd0);
     expect_eq("miss", {rsp_s_hit, rsp_s_bucket, rsp_s_entry}, {1'b0, BUCKET_A, 78'd0});
@@ -393,8 +393,8 @@ module tb_fdb_way;
     lane_op(1, 0, 2'd2, KEY_A, 2'd0, DATA_A, 4'd0, 13'd0);
     write_op(2'd0, 2'd1, 1'b0, 5'd0, 32'd0, {2'd1, 1'b0, 7'd0, 7'd10}, KEY_A, DATA_A);
     lane_op(1, 1, 2'd1, KEY_A, 2'd0, 17'd0, 4'd0, 13'd0);
-    expect_eq("corrected s", {rsp_s_hit, rsp_s_cor, rsp_s_unc, rsp_s_entry}, {1'b1, 1'b1, 2'b00, ENTRY_A});
-    expect_eq("clean d", {rsp_d_hit, rsp_d_cor, rsp_d_unc}, {1'b1, 1'b0, 2'b00});
+    expect_eq("corrected s", {rsp_s_hit, rsp_s_cor, rsp_s_unc, rsp_s_entry}, {1'b1, 2'b01, 2'b00, ENTRY_A});
+    expect_eq("clean d", {rsp_d_hit, rsp_d_cor, rsp_d_unc}, {1'b1, 2'b00, 2'b00});
     lane_op(1, 0, 2'd2, KEY_A, 2'd0, DATA_A, 4'd0, 13'd0);
     expect_eq("corrected stored", u_dut.u_jobstore.code0[0], CODE_A);
 
@@ -402,8 +402,8 @@ module tb_fdb_way;
     write_op(2'd0, 2'd1, 1'b0, 5'd0, 32'd0, {2'd1, 1'b1, 7'd0, 7'd95}, KEY_A, DATA_A, 1'b1);
     expect_eq("one flip d", u_dut.u_replica_d.g_bank[3].u_low.u_macro.mem[0][95:0], CODE_A ^ (96'd1 << 95));
     lane_op(1, 1, 2'd1, KEY_A, 2'd0, 17'd0, 4'd0, 13'd0);
-    expect_eq("clean s", {rsp_s_hit, rsp_s_cor, rsp_s_unc}, {1'b1, 1'b0, 2'b00});
-    expect_eq("corrected d", {rsp_d_hit, rsp_d_cor, rsp_d_unc, rsp_d_entry}, {1'b1, 1'b1, 2'b00, ENTRY_A});
+    expect_eq("clean s", {rsp_s_hit, rsp_s_cor, rsp_s_unc}, {1'b1, 2'b00, 2'b00});
+    expect_eq("corrected d", {rsp_d_hit, rsp_d_cor, rsp_d_unc, rsp_d_entry}, {1'b1, 2'b01, 2'b00, ENTRY_A});
 
     // double flip in the source replica
     write_op(2'd0, 2'd1, 1'b0, 5'd0, 32'd0, {2'd2, 1'b0, 7'd20, 7'd10}, KEY_A, DATA_A);
@@ -411,7 +411,7 @@ module tb_fdb_way;
               CODE_A ^ (96'd1 << 10) ^ (96'd1 << 20));
     expect_eq("no flips d", u_dut.u_replica_d.g_bank[3].u_low.u_macro.mem[0][95:0], CODE_A);
     lane_op(1, 1, 2'd1, KEY_A, 2'd0, 17'd0, 4'd0, 13'd0);
-    expect_eq("unc s", {rsp_s_hit, rsp_s_cor, rsp_s_unc, rsp_s_free}, {1'b0, 1'b0, 2'b01, 2'b10});
+    expect_eq("unc s", {rsp_s_hit, rsp_s_cor, rsp_s_unc, rsp_s_free}, {1'b0, 2'b00, 2'b01, 2'b10});
     expect_eq("hit d", {rsp_d_hit, rsp_d_unc}, {1'b1, 2'b00});
 
     // scrub takes the destination copy, then the row is rewritten
@@ -420,7 +420,7 @@ module tb_fdb_way;
     expect_eq("scrub stored", u_dut.u_jobstore.code0[3], CODE_A);
     write_op(2'd3, 2'd3, 1'b0, 5'd0, 32'd0, 17'd0, 60'd0, 17'd0);
     lane_op(1, 1, 2'd1, KEY_A, 2'd0, 17'd0, 4'd0, 13'd0);
-    expect_eq("scrubbed", {rsp_s_hit, rsp_s_cor, rsp_s_unc, rsp_d_hit}, {1'b1, 1'b0, 2'b00, 1'b1});
+    expect_eq("scrubbed", {rsp_s_hit, rsp_s_cor, rsp_s_unc, rsp_d_hit}, {1'b1, 2'b00, 2'b00, 1'b1});
 
     // both replicas uncorrectable: the scrub stores 0
     write_op(2'd0, 2'd1, 1'b0, 5'd0, 32'd0, {2'd2, 1'b0, 7'd20, 7'd10}, KEY_A, DATA_A);
