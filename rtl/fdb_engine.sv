@@ -180,7 +180,6 @@ module fdb_engine (
   logic [JOBS-1:0][3:0]   j_rd_cand;
 
   logic [JOBS-1:0]        j_cap;
-  logic [JOBS-1:0]        j_cap_lane;
   logic [JOBS-1:0][221:0] j_cap_word;
 
   logic [JOBS-1:0]        j_chain_req;
@@ -1116,7 +1115,6 @@ module fdb_engine (
     end
 
     assign j_cap[c]      = on_s || on_d;
-    assign j_cap_lane[c] = !on_s;
 
     // The lane select of the captured summary, in copies of both senses: one
     // for each 16 bits of the buckets and the entry, and one for each 8 bits
@@ -1874,7 +1872,6 @@ module fdb_engine (
       .rd_taken        ({j_rd_taken[1][c], j_rd_taken[0][c]}),
       .rd_cand         (j_rd_cand[c]),
       .cap             (j_cap[c]),
-      .cap_lane        (j_cap_lane[c]),
       .cap_hit         (j_cap_word[c][221:214]),
       .cap_slot        (j_cap_word[c][213:206]),
       .cap_free        (j_cap_word[c][205:190]),

@@ -44,7 +44,6 @@ module fdb_engine_job (
 
   // response of the read
   input  logic             cap,
-  input  logic             cap_lane,
   input  logic [7:0]       cap_hit,
   input  logic [7:0]       cap_slot,
   input  logic [7:0][1:0]  cap_free,
@@ -918,7 +917,6 @@ module fdb_engine_job (
     nx_st[I_RD_WANT] = (st[I_FREE] && alloc && alloc_rd)
                     || (st[I_PROBE] && probe_done[0] && !probe_victim && !probe_stash)
                     || (st[I_RD_WANT] && !rd_taken[0])
-                    || (st[I_RD_WAIT] && cap && rk_slot && cap_lane)
                     || (at_d2 && !d2_use[2] && !rk_slot && !keyed)
                     || (at_d2 && d2_use[2] && pl_st[I_RD_WANT])
                     || (wr_done && (p_next == N_VICTIM))
@@ -928,7 +926,7 @@ module fdb_engine_job (
     nx_st[I_RD_WAIT] = (st[I_RD_WANT] && rd_taken[0])
                     || (st[I_RD_WAIT] && !cap);
 
-    nx_st[I_D1] = st[I_RD_WAIT] && cap && !(rk_slot && cap_lane);
+    nx_st[I_D1] = st[I_RD_WAIT] && cap;
 
     nx_st[I_D2] = st[I_D1];
 

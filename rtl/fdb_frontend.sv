@@ -87,7 +87,8 @@ module fdb_frontend
   } take_t;
 
   function automatic take_t take_for(logic look_s, logic look_d, logic wr_offer,
-                                     logic rd0_offer, logic rd0_dual, logic rd1_offer);
+                                     logic rd0_offer, logic rd0_dual, logic rd0_source,
+                                     logic rd1_offer);
     take_t t;
     logic  both_idle;
     logic  rd0_ok;
@@ -96,8 +97,11 @@ module fdb_frontend
     t.look_d  = look_d;
     t.wr      = wr_offer && both_idle;
 
-    // a scrub needs both lanes and yields to writes
-    rd0_ok     = rd0_dual ? (both_idle && !wr_offer) : ((!look_s || !look_d) && !t.wr);
+    // A scrub needs both lanes and yields to writes. A slot read must read
+    // the source replica, so it waits for lane s.
+    rd0_ok     = rd0_dual   ? (both_idle && !wr_offer)
+               : rd0_source ? (!look_s && !t.wr)
+               :              ((!look_s || !look_d) && !t.wr);
     t.rd0      = rd0_offer && rd0_ok;
     t.rd0_on_d = t.rd0 && (rd0_dual || look_s);
     t.rd1      = rd1_offer && !look_d && !t.wr && !t.rd0_on_d;
@@ -118,7 +122,8 @@ module fdb_frontend
     for (int c = 0; c < 4; c++) begin
       take_case[c] = take_for(c[0] && init_done, c[1] && init_done,
                               rst_n && wr_valid, rst_n && offer_rd0.valid,
-                              offer_rd0.dual, rst_n && rd1_valid);
+                              offer_rd0.dual, offer_rd0.cmd.op == OP_DIRECT,
+                              rst_n && rd1_valid);
     end
   end
 

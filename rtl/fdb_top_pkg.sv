@@ -9,6 +9,7 @@ package fdb_top_pkg;
 
   localparam logic [1:0] OP_IDLE   = 2'd0;
   localparam logic [1:0] OP_LOOKUP = 2'd1;
+  localparam logic [1:0] OP_DIRECT = 2'd3;
 
   // ==========================================================================
   // Commands to the ways
