@@ -31,20 +31,12 @@ module fdb_regport (
   // ==========================================================================
 
   logic host_rst_n;
-  logic host_core_rst_n;
   logic core_rst_n;
 
   fdb_reset_sync u_host_reset (
     .clk       (reg_clk),
     .rst_n_in  (reg_rst_n),
     .rst_n_out (host_rst_n)
-  );
-
-  // core reset as seen on the host side, to hold rp_ack low
-  fdb_reset_sync u_host_core_reset (
-    .clk       (reg_clk),
-    .rst_n_in  (rst_n),
-    .rst_n_out (host_core_rst_n)
   );
 
   fdb_reset_sync u_core_reset (
@@ -144,10 +136,13 @@ module fdb_regport (
             host_state <= H_WAIT_ACK;
           end
         end
-        // An acknowledge from before a core reset is not taken, so the
-        // request is performed again after initialization.
+        // An acknowledge that reaches this side after the core reset has
+        // cleared it is still taken, and held until rp_req falls, because
+        // the access took effect before the reset. One that is missed
+        // leaves the request pending, and the core performs it again after
+        // initialization.
         H_WAIT_ACK: begin
-          if (ack_seen && host_core_rst_n && ready_seen) begin
+          if (ack_seen && ready_seen) begin
             req_level  <= 1'b0;
             ack_q      <= 1'b1;
             err_q      <= core_err;
@@ -173,8 +168,8 @@ module fdb_regport (
     end
   end
 
-  // The port resets act on the outputs at once, not at the next edge.
-  assign rp_ack   = ack_q && host_rst_n && host_core_rst_n && ready_seen;
+  // The port reset acts on the outputs at once, not at the next edge.
+  assign rp_ack   = ack_q && host_rst_n;
   assign rp_err   = err_q && host_rst_n;
   assign rp_rdata = rdata_q & {32{host_rst_n}};
 
