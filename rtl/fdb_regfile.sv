@@ -518,40 +518,34 @@ module fdb_regfile (
 
   assign field_write = {wr_where, wr_data, wr_key_hi, wr_key_lo};
 
+  // The command fields have no reset, so that a command pending over a core
+  // reset runs after initialization on the fields that the host wrote.
   for (genvar f = 0; f < 4; f++) begin : g_field
     fdb_clock_gate u_gate_field (
       .clk         (clk),
-      .enable      ((local_write && field_write[f]) || !rst_n),
+      .enable      (local_write && field_write[f]),
       .test_enable (scan_en),
       .gated_clk   (field_clk[f])
     );
   end
 
   always_ff @(posedge field_clk[0]) begin
-    if (!rst_n)
-      cmd_key_lo <= '0;
-    else if (local_write && wr_key_lo)
+    if (local_write && wr_key_lo)
       cmd_key_lo <= acc_wdata;
   end
 
   always_ff @(posedge field_clk[1]) begin
-    if (!rst_n)
-      cmd_key_hi <= '0;
-    else if (local_write && wr_key_hi)
+    if (local_write && wr_key_hi)
       cmd_key_hi <= acc_wdata[27:0];
   end
 
   always_ff @(posedge field_clk[2]) begin
-    if (!rst_n)
-      cmd_data <= '0;
-    else if (local_write && wr_data)
+    if (local_write && wr_data)
       cmd_data <= acc_wdata[16:0];
   end
 
   always_ff @(posedge field_clk[3]) begin
-    if (!rst_n)
-      cmd_where <= '0;
-    else if (local_write && wr_where)
+    if (local_write && wr_where)
       cmd_where <= acc_wdata[13:0];
   end
 
