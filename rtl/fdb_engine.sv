@@ -209,6 +209,8 @@ module fdb_engine (
   logic [JOBS-1:0]        j_wr_update;
   logic [JOBS-1:0]        j_wr_host;
   logic [JOBS-1:0][2:0]   j_wr_status;
+  logic [JOBS-1:0][7:0][9:0] j_row_bucket;
+  logic [JOBS-1:0][7:0]   j_row_mask;
   logic [JOBS-1:0]        j_wr_taken;
 
   logic [JOBS-1:0]        j_hc_fin;
@@ -1270,14 +1272,42 @@ module fdb_engine (
   // w1 goes to another way than w0. Its pick is worked out for each w0 pick
   // beside w0's, which then selects it.
   logic [JOBS-1:0][JOBS-1:0] same_way;
+  logic [JOBS-1:0][JOBS-1:0] depends;
   logic [JOBS-1:0][JOBS-1:0] c1_given;
   logic [JOBS-1:0][JOBS-1:0] c1_copy;
+
+  // Jobs' rows that match, way by way, registered after each read
+  logic [JOBS-1:0][JOBS-1:0][7:0] same_row;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < JOBS; k++)
+      for (int c = 0; c < JOBS; c++)
+        for (int w = 0; w < 8; w++)
+          same_row[k][c][w] <= j_row_bucket[k][w] == j_row_bucket[c][w];
+  end
+
+  // A write whose decision rests on a row that w0 writes, or an overflow
+  // when w0 frees a stash entry, is not taken with w0. Taken in one slot it
+  // would be numbered after a change that its decision did not see. Left
+  // for a later slot, it replays on w0's write like any other.
+  logic [JOBS-1:0][7:0] pair_hot;
+  logic [JOBS-1:0]      wr_table;
+  logic [JOBS-1:0]      wr_over;
+
+  for (genvar c = 0; c < JOBS; c++) begin : g_wr_kind
+    assign pair_hot[c] = 8'd1 << j_pair_way[c];
+    assign wr_table[c] = j_wr_op[c] != 2'd0;
+    assign wr_over[c]  = j_wr_status[c] == 3'd4;
+  end
 
   for (genvar k = 0; k < JOBS; k++) begin : g_w1_open
     for (genvar c = 0; c < JOBS; c++) begin : g_pair
       assign same_way[k][c] = j_pair_way[c] == j_pair_way[k];
-      assign w1_open[k][c]  = wr_open[c] && !same_way[k][c];
-      assign w1_open_copy[k][c] = wr_open_copy[c] && !same_way[k][c];
+      assign depends[k][c]  = (wr_table[k] && (wr_table[c] || wr_over[c])
+                               && ((pair_hot[k] & j_row_mask[c] & same_row[k][c]) != 8'd0))
+                           || (j_wr_unstash[k] && wr_over[c]);
+      assign w1_open[k][c]  = wr_open[c] && !same_way[k][c] && !depends[k][c];
+      assign w1_open_copy[k][c] = wr_open_copy[c] && !same_way[k][c] && !depends[k][c];
     end
     assign c1_given[k] = oldest_of(w1_open[k], older);
     assign c1_copy[k]  = oldest_of(w1_open_copy[k], older_copy);
@@ -1636,6 +1666,11 @@ module fdb_engine (
   assign sd_park           = tk & {w1_park, w0_park};
   assign sd_victim_index   = {w1_vidx, w0_vidx};
   assign sd_unstash        = tk & {w1_unstash, w0_unstash};
+
+  // a park or a freed stash entry, for the jobs that decided on the count
+  logic stash_change;
+
+  assign stash_change      = (sd_park | sd_unstash) != 2'b00;
   assign sd_update         = tk & {w1_update, w0_update};
   assign sd_index          = {w1_where[3:0], w0_where[3:0]};
   assign sd_way            = {w1_way, w0_way};
@@ -1895,6 +1930,7 @@ module fdb_engine (
       .chain_wait      (j_chain_wait[c]),
       .chain_release   (j_chain_release[c]),
       .stash_full      (stash_full),
+      .stash_change    (stash_change),
       .ok_victim       (victim_ok),
       .ok_stash        (stash_free_any),
       .ok_update       (update_free),
@@ -1919,6 +1955,8 @@ module fdb_engine (
       .wr_update       (j_wr_update[c]),
       .wr_host         (j_wr_host[c]),
       .wr_status       (j_wr_status[c]),
+      .row_bucket      (j_row_bucket[c]),
+      .row_mask        (j_row_mask[c]),
       .wr_taken        (j_wr_taken[c]),
       .wr_taken_copy   (wr_taken_copy[c]),
       .wr_new_victim   (victim_next),

@@ -71,6 +71,7 @@ module fdb_engine_job (
   output logic             chain_wait,
   output logic             chain_release,
   input  logic             stash_full,
+  input  logic             stash_change,
 
   // write request
   input  logic             ok_victim,
@@ -97,6 +98,8 @@ module fdb_engine_job (
   output logic             wr_update,
   output logic             wr_host,
   output logic [2:0]       wr_status,
+  output logic [7:0][9:0]  row_bucket,
+  output logic [7:0]       row_mask,
   input  logic             wr_taken,
   input  logic [6:0]       wr_taken_copy,
   input  logic             wr_new_victim,
@@ -366,7 +369,13 @@ module fdb_engine_job (
     assign snoop[n] = ev_valid[n] && ((ev_hot[n] & c_rows) != 8'd0) && (row == ev_bucket[n]);
   end
 
-  assign stale_now   = stale || (in_watch && (snoop != 2'b00));
+  // A decision that rests on the stash count (an overflow, or a displacement
+  // while the stash has room) is stale once a park or a freed stash entry
+  // is taken after it. Its flag is worked out below the plan.
+  logic room_watch;
+  logic p_over;
+
+  assign stale_now   = stale || (in_watch && ((snoop != 2'b00) || (stash_change && room_watch)));
   // the victims of both offers are compared, at most one is placed
   assign vb_hit      = keyed_vb && busy && ((vb_valid[0] && (vb_key[0] == key))
                                       || (vb_valid[1] && (vb_key[1] == key)));
@@ -388,10 +397,13 @@ module fdb_engine_job (
   assign rd_skip       = origin_valid;
   assign rd_skip_way   = origin_way;
 
+  // An overflow is given up as a table write is, since a freed slot or
+  // stash entry changes its outcome.
   assign table_write = p_table;
+  assign p_over      = p_status == ST_OVER;
   // Offers are made from registered flags: the engine leaves a cycle after
   // each take for the flags to catch up.
-  assign abandon     = table_write && (stale || (keyed_wr && collide));
+  assign abandon     = (table_write || p_over) && (stale || (keyed_wr && collide));
 
   // The request comes twice, the second from copies of its flags, for the
   // two copies of the engine's write picks.
@@ -403,7 +415,7 @@ module fdb_engine_job (
 
   assign wr_req[0] = in_wr_req && !abandon
                   && (!p_place || ok_victim) && (!p_park || ok_stash) && (!p_update || ok_update);
-  assign wr_req[1] = in_wr_req_copy && !(p_table_copy && (stale_copy || (keyed_wr_copy && collide_copy)))
+  assign wr_req[1] = in_wr_req_copy && !((p_table_copy || p_over) && (stale_copy || (keyed_wr_copy && collide_copy)))
                   && (!p_place || ok_victim) && (!p_park || ok_stash) && (!p_update || ok_update);
 
   assign wr_way          = p_way;
@@ -432,6 +444,8 @@ module fdb_engine_job (
   assign wr_update       = p_update;
   assign wr_host         = p_host;
   assign wr_status       = p_status;
+  assign row_bucket      = c_bucket;
+  assign row_mask        = c_rows;
 
   // ==========================================================================
   // Plan of the decision
@@ -676,6 +690,9 @@ module fdb_engine_job (
   assign d2_use   = d2_at & ~d2_slot & ~d2_conflict & ~d2_stale & ~(d2_keyed & d2_collide);
   assign d2_grant = pl_grant && !stash_full;
 
+  assign room_watch = (st[I_D1] && cs_over) || (at_d2 && pl_grant) || at_grant
+                   || p_over || (p_place && keyed_wr);
+
   // ==========================================================================
   // Next state
   // ==========================================================================
@@ -758,8 +775,6 @@ module fdb_engine_job (
     nx_p_host     = 1'b0;
     nx_p_status   = ST_DONE;
     nx_p_next     = N_CLOSE;
-
-    chain_release = 1'b0;
 
     // plan flags are kept while the write waits
     if (in_wr_keep) begin
@@ -871,20 +886,11 @@ module fdb_engine_job (
               nx_rk = R_JOB;
             end
           end
-          default: begin
-            if (chain_own) begin
-              chain_release = 1'b1;
-              nx_chain_own  = 1'b0;
-            end
-          end
+          default: ;
         endcase
       end else if (abandon) begin
         nx_rk     = R_JOB;
         nx_replay = 1'b1;
-        if (chain_own && keyed_end) begin
-          chain_release = 1'b1;
-          nx_chain_own  = 1'b0;
-        end
       end
     end
 
@@ -902,7 +908,7 @@ module fdb_engine_job (
 
     nx_st[I_START] = (st[I_FREE] && alloc && !alloc_rd)
                   || (st[I_START] && !probe_grant)
-                  || (st[I_PROBE] && probe_done[0] && probe_victim && !chain_valid)
+                  || (st[I_PROBE] && probe_done[0] && probe_victim && (!chain_valid || chain_own))
                   || (st[I_CHAIN] && chain_back)
                   || (at_d2 && !d2_use[2] && !rk_slot && keyed)
                   || (wr_done && (p_next == N_SCRUB) && !scrub_two && keyed_end)
@@ -938,7 +944,7 @@ module fdb_engine_job (
                     || (wr_done && (p_next == N_PARK))
                     || (wr_done && (p_next == N_SCRUB) && scrub_two);
 
-    nx_st[I_CHAIN] = (st[I_PROBE] && probe_done[0] && probe_victim && chain_valid)
+    nx_st[I_CHAIN] = (st[I_PROBE] && probe_done[0] && probe_victim && chain_valid && !chain_own)
                   || (st[I_CHAIN] && !chain_back);
 
     nx_st[I_GRANT] = (at_d2 && d2_use[2] && d2_grant)
@@ -947,6 +953,11 @@ module fdb_engine_job (
 
   assign closing    = !st[I_FREE] && nx_st[I_FREE];
 
+  // A job keeps the chain from its grant until it closes, also when it gives
+  // up a write and decides again, so that the jobs queued behind it keep
+  // their order.
+  assign chain_release = chain_own && closing;
+
   // A displacement asks for the chain in the cycle after the decision, so
   // that the jobs' requests meet in the arbiter from registers. The answer
   // arrives late, so it selects the job's next values after all the rest.
@@ -954,7 +965,7 @@ module fdb_engine_job (
   logic grant_now;
   logic queue_now;
 
-  assign grant_ok  = !chain_valid && chain_grant;
+  assign grant_ok  = chain_own || (!chain_valid && chain_grant);
   assign grant_now = at_grant && grant_ok;
   assign queue_now = at_grant && !grant_ok;
 
@@ -1047,7 +1058,7 @@ module fdb_engine_job (
       in_wr_req_copy <= at_grant ? grant_ok : nx_st[I_WR_WANT];
       stale_copy     <= rd_taken[0] ? 1'b0 : nx_stale;
       collide_copy   <= nx_collide;
-      chain_own    <= grant_now || nx_chain_own;
+      chain_own    <= grant_now || (nx_chain_own && !closing);
       chain_queued <= queue_now || (nx_chain_queued && !nx_st[I_FREE]);
       stale     <= rd_taken[0] ? 1'b0 : nx_stale;
       collide   <= nx_collide;
