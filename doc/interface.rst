@@ -36,6 +36,11 @@ Signal         Dir    Description
 ``reg_rst_n``  in     Register port reset, active low, asserted asynchronously.
 =============  =====  ===========================================================
 
+Only the register port uses ``reg_clk``: lookups, learning and the engine run
+with it stopped. ``reg_clk`` may be stopped between register accesses, once
+the host has seen ``rp_ack`` low, and must run during an access and while
+``reg_rst_n`` is low.
+
 2.1 Core reset
 --------------
 
@@ -44,14 +49,21 @@ running. While it is low and until initialization ends:
 
 * ``learn_ready`` is 0 and no learn event is accepted.
 * Every lookup result is 0 (a miss).
-* ``rp_ack`` stays 0, except that a request completed before ``rst_n``
-  fell may still be acknowledged within three ``reg_clk`` cycles of it. A
-  register request that is pending, or arrives, is performed after
-  initialization ends.
+* ``rp_ack`` does not rise, except that a request completed before
+  ``rst_n`` fell may still be acknowledged within three ``reg_clk`` cycles
+  of the fall. Such an access took effect before the reset, which then
+  returns what it changed to the reset values. An acknowledge that is high,
+  or rises in those three cycles, stays high until the host lowers
+  ``rp_req``, as in normal operation; ``rst_n`` never lowers ``rp_ack``.
+* A register request that is pending and not acknowledged, or arrives, is
+  performed after initialization ends, even where the core had carried it
+  out before the reset. A CMD_GO is then carried out with the values that
+  CMD_KEY_LO to CMD_WHERE hold, which ``rst_n`` does not change.
 
 Initialization starts when ``rst_n`` is released. Each way clears its 1,024
 buckets, four banks at a time, and the engine, stash, journals, counters,
-seeds and control register return to their reset values. Initialization ends
+seeds, control register, error injection and command results return to
+their reset values. Initialization ends
 at most 300 cycles after the rising edge of ``rst_n``; ``learn_ready`` then
 rises and STATUS.INIT_DONE reads 1. The through-bus has no reset and passes
 data during either reset.
@@ -125,7 +137,8 @@ Port                Dir  Width  Description
 the same cycle. The learn queue holds four events; ``learn_ready`` is 1 when
 it has room, initialization has ended and ``rst_n`` is high. While
 CONTROL.LEARN_ENABLE is 0, events are still accepted, but discarded and
-counted in LEARN_DISCARDED.
+counted in LEARN_DISCARDED. The value of LEARN_ENABLE at the edge that
+accepts an event decides whether it is discarded.
 
 3.3 Through-bus
 ---------------
@@ -162,10 +175,11 @@ sees ``rp_ack``. It then lowers ``rp_req``; the block lowers ``rp_ack``, and
 the host may raise the next request only after it has seen ``rp_ack`` low.
 ``rp_rdata`` and ``rp_err`` are valid while ``rp_ack`` is 1. A read of an
 unused address returns 0 with ``rp_err`` = 0; a write to a read-only or unused
-address is ignored. A register of the top takes about 6 ``reg_clk`` cycles
-from request to the fall of ``rp_ack``. A register of a way (seeds, journal,
-counts), a seed commit and a host command take longer, because the
-acknowledge waits for the core.
+address is ignored and acknowledged with ``rp_err`` = 0. With ``clk`` at
+714 ps, ``rp_ack`` rises at most 3 ``reg_clk`` cycles after the rising edge
+of ``reg_clk`` that samples ``rp_req`` high for a register of the top, and
+at most 4 for a register of a way (seeds, journal, counts). A seed commit
+and a host command take longer, because the acknowledge waits for the core.
 
 3.5 Scan
 --------
@@ -226,7 +240,8 @@ non-zero     0       Double error: uncorrectable
 A corrected slot reads as its corrected data and is counted in ECC_CORRECTED.
 An uncorrectable slot never hits, counts as occupied for insertion, and is
 counted in ECC_UNCORRECTABLE. Each lookup or engine read of one way counts at
-most one corrected and one uncorrectable event.
+most one corrected and one uncorrectable event, and a READ_SLOT counts as an
+engine read of its way.
 
 5 Hash and table layout
 =======================
@@ -266,9 +281,9 @@ Lookups hit nothing during initialization.
 ------------
 
 Learn events for one key are applied in the order in which they were
-accepted. Events for different keys may take effect in another order, because
-an event that waits for a displacement chain is passed by later events that
-find a free slot. For a learn event (*K*, dest, attr) the outcome is given in
+accepted. The order in which events for different keys take effect is free:
+an event that waits for a displacement chain, or whose job reads a row again
+after another job's write, can be passed by later events. For a learn event (*K*, dest, attr) the outcome is given in
 the following table.
 
 =======================================  =====================================
@@ -287,7 +302,8 @@ Absent, no free slot, stash full         Dropped, record ``overflow``,
 
 A free slot is one whose valid bit is 0 and that is not uncorrectable. Among
 the buckets with a free slot, the entry goes to the one with the most free
-slots, then to the lowest way number, and to the lower free slot in it.
+slots, then to the lowest way number, and to the lower free slot in it. The
+same rule places a victim (6.3) and an unparked entry.
 
 A learn event for a key that an unfinished engine job holds (another learn,
 a host command, or the displaced entry of a chain) waits until that job has
@@ -307,11 +323,14 @@ buckets. The victim stays visible to lookups throughout. A victim that finds
 no free slot displaces another entry in turn. A chain makes at most eight
 moves; the entry displaced by the eighth move is parked in the stash. Only
 one chain is in progress at a time. A victim never returns to the way that it
-just left. The candidate slot that a key displaces is chosen by the engine
+just left. A chain may displace and move a static entry, whose data it leaves
+unchanged. The candidate slot that a key displaces is chosen by the engine
 among the key's buckets; the choice depends on timing and is free, so
 placements after a displacement can differ from a sequential model.
 
-The stash holds 16 entries, and a park takes the lowest-numbered free one.
+The stash holds 16 entries, and a park takes the lowest-numbered free one; an
+entry emptied by an unpark or a delete is free again 16 cycles after that
+change.
 Parked entries are visible to lookups and are counted in ENTRY_COUNT. After a delete has freed a slot (a host delete of a table entry, or a
 scrub that clears a slot), each parked entry is tried once more: it is written to a free slot of one of its buckets if there
 is one (record ``unpark``), and otherwise stays parked until the next delete.
@@ -324,7 +343,10 @@ that bucket: it reads both replicas and rewrites the row, taking each slot
 from a replica that holds it correctably. A slot that is uncorrectable in
 both replicas is cleared, with a ``delete`` record whose entry field is 0.
 The job is then started again, so a key is never inserted while a copy of it
-may exist in an unreadable slot. ENTRY_COUNT falls for a cleared slot only
+may exist in an unreadable slot. A job reads its buckets in one replica, on
+whichever lane is free, so a slot that is uncorrectable in one replica only
+is scrubbed by the first job that reads that replica, and until then lookups
+on that replica's lane miss the key (6.5). ENTRY_COUNT falls for a cleared slot only
 when the valid bit of its source-replica copy, read without correction, is
 set, so after an uncorrectable error the count can be one off.
 
@@ -399,11 +421,14 @@ Address    Name                 Type  Description
 0x0041     ERR_INJECT           RW    [1:0] flips (0 off, 1, 2), [2] replica
                                       (0 source, 1 destination), [14:8] bit p0,
                                       [22:16] bit p1
-0x0050     CMD_KEY_LO           RW    Command key [31:0]
-0x0051     CMD_KEY_HI           RW    Command key [59:32] in [27:0]
-0x0052     CMD_DATA             RW    [13:0] dest, [15:14] attr, [16] static
+0x0050     CMD_KEY_LO           RW    Command key [31:0]; no reset value
+0x0051     CMD_KEY_HI           RW    Command key [59:32] in [27:0]; no reset
+                                      value
+0x0052     CMD_DATA             RW    [13:0] dest, [15:14] attr, [16] static;
+                                      no reset value
 0x0053     CMD_WHERE            RW    [9:0] bucket, [10] slot, [13:11] way;
-                                      [3:0] index for READ_STASH
+                                      [3:0] index for READ_STASH; no reset
+                                      value
 0x0054     CMD_GO               WO    [2:0] operation (7.4); acknowledged when
                                       the command has completed
 0x0055     CMD_STATUS           RO    [2:0] outcome of the last command (7.4)
@@ -426,7 +451,12 @@ Address    Name                 Type  Description
                                       record slot i of way w's journal
 =========  ===================  ====  ==========================================
 
-Counters are 32 bits, wrap, and are cleared only by ``rst_n``.
+The record counters INSERTS to OVERFLOWS count every record issued, also one
+that a full journal drops. ``rst_n`` returns every register to its reset value, which is 0 unless the
+table or section 7.3 gives another. CMD_KEY_LO to CMD_WHERE have no reset
+value: they hold what the host last wrote, over either reset, and are
+undefined from power-up until written. ``reg_rst_n`` changes no register.
+Counters are 32 bits and wrap. A read of SEED_COMMIT or CMD_GO returns 0.
 
 7.1 Control and status
 ----------------------
@@ -445,7 +475,9 @@ replica only (for a scrub, the lowest slot found uncorrectable). The
 injection goes with the first table write that the engine chooses after
 the arming; a write already chosen and waiting for a write slot is not
 flipped. The register then reads 0 in [1:0]. The flipped copy is read
-and corrected or reported as any other.
+and corrected or reported as any other. The host must not write a flip
+count of 3, a bit number p0 or p1 above 95, or p1 equal to p0 with two
+flips.
 
 7.3 Seeds
 ---------
@@ -529,7 +561,9 @@ and changes nothing.
 Each way has a journal of 256 records. A record is written to the journal of
 the way whose table slot changed, in the cycle of that change. Records for the
 stash go to the journal of the way that the parked entry left, and overflow
-records to way 0. The sequence number increases by one for every record,
+records to way 0. An ``unpark`` changes a table slot, so its record goes to
+the journal of the way that receives the entry, with the stash flag 0 and that
+way's bucket and slot. The sequence number increases by one for every record,
 starting from 0 after ``rst_n``, in the order in which the changes take
 effect.
 
@@ -551,7 +585,7 @@ Bits         Field     Description
 [92]         stash     1: the record concerns the stash
 [91:89]      way       Way of the slot
 [88:79]      bucket    Bucket of the slot; for a stash record, [82:79] is the
-                       stash index
+                       stash index and [88:83] are 0
 [78]         slot      Slot in the bucket
 [77:18]      key       Key of the entry
 [17:4]       dest      Destination
@@ -567,7 +601,8 @@ way/bucket/slot; ``unpark`` also removes the stash copy with that key.
 copy with that key. ``park`` adds the entry to the stash at the index given.
 ``update`` with the stash flag updates the stash copy with that key.
 ``overflow`` changes nothing. An ``overflow`` record carries the dropped key
-and data with way, bucket and slot 0, and stash records carry slot 0. An entry that a displacement overwrote is
+and data with the stash flag, way, bucket and slot 0, and stash records carry
+slot 0. An entry that a displacement overwrote is
 absent from the shadow until its ``move`` or ``park`` record. Once the engine
 is idle and all records are applied without a gap, the shadow equals the
 table and the stash.
