@@ -122,8 +122,27 @@ module fdb_top_tb;
   end
 
   // ==========================================================================
+  // Learn events, random keys
+  // ==========================================================================
+
+  logic learns_on = 1'b0;
+
+  always @(negedge clk) begin
+    if (!learn_valid || learn_ready) begin
+      learn_valid <= learns_on;
+      learn_key   <= {$urandom, $urandom};
+      learn_dest  <= 14'($urandom);
+      learn_attr  <= 2'($urandom);
+    end
+  end
+
+  // ==========================================================================
   // Register port
   // ==========================================================================
+
+  // Access time: reg_clk edges from the edge that samples rp_req high to the
+  // edge after which rp_ack is high
+  int access_edges;
 
   task automatic host_access(input logic we, input logic [15:0] addr, input logic [31:0] wdata,
                              output logic [31:0] rdata, output logic err);
@@ -136,8 +155,10 @@ module fdb_top_tb;
     waited   = 0;
     do begin
       @(posedge reg_clk);
+      #0.001;
       waited++;
     end while (!rp_ack && waited < 400);
+    access_edges = waited - 1;
     if (!rp_ack) begin
       errors++;
       $display("ERROR no acknowledge for address %h", addr);
@@ -211,6 +232,33 @@ module fdb_top_tb;
     if (!err) begin
       errors++;
       $display("ERROR seed commit accepted while learning is enabled");
+    end
+
+    // Access times over the drifting phase of clk against reg_clk, with
+    // learn events writing the journals
+    begin
+      int top_max;
+      int way_max;
+      int window_max;
+      top_max    = 0;
+      way_max    = 0;
+      window_max = 0;
+      learns_on  = 1'b1;
+      for (int i = 0; i < 200; i++) begin
+        host_access(1'b0, 16'h0001, 32'd0, value, err);
+        if (access_edges > top_max) top_max = access_edges;
+        host_access(1'b0, 16'h0030 + 16'(2 * (i % 8)), 32'd0, value, err);
+        if (access_edges > way_max) way_max = access_edges;
+        host_access(1'b0, 16'h8000 + 16'(1024 * (i % 8) + 4 * (i % 64)), 32'd0, value, err);
+        if (access_edges > window_max) window_max = access_edges;
+      end
+      learns_on = 1'b0;
+      $display("access time: top register at most %0d reg_clk edges, way register %0d, journal window %0d",
+               top_max, way_max, window_max);
+      if ((top_max > 3) || (way_max > 4) || (window_max > 4)) begin
+        errors++;
+        $display("ERROR access time above the datasheet's bound");
+      end
     end
 
     repeat (20) @(posedge clk);
