@@ -26,7 +26,7 @@ CI_TOP_FLOW    = $(if $(CI_TOP_TARGET),$(CI_MAKE) $(CI_TOP_TARGET),$(CI_MAKE) fd
 CI_CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CI_SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
-CI_STEPS := ci-signoff-way ci-signoff-top ci-model ci-units-gating ci-layout-way ci-layout-top \
+CI_STEPS := ci-signoff-way ci-signoff-top ci-model ci-units ci-units-gating ci-layout-way ci-layout-top \
             ci-early-way ci-early-top ci-targets-way ci-targets-top ci-equiv-way ci-equiv-top
 
 .PHONY: ci $(CI_STEPS)
@@ -69,6 +69,14 @@ ci-signoff-top:
 
 ci-model:
 	$(call ci_step,model,python3 model/test_model.py)
+
+# The partition's and the engine's unit benches, and the top-level developer
+# tests: the through-bus and register port, the cases of the register port
+# over rst_n and of READ_SLOT, and the journal order.
+ci-units:
+	$(call ci_step,units,OUT=$(CI_BUILD)/way tests/way/run.sh && \
+	  OUT=$(CI_BUILD)/engine tests/engine/run.sh && \
+	  $(MAKE) --no-print-directory -C tests/top all THREADS=$(CI_THREADS) BUILD=$(ROOT)/$(CI_BUILD)/top)
 
 # The clock gates' own benches, and the same benches on copies of the RTL
 # with broken gates, every one of which they must catch; then every gate's
