@@ -317,3 +317,38 @@ The survivors and their status are as follows.
   gate edge counts see the gate open in every cycle (97,669 edges against
   0 in the reference), so ``tests/power --check`` fails on it, but that
   run was not made on this mutant.
+
+6 Release 1.4
+=============
+
+Release 1.4's draws come from the mended RTL. The partition's whole
+sign-off of layout run 37 and the top's sign-off run of its design, bench
+and mutants checks on the same RTL gave the figures in the following table.
+
+===========  ==========================  ==========================
+Level        All                         Control
+===========  ==========================  ==========================
+``fdb_way``  28 of 30 (93.3%)            18 of 20 (90%)
+``fdb``      27 of 30 (90%)              19 of 20 (95%)
+===========  ==========================  ==========================
+
+The partition draws the same mutants as release 1.3, and its survivors 0, 5,
+90 and 106 stand as in section 5. The top's survivors are as follows.
+
+* Top 0 inverts one step of the OR that selects the record key of the
+  second write of a slot (``w1_key_next``). That key goes only into the
+  journal record, since the partition writes the table from the key that
+  its job read, and the workload takes a second write in only 108 of its
+  15,164 write slots that carry one (a count made with a bind on
+  ``u_engine.tk``, the same as release 1.3's). No bench run compares those
+  records. The journal order bench (``make -C tests/top order``) catches a
+  copy of the RTL with every step of that OR inverted: ``mixed_traffic``
+  reported 353 records that do not follow from the shadow. The draw's
+  single-cell mutant was not run there, and it stays a survivor of
+  sign-off's draw.
+* Top 14 and 22 are release 1.3's, open for the reasons of section 5.
+* Top 100 is release 1.3's 100. A copy of the RTL with counter 9's upper
+  gate enable inverted fails ``tests/power/run.sh --check`` at that gate
+  alone (97,669 enabled cycles against 23 in the reference), so the gate
+  edge counts catch it; sign-off's bench cannot, and it stays a survivor of
+  sign-off's draw.
