@@ -338,8 +338,8 @@ The partition draws the same mutants as release 1.3, and its survivors 0, 5,
 * Top 0 inverts one step of the OR that selects the record key of the
   second write of a slot (``w1_key_next``). That key goes only into the
   journal record, since the partition writes the table from the key that
-  its job read, and the workload takes a second write in only 108 of its
-  15,164 write slots that carry one (a count made with a bind on
+  its job read, and the workload takes a second write in only 108 of the
+  15,056 write slots that carry a write (a count made with a bind on
   ``u_engine.tk``, the same as release 1.3's). No bench run compares those
   records. The journal order bench (``make -C tests/top order``) catches a
   copy of the RTL with every step of that OR inverted: ``mixed_traffic``
