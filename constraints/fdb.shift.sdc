@@ -34,8 +34,17 @@ set_timing_derate -late  1.05 -net_delay
 # Mode
 # ==============================================================================
 
-# Shift enable held high, and both resets held inactive, while shifting.
-set_case_analysis 1 [get_ports scan_en]
+# Shift enable is held at the scan flops' SE pins, not at the port. With the
+# kit's Liberty, OpenSTA passes no clock edge through a gate whose SE is held
+# at 1, so the gates' SE pins stay free and the gated flops keep their clock.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+
+# A partition's scan_en reaches its own scan flops' SE, held here like the
+# top's, and its SRAM gates, which its own shift mode times from that port.
+set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name == fdb_way"] -filter "name == scan_en"]
+
+# Both resets held inactive while shifting.
 set_case_analysis 1 [get_ports {rst_n reg_rst_n}]
 
 # ==============================================================================
@@ -78,6 +87,8 @@ set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] sc
 
 set_input_delay  {*}$outside -max 2500 $core_scan_in
 set_input_delay  {*}$outside -min 0    $core_scan_in
+set_input_delay  {*}$outside -max 2500 [get_ports scan_en]
+set_input_delay  {*}$outside -min 0    [get_ports scan_en]
 set_output_delay {*}$outside -max 2500 $core_scan_out
 set_output_delay {*}$outside -min 0    $core_scan_out
 

@@ -48,8 +48,11 @@ set outside [at_mean_arrival clk]
 # Scan ports (clk)
 # ==============================================================================
 
-# Shift enable held high for the whole mode.
-set_case_analysis 1 [get_ports scan_en]
+# Shift enable is held at the scan flops' SE pins, not at the port. With the
+# kit's Liberty, OpenSTA passes no clock edge through a gate whose SE is held
+# at 1, so the gates' SE pins stay free and the SRAMs keep their clock.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
 
 set scan_inputs [get_ports {scan_en scan_in}]
 set_input_delay  {*}$outside -max 2500 $scan_inputs

@@ -9,8 +9,7 @@
 # over the limit, or on a missing input.
 #
 # Inputs (environment): CLOCK_NETLIST, CLOCK_TOP, CLOCK_SPEF, CLOCK_SDC,
-# CLOCK_LIBS, CLOCK_LABEL (corner and mode, for the report); optional
-# CLOCK_FREE_PORTS.
+# CLOCK_LIBS, CLOCK_LABEL (corner and mode, for the report).
 
 proc fail {message} {
   puts "clock_tree: FAIL: $message"
@@ -49,14 +48,6 @@ proc set_max_transition {args} {
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 
-# A clock gate whose test enable is held at 1 passes no edge in this timer,
-# so the shift runs leave scan_en free (CLOCK_FREE_PORTS): every gate is then
-# timed as the open gate that shift makes of it.
-if {[info exists ::env(CLOCK_FREE_PORTS)]} {
-  foreach port $::env(CLOCK_FREE_PORTS) {
-    unset_case_analysis [get_ports $port]
-  }
-}
 set_propagated_clock [all_clocks]
 read_spef $::env(CLOCK_SPEF)
 

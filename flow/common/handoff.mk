@@ -106,9 +106,12 @@ $$(HANDOFF_$(1))/$(1).v: $$(HANDOFF_DB_$(1)) flow/common/handoff_netlist.tcl
 # Stand-alone SDC of each mode, its max delays from a session at the slow
 # corner and its min delays from one at the fast corner. It must neither
 # source nor call the sign-off command's arrival helper, which the chip team
-# does not have.
+# does not have. Nor may it hold scan_en at 1 on the port, because OpenSTA
+# with the kit's Liberty passes no clock edge through a gate whose SE is
+# held at 1. Shift holds the scan flops' SE pins instead.
 $$(HANDOFF_$(1))/logs/$(1).%.sdc: $$(HANDOFF_DB_$(1)) $$(HANDOFF_$(1))/$(1)_WC.lib $$(HANDOFF_$(1))/$(1)_BC.lib \
     flow/common/handoff_sdc.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc
+	@mkdir -p $$(@D)
 	@echo "handoff: $$@"
 	@corner=$$(lastword $$(subst ., ,$$*)); mode=$$(firstword $$(subst ., ,$$*)); \
 	case $$$$corner in WC) libs='$$(call handoff_libs,$(1),WC)';; BC) libs='$$(call handoff_libs,$(1),BC)';; esac; \
@@ -123,8 +126,11 @@ $$(HANDOFF_$(1))/$(1).%.sdc: $$(HANDOFF_$(1))/logs/$(1).%.WC.sdc $$(HANDOFF_$(1)
 	@grep -E '^set_(input|output)_delay .* -min ' $$(word 2,$$^) >> $$@.tmp
 	@if grep -n -E 'sdc\.tcl|at_mean_arrival|mean_clock_arrival|clock_arrival|reference_pin|^ *source ' $$@.tmp; then \
 	  echo "handoff: $$@ still relies on the arrival helper"; exit 1; fi
+	@if grep -n -E '^set_case_analysis 1 \[get_ports \{?scan_en\}?\]' $$@.tmp; then \
+	  echo "handoff: $$@ holds scan_en at 1 on the port, which stops every clock gate"; exit 1; fi
 	@mv $$@.tmp $$@
-	@echo "handoff: $$@, $$$$(grep -c -E '^set_(input|output)_delay' $$@) port delays"
+	@echo "handoff: $$@, $$$$(grep -c -E '^set_(input|output)_delay' $$@) port delays," \
+	  "$$$$(grep -c -E '^set_case_analysis .*\[get_pins' $$@) pins held"
 
 # Timing reports of each mode and corner, on the committed constraints as
 # sign-off reads them

@@ -47,10 +47,17 @@ set raw [open $out.raw r]
 set text [string map [list "\\\n" " "] [read $raw]]
 close $raw
 
+# Leaf pins under case analysis, for the header
+set held [regexp -all -line {^set_case_analysis \S+ \[get_pins } $text]
+
 set sdc [open $out w]
 puts $sdc "# Stand-alone constraints of $::env(HANDOFF_NAME), mode $::env(HANDOFF_MODE)."
 puts $sdc "# Port delays count from the clock edge at the port: max delays at the slow"
 puts $sdc "# corner, min delays at the fast corner. Times in ps, capacitances in fF."
+if {$held} {
+  puts $sdc "# Case analysis holds $held leaf pins. Holding scan_en at 1 on the port instead"
+  puts $sdc "# would stop every clock gate in OpenSTA with the kit's Liberty."
+}
 set moved 0
 foreach line [split $text "\n"] {
   if {[regexp {^set_(input|output)_delay (\S+) (.*)-reference_pin \[get_pins \{([^\}]*)\}\] (.*)$} \
@@ -84,4 +91,4 @@ foreach line [split $text "\n"] {
 }
 close $sdc
 file delete $out.raw
-puts "handoff_sdc: $moved port delays moved onto the clock edge"
+puts "handoff_sdc: $moved port delays moved onto the clock edge, $held pins held"

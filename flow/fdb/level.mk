@@ -226,7 +226,6 @@ fdb-check-clocks: $(FDB_RESULTS)/$(FDB_CHECK_STAGE).spef
 	  way=$(FDB_CHECK_VIEWS)/fdb_way_$$corner.lib; [ -f $$way ] || way=$(FDB_CHECK_VIEWS)/fdb_way_WC.lib; \
 	  CLOCK_NETLIST=$(FDB_RESULTS)/$(FDB_CHECK_STAGE).v CLOCK_TOP=fdb CLOCK_SPEF=$(FDB_RESULTS)/$(FDB_CHECK_STAGE).spef \
 	  CLOCK_SDC=constraints/fdb.$$mode.sdc CLOCK_LABEL=$$corner/$$mode \
-	  CLOCK_FREE_PORTS="$$(test $$mode = shift && echo scan_en)" \
 	  CLOCK_LIBS="$$libs $$way" \
 	    sta -exit -no_init scripts/clock_tree.tcl > $(FDB_CHECKS)/clocks_$${corner}_$$mode.log 2>&1 || status=1; \
 	  grep "^clock_tree:" $(FDB_CHECKS)/clocks_$${corner}_$$mode.log | tail -4; \
@@ -242,7 +241,6 @@ fdb-check-clocks-way: $(FDB_WAY_RESULTS)/$(FDB_CHECK_STAGE).spef
 	  CLOCK_NETLIST=$(FDB_WAY_RESULTS)/$(FDB_CHECK_STAGE).v CLOCK_TOP=fdb_way \
 	  CLOCK_SPEF=$(FDB_WAY_RESULTS)/$(FDB_CHECK_STAGE).spef \
 	  CLOCK_SDC=constraints/fdb_way.$$mode.sdc CLOCK_LABEL=way/$$corner/$$mode \
-	  CLOCK_FREE_PORTS="$$(test $$mode = shift && echo scan_en)" \
 	  CLOCK_LIBS="$$libs $(FDB_SRAM_LIBS)" \
 	    sta -exit -no_init scripts/clock_tree.tcl > $(FDB_CHECKS)/clocks_way_$${corner}_$$mode.log 2>&1 || status=1; \
 	  grep "^clock_tree:" $(FDB_CHECKS)/clocks_way_$${corner}_$$mode.log | tail -4; \
