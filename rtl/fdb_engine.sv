@@ -519,8 +519,10 @@ module fdb_engine (
   assign stg_hold   = retry_valid && (!update_free || (sd_update != 2'b00));
   assign accept     = (stg_state == G_CHECKED) && !stg_clash && free_any;
 
+  // A slot read carries the command key without using it, and the key may
+  // never have been written, so its job takes no part in the compare.
   for (genvar c = 0; c < JOBS; c++) begin : g_clash
-    assign clash_job[c] = j_busy[c] && (j_key[c] == stg_key);
+    assign clash_job[c] = j_busy[c] && !(j_rd_direct[0][c] && !j_rd_dual[c]) && (j_key[c] == stg_key);
   end
 
   always_ff @(posedge clk) begin
