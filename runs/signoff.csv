@@ -20,16 +20,16 @@ fdb_way,bench_cycles,97669
 fdb_way,bench_insert_interval_cycles,12.27
 fdb_way,bench_lookups_delayed,0
 fdb_way,bench_occupancy_pct,90
-fdb_way,cell_area_um2,3292.16
+fdb_way,cell_area_um2,3295.85
 fdb_way,core_area_um2,35323.4
 fdb_way,die_area_um2,36978
 fdb_way,excepted_endpoints,8
 fdb_way,exceptions,6
-fdb_way,hold_slack_ns,0.009771
+fdb_way,hold_slack_ns,0.008109
 fdb_way,max_delays_ns,5.714
 fdb_way,period_ns,0.714
-fdb_way,power_mw,53.22
-fdb_way,setup_slack_ns,0.036569
-fdb_way,synth_cells,18050
-fdb_way,timed_endpoints,17780
-fdb_way,wire_length_um,555538
+fdb_way,power_mw,53.4375
+fdb_way,setup_slack_ns,0.027602
+fdb_way,synth_cells,18163
+fdb_way,timed_endpoints,17809
+fdb_way,wire_length_um,563898
