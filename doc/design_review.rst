@@ -817,3 +817,65 @@ result of the runs named in it.
        initialization ends (interface datasheet, section 2.1).
      - Bench runs ``core_reset`` and ``both_resets``
      - Met
+
+10 Review of release 1.4's changes
+==================================
+
+Release 1.4 mends five defects at the ports and times the top's gated
+flip-flops in ``shift`` in every timer: per-slot corrected flags from the
+partition, slot reads that wait for lane ``s``, the register port's
+acknowledge over ``rst_n``, command fields without a reset, the engine's
+write pairing and stash-count replays with the chain kept over a replay, and
+the ``shift`` constraints. A reviewer who had no part in them worked cases
+through the RTL, with the interface datasheet and the specification, and
+ran the developer benches and four-state simulations of the top. The
+findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 15 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Low
+     - The command key is never written after power-up, a READ_SLOT runs,
+       and a learn event is staged 24 cycles later. In four states the
+       compare of the slot read's unknown key with the staged key makes the
+       clash flag unknown and the learn event is lost; under a learn load
+       the engine went unknown. On silicon the key is a stale value and an
+       equal learn key only waits.
+     - A slot read's job takes no part in the staged key's compare, since
+       it uses no key.
+     - ``fdb-check-reset`` (a READ_SLOT with the key unwritten and a learn
+       beside it); it failed on the RTL before the fix
+     - Met
+   * - R2
+     - None
+     - A slot read waits for a write slot in which lane ``s`` is idle and no
+       write is taken, and writes win write slots, so nothing bounds the
+       wait under a load that writes in every slot. With lane ``s`` busy
+       seven cycles of eight and a continuous learn stream (721 records in
+       about 780 write slots), 60 slot reads at varied phases took at most
+       91 cycles.
+     - None: a slot read that waits is passed only by writes, and every
+       write ends a job.
+     - Developer test ``read_slot_source_busy``
+     - Met, stated
+
+The reviewer found no fault in the per-slot corrected flags (the capture
+word's fields and its select copies, the addressed slot's flag, the count of
+one event per read), in the register port (``rst_n`` falling in each host
+state, an acknowledge rising up to one ``reg_clk`` cycle before the fall with
+the acknowledge and ready levels resolving a cycle apart, both resets
+together, traced by hand; metastability itself was not simulated), or in the
+engine's ordering (every path to the free state releases a kept chain, no
+wait of a chain owner needs the chain, the registered row compares are
+current two cycles after a capture, and every park or freed stash entry is
+either in the count read at the decision or marks it stale). A freed stash
+entry makes a chain owner's first write replay without need, which costs
+time only.
