@@ -209,3 +209,51 @@ The top's run 35 holds the figures of release 1.3: setup +7.7 ps and hold
 +9.9 ps in sign-off's slack check, flat timing of the whole design +1.7 ps
 at SS (the broadcast from IN to BC3) and +10.0 ps at FF, registers 703 to
 754 ps into the tree at SS, 14.0% SLVT. Its picture is ``fdb_7_eco.png``.
+
+6 Release 1.4: port defects and shift timing
+============================================
+
+The runs of release 1.4 rebuild both levels from the mended RTL (interface
+defects of the register port, READ_SLOT and record order; specification,
+sections 4.2 and 4.4) with the ``shift`` constraints that hold ``scan_en``
+at the scan flip-flops' SE pins. The columns are those of section 5; the
+top's WNS and hold are its ECO stage's on sign-off's parasitics, and s marks
+sign-off's slack check, whose setup column covers ``func`` and ``shift``.
+
+=====  =======  =======  =======  ======  =================  ======  ===========
+Run    Level    WNS ps   Hold ps  SLVT    Clock              Area    Commit
+=====  =======  =======  =======  ======  =================  ======  ===========
+37     fdb_way  +27.6 s  +8.1 s   28.2%   63.2 ps, 0 over    61.5%   ``469140b``
+37     fdb      -17.4 s  +1.5 s   16.3%   63.7 ps, 0 over    n.k.    ``469140b``
+38     fdb      -7.3     +9.8     n.k.    n.k.               n.k.    ``aa53bc4``
+39     fdb      +5.0 s   +9.2 s   12.6%   61.2 ps, 0 over    n.k.    ``0412a56``
+=====  =======  =======  =======  ======  =================  ======  ===========
+
+Run 37 built both levels from the mended RTL. The partition met every
+check of its whole sign-off (SIGNOFF PASS, 53.44 mW), and is release 1.4's
+partition: later commits do not change its inputs. The top met ``func``
+(setup +28.3 ps, hold +1.5 ps at FF on a ``learn_key`` input) but its
+sign-off, the first with ``scan_en`` timed to the 135 gates' test enables
+in ``shift``, missed setup at SS by 17.4 ps on two of them::
+
+    fail setup/shift/SS: -0.017422 ns (at least 0), scan_en to
+      u_engine.g_job[2].u_job.u_gate_fields.u_cell/SE; 2 of 39399 endpoints miss
+
+Layout timed no path from ``scan_en``, so repair had buffered it for slew
+alone, in a chain of about 30 buffers (2.0 ns at SS) against the 2.4 ns
+that the scan ports' 2,500 ps budget leaves. Run 38 bounded those paths at
+2 ns in the flow's SDC from the start: timing-driven placement then pulled
+the engine's gates toward the scan port at the south middle, the broadcast
+from IN to BC3 lost its margin, and the ECO stage ended at -7.3 ps at SS in
+``func``. Run 39 applies the bound from the tree on (``post_cts.tcl``): the
+repair after the tree met it, and sign-off's slack check passed with
+setup +5.0 ps (``func``, SS) and +248.8 ps (``shift``, SS) and hold
++9.2 ps (FF). Its ECO stage mended the last ``func`` setup misses (-10.6 ps
+on the session's extraction, five endpoints) with 12 cells resized or
+added and 20 nets routed again, +5.0 ps on sign-off's extraction.
+
+Run 39 also carries the engine's change that leaves slot reads out of the
+staged key's compare (design review, section 10, R1). Its registers are
+reached 742 to 773 ps into the tree at SS (31.0 ps of spread, within the
+tree builder's 40 ps), and the partitions' clock pins 461 to 479 ps. Its
+picture is ``fdb_7_eco.png``.
