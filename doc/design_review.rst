@@ -704,24 +704,25 @@ result of the runs named in it.
        through a gate whose test enable is held at 1. The project's clock
        check found no arrival at the macros and stopped with an error, so
        the slew of the shift tree was not checked.
-     - The clock check fails on a missing or infinite arrival and runs
-       ``shift`` with ``scan_en`` free, which times every gate open as
-       ``shift`` makes it. Sign-off times the gated clocks in ``shift``
-       itself.
-     - ``fdb-check-clocks``, ``fdb-check-clocks-way``
-     - Fixed; the check was seen to fail on the top's WC/shift run without
-       the change (no clock arrival at a job register)
+     - Both levels' ``shift`` constraints hold ``scan_en`` at the scan
+       flip-flops' SE pins instead of the port, so that every timer passes
+       the gated clocks in ``shift``. The clock check fails on a missing or
+       infinite arrival.
+     - ``fdb-check-clocks``, ``fdb-check-clocks-way``; sign-off's slack
+       check in ``shift``
+     - Fixed; the clock check was seen to fail on the top's WC/shift run
+       with the port held (no clock arrival at a job register)
    * - G6
      - Low
      - ``shift`` and the capture cycle. The gates are open in ``shift``, so
        the macros' contents are lost, and a capture clocks a macro only if
-       the loaded state enables it. The path from ``scan_en`` to the gates'
-       test enables is held constant in both modes and not timed, as the
-       flops' scan enables are not.
-     - None: a missed shift edge at a macro is harmless. The untimed
-       ``scan_en`` stands as a limit of the scan constraints.
-     - Own benches (shift, then capture); ``fdb-check-scan``
-     - Open, stated
+       the loaded state enables it. The flip-flops' scan enables are held
+       constant in both modes and not timed.
+     - None: a missed shift edge at a macro is harmless. ``shift`` times
+       ``scan_en`` to every gate's test enable with the scan ports' budget.
+     - Own benches (shift, then capture); ``fdb-check-scan``; sign-off's
+       slack check in ``shift``
+     - Met
    * - G7
      - Low
      - ``rst_n``: an enable from the cycle before the local reset can clock
@@ -754,10 +755,9 @@ result of the runs named in it.
      - The gates are sinks of the register tree, which balances through
        them; timing repair after the tree.
      - ``fdb-check-clocks``; flat timing; sign-off's slack and clock checks
-     - Timing met; skew open, stated: in run 35 the registers spread over
-       703 to 754 ps at SS (51.1 ps, the gated banks latest) against the
-       builder's 40 ps, with hold +9.8 ps at FF in the flow. Moving every
-       gate one level up (run 36) missed setup by 34 ps
+     - Met in run 39: the registers are reached 742 to 773 ps into the tree
+       at SS (31.0 ps of spread, the gated banks latest), within the
+       builder's 40 ps; sign-off's hold +9.2 ps at FF
    * - G11
      - Medium
      - The plan took the gate's enable setup as 30 ps; the kit gives 46 to
@@ -772,11 +772,14 @@ result of the runs named in it.
        ungated and gated flops on a chain are not seen by the project's
        clock check with ``scan_en`` held, and ``scan_en`` reaches 135 new
        test enables untimed.
-     - The clock check runs ``shift`` with ``scan_en`` free (G5). Sign-off
-       times ``shift`` setup and hold. The untimed ``scan_en`` stands as in
-       G6.
+     - The ``shift`` constraints hold ``scan_en`` at the scan flip-flops' SE
+       pins (G5), so every chain link into, out of and between gated
+       flip-flops is timed in every timer, and ``scan_en`` is timed to the
+       135 test enables with the scan ports' budget. Layout bounds those
+       paths at 2 ns from the tree on.
      - Sign-off's slack check in ``shift``; ``fdb-check-scan``
-     - Open for ``scan_en``, stated
+     - Met in run 39: ``shift`` setup +248.8 ps at SS (``scan_en`` to a
+       gate's test enable), hold +9.2 ps at FF
    * - G13
      - Medium
      - A gate's enable stuck at 1 changes no function, only power, so the
@@ -788,8 +791,9 @@ result of the runs named in it.
        (``tests/power``).
      - ``ci-units-gating``
      - Met: the edge-count reference catches a top gate stuck open
-       (``tests/power``), for gates that the workload opens; 55 top gates
-       never open in the workload, so one stuck closed is not seen there
+       (``tests/power``), for gates that the workload opens; 98 of the
+       top's gates open only during ``rst_n`` or never in the workload, so
+       one stuck closed is not seen there
    * - G14
      - Low
      - A bank with a synchronous reset opens its gate while the unit's reset
