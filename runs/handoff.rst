@@ -273,3 +273,66 @@ figure run of the top on the same layout, whose eight checks all passed,
 gives +7.7 ps of setup at SS and +9.9 ps of hold at FF. The Liberty
 views, the timing reports and the flat timing rest on the kit's
 typical-only SRAM views, so every path through an SRAM is an estimate.
+
+7 Release 1.4
+=============
+
+``make handoff`` was run on the ECO stage's databases (``7_eco``) of the
+layout of release 1.4: the partition of layout run 37 and the top of run 39
+(runs record, section 6). The step ran no layout stage and used four
+threads a session; the top's views took about 25 minutes, beside other
+runs. The views written are given in the following table, in bytes.
+
+==========================  ============  ============
+View                        ``fdb_way``   ``fdb``
+==========================  ============  ============
+GDS                         48,679,030    226,014,082
+LEF (abstract)              184,610       373,648
+Liberty WC, TC, BC          2,738,205,    3,876,128,
+                            2,676,342,    3,865,583,
+                            2,642,800     3,924,949
+SPEF, WC                    67,754,875    195,831,749
+Netlist, without and with   2,906,882,    11,940,381,
+supplies                    8,151,185     43,418,492
+SDC, func and shift         344,031,      450,780,
+                            560,718       1,749,225
+==========================  ============  ============
+
+The top's LEF keeps the size of release 1.3's and its 1,493 signal pins. The
+partition's LEF grew by the two pins of the per-slot corrected flags. The
+top's GDS holds 537 cells under one top cell; the SRAMs stay empty cells::
+
+    black box fakeram_256x128: no layout in the kit, 9 placements
+    black box fakeram_256x64: no layout in the kit, 8 placements
+    wrote build/handoff/fdb/fdb.gds: 1 top cell, 537 cells
+
+The ``shift`` SDCs hold ``scan_en`` at the scan flip-flops' SE pins instead
+of the port (3,263 pins held in the partition, 18,075 at the top, the
+partitions' ``scan_en`` pins included), and the merge step fails on an SDC
+that holds ``scan_en`` on the port; the ``shift`` SDCs grew for those
+lines. The top's ``shift`` SDC gives ``scan_en`` the scan ports' budget, so
+it holds 2,978 port delays against the functional SDC's 2,958; the
+partition's hold 2,356 in each mode. The worst slack of each level's
+report, in ps, on the layout tool's own extraction, is given in the
+following table.
+
+===========  =====  ============  ===========  ============  ===========  ============  ===========
+Level        Mode   Setup WC      Hold WC      Setup TC      Hold TC      Setup BC      Hold BC
+===========  =====  ============  ===========  ============  ===========  ============  ===========
+``fdb_way``  func   30.2          12.8         83.0          11.6         102.1         9.9
+``fdb_way``  shift  2,184.6       12.8         2,265.2       11.6         2,307.6       9.9
+``fdb``      func   0.6           29.7         118.0         16.9         167.2         9.5
+``fdb``      shift  221.2         29.7         957.1         16.9         1,348.5       9.5
+===========  =====  ============  ===========  ============  ===========  ============  ===========
+
+The least ``shift`` setup at both levels is now ``scan_en`` to a clock
+gate's test enable (to an SRAM gate in the partition, to an engine or
+register file gate at the top), which the earlier ``shift`` SDCs did not
+time. The top's ``func`` figure at WC (+0.6 ps) is the layout tool's
+extraction; sign-off's slack check reads +5.0 ps there. The port groups are
+given in the integration datasheet, section 5.3, and the flat timing of the
+hand-off layouts equals the project's check of run 39 (+0.7 ps setup at SS
+and +9.4 ps hold at FF over the whole design).
+
+Not checked: the hand-off views were not read back into a chip-level
+flow, and the views of release 1.3 were not compared pin by pin with these.
