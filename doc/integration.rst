@@ -17,17 +17,20 @@ the through-bus stations and register port in the vertical channels between
 the columns. Signals are routed on M1 to M7 and the supplies reach the block
 on M8 and M9 only.
 
-The reference layout is release 1.3: layout run 35 of both levels, built
-with the flow of commit ``8018e5c`` from the gated RTL at outline 1.1 (runs
-record, section 5). Release 1.3 is a new implementation, not an ECO of
-release 1.2. It holds release 1.2's function, WAY_COUNT included, and adds
-clock gates. Every SRAM macro of the partition is clocked through a gate of
-its own, and 25 register banks of the top's engine and register file are
-clocked through 135 gates (Astrakhan-FDB specification, section 6.1). The
-die, the partition's outline and every port and pin are those of release
-1.2 (section 2.2). Each figure below names the run that made it. Release
-1.2 was layout run 26 with ECO 1, and release 1.0 (commit ``bfc128e``) had a
-die of 840 by 500 um, whose datasheet stands at that commit.
+The reference layout is release 1.4: the partition of layout run 37 and the
+top of layout run 39, built at outline 1.1 from RTL that mends five defects
+of release 1.3 at the ports (register port over ``rst_n``, command fields,
+READ_SLOT under a busy source lane, READ_SLOT's corrected flag, record order)
+and with ``shift`` constraints under which every timer times the gated
+flip-flops (runs record, section 6). Release 1.4 is a new implementation,
+not an ECO of release 1.3. Every SRAM macro of the partition is clocked
+through a gate of its own, and 25 register banks of the top's engine and
+register file are clocked through 135 gates (Astrakhan-FDB specification,
+section 6.1). The die, the partition's outline and every port of the block
+are those of release 1.3 (section 2.2). Each figure below names the run
+that made it. Release 1.3 was layout run 35, release 1.2 layout run 26 with
+ECO 1, and release 1.0 (commit ``bfc128e``) had a die of 840 by 500 um,
+whose datasheet stands at that commit.
 
 What the block does at its ports is specified in the Astrakhan-FDB interface
 datasheet. Where a figure below has not been measured, the text says so.
@@ -106,10 +109,10 @@ the bus is not in bit order along the west and east edges. The neighbours
 of the block must take each bit at the height of its pin, because the bus
 runs straight across the block on M6.
 
-Release 1.3 keeps every pin of release 1.2. The partition's hand-off LEF of
-layout run 35 is release 1.2's byte for byte, and the top's holds the same
-1,493 signal pins at the places given above, with the same file size as
-release 1.2's (373,648 bytes).
+Release 1.4 keeps every pin of the block. The top's hand-off LEF holds the
+same 1,493 signal pins at the places given above. The partition, which is
+inside the block, gained two output pins: ``rsp_s_cor`` and ``rsp_d_cor``
+are now two bits wide, one per slot.
 
 2.3 Derivation of the outline
 -----------------------------
@@ -187,33 +190,30 @@ reaches each partition's clock pin earlier than the top's registers by
 about the partition's own insertion delay, so the registers inside the
 partitions see the edge together with the top's. The arrivals in the
 following table come from the project's own clock check
-(``make fdb-check-clocks``) on the layout of release 1.3 (layout run 35),
-one corner a session, on the layout tool's extraction, in functional mode.
-The partition's rows are measured from its own clock pin.
+(``make fdb-check-clocks``) on the layout of release 1.4 (the top of
+layout run 39, the partition of run 37), one corner a session, on the
+layout tool's extraction, in functional mode. The partition's rows are
+measured from its own clock pin.
 
 ======================================  ==================  ==================  ==================
 Clock pins                              SS                  TT                  FF
 ======================================  ==================  ==================  ==================
-``clk``, top's registers (17,857)       703 to 754 ps       535 to 576 ps       432 to 474 ps
-``clk``, partitions' clock pins (8)     436 to 448 ps       338 to 346 ps       281 to 286 ps
-``reg_clk``, registers (98)             107 to 108 ps       75 to 76 ps         57 to 59 ps
-Partition, registers (3,263)            218 to 234 ps       161 to 171 ps       126 to 136 ps
-Partition, SRAM clock pins (17)         287 to 296 ps       209 to 222 ps       164 to 178 ps
+``clk``, top's registers (18,041)       742 to 773 ps       562 to 584 ps       456 to 480 ps
+``clk``, partitions' clock pins (8)     461 to 479 ps       357 to 368 ps       296 to 303 ps
+``reg_clk``, registers (96)             122 to 123 ps       87 to 88 ps         67 to 68 ps
+Partition, registers (3,265)            230 to 242 ps       168 to 179 ps       132 to 143 ps
+Partition, SRAM clock pins (17)         292 to 303 ps       214 to 225 ps       168 to 180 ps
 ======================================  ==================  ==================  ==================
 
-The top's registers spread over 51.1 ps at SS (41.2 ps TT, 42.1 ps FF),
-more than the tree builder's bound of 40 ps, which holds only for the
-builder's own estimate. The latest of them are the gated banks
-(section 3.3), which the builder left late for timing. The worst clock-pin
-slew of the top is 74.3 ps at SS, 68.5 ps at TT and 66.2 ps at FF, at the
-input of the tree buffer ``clkbuf_10_0_0_clk``, over 20,397 clock pins.
-The partition's is 58.7 ps at SS (``u_jobstore.bucket[1][5]``), 42.0 ps at
-TT and 35.3 ps at FF, over 3,586 clock pins. None is over the constraints'
-80 ps at any corner. The partition's sign-off of run 35 finds 6.3 ps of
-skew at its port registers at SS against its bound of 5% of the period
-(36 ps). Layout run 26, of releases 1.1 and 1.2, had 677 to 703 ps at SS
-for the top's registers (26.0 ps), 442 to 448 ps for the partitions' clock
-pins and a worst slew of 77.5 ps.
+The top's registers spread over 31.0 ps at SS (22.1 ps TT, 23.7 ps FF),
+within the tree builder's bound of 40 ps; the latest of them are the gated
+banks (section 3.3). The worst clock-pin slew of the top is 61.2 ps at SS,
+52.6 ps at TT and 48.9 ps at FF, at the input of the tree buffer
+``clkbuf_11_7_0_clk``, over 20,677 clock pins. The partition's is 63.2 ps
+at SS (``u_lane_s.pr_row[142]``), 48.9 ps at TT and 45.4 ps at FF, over
+3,700 clock pins. None is over the constraints' 80 ps at any corner.
+Release 1.3 (run 35) had 703 to 754 ps at SS for the top's registers
+(51.1 ps) and a worst slew of 74.3 ps.
 
 3.3 Clock gates
 ---------------
@@ -230,7 +230,12 @@ gates' outputs included.
 
 In shift mode ``scan_en`` drives the test enable of every gate and holds
 it open, so that the gated flip-flops shift with their chains and every
-macro sees every shift edge. The macros' chip enable, write enable and
+macro sees every shift edge. The ``shift`` constraints, and the hand-off's
+``shift`` SDC, hold ``scan_en`` at the scan flip-flops' SE pins and not at
+the port, because a timer that holds a gate's test enable at 1 passes no
+clock edge through it; every chain link is then timed, and so is
+``scan_en`` to each gate's test enable, within the scan ports' budget
+(section 5). The macros' chip enable, write enable and
 address then come from flops that are shifting, so the SRAM contents are
 not kept across a shift, as in release 1.2. In functional mode ``scan_en``
 is held low, and the chip has no other control over the gates.
@@ -316,52 +321,42 @@ wire to each pin belongs to the outside's budget.
 5.3 Measured port timing
 ------------------------
 
-Sign-off's timing of layout run 35 meets every port budget of section 5.1
-at all three corners in both modes, with +7.7 ps of setup and +9.9 ps of
-hold at its least (sign-off's slack check, the same in the figure run of
-the working tree and in release 1.3's closing sign-off, the partitions
-taken from their Liberty views). There the
-least output setup is +44.0 ps (``da_result``) and the recovery of
-``rst_n`` +55.1 ps, both at SS. The hand-off timing reports (section 7.2,
-on the layout tool's extraction, the partitions from their Liberty views)
-give the worst slack of each port group in functional mode as in the
-following table, setup at the slow corner and hold at the fast corner, in
-ps (layout run 35).
+Sign-off's timing of layout run 39 meets every port budget of section 5.1
+at all three corners in both modes, with +5.0 ps of setup (``func``, SS)
+and +9.2 ps of hold (FF) at its least (sign-off's slack check, the
+partitions taken from their Liberty views). The hand-off timing reports
+(section 7.2, on the layout tool's extraction, the partitions from their
+Liberty views) give the worst slack of each port group as in the following
+table, setup at the slow corner and hold at the fast corner, in ps (layout
+run 39). The ``rst`` and ``reg`` rows are the recovery checks of
+``rst_n`` and ``reg_rst_n``.
 
-===========================  ===========  ===========  =====================================
-Ports                        Setup, SS    Hold, FF     Worst setup path
-===========================  ===========  ===========  =====================================
-``sa_`` inputs               +3.8         +28.1        ``sa_valid`` to the front end
-``da_`` inputs               +9.9         +30.2        ``da_valid`` to the front end
-``learn_`` inputs            +13.3        +29.9        ``learn_key`` into the learn queue
-``bm_wr_in``                 +69.4        +38.7        ``bm_wr_in`` to station 0
-``rp_`` inputs               +1,977.4     +10.5        ``rp_req`` to the register port
-``sa_result``                +8.0         +48.6        merge output register
-``da_result``                +4.7         +57.2        result gate's reset synchronizer
-``learn_ready``              +103.0       +46.8        its reset synchronizer
-``bm_wr_out``                +114.2       +51.0        station 2 through column 3
-``rp_`` outputs              +2,017.5     +83.8        host side's reset synchronizer
-``scan_out``                 +33.1        +54.6        station 1
-``rst_n`` (recovery)         +51.2        --           register file's reset synchronizer
-``reg_rst_n`` (recovery)     +681.7       --           register port's synchronizer
-===========================  ===========  ===========  =====================================
+===========================  ==============  ==============  ==============
+Ports                        Setup, SS func  Hold, FF func   Setup, SS shift
+===========================  ==============  ==============  ==============
+``sa_`` inputs               +7.2            +28.2           +4,293.2
+``da_`` inputs               +19.2           +27.7           +4,305.2
+``learn_`` inputs            +15.6           +26.8           +4,301.6
+``bm_wr_in``                 +6.1            +31.0           +4,292.1
+``rp_`` inputs               +2,030.9        +10.3           +2,030.9
+``scan_`` inputs             --              --              +221.2
+``sa_result``                +114.0          +41.5           +4,400.0
+``da_result``                +109.1          +40.4           +4,395.1
+``learn_ready``              +67.9           +94.3           +4,353.9
+``bm_wr_out``                +100.3          +65.1           +4,386.3
+``rp_`` outputs              +2,021.0        +83.7           +2,021.0
+``scan_out``                 +58.0           +58.3           +2,164.0
+``rst_n`` (recovery)         +145.3          --              --
+``reg_rst_n`` (recovery)     +694.6          --              --
+===========================  ==============  ==============  ==============
 
-The input and result ports keep less setup slack than in release 1.2
-(layout run 26 with ECO 1), which gave +32.4 ps for the ``sa_`` inputs,
-+136.2 ps for both results and +80.3 ps for the recovery of ``rst_n`` in
-the same reports. Every budget is the specification's, so a chip that
-keeps to section 5.1 is unaffected. The results read tighter here than in
-sign-off's slack check (``da_result`` +4.7 ps against +44.0 ps). In these
-reports the output budgets are counted from the clock pin of
-``u_regfile.csr_wdata[23]``, the reference register of the constraints,
-which stands behind one of the top's gates.
-
-In shift mode every port meets with at least 1,367 ps of setup slack
-(``scan_in``) and the same hold slack as above. The flat timing of run 35
-(both levels' netlists and parasitics together) gives a worst setup slack
-of 1.7 ps at SS, on the broadcast segment from the input stage to
-column 3, and a worst hold slack of 10.0 ps at FF over the whole design
-(Astrakhan-FDB bus plan, section 4).
+In ``func`` the scan inputs are held at 0. In ``shift`` the least setup
+slack is that of ``scan_en`` to a clock gate's test enable, and the hold
+slack of every port is that of ``func`` or more. The flat timing of run 39
+(both levels' netlists and parasitics together) meets every bus segment,
+the least being the through-bus from ``bm_wr_in`` to station 0 (+4.1 ps at
+SS), and gives a worst setup slack of 0.7 ps at SS and a worst hold slack
+of 9.4 ps at FF over the whole design (Astrakhan-FDB bus plan, section 4).
 
 6 Power
 =======

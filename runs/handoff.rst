@@ -280,8 +280,8 @@ typical-only SRAM views, so every path through an SRAM is an estimate.
 ``make handoff`` was run on the ECO stage's databases (``7_eco``) of the
 layout of release 1.4: the partition of layout run 37 and the top of run 39
 (runs record, section 6). The step ran no layout stage and used four
-threads a session; the top's views took about 25 minutes, beside other
-runs. The views written are given in the following table, in bytes.
+threads a session, beside other runs; its duration was not recorded. The
+views written are given in the following table, in bytes.
 
 ==========================  ============  ============
 View                        ``fdb_way``   ``fdb``
