@@ -514,3 +514,32 @@ gated banks forward, and missed setup by 34 ps, so the spread stays.
   that changes what its registers hold in idle cycles.
 * No power is measured on a compiled SRAM or in silicon; section 4 says
   why the model's saving is larger than a compiled SRAM's would be.
+
+7 Release 1.4
+=============
+
+Release 1.4 keeps the gating of release 1.3. Its changes add 48 flip-flops
+that load in every captured read (the per-slot corrected flags in the
+return stage, the merge, the engine's summaries and each job's capture, and
+the registered row compares of the write pairing), take the reset term out
+of the four command fields' gate enables, so that those gates no longer open
+during ``rst_n`` (the edge-count reference was written again for them), and
+change nothing in the partition but two output flops. Sign-off's power
+checks of the closing run (TT, the bench's workload) read:
+
+========  ===========  ===========
+Level     Release 1.4  Release 1.3
+========  ===========  ===========
+fdb_way   53.44 mW     53.22 mW
+fdb       477.75 mW    476.19 mW
+========  ===========  ===========
+
+The top's own cells draw 50.25 mW of the 477.75 mW (sequential 26.40 mW,
+clock 11.04 mW, combinational 12.82 mW), and the eight partitions' 427.50
+mW is 8 x 53.44 mW. The goals of 75 and 650 mW pass.
+
+98 of the top's 135 gates open only during ``rst_n`` or never in the
+workload (``tests/power/gate_counts.ref``), against the 55 that section 6
+counted as never open: that count left out the gates that open only
+during the reset. A gate stuck closed there is seen only by the bench runs
+that load its bank.
