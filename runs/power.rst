@@ -518,10 +518,11 @@ gated banks forward, and missed setup by 34 ps, so the spread stays.
 7 Release 1.4
 =============
 
-Release 1.4 keeps the gating of release 1.3. Its changes add 48 flip-flops
-that load in every captured read (the per-slot corrected flags in the
-return stage, the merge, the engine's summaries and each job's capture, and
-the registered row compares of the write pairing), take the reset term out
+Release 1.4 keeps the gating of release 1.3. Its changes widen the
+corrected flags to one per slot in the return stage, the merge, the
+engine's summaries and each job's capture, add the registered row compares
+of the write pairing (synthesis gave the top 64,463 cells against 63,606),
+take the reset term out
 of the four command fields' gate enables, so that those gates no longer open
 during ``rst_n`` (the edge-count reference was written again for them), and
 change nothing in the partition but two output flops. Sign-off's power
