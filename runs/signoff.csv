@@ -3,19 +3,19 @@ fdb,bench_cycles,97669
 fdb,bench_insert_interval_cycles,12.27
 fdb,bench_lookups_delayed,0
 fdb,bench_occupancy_pct,90
-fdb,cell_area_um2,13752.2
+fdb,cell_area_um2,13678.4
 fdb,core_area_um2,408986
 fdb,die_area_um2,409059
-fdb,excepted_endpoints,488
-fdb,exceptions,22
-fdb,hold_slack_ns,0.009948
+fdb,excepted_endpoints,484
+fdb,exceptions,23
+fdb,hold_slack_ns,0.00915
 fdb,max_delays_ns,5.714
 fdb,period_ns,0.714
-fdb,power_mw,476.191
-fdb,setup_slack_ns,0.007681
-fdb,synth_cells,63606
-fdb,timed_endpoints,79165
-fdb,wire_length_um,1.65108e+06
+fdb,power_mw,477.754
+fdb,setup_slack_ns,0.004993
+fdb,synth_cells,64463
+fdb,timed_endpoints,80032
+fdb,wire_length_um,1.67237e+06
 fdb_way,bench_cycles,97669
 fdb_way,bench_insert_interval_cycles,12.27
 fdb_way,bench_lookups_delayed,0
