@@ -298,3 +298,75 @@ the partition's 396; the release runs judge the make's layouts and do not
 build them again; equivalence holds with ``scan_en`` low only; no whole CI
 run was made of the release commit or the final one (CI record, section
 8).
+
+9 Release 1.4
+=============
+
+Release 1.4 mends five defects of release 1.3 at the ports and constrains
+``shift`` so that every timer times the top's gated flip-flops, in one new
+layout of both levels: the partition of layout run 37 and the top of run 39
+(runs record, section 6). The release commit is ``af1ff89``; later commits
+change records and documents only. ``tb/pending`` is empty, and
+``runs/signoff.csv`` holds both levels' figures from this run.
+
+A clean clone of ``af1ff89`` ran::
+
+    make signoff SIGNOFF_FLAGS=--record
+
+which built both levels from the RTL, judged both configurations whole,
+wrote their figures, and ran every one of the project's own checks on the
+same layouts. It took 1 hour 41 minutes, beside CI steps in the working
+tree. Its partition equals the working tree's run 37 in every recorded
+figure, and its top is run 39 (setup +5.0 ps and hold +9.2 ps, as in that
+run's slack check). The runs are given in the following table.
+
+=======================================  =========  ==============================================
+Run                                      Time       Verdict
+=======================================  =========  ==============================================
+make: ``fdb_way``                        about 15   SIGNOFF PASS, 28 passed, 17 figures recorded
+                                         min
+make: ``fdb``                            about 65   SIGNOFF PASS, 29 passed, 17 figures recorded
+                                         min
+make: own checks                         about 12   all passed
+                                         min
+=======================================  =========  ==============================================
+
+The partition's run ended::
+
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: ... power_mw=53.437 period_ns=0.714 setup_slack_ns=0.027602 hold_slack_ns=0.008109 ...
+    SIGNOFF PASS fdb_way: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and the top's::
+
+    PASS  drc          3 of 3 items passed, 3642 s
+          note: the deck ran on 838 of the die's 4186 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: ... power_mw=477.75 period_ns=0.714 setup_slack_ns=0.004993 hold_slack_ns=0.00915 ...
+    SIGNOFF PASS fdb: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The own checks gave utilization 61.5% (limit 62%), the widest plain channel
+5.184 um, SLVT 12.6% at the top and 28.2% in the partition, every clock pin
+of both trees within 80 ps (61.2 ps at the top, 63.2 ps in the partition,
+slow corner), the top's registers 742 to 773 ps into the tree at SS, flat
+timing with every bus segment met and the whole design at +0.7 ps setup
+(SS) and +9.4 ps hold (FF), scan shift through all nine chains, the
+four-state reset simulation with a READ_SLOT on the unwritten command key,
+and the drop sum::
+
+    ir_sum: VDD: top 1.046% + partition 0.231% = 1.276% (at most 3%) PASS
+    ir_sum: VSS: top 1.080% + partition 0.224% = 1.304% (at most 3%) PASS
+
+The shift mode's least setup slack is +248.8 ps at SS, on ``scan_en`` to a
+clock gate's test enable, which release 1.3's constraints did not time in a
+plain timer. The top's coverage is 99.3% of lines and 95.0% of branches,
+its mutants 27 of 30 and 19 of 20 (runs record of the mutants, section 6).
+
+Not checked: the run was made with ``--record`` and not with the release
+bars, which differ only in failing an open item, and none is open; no
+separate release run followed it. Sign-off's drc sampled 838 of the top's
+4,186 windows and 80 of the partition's 396. Equivalence holds with
+``scan_en`` low only.

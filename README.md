@@ -86,7 +86,7 @@ figures stand beside them.
 | Routing layers | M6 partition, M7 top, M8 and M9 power | as specified, router clean at both levels | the same |
 | SLVT share per level | at most 32% | `fdb_way` 28.2%, `fdb` 12.6% | 28.1%, 14.0% |
 | Clock tree | slew 80 ps at every pin (SDC, both levels), 60 ps at TT (sign-off) | top registers 742 to 773 ps at SS (31.0 ps, the gated banks latest), partition registers 230 to 242 ps and SRAM clocks 292 to 303 ps; clock-pin slew at most 61.2 ps (top) and 63.2 ps (partition, gates included) at SS | top 703 to 754 ps (51.1 ps), 74.3 ps and 58.7 ps |
-| Static IR drop | 0.5% partition, 2.5% top, 3% sum | `fdb_way` VDD 0.23%, VSS 0.22%; `fdb` VDD 1.05%, VSS 1.08%; sum VDD {IRV}, VSS {IRS} | 0.33%; 1.04%; 1.37% (VDD) |
+| Static IR drop | 0.5% partition, 2.5% top, 3% sum | `fdb_way` VDD 0.23%, VSS 0.22%; `fdb` VDD 1.05%, VSS 1.08%; sum VDD 1.28%, VSS 1.30% | 0.33%; 1.04%; 1.37% (VDD) |
 | Cells | 58,000 / 70,000 ceilings | synthesis 18,163 / 64,463; placed 25,057 / 97,015 | 18,050 / 63,606 |
 | Coverage | 90% lines and branches | `fdb_way` 99.2% / 98.0%; `fdb` 99.3% / 95.0% | the same |
 | Mutants | 85% all, 70% control | partition 93.3% / 90%; top 90% / 95% | 93.3% / 90%; 93.3% / 95% |
