@@ -455,32 +455,32 @@ Sum          3%     bump to cell
 ===========  =====  ================================================
 
 The measured figures are given in the following table, from the closing
-``make signoff`` of release 1.3 (commit ``fe959d0``, layout run 35), whose
-top is fed at the bump list's points with each partition drawing its own
-run's power (476.2 mW in all). The worst points of the top's drop are the
+``make signoff`` of release 1.4 (commit ``af1ff89``; the partition of
+layout run 37, the top of run 39), whose top is fed at the bump list's
+points with each partition drawing its own run's power (477.8 mW in all). The worst points of the top's drop are the
 eight nodes at which the check takes in each partition's current, at the
 middle of the partition's M6 supply pins (section 6.1).
 
 ============================  ===============================  ==================================
 Figure                        Value                            Run
 ============================  ===============================  ==================================
-Partition's drop              ``VDD`` 0.33% (2.33 mV),         sign-off of the partition, run 35
-                              ``VSS`` 0.34% (2.35 mV)
-Top's drop, ``VDD``           1.04% (7.3 mV)                   sign-off of the top, release 1.3
-Top's drop, ``VSS``           1.08% (7.5 mV)                   sign-off of the top, release 1.3
-Sum, ``VDD`` and ``VSS``      1.37% and 1.41%                  ``make fdb-check-ir``, release
-                                                               1.3 (2.60% and 2.70% in 1.2)
-Partition's power (TT)        53.22 mW, of which 39.13 mW in   sign-off of the partition, run 35
-                              the SRAMs
-Design's power (TT)           476.19 mW, 425.76 mW of it in    sign-off of the top, run 35
+Partition's drop              ``VDD`` 0.23% (1.62 mV),         sign-off of the partition, run 37
+                              ``VSS`` 0.22% (1.57 mV)
+Top's drop, ``VDD``           1.05% (7.3 mV)                   sign-off of the top, run 39
+Top's drop, ``VSS``           1.08% (7.6 mV)                   sign-off of the top, run 39
+Sum, ``VDD`` and ``VSS``      1.28% and 1.30%                  ``make fdb-check-ir``, release
+                                                               1.4 (1.37% and 1.41% in 1.3)
+Partition's power (TT)        53.44 mW                         sign-off of the partition, run 37
+Design's power (TT)           477.75 mW, 427.50 mW of it in    sign-off of the top, run 39
                               the partitions
 ============================  ===============================  ==================================
 
-The power is taken at the bench's workload at 714 ps. Release 1.2 drew
-115.8 mW in each partition and 986.5 mW in all. The partition's figures by
-cell class are given in the following table (mW, sign-off's per-instance
-power of run 35 and of release 1.2, summed by the project's power script;
-power record, sections 1.1 and 4).
+The power is taken at the bench's workload at 714 ps. Release 1.3 drew
+53.22 mW in each partition and 476.19 mW in all, and release 1.2 115.8 mW
+and 986.5 mW. The partition's figures by cell class are given in the
+following table for releases 1.2 and 1.3 (mW, sign-off's per-instance power
+of run 35 and of release 1.2, summed by the project's power script; power
+record, sections 1.1 and 4); release 1.4's were not broken down.
 
 ======================  ===========  ===========
 Class                   Release 1.2  Release 1.3
@@ -493,9 +493,9 @@ Combinational           6.20         5.81
 Sum                     115.78       53.22
 ======================  ===========  ===========
 
-The top's own cells draw 50.43 mW in run 35 against 60.29 mW in release
-1.2, of which the flip-flops 26.13 mW (34.64 mW) and the clock tree with
-its 135 gates 10.96 mW (12.34 mW).
+The top's own cells draw 50.25 mW in run 39 (sign-off's classes:
+sequential 26.40 mW, clock 11.04 mW, combinational 12.82 mW), against
+50.43 mW in run 35 and 60.29 mW in release 1.2.
 
 Nearly all of the saving is the SRAM clock. The kit's SRAM model charges
 its internal power on every clock edge whatever the chip enable, so a
@@ -608,106 +608,75 @@ Level        Setup at SS, up to   Hold at FF, up to
 
 The timing reports are taken from the committed constraints, as sign-off
 reads them, on the hand-off SPEF and Liberty of each corner. On the layout
-of release 1.3 (layout run 35; hand-off record, section 6) they read as
-given in the following table (worst slack in ps).
+of release 1.4 (the partition of layout run 37, the top of run 39;
+hand-off record, section 7) they read as given in the following table
+(worst slack in ps).
 
 ===========  =====  ==========  ========  ==========  ========  ==========  ========
 Level        Mode   Setup, SS   Hold, SS  Setup, TT   Hold, TT  Setup, FF   Hold, FF
 ===========  =====  ==========  ========  ==========  ========  ==========  ========
-``fdb_way``  func   +27.1       +16.3     +91.7       +14.7     +111.1      +9.9
-``fdb``      func   +1.2        +31.9     +114.5      +16.5     +162.2      +10.5
-``fdb``      shift  +1,367.1    +31.9     +1,728.1    +16.5     +1,895.6    +10.5
+``fdb_way``  func   +30.2       +12.8     +83.0       +11.6     +102.1      +9.9
+``fdb_way``  shift  +2,184.6    +12.8     +2,265.2    +11.6     +2,307.6    +9.9
+``fdb``      func   +0.6        +29.7     +118.0      +16.9     +167.2      +9.5
+``fdb``      shift  +221.2      +29.7     +957.1      +16.9     +1,348.5    +9.5
 ===========  =====  ==========  ========  ==========  ========  ==========  ========
 
-On the layout tool's extraction the top's least setup, +1.2 ps, is inside
-the block, on the engine's staging registers (``u_engine.stg_clash``) and
-on the broadcast stage of column 3, against sign-off's +7.7 ps (column 3's
-return into the merge). Its hold at FF reads +10.5 ps against sign-off's
-+9.9 ps, both on ``rp_addr``. The flat timing of the same layout meets
-every bus segment at both corners (least segment setup +1.7 ps at SS, from
-the input stage to column 3's broadcast stage, and worst hold +10.0 ps at
-FF over the flat design; bus plan, section 5.7). Release 1.2's layout (run
-26 with ECO 1) read +3.1 ps of setup and +7.7 ps of hold at the top in the
-same reports.
-
-8 Scan
-======
-
-The block has nine scan chains, given in the following table. Scan flops
-are swapped in and stitched by the layout flow. The RTL holds the ports and
-drives ``scan_out`` with 0, so the chains exist only in the layout's
-netlists.
-
-=======  ===========  ======================================================
-Chain    Clock        Path
-=======  ===========  ======================================================
-0 to 7   ``clk``      ``scan_in[c]``, the chain of way *c* (``u_way0`` to
-                      ``u_way7``), a share of the top's ``clk`` flops, then
-                      the flop nearest ``scan_out[c]``
-8        ``reg_clk``  the ``reg_clk`` flops of the register port
-=======  ===========  ======================================================
-
-In shift mode both clocks run at 5 ns, ``scan_en`` is high and both resets
-are held high. The flops of the reset synchronizers and of the two-flop
-synchronizers have an asynchronous reset, have no scan twin and stay off the
-chains. The scan flops used (SDFH) have only an inverted output, so every
-stage of a chain inverts, and the test program must count the stages of
-each chain.
-
-Each ``scan_out`` pin is driven by a buffer of its own beside the pin,
-which the layout flow adds after stitching the chains.
+On the layout tool's extraction the top's least setup in ``func`` is
++0.6 ps, against sign-off's +5.0 ps, and its hold at FF +9.5 ps against
+sign-off's +9.2 ps. In ``shift`` the least setup at both levels is
+``scan_en`` to a clock gate's test enable, which the ``shift`` SDCs time
+since release 1.4.
 
 The gated flip-flops of both levels are on the chains, because ``scan_en``
 holds every clock gate open in shift mode (section 3.3).
 
-The chain lengths of release 1.3's layout (layout run 35) are given in the
-following table. They equal release 1.2's. The shift bench
+The chain lengths of release 1.4's layout (the top of layout run 39, the
+partition of run 37) are given in the following table. The shift bench
 (``make fdb-check-scan``) shifted a random pattern through all nine chains
-of runs 9, 11, 16, 19, 22, 24 and 26, of release 1.2 and of run 35, from
-the final netlists of both levels.
+of release 1.4's closing run, from the final netlists of both levels, as it
+did for every earlier release.
 
 =============  ============================  ==================================
 Chains         Flops per chain               Run
 =============  ============================  ==================================
-0 to 6         5,486 (5,485 in 1.1)          top, run 35
-7              5,481 (5,480 in 1.1)          top, run 35
-8              88                            top, run 35
-Partition's    3,263 (3,262 in 1.1)          partition, run 35
+0 to 6         5,511 (5,486 in 1.3)          top, run 39
+7              5,506 (5,481 in 1.3)          top, run 39
+8              88                            top, run 39
+Partition's    3,265 (3,263 in 1.3)          partition, run 37
 =============  ============================  ==================================
 
 9 Known limitations
 ===================
 
-Both levels of release 1.3 are signed off whole with the release bars
-(section 9.1). The items that integration should know of are the
+Both levels of release 1.4 are signed off whole (section 9.1). The items that integration should know of are the
 following:
 
 * The partition's feedthrough budget (180 ps) does not by itself bound the
   top's segment from ``bm_wr_in`` to station 0. The top's sign-off and the
   flat timing check hold that segment on the measured feedthrough
-  (+76.6 ps in the segment at SS in run 35, +26.4 ps in release 1.2), so a
+  (+4.1 ps in the segment at SS in release 1.4, +76.6 ps in release 1.3),
+  so a
   partition rebuilt near its budget must be checked at the top again (bus
   plan, section 5.6).
-* The top's drop is 1.04% (``VDD``) and 1.08% (``VSS``) against its 2.5%
-  in release 1.3 (2.27% and 2.34% in release 1.2, at twice the power). It depends
+* The top's drop is 1.05% (``VDD``) and 1.08% (``VSS``) against its 2.5%
+  in release 1.4 (2.27% and 2.34% in release 1.2, at twice the power). It depends
   on the bump columns standing as in section 6.2, within about 15 um of
   each partition's centre line.
-* The top's registers spread over 51 ps at SS in run 35, more than the
-  tree builder's 40 ps, with the gated banks latest (section 3.2). Every
-  port budget and bus segment is met with this spread.
+* The top meets setup by 5.0 ps in sign-off, and the whole design by
+  0.7 ps in flat timing, at SS.
 * Equivalence of the final netlist with the RTL and with the synthesized
   netlist is proved with ``scan_en`` low only, and ``scan_out`` is not
-  compared. In the partition's sign-off of run 35, 320 of 12,171 compare
+  compared. In the partition's sign-off of release 1.3, 320 of 12,171 compare
   points (the job store's entries) rest on 64 random runs of 20,000 cycles
   rather than a proof. In release 1.2, three compare points of the merge's
   error counters rested on random cycles.
 * Sign-off's drc check samples windows of 10 um: 80 of the partition's 396
-  in run 35, and 838 of the top's 4,186 in release 1.3.
+  and 838 of the top's 4,186 in release 1.4.
 * Several of sign-off's surviving mutants have neither a test nor a proof
-  (runs record of the mutants). Of the partition's four survivors in
-  run 35, the one that ties a replica gate's test enable to 1 is invisible
-  to the benches, because the gate then only clocks more often, and is
-  caught by the project's edge counts of every gate.
+  (runs record of the mutants). The survivors that tie a gate's test
+  enable or invert a gate's enable are invisible to the benches, because
+  the gate then only clocks more often, and are caught by the project's
+  edge counts of every gate.
 * After a scrub clears a slot that is uncorrectable in both replicas, the
   eight WAY_COUNT values and STASH_COUNT can differ from ENTRY_COUNT by one
   for each such slot until ``rst_n`` (interface datasheet, section 7.5).
@@ -723,20 +692,21 @@ following:
 9.1 Sign-off
 ------------
 
-The verdicts of release 1.3's closing ``make signoff`` (clean clone of
-commit ``fe959d0``, release bars, layout run 35 built again) are given in
-the following table.
+The verdicts of release 1.4's closing ``make signoff`` (clean clone of
+commit ``af1ff89``, with ``--record``; the partition of layout run 37 and
+the top of run 39 built again) are given in the following table.
 
 =================================================  ===========  ======================================
 Configuration                                      Verdict      Note
 =================================================  ===========  ======================================
-``fdb_way``                                        SIGNOFF      29 passed; goals (power 53.22 mW) and
-                                                   PASS         record included
-``fdb``                                            SIGNOFF      30 passed; levels, goals (power
-                                                   PASS         476.19 mW) and record included
+``fdb_way``                                        SIGNOFF      28 passed; goals (power 53.44 mW)
+                                                   PASS         included, figures recorded
+``fdb``                                            SIGNOFF      29 passed; levels and goals (power
+                                                   PASS         477.75 mW) included, figures recorded
 =================================================  ===========  ======================================
 
-The closing ``make signoff`` of outline 1.1 (commit ``7bfe3e0``, clean
+Release 1.3 (commit ``fe959d0``) passed its closing ``make signoff`` with
+the release bars (29 and 30 checks). The closing ``make signoff`` of outline 1.1 (commit ``7bfe3e0``, clean
 clone, release bars) passed both levels whole, with 29 and 30 checks, the
 record check included, and release 1.0's release runs (commit ``bfc128e``)
 passed with 29 and 30. Release 1.2 (release 1.1 with ECO 1) is commit
