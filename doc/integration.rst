@@ -223,7 +223,8 @@ The gates are inside the block, and the chip drives only ``clk`` and
 17 clock gates of the kit (``ICGx2``), one in front of each SRAM macro's
 clock pin, so a macro is clocked only in the cycles that access it. At the
 top, 135 such gates clock 25 register banks of the engine and register
-file (5,609 flip-flops), each enabled by its bank's load condition. The
+file (5,658 flip-flops in run 39), each enabled by its bank's load
+condition. The
 gates are sinks of the register trees and belong to the trees measured in
 section 3.2, and the 80 ps limit holds at every pin of both trees, the
 gates' outputs included.
