@@ -279,3 +279,40 @@ CI took 60 minutes (section 6), 38 of them in the top's layout step;
 release 1.3's flow reached the ECO stage in about 5 minutes for the
 partition and 15 for the top, so the whole CI is expected to stay well
 inside its 180 minutes, but that was not measured.
+
+9 Release 1.4
+=============
+
+Release 1.4 adds one step, ``units``: the partition's and the engine's unit
+benches and the top-level developer tests (``make -C tests/top all``: the
+through-bus and register port with its access times, the cases of the
+register port over ``rst_n`` and of READ_SLOT, and the journal order). No
+whole CI run was made of a clean clone of the final commit. Every step was
+run in the working tree on the layouts of release 1.4 (the partition of
+layout run 37 and the top of run 39, which the release's clean clone built
+again), as given in the following table; the steps ran beside other runs,
+so their times are not CI's.
+
+=============  =======  ======
+Step           Verdict  Time
+=============  =======  ======
+signoff-way    PASS     1:42
+signoff-top    PASS     13:37
+model          PASS     0:03
+units          PASS     7:21
+units-gating   PASS     5:26
+layout-way     PASS     8:06
+layout-top     PASS     29:43
+early-way      PASS     2:07
+early-top      PASS     6:28
+targets-way    PASS     0:02
+targets-top    PASS     0:06
+equiv-way      PASS     0:26
+equiv-top      PASS     0:59
+=============  =======  ======
+
+The layout steps found the layouts built (the flow was not run again
+inside them), so their times are those of the sign-off checks alone. The
+release 1.3 CI of a clean clone took 64 minutes; release 1.4 adds the units
+step and about two minutes of flow, so the whole CI is expected to stay
+well inside its 180 minutes, but that was not measured.

@@ -140,7 +140,10 @@ charges power on every clock edge whatever the chip enable, so every figure
 that includes the SRAMs is an estimate. The partition's feedthrough budget
 (180 ps) does not by itself bound the top's segment from `bm_wr_in` to
 station 0, which the top's sign-off and the flat timing check hold (bus
-plan, section 5.6); it has +4.1 ps in flat timing. {CI_OPEN}
+plan, section 5.6); it has +4.1 ps in flat timing.
+No whole CI run of a clean clone of the final commit was made; every CI
+step passed in the working tree on the layouts of release 1.4, which the
+closing clean clone built again (runs/ci.rst, section 9).
 
 ## Building and testing
 
