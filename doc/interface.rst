@@ -178,8 +178,9 @@ unused address returns 0 with ``rp_err`` = 0; a write to a read-only or unused
 address is ignored and acknowledged with ``rp_err`` = 0. With ``clk`` at
 714 ps, ``rp_ack`` rises at most 3 ``reg_clk`` cycles after the rising edge
 of ``reg_clk`` that samples ``rp_req`` high for a register of the top, and
-at most 4 for a register of a way (seeds, journal, counts). A seed commit
-and a host command take longer, because the acknowledge waits for the core.
+at most 4 for STATUS (which carries the ways' journal overflow flags) and
+for a register of a way (seeds, journal, counts). A seed commit and a host
+command take longer, because the acknowledge waits for the core.
 
 3.5 Scan
 --------

@@ -238,24 +238,30 @@ module fdb_top_tb;
     // learn events writing the journals
     begin
       int top_max;
+      int status_max;
       int way_max;
       int window_max;
       top_max    = 0;
+      status_max = 0;
       way_max    = 0;
       window_max = 0;
       learns_on  = 1'b1;
       for (int i = 0; i < 200; i++) begin
         host_access(1'b0, 16'h0001, 32'd0, value, err);
         if (access_edges > top_max) top_max = access_edges;
+        // STATUS carries the ways' journal overflow flags and is read
+        // through the ways' register path: a way register's bound
+        host_access(1'b0, 16'h0002, 32'd0, value, err);
+        if (access_edges > status_max) status_max = access_edges;
         host_access(1'b0, 16'h0030 + 16'(2 * (i % 8)), 32'd0, value, err);
         if (access_edges > way_max) way_max = access_edges;
         host_access(1'b0, 16'h8000 + 16'(1024 * (i % 8) + 4 * (i % 64)), 32'd0, value, err);
         if (access_edges > window_max) window_max = access_edges;
       end
       learns_on = 1'b0;
-      $display("access time: top register at most %0d reg_clk edges, way register %0d, journal window %0d",
-               top_max, way_max, window_max);
-      if ((top_max > 3) || (way_max > 4) || (window_max > 4)) begin
+      $display("access time: top register at most %0d reg_clk edges, STATUS %0d, way register %0d, journal window %0d",
+               top_max, status_max, way_max, window_max);
+      if ((top_max > 3) || (status_max > 4) || (way_max > 4) || (window_max > 4)) begin
         errors++;
         $display("ERROR access time above the datasheet's bound");
       end

@@ -74,7 +74,7 @@ figures stand beside them.
 | Core clock, setup at SS 0.63 V 100 C, 5% OCV | 714 ps, 21 ps uncertainty | `fdb_way` +27.6 ps; `fdb` +5.0 ps (sign-off); flat, whole design +0.7 ps | +36.6 ps; +7.7 ps; flat +1.7 ps |
 | Hold at FF | 8 ps uncertainty | `fdb_way` +8.1 ps; `fdb` +9.2 ps; flat +9.4 ps | +9.8 ps; +9.9 ps; flat +10.0 ps |
 | Register port clock, scan shift at 200 MHz | 5 ns | `fdb_way` shift setup +2.19 ns; `fdb` +249 ps, on `scan_en` to a clock gate's test enable, which shift now times | +2.28 ns; +1.43 ns (the gates' test enables untimed) |
-| Register access time | datasheet, section 3.4 | at most 3 `reg_clk` cycles to `rp_ack` for a top register, 4 for a way's (developer test) | not given as a bound |
+| Register access time | datasheet, section 3.4 | at most 3 `reg_clk` cycles to `rp_ack` for a top register, 4 for STATUS and a way's (developer test) | not given as a bound |
 | Learn rate at 90% occupancy, lanes busy 7 of 8 | at most 16 cycles per insert | 12.27 cycles (bench), 11.41 (model) | the same |
 | Lookups delayed | 0 | 0 | 0 |
 | Lookup latency, every way | 13 cycles | 13 on both lanes from all eight ways, RTL and both netlists | the same |
