@@ -235,8 +235,8 @@ macro sees every shift edge. The ``shift`` constraints, and the hand-off's
 ``shift`` SDC, hold ``scan_en`` at the scan flip-flops' SE pins and not at
 the port, because a timer that holds a gate's test enable at 1 passes no
 clock edge through it; every chain link is then timed, and so is
-``scan_en`` to each gate's test enable, within the scan ports' budget
-(section 5). The macros' chip enable, write enable and
+``scan_en`` to each gate's test enable, within its budget
+(section 5.1). The macros' chip enable, write enable and
 address then come from flops that are shifting, so the SRAM contents are
 not kept across a shift, as in release 1.2. In functional mode ``scan_en``
 is held low, and the chip has no other control over the gates.
@@ -291,6 +291,7 @@ Ports                                                Clock        Input max  Out
 ``bm_wr_in``, ``bm_wr_out``                          ``clk``      250 ps     250 ps      func, shift
 ``rp_req``, ``rp_we``, ``rp_addr``, ``rp_wdata``,    ``reg_clk``  2.5 ns     2.5 ns      func, shift
 ``rp_ack``, ``rp_err``, ``rp_rdata``
+``scan_en``                                          ``clk``      2.5 ns     --          shift
 ``scan_in[7:0]``, ``scan_out[7:0]``                  ``clk``      2.5 ns     2.5 ns      shift
 ``scan_in[8]``, ``scan_out[8]``                      ``reg_clk``  2.5 ns     2.5 ns      shift
 ``scan_out[7:0]``                                    ``clk``      --         320 ps      func
@@ -298,10 +299,11 @@ Ports                                                Clock        Input max  Out
 ===================================================  ===========  =========  ==========  ==================
 
 In functional mode ``scan_en`` and ``scan_in`` are held low by case
-analysis, and in shift mode ``scan_en``, ``rst_n`` and ``reg_rst_n`` are
-held high. These pins are therefore timed as static signals, and the chip
-must settle them before the mode starts. The resets are bounded as section 4
-states.
+analysis, and in shift mode ``rst_n`` and ``reg_rst_n`` are held high;
+these are timed as static signals, and the chip must settle them before
+the mode starts. In shift mode ``scan_en`` is timed to the clock gates'
+test enables within its budget (section 3.3). The resets are bounded as
+section 4 states.
 
 The through-bus takes three cycles from ``bm_wr_in`` to ``bm_wr_out``, and
 the outside's 250 ps at each end are part of the segment budgets of the
