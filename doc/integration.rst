@@ -630,6 +630,33 @@ sign-off's +9.2 ps. In ``shift`` the least setup at both levels is
 ``scan_en`` to a clock gate's test enable, which the ``shift`` SDCs time
 since release 1.4.
 
+8 Scan
+======
+
+The block has nine scan chains, given in the following table. Scan flops
+are swapped in and stitched by the layout flow. The RTL holds the ports and
+drives ``scan_out`` with 0, so the chains exist only in the layout's
+netlists.
+
+=======  ===========  ======================================================
+Chain    Clock        Path
+=======  ===========  ======================================================
+0 to 7   ``clk``      ``scan_in[c]``, the chain of way *c* (``u_way0`` to
+                      ``u_way7``), a share of the top's ``clk`` flops, then
+                      the flop nearest ``scan_out[c]``
+8        ``reg_clk``  the ``reg_clk`` flops of the register port
+=======  ===========  ======================================================
+
+In shift mode both clocks run at 5 ns, ``scan_en`` is high and both resets
+are held high. The flops of the reset synchronizers and of the two-flop
+synchronizers have an asynchronous reset, have no scan twin and stay off the
+chains. The scan flops used (SDFH) have only an inverted output, so every
+stage of a chain inverts, and the test program must count the stages of
+each chain.
+
+Each ``scan_out`` pin is driven by a buffer of its own beside the pin,
+which the layout flow adds after stitching the chains.
+
 The gated flip-flops of both levels are on the chains, because ``scan_en``
 holds every clock gate open in shift mode (section 3.3).
 
