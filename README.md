@@ -29,7 +29,10 @@ sections 4.2, 4.4 and 6.1). In a clean clone of commit `af1ff89`, `make
 signoff SIGNOFF_FLAGS=--record` built both levels from the RTL and ended
 both configurations' whole runs with SIGNOFF PASS (power goals and levels
 included), and every one of the project's own checks passed on the same
-layouts (runs/release.rst, section 9). `tb/pending` is empty.**
+layouts (runs/release.rst, section 9). `tb/pending` is empty. The commits
+after `af1ff89` change documents, records and the developer bench only
+(STATUS's access time, the scan_en budget and the scan section of the
+datasheets); the block and its figures are those of `af1ff89`.**
 
 **Releases.**
 
