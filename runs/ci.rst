@@ -286,9 +286,8 @@ inside its 180 minutes, but that was not measured.
 Release 1.4 adds one step, ``units``: the partition's and the engine's unit
 benches and the top-level developer tests (``make -C tests/top all``: the
 through-bus and register port with its access times, the cases of the
-register port over ``rst_n`` and of READ_SLOT, and the journal order). No
-whole CI run was made of a clean clone of the final commit. Every step was
-run in the working tree on the layouts of release 1.4 (the partition of
+register port over ``rst_n`` and of READ_SLOT, and the journal order).
+Every step was run in the working tree on the layouts of release 1.4 (the partition of
 layout run 37 and the top of run 39, which the release's clean clone built
 again), as given in the following table; the steps ran beside other runs,
 so their times are not CI's.
@@ -314,5 +313,9 @@ equiv-top      PASS     0:59
 The layout steps found the layouts built (the flow was not run again
 inside them), so their times are those of the sign-off checks alone. The
 release 1.3 CI of a clean clone took 64 minutes; release 1.4 adds the units
-step and about two minutes of flow, so the whole CI is expected to stay
-well inside its 180 minutes, but that was not measured.
+step and about two minutes of flow. The whole CI then ran on a clean
+checkout of commit ``804a396`` (release 1.4 with its records) and passed
+in 5,071 s (85 minutes); its step times were not kept. The later commits
+change documents and the developer bench, whose ``make -C tests/top all``
+passed at commit ``65c263d`` (eight benches, 6.6 minutes with four
+threads).

@@ -119,7 +119,10 @@ bus segment; equivalence of both levels' netlists with the RTL; scan shift
 through all nine chains and the four-state reset simulation on the final
 netlists; the clock-pin slew of both trees, gates included; the hand-off
 views (`make handoff`, runs/handoff.rst, section 7) and the integration
-datasheet of release 1.4; and CI with the unit benches and developer tests.
+datasheet of release 1.4; and CI with the unit benches and developer tests,
+which passed whole on a clean checkout of commit `804a396` (release 1.4
+with its records) in 85 minutes; the later commits change documents and
+the developer bench, whose benches passed again (runs/ci.rst, section 9).
 
 Open: several surviving mutants of sign-off's draws have neither a test
 nor a proof (runs/mutants.rst, sections 5 and 6): the partition's 0, 90
@@ -144,9 +147,6 @@ that includes the SRAMs is an estimate. The partition's feedthrough budget
 (180 ps) does not by itself bound the top's segment from `bm_wr_in` to
 station 0, which the top's sign-off and the flat timing check hold (bus
 plan, section 5.6); it has +4.1 ps in flat timing.
-No whole CI run of a clean clone of the final commit was made; every CI
-step passed in the working tree on the layouts of release 1.4, which the
-closing clean clone built again (runs/ci.rst, section 9).
 
 ## Building and testing
 
