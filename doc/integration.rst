@@ -627,8 +627,7 @@ Level        Mode   Setup, SS   Hold, SS  Setup, TT   Hold, TT  Setup, FF   Hold
 On the layout tool's extraction the top's least setup in ``func`` is
 +0.6 ps, against sign-off's +5.0 ps, and its hold at FF +9.5 ps against
 sign-off's +9.2 ps. In ``shift`` the least setup at both levels is
-``scan_en`` to a clock gate's test enable, which the ``shift`` SDCs time
-since release 1.4.
+``scan_en`` to a clock gate's test enable.
 
 8 Scan
 ======
@@ -660,19 +659,18 @@ which the layout flow adds after stitching the chains.
 The gated flip-flops of both levels are on the chains, because ``scan_en``
 holds every clock gate open in shift mode (section 3.3).
 
-The chain lengths of release 1.4's layout (the top of layout run 39, the
-partition of run 37) are given in the following table. The shift bench
+The chain lengths are given in the following table; each of chains 0 to
+7 holds its way's 3,265 flops. The shift bench
 (``make fdb-check-scan``) shifted a random pattern through all nine chains
-of release 1.4's closing run, from the final netlists of both levels, as it
-did for every earlier release.
+of release 1.4's closing run, from the final netlists of both levels.
 
 =============  ============================  ==================================
 Chains         Flops per chain               Run
 =============  ============================  ==================================
-0 to 6         5,511 (5,486 in 1.3)          top, run 39
-7              5,506 (5,481 in 1.3)          top, run 39
+0 to 6         5,511                         top, run 39
+7              5,506                         top, run 39
 8              88                            top, run 39
-Partition's    3,265 (3,263 in 1.3)          partition, run 37
+Partition's    3,265                         partition, run 37
 =============  ============================  ==================================
 
 9 Known limitations
