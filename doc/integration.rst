@@ -660,7 +660,7 @@ The gated flip-flops of both levels are on the chains, because ``scan_en``
 holds every clock gate open in shift mode (section 3.3).
 
 The chain lengths are given in the following table; each of chains 0 to
-7 holds its way's 3,265 flops. The shift bench
+7 holds its way's 3,263 scan flops. The shift bench
 (``make fdb-check-scan``) shifted a random pattern through all nine chains
 of release 1.4's closing run, from the final netlists of both levels.
 
@@ -670,7 +670,7 @@ Chains         Flops per chain               Run
 0 to 6         5,511                         top, run 39
 7              5,506                         top, run 39
 8              88                            top, run 39
-Partition's    3,265                         partition, run 37
+Partition's    3,263                         partition, run 37
 =============  ============================  ==================================
 
 9 Known limitations
