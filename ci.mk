@@ -72,11 +72,13 @@ ci-model:
 
 # The partition's and the engine's unit benches, and the top-level developer
 # tests: the through-bus and register port, the cases of the register port
-# over rst_n and of READ_SLOT, and the journal order.
+# over rst_n and of READ_SLOT, and the journal order, then the one-line
+# faults of the RTL that the developer cases must catch.
 ci-units:
 	$(call ci_step,units,OUT=$(CI_BUILD)/way tests/way/run.sh && \
 	  OUT=$(CI_BUILD)/engine tests/engine/run.sh && \
-	  $(MAKE) --no-print-directory -C tests/top all THREADS=$(CI_THREADS) BUILD=$(ROOT)/$(CI_BUILD)/top)
+	  $(MAKE) --no-print-directory -C tests/top all THREADS=$(CI_THREADS) BUILD=$(ROOT)/$(CI_BUILD)/top && \
+	  $(MAKE) --no-print-directory -C tests/top mutants THREADS=$(CI_THREADS) BUILD=$(ROOT)/$(CI_BUILD)/top)
 
 # The clock gates' own benches, and the same benches on copies of the RTL
 # with broken gates, every one of which they must catch; then every gate's

@@ -410,14 +410,21 @@ module fdb_order_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  // One key on both lanes for a single lookup, in place of the traffic
+  bit          look_on = 1'b0;
+  logic [59:0] look_key = '0;
+
   // Both lanes busy seven cycles of eight
   always @(negedge clk) begin
     bit busy;
     lane_phase = (lane_phase + 1) % 8;
     busy = lanes_on && lane_phase != 7;
-    sa_valid = busy;
-    da_valid = busy;
-    if (lane_pool.size() > 0) begin
+    sa_valid = busy || look_on;
+    da_valid = busy || look_on;
+    if (look_on) begin
+      sa_key = look_key;
+      da_key = look_key;
+    end else if (lane_pool.size() > 0) begin
       sa_key = lane_pool[$urandom_range(lane_pool.size() - 1)];
       da_key = lane_pool[$urandom_range(lane_pool.size() - 1)];
     end else begin
@@ -1051,6 +1058,145 @@ module fdb_order_tb;
   endtask
 
   // ==========================================================================
+  // parked_relearn
+  // ==========================================================================
+
+  // One key on both idle lanes, sampled at edge n; the results are read
+  // before edge n + 13
+  task automatic lookup(input logic [59:0] key, output logic [16:0] sa, output logic [16:0] da);
+    @(posedge clk);
+    #0.1;
+    look_key = key;
+    look_on = 1'b1;
+    @(negedge clk);
+    #0.1;
+    look_on = 1'b0;
+    @(posedge clk);
+    repeat (13) @(negedge clk);
+    sa = sa_result;
+    da = da_result;
+  endtask
+
+  // READ_STASH of one entry: valid, key and {static, attr, dest}
+  task automatic read_stash(input int index, output bit valid, output logic [59:0] key, output logic [16:0] data);
+    logic [31:0] lo, hi, word;
+    logic [2:0]  status;
+    wr(R_CMD_WHERE, 32'(index));
+    wr(R_CMD_GO, {29'd0, OP_READ_STASH});
+    rd(R_CMD_STATUS, word);
+    status = word[2:0];
+    if (status != CS_DONE) fail($sformatf("READ_STASH %0d outcome %0d", index, status));
+    rd(R_CMD_RESULT_LO, lo);
+    rd(R_CMD_RESULT_HI, hi);
+    rd(R_CMD_RESULT_DATA, word);
+    valid = word[17];
+    key = {hi[27:0], lo};
+    data = word[16:0];
+  endtask
+
+  // Learn events for one key apply in the order of their acceptance
+  // (interface datasheet, section 6.2). Each of the sixteen parked keys gets
+  // a pair of learn events accepted a set number of cycles apart: the first
+  // with other data, the second with the key's own data again. The second
+  // waits for the first one's job and probes the stash while the first one's
+  // stash update is still on its way to the entry, so it must find the new
+  // data there and change the entry back. Each pair therefore makes two
+  // stash update records, UPDATES rises by two, and the key ends with its
+  // own data, on both lanes and in READ_STASH. The pairs run with idle lanes
+  // and again with both lanes busy seven cycles of eight, which moves the
+  // writes' slots; gaps of 1 to 16 cycles between the acceptances.
+  task automatic case_parked_relearn();
+    logic [59:0] keys [$];
+    logic [9:0]  bucket = 10'h1C3;
+    logic [59:0] parked_key [16];
+    logic [16:0] own [16];
+    logic [31:0] updates0, updates1, parked;
+    int          failed = 0, pairs = 0, records = 0;
+    string       figures = "", first = "", tail_figures;
+    bit          idle;
+
+    keys_of_bucket(bucket, 12'h0D4, 32, keys);
+    fresh_reset();
+    commit_same_seed();
+    lane_pool = keys;
+    lanes_on = 1'b1;
+    foreach (keys[i]) begin
+      longint accepted;
+      learn(keys[i], 14'(300 + i), 2'(i), accepted);
+    end
+    wait_idle(idle);
+    lanes_on = 1'b0;
+    drain_journals(1'b1);
+    rd(R_STASH_COUNT, parked);
+    if (parked != 32'd16 || journal.stash_entries() != 16)
+      figures = {figures, $sformatf(" STASH_COUNT %0d, shadow %0d parked after the fill;", parked,
+                                    journal.stash_entries())};
+    for (int i = 0; i < 16; i++) begin
+      bit          valid;
+      logic [59:0] key;
+      read_stash(i, valid, key, own[i]);
+      parked_key[i] = key;
+      if (!valid || !journal.stash_used[i] || journal.stash_key[i] != key || own[i][16])
+        figures = {figures, $sformatf(" stash %0d: valid %0d key %015h data %05h, shadow %015h;", i, valid, key,
+                                      own[i], journal.stash_key[i])};
+    end
+
+    for (int busy = 0; busy < 2 && figures == ""; busy++)
+      for (int gap = 1; gap <= 16; gap++) begin
+        int          i = (gap - 1 + 5 * busy) % 16;
+        logic [16:0] other, sa, da, data;
+        logic [59:0] key;
+        longint      accepted, second;
+        bit          valid;
+        string       miss = "";
+
+        // the entry's data as it stands, so that each pair stands alone
+        read_stash(i, valid, key, own[i]);
+        if (!valid || key != parked_key[i] || own[i][16])
+          miss = {miss, $sformatf(" before the pair, READ_STASH gives valid %0d key %015h data %05h;", valid, key,
+                                  own[i])};
+        other = {1'b0, ~own[i][15:14], own[i][13:0] ^ 14'h2AA};
+        rd(R_UPDATES, updates0);
+        lane_pool = keys;
+        lanes_on = busy != 0;
+        learn(parked_key[i], other[13:0], other[15:14], accepted);
+        wait_until(accepted - 1 + gap);
+        learn(parked_key[i], own[i][13:0], own[i][15:14], second);
+        wait_idle(idle);
+        lanes_on = 1'b0;
+        repeat (16) @(negedge clk);
+        rd(R_UPDATES, updates1);
+        lookup(parked_key[i], sa, da);
+        read_stash(i, valid, key, data);
+        drain_journals(1'b1);
+        pairs++;
+
+        if (updates1 - updates0 != 32'd2)
+          miss = {miss, $sformatf(" UPDATES rose by %0d;", updates1 - updates0)};
+        if (sa != {1'b1, own[i][15:0]} || da != {1'b1, own[i][15:0]})
+          miss = {miss, $sformatf(" lookups give %05h and %05h;", sa, da)};
+        if (!valid || key != parked_key[i] || data != own[i])
+          miss = {miss, $sformatf(" READ_STASH gives valid %0d key %015h data %05h;", valid, key, data)};
+        $display("  lanes %s, gap %0d (accepted %0d apart), stash %0d: own data %05h, other %05h;%s",
+                 busy ? "busy" : "idle", gap, second - accepted, i, own[i], other, miss == "" ? " kept" : miss);
+        if (miss != "") begin
+          failed++;
+          if (first == "") first = $sformatf("lanes %s gap %0d stash %0d:%s", busy ? "busy" : "idle", gap, i, miss);
+        end
+      end
+
+    final_check(tail_figures);
+    figures = {figures, tail_figures};
+    foreach (journal.findings[i])
+      if (i < 5) $display("    %s", journal.findings[i]);
+    if (journal.findings.size() > 0) figures = {figures, " ", journal.summary()};
+    if (failed > 0)
+      figures = {figures, $sformatf(" %0d of %0d pairs left the key with other data or a wrong count; first: %s",
+                                    failed, pairs, first)};
+    report("parked_relearn", figures == "", figures);
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -1065,6 +1211,7 @@ module fdb_order_tb;
     if (only == "" || only == "delete_during_chain")       case_delete_during_chain();
     if (only == "" || only == "delete_parked_vs_overflow") case_delete_parked_vs_overflow();
     if (only == "" || only == "mixed_traffic")             case_mixed_traffic();
+    if (only == "" || only == "parked_relearn")            case_parked_relearn();
 
     if (cases_run == 0)
       $display("BENCH FAIL: no case named %s", only);
