@@ -319,3 +319,13 @@ in 5,071 s (85 minutes); its step times were not kept. The later commits
 change documents and the developer bench, whose ``make -C tests/top all``
 passed at commit ``65c263d`` (eight benches, 6.6 minutes with four
 threads).
+
+Commit ``b203a70`` adds the journal order bench's case ``parked_relearn``
+and a second command to the ``units`` step, ``make -C tests/top
+mutants``, which makes each listed one-line fault of the RTL in a copy
+and passes only when its case fails there (runs/mutants.rst, section 7).
+At that commit ``make -C tests/top all`` passed in 8.2 minutes with four
+threads, builds included (the new case runs in about 17 s), and ``make -C
+tests/top mutants`` caught its one fault in 65 s. CI's ``units`` step
+(``make ci-units``) then passed whole in the working tree at that commit
+in 10:09, beside no other run.

@@ -352,3 +352,35 @@ The partition draws the same mutants as release 1.3, and its survivors 0, 5,
   alone (97,669 enabled cycles against 23 in the reference), so the gate
   edge counts catch it; sign-off's bench cannot, and it stays a survivor of
   sign-off's draw.
+
+7 Developer cases against one-line faults
+=========================================
+
+Some one-line faults of the RTL lie outside sign-off's draws. Each one
+listed here has a case of the top-level developer tests that fails on it.
+``make -C tests/top mutants`` (``tests/top/mutants.sh``) makes each fault
+in a copy of ``rtl/``, runs its case there, and passes only when the case
+fails on every one. CI's ``units`` step runs it.
+
+``upd_pend_clear``
+    ``rtl/fdb_engine_side.sv``, line 299: ``else if (upd_apply[n])``
+    becomes ``else if (!(upd_apply[n]))``, so that a pending stash
+    update's flag is cleared in the cycle after its load instead of at its
+    apply. Caught by case ``parked_relearn`` of the journal order bench
+    (``make -C tests/top order CASE=parked_relearn``).
+
+The flag tells the stash read and the key probe that an entry's update is
+taken but not yet written. Without it, a second learn event for a parked
+key, which waits for the first one's job, probes the stash in that window,
+reads the copy without the first one's update, and ends as "same data, no
+change". The interface datasheet (section 6.2) applies learn events for
+one key in the order of acceptance, so the key must end with the second
+event's data. ``parked_relearn`` gives each of the sixteen parked keys a
+pair of learn events, other data then the key's own data, accepted 1 to 16
+cycles apart, with idle lanes and with both lanes busy seven cycles of
+eight, and checks UPDATES (up by two), both lanes' lookups and READ_STASH
+after each pair, and the journal order and counts at the end. At commit
+``b203a70`` it passed on the RTL and failed on the fault in 26 of 32
+pairs: with idle lanes at gaps 1 to 12 and with busy lanes at gaps 1 to
+14; the pairs at larger gaps passed on the fault as well. The fault was
+not run through sign-off's bench, which has no such case.

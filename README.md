@@ -30,9 +30,11 @@ signoff SIGNOFF_FLAGS=--record` built both levels from the RTL and ended
 both configurations' whole runs with SIGNOFF PASS (power goals and levels
 included), and every one of the project's own checks passed on the same
 layouts (runs/release.rst, section 9). `tb/pending` is empty. The commits
-after `af1ff89` change documents, records and the developer bench only
-(STATUS's access time, the scan_en budget and the scan section of the
-datasheets); the block and its figures are those of `af1ff89`.**
+after `af1ff89` change documents, records, the developer tests and CI's
+units step only (STATUS's access time, the scan_en budget and the scan
+section of the datasheets, pairs of learn events for parked keys and a
+one-line fault that they catch); the block and its figures are those of
+`af1ff89`.**
 
 **Releases.**
 
@@ -122,7 +124,10 @@ views (`make handoff`, runs/handoff.rst, section 7) and the integration
 datasheet of release 1.4; and CI with the unit benches and developer tests,
 which passed whole on a clean checkout of commit `804a396` (release 1.4
 with its records) in 85 minutes; the later commits change documents and
-the developer bench, whose benches passed again (runs/ci.rst, section 9).
+the developer tests, whose benches passed again (runs/ci.rst, section 9);
+a one-line fault of the engine's stash update flag that passed every CI
+test now fails the journal order bench's case `parked_relearn`, and CI
+runs that fault (runs/mutants.rst, section 7).
 
 Open: several surviving mutants of sign-off's draws have neither a test
 nor a proof (runs/mutants.rst, sections 5 and 6): the partition's 0, 90
@@ -152,7 +157,8 @@ plan, section 5.6); it has +4.1 ps in flat timing.
 
 The test command is `make ci`, which `.ci/run` calls. It runs sign-off's
 design and bench checks at both levels, the model's tests, the unit benches
-of the partition and the engine and the top-level developer tests, the
+of the partition and the engine and the top-level developer tests with
+their one-line faults, the
 clock gates' own benches with their gate mutants and every gate's edge
 counts over the workload, both levels' flow at full size through detailed
 routing, sign-off's early checks, the floorplan and scan target check, and
@@ -167,8 +173,10 @@ section 7), and `make fdb-study` for the top's spine, west block and flat
 timing at global routing. The top-level developer tests are `make -C
 tests/top run` (through-bus, register port and its access times), `cases`
 (the register port over `rst_n`, READ_SLOT under a busy source lane and its
-corrected flag) and `order` (journal records against concurrent changes),
-each with `CASE=name` for one case. Every target builds the outline that
+corrected flag) and `order` (journal records against concurrent changes,
+and pairs of learn events for parked keys), each with `CASE=name` for one
+case; `make -C tests/top mutants` runs the cases against the one-line
+faults of the RTL that they must catch (runs/mutants.rst, section 7). Every target builds the outline that
 `FDB_OUTLINE` names: 1.1 by default, 1.0 for release 1.0's. The clock
 gates' benches are `tests/gating/run.sh` (with `MUTANT=all ... --expect-fail`
 for the gate mutants) and `tests/power/run.sh --check`.
