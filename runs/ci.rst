@@ -328,4 +328,9 @@ At that commit ``make -C tests/top all`` passed in 8.2 minutes with four
 threads, builds included (the new case runs in about 17 s), and ``make -C
 tests/top mutants`` caught its one fault in 65 s. CI's ``units`` step
 (``make ci-units``) then passed whole in the working tree at that commit
-in 10:09, beside no other run.
+in 10:09, beside no other run. The whole CI then passed on a clean
+checkout of commit ``9d1b113`` (``CI=true CI_THREADS=8 bash .ci/run``,
+empty environment but the path) in 80 minutes, 13 of 13 steps: signoff-way
+0:51, signoff-top 8:26, model 0:02, units 7:55, units-gating 4:02,
+layout-way 7:12, layout-top 48:04, early-way 0:43, early-top 2:15,
+targets-way 0:01, targets-top 0:04, equiv-way 0:12, equiv-top 0:24.

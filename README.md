@@ -127,7 +127,9 @@ with its records) in 85 minutes; the later commits change documents and
 the developer tests, whose benches passed again (runs/ci.rst, section 9);
 a one-line fault of the engine's stash update flag that passed every CI
 test now fails the journal order bench's case `parked_relearn`, and CI
-runs that fault (runs/mutants.rst, section 7).
+runs that fault (runs/mutants.rst, section 7); the whole CI passed on a
+clean checkout of commit `9d1b113` in 80 minutes (runs/ci.rst, section
+9).
 
 Open: several surviving mutants of sign-off's draws have neither a test
 nor a proof (runs/mutants.rst, sections 5 and 6): the partition's 0, 90
